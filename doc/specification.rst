@@ -1,0 +1,502 @@
+Roseroot-TXS specification
+==========================
+
+Roseroot-TXS is the YCbCr sampling path of one GPU texture unit. It takes a
+sample request with a descriptor index and luma coordinates u, v, finds the
+2x2 luma and 2x2 chroma footprints, looks their blocks up in four cache
+banks, decodes missing blocks from the fill port, filters luma and
+upsampled chroma bilinearly and converts the result to RGB with a
+programmable matrix. Hits flow at one sample per cycle. A miss in any bank
+holds the whole pipeline until its block is decoded.
+
+The design is built in the ASAP7 kit for a 1.0 GHz core clock at the slow
+corner (0.63 V, 100 C). Ports and registers are listed in the interface
+document; this document says what happens behind them. The reference model
+in ``model/txs_model.py`` implements every rule below bit for bit.
+
+Levels
+------
+
+============  ======================  ======  =====================  =========
+Level         Module                  Copies  Macros in each copy    Clocks
+============  ======================  ======  =====================  =========
+bank          txs_bank                4       4 SRAMs                clk
+filter        txs_filter              1       none                   clk
+top           txs_top                 1       the five partitions    clk,
+                                                                     ring_clk
+============  ======================  ======  =====================  =========
+
+The planned sizes are 20,000 cells for each bank and for the filter, and
+12,000 for the top's own logic, about 112,000 in all with 16 SRAM macros.
+The decoder lane count DECODER_LANES (2, 4 or 8) is the parameter that moves
+the bank's size. Each partition has one clock. The ring clock domain, the
+ring node and the only clock-domain crossings are in the top's own logic.
+
+Surfaces and blocks
+-------------------
+
+A surface has a luma plane and two chroma planes (Cb and Cr) of half the
+width and height (4:2:0). Each plane is stored as 4x4 blocks of 8-bit
+samples, each compressed to 64 bits (2:1). Blocks are grouped in tiles of
+2x2 blocks. The luma width and height are multiples of 16 texels, so the
+chroma planes are whole tiles too.
+
+The tile index of a tile is ``base + ty * pitch + tx`` for tile column tx
+and tile row ty, with the descriptor's base and pitch of that plane; luma
+tile indices are 37 bits and chroma tile indices 26 bits, both modulo their
+width. Within a tile, block (bx, by) has the bank number
+``{by[0], bx[0]}``. The luma block address is ``{tile, bank}`` (39 bits) and
+the chroma pair address ``{tile, bank}`` (28 bits) inside the chroma
+window. Because the two low bits of every block address are
+``{by[0], bx[0]}``, the blocks of any 2x2 footprint lie in four different
+banks, also where the footprint wraps round or is clamped at a surface edge.
+Each bank therefore looks up at most one luma block and one chroma pair for
+each sample.
+
+All chroma planes lie in one 4 GB chroma window, set by a register of the
+unit. A chroma pair address holds 28 bits: the chroma tag keeps 21 of them,
+the set and the bank the other 7, so there is no room for more, and two
+windows would alias in the tags. A change of window therefore sweeps the
+tags.
+
+Block format
+~~~~~~~~~~~~
+
+A compressed block is 64 bits. Bit 63 selects the mode.
+
+=======  ==========  ===========================================
+Bits     Flat (0)    Full (1)
+=======  ==========  ===========================================
+63       0           1
+62:59    ignored     qp, quantizer index
+58:51    ignored     DC, unsigned
+50:36    ignored     coefficients z1 to z3, 5 bits each, signed
+35:12    ignored     coefficients z4 to z9, 4 bits each, signed
+11:0     [7:0] is    coefficients z10 to z13, 3 bits each, signed
+         the value
+=======  ==========  ===========================================
+
+The signed coefficients are two's complement, z1 in the highest field
+(bits 50:46) down to z13 in bits 2:0. Coefficients z14 and z15 are zero. A
+flat block decodes to its value in all 16 samples.
+
+A full block is decoded in four steps.
+
+1. Unpack: coefficient zk goes to frequency position (r, c) by the zigzag
+   order (0,0) (0,1) (1,0) (2,0) (1,1) (0,2) (0,3) (1,2) (2,1) (3,0) (3,1)
+   (2,2) (1,3) (2,3) (3,2) (3,3), where r is the vertical and c the
+   horizontal frequency.
+2. Dequantize: ``W[0][0] = DC * 64``; every other ``W[r][c] = z * step``,
+   with step taken from the surface's table (qsel) at index qp:
+
+   =====  ===============================================================
+   qsel   step for qp = 0 to 15
+   =====  ===============================================================
+   0      1 2 3 4 5 6 7 8 10 12 14 16 20 24 28 32
+   1      2 4 6 8 10 12 14 16 20 24 28 32 40 48 56 64
+   =====  ===============================================================
+
+3. Inverse transform: a row pass takes each row W[r][0..3] to H[r][0..3],
+   then a column pass takes each column H[0..3][x] to Y[0..3][x], both with
+   the four-point transform below (``>>>`` is an arithmetic shift, rounding
+   towards minus infinity).
+
+   ::
+
+      e = a + c          f = a - c
+      g = (b >>> 1) - d  h = b + (d >>> 1)
+      out = (e + h, f + g, f - g, e - h)
+
+4. Round and clamp: sample (x, y) is ``clamp((Y[y][x] + 32) >>> 6, 0, 255)``.
+
+Dequantized values fit 16 signed bits, row results 18 and column results 20,
+so no step overflows at those widths. A decoded block is 128 bits with
+sample (x, y) in byte ``4y + x``. A decoded chroma pair is 256 bits, Cb in
+the lower half and Cr in the upper.
+
+Sampling
+--------
+
+Footprint
+~~~~~~~~~
+
+For a request (u, v) on descriptor d, with u and v unsigned 16.8:
+
+* luma: ``xs = u - 128`` (signed), ``x0 = xs >>> 8``, ``x1 = x0 + 1``,
+  weight ``wx = xs[7:0]``; y0, y1 and wy likewise from v.
+* chroma: the same with ``u >> 1`` and ``v >> 1`` in place of u and v,
+  giving cx0, cx1, cwx, cy0, cy1 and cwy in chroma texels.
+
+Each coordinate is then brought inside its plane of size N texels
+(N = 16*(width16_m1+1) for luma x, half that for chroma x; heights alike):
+
+* clamp: below 0 gives 0, N or above gives N-1.
+* wrap: -1 gives N-1; N or above gives the value minus N, and N-1 if that is
+  still N or above.
+
+Wrap is a true repeat for coordinates below N. The four positions of a
+footprint are p = 0 (x0, y0), 1 (x1, y0), 2 (x0, y1), 3 (x1, y1). Position p
+of a plane is texel index ``4*(y & 3) + (x & 3)`` of block
+``(x >> 2, y >> 2)``, looked up in bank ``{by[0], bx[0]}``.
+
+Filter and colour conversion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each plane (Y with wx, wy; Cb and Cr with cwx, cwy) and its texels
+t0 to t3 at positions 0 to 3:
+
+::
+
+   h0 = t0 * (256 - wx) + t1 * wx
+   h1 = t2 * (256 - wx) + t3 * wx
+   value = (h0 * (256 - wy) + h1 * wy + 32768) >> 16
+
+The colour conversion takes ``d = (Y - off0, Cb - off1, Cr - off2)`` as
+9-bit signed values, and for each output r (R, G, B):
+
+::
+
+   s = coef[r][0]*d0 + coef[r][1]*d1 + coef[r][2]*d2 + 128
+   out = clamp(s >>> 8, 0, 255)
+
+with the signed 12-bit coefficients and 8-bit offsets of the registers. The
+result is ``{tag, R, G, B}``.
+
+Pipeline and hit latency
+------------------------
+
+Edge 0 is the clk edge at which req_valid and req_ready are both high. On a
+hit with no hold, each edge loads these registers:
+
+====  =======  ==========================================================
+Edge  Level    Registers loaded
+====  =======  ==========================================================
+0     top      request register
+1     top      descriptor read, texel coordinates after wrap and clamp,
+                weights, tile coordinates, first half of the pitch products
+2     top      tile indices and bank steering into the lookup registers
+                (lkp_), side data of the sample
+3     bank     tag SRAMs read, lookup in the tag stage
+4     bank     tag compare and way select done, data SRAMs read, miss flags
+5     bank     texel select into tex_luma and tex_chroma
+6     filter   gather from the four banks
+7     filter   horizontal sums h0, h1 of Y, Cb and Cr
+8     filter   vertical sums, rounded
+9     filter   matrix products
+10    filter   sums, rounding and clamp
+11    filter   head of the result buffer: res_valid, res_data
+====  =======  ==========================================================
+
+The hit latency is therefore 11 cycles against the bound of 13. The request
+buffer and the result buffer are bypassed when empty. A request that waits
+in the request buffer (after a hold) adds one cycle for each edge that it
+waits there; a result that waits in the result buffer adds the cycles that
+res_ready is low. The side data of a sample (tag, four weights, valid) goes
+from the top's lookup stage through three more registers in the top
+(edges 3 to 5) to the filter's smp_ ports, so it meets its texels at
+edge 6.
+
+The critical path of the bank is the tag compare in the tag read cycle: tag
+SRAM clock-to-output (218 ps, 240 ps with its 10% derate), two compares and
+the way select, the data SRAM address mux, the wire to the data macro and
+its setup (50 ps, 55 ps derated), against 1,000 ps less 30 ps of
+uncertainty and the 5% late derate on cells and nets. Both ends are macros
+on one clock.
+
+Cache banks
+-----------
+
+Each bank has four single-port SRAMs, each behind a wrapper module.
+
+============  ================  =========  ==================================
+Use           Macro             Words x    Word
+                                bits
+============  ================  =========  ==================================
+luma tags     fakeram7_128x64   128 x 64   way 0 [31:0], way 1 [63:32]
+chroma tags   fakeram_32x46     32 x 46    way 0 [22:0], way 1 [45:23]
+luma data     fakeram_256x128   256 x 128  decoded block, index {set, way}
+chroma data   fakeram7_64x256   64 x 256   decoded pair, index {set, way}
+============  ================  =========  ==================================
+
+A luma way is {valid[31], spare[30], tag[29:0]} and a chroma way
+{valid[22], spare[21], tag[20:0]}. Luma sets are tile index bits 6:0 and
+tags bits 36:7; chroma sets are bits 4:0 and tags bits 25:5. The spare bit
+of each way is written 0 on every fill and is not read (it is kept for a
+later change of the compare).
+
+The macros have no bit mask, so every write is a whole word. Their read
+port shows the addressed word after every edge with chip enable and write
+enable low, and is unknown after any other edge. The design never relies on
+a read port holding its value.
+
+Lookup
+~~~~~~
+
+At edge 3 the tag SRAMs read the sets named on the lkp_ ports and the
+lookup enters the tag stage. At edge 4 each valid plane compares both ways
+(valid and tag equal); a hit reads the data SRAM at {set, way} and moves the
+lookup into the data stage. At edge 5 the texel select takes, for each
+enabled position p, byte ``pos_idx[p]`` of the decoded block (Cb and Cr
+from the two halves of the pair) onto tex_; disabled positions and planes
+give 0. The filter ORs the four banks' tex_ buses per position, since
+exactly one bank serves each position of a valid sample.
+
+Victims
+~~~~~~~
+
+Each set has a not-recently-used bit in flops, naming the way to evict
+next. A hit on way w sets it to 1-w; an allocation into way w sets it to
+1-w. The victim is way 0 if way 0 is invalid, else way 1 if way 1 is
+invalid, else the way that the bit names. Reset and every sweep clear the
+bits to 0.
+
+Misses and the global hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plane that misses at edge 4 sets its outstanding flag (miss_luma or
+miss_chroma, with its tile index on fill_luma_addr or fill_chroma_addr) and
+the bank's miss_hold flop. miss_hold of the four banks and stall_full of the
+filter reach the hold_ ports of all five partitions in the next cycle, and
+each partition and the top OR the five bits at those ports. The OR drives
+the enables of the stage clock gates, which sit beside their flops. Edge 5
+is the first held edge everywhere: the missing lookup waits in the data
+stage and the one behind it in the tag stage. No hit is served under a
+miss.
+
+The bank allocates on the miss by a read, modify and write of the tag word:
+
+======================  ===================================================
+Held edge               Tag SRAM of the missing plane
+======================  ===================================================
+first                   reads the missing set again
+second                  writes the word with the victim way replaced by
+                        {valid 1, spare 0, tag}, the other way unchanged
+third                   reads the set of the lookup in the tag stage
+later                   reads that set again on every edge
+======================  ===================================================
+
+While the hold is up, every SRAM that is not being written reads its
+waiting address again on every edge (the tag SRAMs the tag stage's set, the
+data SRAMs the data stage's {set, way}), so each read port shows the
+waiting word when the pipeline restarts. miss_hold stays high until the
+allocation's three edges are done and every outstanding plane of the bank
+is decoded.
+
+Fills
+~~~~~
+
+The top serves the outstanding flags in order (bank 0 to 3, luma before
+chroma) on fill_req, one request for each rising flag, and keeps a FIFO of
+the (bank, plane) of each request. Each fill_rsp beat is registered in the
+top and, at the next edge, taken by the named bank into the beat register of
+that plane. The bank's decoder takes one block or pair at a time, in the
+order the beats arrived, and needs these cycles from the edge that loads
+the beat register to the edge that stores the decoded block:
+
+==================================  ============================
+Fill                                Cycles
+==================================  ============================
+flat luma block                     1
+full luma block                     8 / DECODER_LANES
+chroma pair, both blocks flat       1
+chroma pair, either block full      16 / DECODER_LANES
+==================================  ============================
+
+A lane does one four-point inverse transform a cycle, with its dequantize
+step for a row pass; the rows of a block must finish before its columns,
+so DECODER_LANES is 2, 4 or 8. The planned value is 4.
+
+At the edge that stores the decoded block, the bank writes it to the data
+SRAM at {set, victim way}, keeps it in a bypass register for the waiting
+lookup, and clears the plane's flag; miss_hold falls at the same edge if
+nothing else is outstanding. The next edge restarts the pipeline and the
+texel select takes that plane from the bypass register. Counted at the
+ports, a sample whose only miss is one luma block leaves on res_data
+``8 + t`` cycles after the edge that accepted its fill beat, where t is the
+decode time above (9 for a flat block), when the result buffer is empty and
+res_ready is high.
+
+Tag sweep
+~~~~~~~~~
+
+Tags power up unknown. After every core reset, on lkp_sweep, each bank
+writes all 128 luma and all 32 chroma sets with both ways invalid, one set
+a cycle (128 cycles), and clears its not-recently-used bits; miss_sweep is
+high throughout. The top pulses lkp_sweep when it applies a
+commit-invalidate, or a commit whose chroma window differs from the one in
+use, and keeps req_ready low while any bank sweeps.
+
+Result buffer and back-pressure
+-------------------------------
+
+The result buffer has four entries on the free-running clock. It takes the
+output of the sums stage at every edge that is not held. stall_full is a
+flop set when the buffer will hold four entries after the edge, and holds
+the pipeline like a miss from the next edge on. res_valid is the buffer's
+head and is low in reset. A result written into an empty buffer appears on
+res_data after the same edge.
+
+Request buffer
+--------------
+
+The request buffer has two entries outside the held group. A request is
+taken into the request register directly when the buffer is empty and the
+pipeline advances, else into the buffer. req_ready is a flop, high after an
+edge when the buffer holds at most one entry, the core is out of reset, no
+bank sweeps and no commit is draining or copying.
+
+Configuration commit
+--------------------
+
+Ring writes go to staging registers in the ring domain. Two snapshot
+buffers, without reset, carry a commit to the core, so that writes that
+follow a commit never reach it.
+
+* A commit that arrives while the handshake is idle copies staging into the
+  buffer not named by the select bit, flips the select bit and raises the
+  request.
+* A commit that arrives while a transfer is in progress copies staging into
+  the other buffer at once and sets the pending bit; a later commit
+  replaces that copy (its invalidate flag is kept). When the handshake is
+  idle again the ring flips the select bit and raises the request for it.
+* The handshake is four-phase. The ring raises the request only when its
+  synchronised acknowledge is 0, and lowers it when the acknowledge is 1.
+  The core, on seeing the synchronised request at 1, stops accepting
+  requests, waits until the request buffer and every pipeline stage up to
+  the sums stage are empty, copies the snapshot that the select bit names,
+  raises the acknowledge and lowers it once it sees the request at 0. If
+  the request falls while the core is draining, the core drops the commit
+  without copying or acknowledging.
+* Both synchronisers have two flops and reset to 0 with their own domain.
+
+Resets of one domain:
+
+* Core reset: the core's registers and the tags return to their reset state,
+  outstanding fills are dropped (the memory side is reset with the core),
+  and the tags are swept. A request that the ring holds high after the core
+  reset is served as a new commit, since the snapshot is still stable.
+  Configuration reads 0 until a commit is applied.
+* Ring reset: the request, the pending bit and the packet parser clear;
+  staging and snapshot data are kept. A commit that the core has not yet
+  copied is dropped, because the core sees the request fall. One the core
+  has copied is complete, and the ring waits for the acknowledge to fall
+  before raising a new request.
+
+The minimum lengths (interface document, section Reset) cover the two
+synchroniser stages and the reset pipeline of each domain, and a ring reset
+of four ring_clk cycles holds the request low for about 40 core cycles, far
+more than the two the core needs to see it.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =============================  ====================
+Clock      Port      Period                         Where
+=========  ========  =============================  ====================
+clk        clk       1.0 ns (func), 10 ns (shift)   everywhere
+ring_clk   ring_clk  10 ns                          top, ring node only
+=========  ========  =============================  ====================
+
+Uncertainty is 30 ps for setup and 10 ps for hold, in both modes. Setup is
+signed off at the slow corner and hold at the slow and fast corners, with
+extracted parasitics and 5% on-chip variation; the SRAM macros have only a
+typical view and get 10%.
+
+rst_n and ring_rst_n are asynchronous active-low inputs, each synchronised
+by two flops in its own domain. The scan flops of this kit have no reset
+pin, so every flop has a synchronous reset or none (snapshot and staging
+data). The core reset goes through two more pipeline flops to every
+partition and to the top's own logic, so all leave reset on one edge. In
+test_mode both synchronisers are bypassed so that scan controls the resets.
+
+The modes are func and shift (scan shift at 100 MHz on both clocks, with
+scan_en and test_mode set by case analysis). Clock gates are the kit's
+ICGx1 behind a wrapper, one per stage group, with scan_en on the test
+enable.
+
+The crossings are: the commit request (ring to core) and acknowledge (core
+to ring), each through a two-flop synchroniser; the snapshot buffers, the
+select bit and the invalidate flags, which are held stable while the request
+is high and are read by the core only after it has seen the request; and the
+two reset inputs.
+
+Scan
+----
+
+Full scan. Each partition declares four chains in its RTL; the top has four
+chains in the core domain and four in the ring domain. Each chain stays in
+one partition and one clock domain and holds at most 1,000 flops. The top
+brings every chain to its own scan_in and scan_out bit.
+
+Floorplan
+---------
+
+The top is about 2.5 times as wide as tall. From west to east: the top's own
+logic, bank column A (u_bank0 north, u_bank1 south, MX), the filter, and
+bank column B (u_bank2 MY north, u_bank3 R180 south), so every bank faces the
+filter with its pin edge. Channels between partitions are at most 12 um.
+Requests and both fill ports are on the west edge, results on the east
+edge, the ring on the north edge and scan on the south edge. Partitions
+route up to M5; the top runs its fill and result buses over them on M6 and
+M7.
+
+In a bank (R0, pin edge east), the luma data macro stands on the west edge
+mirrored so that its pins face east, the chroma data macro on the east
+edge in the corner away from the bank's pins, pins facing west, and the two
+tag macros on the north edge between them, pins toward the compare logic.
+The decoder and the texel select fill the middle, so the 128-bit and
+256-bit buses end in logic and not in a channel between two pin edges.
+Each macro has a placement keep-out in front of its pin edge, deepest in
+front of the chroma data macro's write pins, and a thin halo elsewhere. The
+compare logic beside the tag macros is placed at lower density, to leave
+room for a later change there.
+
+Sizes:
+
+* Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68). At about
+  0.13 um2 a cell, 20,000 cells take about 2,600 um2, so 50% utilization
+  needs about 12,000 um2. The 84 um luma data macro and two row margins set
+  a height of about 93 um, hence a width of about 130 um.
+* Filter: 20,000 cells at 58% need about 4,500 um2; at the banks' column
+  height of about 196 um that is about 23 um wide.
+* Top: two banks and a channel make about 200 um of height, so the 2.5:1
+  outline is about 500 um wide and the west strip takes what the columns
+  leave.
+
+These sizes are corrected from the first synthesis (runs/, cell counts).
+
+Power grid
+----------
+
+Each partition has M1 and M2 followpins and M5 vertical straps, which also
+cross the macros' M4 supply stripes; its supply pins are the M5 straps. The
+top adds M6 horizontal straps over everything, landing on the partitions'
+M5 straps, M7 vertical straps and wide M8 and M9 straps. Sign-off feeds the
+top along its M9 straps under 16 um bump pads on a 50 um grid. The 3% static
+drop is shared as 2.5% for the top and 0.5% for each partition. Each data
+macro takes 6 mW and each tag macro 2 mW on top of its Liberty figure.
+
+Clock tree
+----------
+
+Each partition builds its own tree. The SRAM clock pins hang on the register
+tree and are clocked about 50 ps before the register leaves, from an earlier
+point of the tree. Every macro input needs 50 ps of hold (55 ps derated), so
+an early macro clock takes that from the data path instead of from hold
+buffers in front of the densest pin edge; a late macro clock would add to
+it. Setup into the macros loses the same 50 ps, which the paths from
+registers into macro inputs can spare; the tag-to-data path has a macro at
+each end and is unchanged. The budgets at the slow corner are 30 ps of skew
+inside a level (the macro offset is the one listed exception), 50 ps across
+levels in flat timing, and 300 ps of insertion delay. Clock trees use RVT
+and LVT cells.
+
+Late change
+-----------
+
+The later change makes each tag way store the surface's qsel in its spare
+bit on fill; a lookup then hits only if that bit equals lkp_qsel. A way
+whose tag matches with the other select is taken as the victim, so one
+block never sits in both ways. Blocks that are not looked up between two
+reallocations of a surface still need an invalidate command, because their
+select bit cannot tell two reallocations with the same table apart.

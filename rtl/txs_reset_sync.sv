@@ -1,0 +1,20 @@
+// Reset synchroniser: assertion and release both take two clock edges.
+// In test mode the raw input is used, so that scan controls the reset.
+module txs_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule
