@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault that a case showed, with the fix that the
+specification now carries and the test or run that covers it. Rows R2-1 to
+R2-5 come from a second reading of the plan and the requirements, in which
+nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A request offered just before the first held edge is taken while the
+       request register is held and is lost; the held result register shows
+       one sample at every held edge, and back-pressure stops nothing.
+     - high
+     - Two-entry request buffer with a registered req_ready outside the held
+       group; four-entry result buffer on the free-running clock whose full
+       flag (stall_full) is a fifth hold input.
+     - Bench runs with misses under streaming traffic and random res_ready
+       back-pressure; the scoreboard checks every sample once and in order.
+   * - DR-02
+     - The global hold path came to about 1,025 ps with derate, uncertainty
+       and skew.
+     - high
+     - The OR sits at each partition's hold_ pins, the stage clock gates sit
+       beside their flops; 800 ps, 840 ps derated, against 920 ps.
+     - Flat timing of the hold_ paths at the first top placement and in
+       every sign-off run after routing.
+   * - DR-03
+     - Writing the victim way without a mask overwrites the other way with
+       another set's entry or zeros.
+     - high
+     - Allocation reads the missing set again, writes the merged word, then
+       reads the waiting lookup's set again.
+     - Bench: a miss into a set with both ways valid followed by a hit on
+       the surviving way, and an eviction sequence on one set.
+   * - DR-04
+     - The macros' read ports do not hold through a hold, so held texels and
+       tag words become unknown.
+     - medium
+     - While held, every macro not being written reads its waiting address
+       on every edge; the project's macro models keep the read port unknown
+       after an edge without a read.
+     - Bench: a miss held for 20 or more cycles in one bank; the four-state
+       simulation.
+   * - DR-05
+     - Tag valid bits power up unknown, and a reset during a miss leaves an
+       allocated way valid over the old block's data.
+     - high
+     - A tag sweep after every core reset, on commit-invalidate and on a
+       window change; the memory side is reset with the core.
+     - Bench: a core reset in the middle of a miss, then a request for the
+       same block; the four-state simulation from unknown memories.
+   * - DR-06
+     - With a toggle handshake a reset of either side commits reset values
+       or stale staging, and writes after a commit tear the copy.
+     - high
+     - Snapshot registers without reset, a four-phase handshake resetting
+       to 0 on both sides, and a pending commit.
+     - Bench: each reset alone in each cycle of the handshake, and a write
+       that follows a commit while a miss holds the drain.
+   * - DR-07
+     - Chroma planes in different windows alias in the 21-bit chroma tags.
+     - high
+     - One chroma window for the unit and a tag sweep when it changes.
+     - Bench: two descriptors with equal chroma offsets return their own
+       colours, and a window change between samples.
+   * - DR-08
+     - Six lanes cannot decode a block in 8/6 cycles.
+     - medium
+     - DECODER_LANES is 2, 4 or 8.
+     - Bench: cycles from each fill beat to the result against the
+       specification's decode times.
+   * - DR-09
+     - At about 2.5 W/mm2 a point feed per bump drops about 4% at the top.
+     - medium
+     - Wide M8 and M9 straps, feeds along the straps under 16 um pads, the
+       3% shared as 2.5% for the top and 0.5% for each partition.
+     - Sign-off ir check at each level (not yet run).
+   * - DR-10
+     - Each of a bank's 528 macro inputs needs 55 ps of hold at the fast
+       corner, which would crowd 1,000 to 2,600 hold buffers in front of the
+       densest pin band.
+     - medium
+     - Macro clock offset from the register tree (made early by R2-4), and a
+       keep-out in front of that pin band sized for the buffers left.
+     - Hold buffer count per bank after repair, in the run records (not yet
+       run).
+   * - DR-11
+     - A bank's tex_ flop into the filter's gather flop is 20 to 28 ps short
+       of hold at the fast corner on about 390 bits.
+     - medium
+     - Every partition input carries a minimum input delay of about 65 ps.
+     - Partition constraints from the first run; flat hold timing across the
+       hierarchy (not yet run).
+   * - R2-1
+     - A second commit during a long drain only set a pending bit; later
+       writes then changed staging, and the pending commit carried a mix of
+       old and new fields.
+     - high
+     - Two snapshot buffers: a commit during a transfer copies staging into
+       the other buffer at once, and a later commit replaces that copy.
+     - Bench: commit run with a held drain, a second commit and later
+       writes.
+   * - R2-2
+     - A core reset while the ring holds its request high deadlocks: each
+       side waits for the other to be idle.
+     - high
+     - The core serves a request that is high after its reset; only the
+       ring waits for idle.
+     - Bench: core reset alone in each cycle of the handshake.
+   * - R2-3
+     - A ring reset during the core's drain lets the old acknowledge
+       complete a new commit, which is then lost.
+     - high
+     - The core watches the synchronised request while it drains and drops
+       the commit if it falls.
+     - Bench: ring reset alone during a drain, then a new commit.
+   * - R2-4
+     - Clocking the macros 50 ps after the registers adds 50 ps to the hold
+       needed at every macro input.
+     - medium
+     - The macros are clocked about 50 ps before the register leaves, from
+       an earlier point of the tree.
+     - Clock tree stage and the hold buffer count per bank (not yet built).
+   * - R2-5
+     - With the later change, a block filled into both ways with different
+       table selects returns stale texels after a second reallocation.
+     - medium
+     - The later change takes a way whose tag matches with the other select
+       as the victim; blocks not looked up between two reallocations still
+       need an invalidate.
+     - Not built yet; a directed case joins the bench with the change.
