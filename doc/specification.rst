@@ -151,7 +151,8 @@ t0 to t3 at positions 0 to 3:
    h1 = t2 * (256 - wx) + t3 * wx
    value = (h0 * (256 - wy) + h1 * wy + 32768) >> 16
 
-The colour conversion takes ``d = (Y - off0, Cb - off1, Cr - off2)`` as
+The matrix ports are registered on entry to the filter. The colour
+conversion takes ``d = (Y - off0, Cb - off1, Cr - off2)`` as
 9-bit signed values, and for each output r (R, G, B):
 
 ::
@@ -172,10 +173,13 @@ hit with no hold, each edge loads these registers:
 Edge  Level    Registers loaded
 ====  =======  ==========================================================
 0     top      request register
-1     top      descriptor read, texel coordinates after wrap and clamp,
-                weights, tile coordinates, first half of the pitch products
-2     top      tile indices and bank steering into the lookup registers
-                (lkp_), side data of the sample
+1     top      descriptor read; per plane the tile rows and columns of the
+                footprint after wrap and clamp, sorted by block parity, the
+                low three bits of each texel coordinate, base, pitch and
+                three times the pitch; weights, tag and qsel
+2     top      tile indices (base + ty * pitch + tx, two bits of ty at a
+                time) and bank steering into the lookup registers (lkp_),
+                side data of the sample
 3     bank     tag SRAMs read, lookup in the tag stage
 4     bank     tag compare and way select done, data SRAMs read, miss flags
 5     bank     texel select into tex_luma and tex_chroma
@@ -245,8 +249,10 @@ Victims
 ~~~~~~~
 
 Each set has a not-recently-used bit in flops, naming the way to evict
-next. A hit on way w sets it to 1-w; an allocation into way w sets it to
-1-w. The victim is way 0 if way 0 is invalid, else way 1 if way 1 is
+next. A hit on way w sets it to 1-w (written one edge after the compare,
+from the data stage, which changes no victim choice because the next
+allocation reads the bit at least two edges later); an allocation into way
+w sets it to 1-w. The victim is way 0 if way 0 is invalid, else way 1 if way 1 is
 invalid, else the way that the bit names. Reset and every sweep clear the
 bits to 0.
 
@@ -302,9 +308,13 @@ chroma pair, both blocks flat       1
 chroma pair, either block full      16 / DECODER_LANES
 ==================================  ============================
 
-A lane does one four-point inverse transform a cycle, with its dequantize
-step for a row pass; the rows of a block must finish before its columns,
-so DECODER_LANES is 2, 4 or 8. The planned value is 4.
+Each beat is unpacked and dequantized as it is loaded into its beat
+register (every step is 1, 3, 5 or 7 times a power of two, so this is a
+shift and an add), which keeps the multiply off the path into the data SRAM.
+A lane does one four-point inverse transform a cycle; the rows of a block
+must finish before its columns, so DECODER_LANES is 2, 4 or 8. A beat that
+waits for the decoder starts at the edge that stores the previous block,
+and its decode time counts from there.
 
 At the edge that stores the decoded block, the bank writes it to the data
 SRAM at {set, victim way}, keeps it in a bypass register for the waiting
@@ -319,12 +329,15 @@ res_ready is high.
 Tag sweep
 ~~~~~~~~~
 
-Tags power up unknown. After every core reset, on lkp_sweep, each bank
-writes all 128 luma and all 32 chroma sets with both ways invalid, one set
-a cycle (128 cycles), and clears its not-recently-used bits; miss_sweep is
-high throughout. The top pulses lkp_sweep when it applies a
-commit-invalidate, or a commit whose chroma window differs from the one in
-use, and keeps req_ready low while any bank sweeps.
+Tags power up unknown. After every core reset, and on lkp_sweep, each
+bank writes all 128 luma and all 32 chroma sets with both ways invalid, one
+set a cycle (128 cycles), and clears its not-recently-used bits; miss_sweep
+is high throughout. After reset the writes take the first 128 edges out of
+reset; after lkp_sweep, miss_sweep rises at the edge that samples the pulse
+and the writes take the next 128 edges. The top pulses lkp_sweep when it
+applies a commit-invalidate, or a commit whose chroma window differs from
+the one in use, and keeps req_ready low while any bank sweeps and on the two
+edges around the pulse.
 
 Result buffer and back-pressure
 -------------------------------
