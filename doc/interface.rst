@@ -282,7 +282,7 @@ smp_chroma_wy      in   8      vertical chroma weight
 mat_coef           in   108    coefficient 3r+c in [12(3r+c)+11:12(3r+c)]
 mat_offset         in   24     offsets of Y, Cb, Cr in bytes 0, 1, 2
 res_ready          in   1      from the top port
-res_valid          out  1      to the top port (gated by reset)
+res_valid          out  1      to the top port (ANDed there with reset)
 res_data           out  32     to the top port
 stall_full         out  1      the result buffer holds the pipeline
 =================  ===  =====  ===============================================

@@ -420,7 +420,9 @@ by two flops in its own domain. The scan flops of this kit have no reset
 pin, so every flop has a synchronous reset or none (snapshot and staging
 data). The core reset goes through two more pipeline flops to every
 partition and to the top's own logic, so all leave reset on one edge. In
-test_mode both synchronisers are bypassed so that scan controls the resets.
+test_mode the raw inputs also assert the resets directly, so that the tester
+controls them; the gating is an AND with an OR, since a mux can be built
+with a consensus term that would leave the raw input live in func mode.
 
 The modes are func and shift (scan shift at 100 MHz on both clocks, with
 scan_en and test_mode set by case analysis). Clock gates are the kit's

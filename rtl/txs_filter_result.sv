@@ -23,7 +23,7 @@ module txs_filter_result (
   logic             read;
 
   // Port handshake
-  assign res_valid = entry_valid[0] && rst_n;
+  assign res_valid = entry_valid[0];
 
   assign read = res_valid && res_ready;
 

@@ -37,6 +37,7 @@ module txs_top (
   logic                core_reset_sync_n;
   logic                core_reset_stage;
   logic                core_rst_n;
+  logic                filter_res_valid;
   logic                ring_logic_rst_n;
 
   logic                hold;
@@ -361,10 +362,13 @@ module txs_top (
     .mat_coef      (mat_coef),
     .mat_offset    (mat_offset),
     .res_ready     (res_ready),
-    .res_valid     (res_valid),
+    .res_valid     (filter_res_valid),
     .res_data      (res_data),
     .stall_full    (stall_full)
   );
+
+  // No result is offered while the core is in reset
+  assign res_valid = filter_res_valid & core_rst_n;
 
   // The top's own chains
   assign scan_out[27:20] = 8'd0;
