@@ -312,7 +312,9 @@ Each beat is unpacked and dequantized as it is loaded into its beat
 register (every step is 1, 3, 5 or 7 times a power of two, so this is a
 shift and an add), which keeps the multiply off the path into the data SRAM.
 A lane does one four-point inverse transform a cycle; the rows of a block
-must finish before its columns, so DECODER_LANES is 2, 4 or 8. A beat that
+must finish before its columns, so DECODER_LANES is 2, 4 or 8. The design
+uses 8, which brings the bank nearest its planned size (runs/, synthesis
+record); a full luma block then takes one cycle and a full pair two. A beat that
 waits for the decoder starts at the edge that stores the previous block,
 and its decode time counts from there.
 

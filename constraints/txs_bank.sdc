@@ -1,0 +1,93 @@
+# Cache bank partition (times in ps, loads in fF)
+
+# Mode
+# The shift file sets this before it reads us; the layout flow reads us alone.
+if {![info exists ::shift_mode]} { set ::shift_mode 0 }
+
+# Core clock
+set core_period [expr {$::shift_mode ? 10000 : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way,
+# on their checks as well as their delays.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+
+# Boundary drivers and loads
+# A view-writing session sets ::skip_port_drivers, since the timing model
+# would count the driver of the clock port into every arc.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Port budgets
+#
+# Each path across the boundary gets one cycle of 1000 less 30 of
+# uncertainty and 50 of skew across levels, shared as below. The sender's
+# flop and its output buffer take 100, a wire across the top with its
+# repeaters 250, a channel of at most 12 um 50.
+#
+#   hold_      100 flag flop + 250 top wire + 50 skew            in   400
+#              leaves 570 for the OR at the pins, its fan-out to
+#              the stage gates (300) and the gates' setup (150)
+#   miss_hold  250 top wire + 300 OR and fan-out + 150 gate      out  750
+#              setup + 50 skew, leaving 220 for the flag flop
+#   lkp_       100 top lookup flop + 250 across a bank column    in   400
+#              + 50 skew, leaving 570 for the tag address mux,
+#              the macro's setup (55) and its early clock (50)
+#   fill_      100 top beat register + 250 top wire + 50 skew    in   400
+#   rst_n      100 top reset pipeline flop + 250 + 50            in   400
+#   miss_,     250 top wire + 250 fill arbiter select + 50       out  600
+#   fill_*addr setup + 50 skew
+#   tex_       50 channel + 470 filter gather (OR of four        out  570
+#              banks, gate and setup) + 50 skew, leaving 400
+#   scan_en,   400 top port budget + 250 top wire                in   650
+#   scan_in
+#   scan_out   250 top wire + 450 top port budget                out  700
+#
+# Every input may also change 65 ahead of our own mean clock edge, which
+# covers the skew across levels and the clock OCV at FF, so each partition
+# pads its own inputs for hold.
+set early_input -65
+
+# Global hold
+set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
+set_input_delay {*}$core -min $early_input [get_ports {hold_miss* hold_stall}]
+set_output_delay {*}$core -max 750 [get_ports miss_hold]
+set_output_delay {*}$core -min 0 [get_ports miss_hold]
+
+# Lookup
+set_input_delay {*}$core -max 400 [get_ports {lkp_*}]
+set_input_delay {*}$core -min $early_input [get_ports {lkp_*}]
+
+# Fill beats and fill requests
+set_input_delay {*}$core -max 400 [get_ports {fill_valid fill_plane fill_data*}]
+set_input_delay {*}$core -min $early_input [get_ports {fill_valid fill_plane fill_data*}]
+set_output_delay {*}$core -max 600 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
+set_output_delay {*}$core -min 0 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
+
+# Texels
+set_output_delay {*}$core -max 570 [get_ports {tex_*}]
+set_output_delay {*}$core -min 0 [get_ports {tex_*}]
+
+# Reset
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min $early_input [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min $early_input [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,86 @@
+# Filter partition (times in ps, loads in fF)
+
+# Mode
+# The shift file sets this before it reads us; the layout flow reads us alone.
+if {![info exists ::shift_mode]} { set ::shift_mode 0 }
+
+# Core clock
+set core_period [expr {$::shift_mode ? 10000 : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Boundary drivers and loads
+# A view-writing session sets ::skip_port_drivers, since the timing model
+# would count the driver of the clock port into every arc.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Port budgets
+#
+# Each path across the boundary gets one cycle of 1000 less 30 of
+# uncertainty and 50 of skew across levels, shared as below. The sender's
+# flop and its output buffer take 100, a wire across the whole top with its
+# repeaters 250, and one across a single bank column (about 155 um with the
+# channels, as from the west strip to us or from us to the east edge) 150.
+#
+#   hold_       100 flag flop + 250 top wire + 50 skew           in   400
+#               leaves 570 for the OR at the pins, its fan-out to
+#               the stage gates (300) and the gates' setup (150)
+#   stall_full  250 top wire + 300 OR and fan-out + 150 gate     out  750
+#               setup + 50 skew, leaving 220 for the flag flop
+#   tex_        400 bank texel flop and output + 50 channel      in   500
+#               + 50 skew, leaving 470 for the OR of four banks
+#   smp_, mat_  100 top flop + 150 across bank column A + 50     in   300
+#   rst_n       100 top reset pipeline flop + 150 + 50           in   300
+#   res_ready   400 top port budget + 150 across column B        in   550
+#   res_valid,  150 across column B + 450 top port budget        out  600
+#   res_data    (rst_n to res_valid, which the reset gates,
+#               keeps 70 for the gate and the pin buffers)
+#   scan_en,    400 top port budget + 250 top wire               in   650
+#   scan_in
+#   scan_out    250 top wire + 450 top port budget               out  700
+#
+# Every input may also change 65 ahead of our own mean clock edge, which
+# covers the skew across levels and the clock OCV at FF, so each partition
+# pads its own inputs for hold.
+set early_input -65
+
+# Global hold
+set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
+set_input_delay {*}$core -min $early_input [get_ports {hold_miss* hold_stall}]
+set_output_delay {*}$core -max 750 [get_ports stall_full]
+set_output_delay {*}$core -min 0 [get_ports stall_full]
+
+# Texels
+set_input_delay {*}$core -max 500 [get_ports {tex_*}]
+set_input_delay {*}$core -min $early_input [get_ports {tex_*}]
+
+# Sample side data and matrix
+set_input_delay {*}$core -max 300 [get_ports {smp_* mat_*}]
+set_input_delay {*}$core -min $early_input [get_ports {smp_* mat_*}]
+
+# Result
+set_input_delay {*}$core -max 550 [get_ports res_ready]
+set_input_delay {*}$core -min $early_input [get_ports res_ready]
+set_output_delay {*}$core -max 600 [get_ports {res_valid res_data*}]
+set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
+
+# Reset
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min $early_input [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min $early_input [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
