@@ -1,0 +1,40 @@
+# Equivalence of each synthesized netlist with its RTL, by eqcheck
+
+EQCHECK := eqcheck
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+
+# Clocks of each level
+# With two clocks the control rule is off: eqcheck then leaves glitches and
+# the crossings unchecked, which sign-off's crossings check covers.
+top_clocks := 'clk', 'ring_clk'
+eqcheck_clocks = $(if $(filter txs_top,$(1)),$(top_clocks),'clk')
+eqcheck_control = $(if $(filter txs_top,$(1)),off,on)
+
+.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS))
+ALL_TARGETS += eqcheck
+HELP_LINES += 'eqcheck' 'equivalence of every synthesized netlist with its RTL' 'eqcheck-LEVEL' 'equivalence of one level'
+
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real folder behind build/ with its inputs one folder below.
+# Only exit 0 is a proof; 2 is no answer, which fails here as well.
+define equivalence
+$(BUILD)/$(1)/eqcheck/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v FORCE
+	@$$(call content_stamp,$$@,$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/reference.v tools/eqcheck.yaml tools/eqcheck.mk,$(EQCHECK_VERSION))
+
+$(BUILD)/$(1)/eqcheck/verdict.txt: $(BUILD)/$(1)/eqcheck/inputs.sha256
+	rm -rf $(BUILD)/$(1)/eqcheck/in $(BUILD)/$(1)/eqcheck/verdict.txt && mkdir -p $(BUILD)/$(1)/eqcheck/in
+	cp -r $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes \
+	  $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$$(call eqcheck_clocks,$(1))|" -e "s|@CONTROL_RULE@|$$(call eqcheck_control,$(1))|" \
+	  -e "s|@LIBRARIES@|$$$$(sed "s/.*/'&'/" $(BUILD)/$(1)/synth/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
+	  tools/eqcheck.yaml > $(BUILD)/$(1)/eqcheck/job.yaml
+	cd $$$$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; grep -h 'Verdict' run.log; \
+	  if [ $$$$status -eq 0 ]; then grep -h 'Verdict' run.log > verdict.txt; else echo "eqcheck exit $$$$status"; exit 1; fi
+
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/verdict.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equivalence,$(level))))

@@ -1,0 +1,41 @@
+# Synthesis with gatesyn
+
+GATESYN := gatesyn
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LANE_COUNTS := 2 4 8
+
+.PHONY: synth lanes $(addprefix synth-,$(LEVELS))
+ALL_TARGETS += synth
+HELP_LINES += 'synth' 'synthesis of every level' 'synth-LEVEL' 'synthesis of one level' \
+  'lanes' 'txs_bank with DECODER_LANES = $(LANE_COUNTS), and their cell counts'
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# $(call synthesis,LEVEL,FOLDER,OVERRIDES)
+# The stamp holds the sources, the constraints, the script, the tool's
+# version and the overrides, so a change to any of them redoes the run.
+define synthesis
+$(2)/inputs.sha256: FORCE
+	@$$(call content_stamp,$$@,$$(call design_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/synth.mk,$(GATESYN_VERSION) $(3))
+
+$(2)/$(1).v: $(2)/inputs.sha256
+	printf '%s\n' $$(call design_files,$(1)) > $(2)/sources.txt
+	$(GATESYN) tools/synth.tcl $(1) $(2) $(2)/sources.txt $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(2)/synth.log >> $(2)/summary.txt
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(2)/synth.log || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level),$(BUILD)/$(level)/synth,)))
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+
+# Decoder lane trial
+# txs_bank with each lane count given at read time; the RTL keeps its own value.
+$(foreach count,$(LANE_COUNTS),$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank/lanes/$(count),DECODER_LANES=$(count))))
+
+lanes: $(foreach count,$(LANE_COUNTS),$(BUILD)/txs_bank/lanes/$(count)/txs_bank.v)
+	@printf '%-14s %7s %10s %10s  %s\n' DECODER_LANES cells area_um2 wns_ps 'estimate of the layout'
+	@for count in $(LANE_COUNTS); do \
+	  awk -v lanes=$$count '{ value[$$1] = $$2 } /^estimate / && match($$0, /the clock of [0-9]+ ps [^,;]*/) { estimate = substr($$0, RSTART, RLENGTH) } \
+	    END { printf "%-14s %7s %10s %10s  %s\n", lanes, value["cells"], value["area_um2"], value["wns_ps"], estimate }' \
+	    $(BUILD)/txs_bank/lanes/$$count/summary.txt; \
+	done
