@@ -195,6 +195,11 @@ stated. A transfer completed in the cycles between the fall of rst_n and
 the start of the internal reset is lost. After a core reset, req_ready
 rises once the tag sweep of 128 cycles has ended.
 
+At power-up both resets are asserted together, and rst_n must stay low
+until ring_rst_n is released. The ring's commit request is unknown until the
+ring reset has acted (its second or third ring_clk edge), and a core that
+left reset earlier could take it for a commit.
+
 A reset of one domain leaves the other domain's state intact. What it does
 to a commit in progress is given in the specification, section
 Configuration commit.

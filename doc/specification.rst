@@ -397,6 +397,11 @@ Resets of one domain:
   has copied is complete, and the ring waits for the acknowledge to fall
   before raising a new request.
 
+At power-up the ring's request flop holds an unknown value until the ring
+reset acts. The core cannot tell it from a request that stayed high through
+a core reset alone (which it must serve), so the power-up sequence keeps
+rst_n low until ring_rst_n is released (interface document, section Reset).
+
 The minimum lengths (interface document, section Reset) cover the two
 synchroniser stages and the reset pipeline of each domain, and a ring reset
 of four ring_clk cycles holds the request low for about 40 core cycles, far
