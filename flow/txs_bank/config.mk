@@ -1,0 +1,28 @@
+# Cache bank partition
+
+export DESIGN_NAME = txs_bank
+export MACROS = fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+# Outline, fixed from the first synthesis (runs/place_txs_bank.rst)
+export DIE_AREA = 0 0 118.80 93.96
+export CORE_AREA = 0.54 0.54 118.26 93.42
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 0.54 0.54
+export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MAX_ROUTING_LAYER = M5
+
+# Scan: four chains of the core clock, ordered from the pin edge
+export SCAN_CHAINS = clk:0:4
+export SCAN_ANCHOR_EDGE = right
+
+# Placement
+export PLACE_DENSITY = 0.62

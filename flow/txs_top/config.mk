@@ -1,0 +1,42 @@
+# Sampler top: own logic, ring node and the five partitions
+
+export DESIGN_NAME = txs_top
+export MACROS =
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+# Repair may use SLVT here: in RVT and LVT alone the scan enable misses the
+# partitions' budgets by up to 170 ps and the tile index sums by 60 ps
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The placed partitions' abstracts and timing views
+PARTITION_VIEWS = $(FLOW_COMMON)/../../build/$(1)/pnr/views
+export ADDITIONAL_LEFS += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part).lef)
+export SLOW_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_slow.lib)
+export FAST_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_fast.lib)
+export TYPICAL_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_typical.lib)
+
+# Outline: 2.5 times as wide as tall, the height set by a bank column
+# (runs/place_txs_top.rst)
+export DIE_AREA = 0 0 502.2 200.88
+export CORE_AREA = 0.54 0.54 501.66 200.34
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 0.54 0.54
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MAX_ROUTING_LAYER = M7
+
+# Scan: four chains in each clock domain, with their ports on the south edge.
+# The chains must not end on a crossing, such as a synchroniser's first stage.
+export SCAN_CHAINS = clk:20:4 ring_clk:24:4
+export SCAN_ANCHOR_EDGE = bottom
+export SCAN_ASYNC_PORTS = rst_n ring_rst_n
+
+# Placement
+export PLACE_DENSITY = 0.50

@@ -1,0 +1,20 @@
+# A placed partition as a block of the top: its abstract and the timing view
+# of the one corner in CORNERS. Each corner needs a session of its own, since
+# with several loaded every view gets the slow clock-to-output.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The port drivers stay out, or the view would count the clock port's driver
+# into every arc
+set ::skip_port_drivers 1
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(VIEW_DIR)
+write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
