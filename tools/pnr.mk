@@ -1,0 +1,183 @@
+# Layout through placement: the stock OpenROAD flow scripts run on laypnr,
+# with the synthesized netlist in place of the flow's own synthesis.
+#
+# Every step reruns when the content of its inputs changes (netlist, SDC,
+# flow settings, hooks and scripts, and for the top the partitions' views),
+# not their dates. Stages run with the flow's do- targets, which skip its own
+# rules by date.
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_VIEWER ?= openroad
+PNR_CORES ?= 4
+PNR_LEVELS := txs_bank txs_filter txs_top
+PNR_PARTITIONS := txs_bank txs_filter
+
+PNR_STAGES := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
+  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+  do-3_5_place_dp do-3_place do-3_place.sdc
+PNR_FLOORPLAN_STAGES := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+PNR_NETLIST_txs_bank ?= build/txs_bank/synth/txs_bank.v
+PNR_NETLIST_txs_filter ?= build/txs_filter/synth/txs_filter.v
+PNR_NETLIST_txs_top ?= build/txs_top/synth/txs_top.v
+PNR_SDC_txs_bank ?= constraints/txs_bank.sdc
+PNR_SDC_txs_filter ?= constraints/txs_filter.sdc
+PNR_SDC_txs_top ?= constraints/txs_top_func.sdc constraints/txs_top.sdc
+
+pnr_dir = build/$(1)/pnr
+pnr_sdc = build/$(1)/pnr/func.sdc
+pnr_results = build/$(1)/pnr/results/asap7/$(1)/base
+pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/pnr) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) $(2)
+
+# $(call pnr_stamp,STAMP,FILES) rewrites STAMP only when the content of FILES
+# changes
+pnr_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || { mv $(1).new $(1) && echo "$(1): inputs changed"; }; }
+
+# Placed partitions as blocks of the top: LEF and one timing view a corner
+PNR_VIEWS := $(foreach level,$(PNR_PARTITIONS),\
+  $(call pnr_dir,$(level))/views/$(level).lef \
+  $(call pnr_dir,$(level))/views/$(level)_slow.lib \
+  $(call pnr_dir,$(level))/views/$(level)_typical.lib \
+  $(call pnr_dir,$(level))/views/$(level)_fast.lib)
+
+.PHONY: FORCE
+FORCE:
+
+# Floorplan and placement of one level
+define PNR_LEVEL
+$(call pnr_dir,$(1))/inputs.sha: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) FORCE
+	@$$(call pnr_stamp,$$@,$(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) flow/export.tcl \
+	  $$(sort $$(wildcard flow/$(1)/* flow/common/*)) tools/pnr.mk \
+	  $(if $(filter txs_top,$(1)),$$(sort $$(wildcard $(PNR_VIEWS)))))
+
+$(call pnr_dir,$(1))/place.done: $(call pnr_dir,$(1))/inputs.sha
+	rm -rf $(call pnr_dir,$(1))/results $(call pnr_dir,$(1))/logs $(call pnr_dir,$(1))/reports
+	mkdir -p $(call pnr_results,$(1))
+	cp $(PNR_NETLIST_$(1)) $(call pnr_results,$(1))/1_2_yosys.v
+	cat $(PNR_SDC_$(1)) > $(call pnr_sdc,$(1))
+	cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	$(call pnr_flow,$(1),$(PNR_STAGES))
+	EXPORT_STEM=$(abspath $(call pnr_results,$(1)))/3_place \
+	  $(PNR_EXE) -exit -no_splash flow/export.tcl > $(call pnr_dir,$(1))/export.log 2>&1
+	touch $$@
+
+.PHONY: place-$(1) floorplan-$(1)
+place-$(1): $(call pnr_dir,$(1))/place.done
+
+# Floorplan alone, for a quick look; always runs
+floorplan-$(1): $(call pnr_dir,$(1))/inputs.sha
+	mkdir -p $(call pnr_results,$(1))
+	cp $(PNR_NETLIST_$(1)) $(call pnr_results,$(1))/1_2_yosys.v
+	cat $(PNR_SDC_$(1)) > $(call pnr_sdc,$(1))
+	cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	$(call pnr_flow,$(1),$(PNR_FLOORPLAN_STAGES))
+	EXPORT_STEM=$(abspath $(call pnr_results,$(1)))/2_floorplan \
+	  $(PNR_EXE) -exit -no_splash flow/export.tcl > $(call pnr_dir,$(1))/export.log 2>&1
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call PNR_LEVEL,$(level))))
+
+# Views of a placed partition, each corner in a session of its own
+define PNR_VIEW
+$(call pnr_dir,$(1))/views/inputs.sha: $(call pnr_dir,$(1))/place.done FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/inputs.sha flow/write_views.tcl)
+
+$(call pnr_dir,$(1))/views/$(1).lef $(call pnr_dir,$(1))/views/$(1)_slow.lib \
+  $(call pnr_dir,$(1))/views/$(1)_typical.lib $(call pnr_dir,$(1))/views/$(1)_fast.lib &: \
+  $(call pnr_dir,$(1))/views/inputs.sha
+	$(foreach corner,slow typical fast,$(call pnr_flow,$(1),run RUN_SCRIPT=$(abspath flow/write_views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(abspath $(call pnr_sdc,$(1))) \
+	  VIEW_DIR=$(abspath $(call pnr_dir,$(1))/views)) > /dev/null &&) true
+endef
+
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call PNR_VIEW,$(level))))
+
+$(call pnr_dir,txs_top)/inputs.sha: $(PNR_VIEWS)
+
+# Floorplan and scan checks on the placed DEF, and pictures
+PNR_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PNR_CELL_LEFS = $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+PNR_LEFS_txs_bank = $(PNR_CELL_LEFS) \
+  $(foreach macro,fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256,$(PNR_LEF_DIR)/$(macro).lef)
+PNR_LEFS_txs_filter = $(PNR_CELL_LEFS)
+PNR_LEFS_txs_top = $(PNR_CELL_LEFS) $(foreach level,$(PNR_PARTITIONS),$(call pnr_dir,$(level))/views/$(level).lef)
+
+# About 0.2 um a pixel, the coarsest at which the viewer still draws cells
+PNR_PICTURE_PIXELS_txs_bank = 600
+PNR_PICTURE_PIXELS_txs_filter = 950
+PNR_PICTURE_PIXELS_txs_top = 2100
+
+define PNR_CHECK
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(call pnr_dir,$(1))/place.done
+	python3 flow/check_floorplan.py $(1) flow/$(1)/config.mk $(call pnr_results,$(1))/3_place.def \
+	  $(PNR_LEFS_$(1))
+
+$(call pnr_dir,$(1))/picture.sha: $(call pnr_dir,$(1))/place.done FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/inputs.sha flow/picture.tcl)
+
+runs/place_$(1).png: $(call pnr_dir,$(1))/picture.sha
+	PICTURE_LEFS="$(PNR_LEFS_$(1))" PICTURE_DEF=$(call pnr_results,$(1))/3_place.def \
+	  PICTURE_PNG=$$@ PICTURE_PIXELS=$(PNR_PICTURE_PIXELS_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEWER) -exit -no_splash flow/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call PNR_CHECK,$(level))))
+
+# Trial global route of a placed level, for its congestion
+define PNR_CONGESTION
+.PHONY: congestion-$(1)
+congestion-$(1): $(call pnr_dir,$(1))/place.done
+	$(call pnr_flow,$(1),run RUN_SCRIPT=$(abspath flow/route_estimate.tcl) RUN_LOG_NAME_STEM=congestion) \
+	  > $(call pnr_dir,$(1))/congestion.log 2>&1
+	@grep -h 'GRT-9010\|GRT-0115\|overflow' $(call pnr_dir,$(1))/congestion.log || true
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call PNR_CONGESTION,$(level))))
+
+.PHONY: check-floorplan check-floorplan-bad pictures congestion
+check-floorplan: $(foreach level,$(PNR_LEVELS),check-floorplan-$(level))
+pictures: $(foreach level,$(PNR_LEVELS),runs/place_$(level).png)
+congestion: $(foreach level,$(PNR_LEVELS),congestion-$(level))
+
+# The check must fail, and not for want of inputs, on a bank with the faults
+# that tests/cases/check_floorplan_bad describes
+check-floorplan-bad:
+	@python3 flow/check_floorplan.py txs_bank tests/cases/check_floorplan_bad/config.mk \
+	  tests/cases/check_floorplan_bad/placed.def $(PNR_LEFS_txs_bank); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check_floorplan failed the bad floorplan, as it should"; \
+	else echo "check_floorplan ended with $$status on the bad floorplan, not 1"; exit 1; fi
+
+# Flat timing of the global hold paths at the first top placement
+PNR_FLAT := $(call pnr_dir,txs_top)/flat
+PNR_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PNR_FLAT_LIBS = $(foreach flavour,RVT LVT SLVT,$(sort $(wildcard $(PNR_LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*))) \
+  $(foreach macro,fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256,$(PNR_LIB_DIR)/$(macro).lib)
+pnr_flat = FLAT_LIBS="$(PNR_FLAT_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_DIR=$(PNR_FLAT) \
+  $(PNR_EXE) -exit -no_splash flow/txs_top/flat_timing.tcl
+
+$(PNR_FLAT)/inputs.sha: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/place.done) FORCE
+	@$(call pnr_stamp,$@,$(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/inputs.sha) \
+	  flow/txs_top/flat_timing.tcl)
+
+$(PNR_FLAT)/hold_paths.rpt: $(PNR_FLAT)/inputs.sha
+	$(foreach level,$(PNR_LEVELS),FLAT_STEP=spef FLAT_ODB=$(call pnr_results,$(level))/3_place.odb \
+	  FLAT_SDC=$(call pnr_sdc,$(level)) FLAT_SPEF=$(PNR_FLAT)/$(level).spef $(pnr_flat) \
+	  > $(PNR_FLAT)/$(level).spef.log 2>&1 &&) true
+	FLAT_STEP=time FLAT_SDC=$(call pnr_sdc,txs_top) \
+	  FLAT_NETLISTS="$(foreach level,$(PNR_LEVELS),$(call pnr_results,$(level))/3_place.v)" \
+	  $(pnr_flat) > $@.log 2>&1
+	grep -v '^\[INFO' $@.log > $@
+
+.PHONY: flat-hold place views layout
+flat-hold: $(PNR_FLAT)/hold_paths.rpt
+place: $(foreach level,$(PNR_LEVELS),place-$(level))
+views: $(PNR_VIEWS)
+layout: place check-floorplan check-floorplan-bad flat-hold pictures
