@@ -51,3 +51,48 @@ help:
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
+
+# Placed-design check: legal macros and connected supplies
+PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+check_placed = CHECK_LEFS="$(PLACED_LEFS)" CHECK_DEF=$(1) openroad -exit -no_splash flow/check_placed.tcl
+
+.PHONY: check-placed-txs_bank check-placed-txs_filter check-placed-bad
+check-placed-txs_bank check-placed-txs_filter: check-placed-%: place-%
+	$(call check_placed,$(call placed_def,$*)) > $(BUILD)/$*/pnr/check_placed.log 2>&1 || { grep FAULT $(BUILD)/$*/pnr/check_placed.log; exit 1; }
+	@tail -n 1 $(BUILD)/$*/pnr/check_placed.log
+
+# The check must fail on the bank's DEF edited by tests/cases/check_placed_bad.sed
+check-placed-bad: place-txs_bank
+	sed -f tests/cases/check_placed_bad.sed $(call placed_def,txs_bank) > $(BUILD)/txs_bank/pnr/check_placed_bad.def
+	@$(call check_placed,$(BUILD)/txs_bank/pnr/check_placed_bad.def) > $(BUILD)/txs_bank/pnr/check_placed_bad.log 2>&1; \
+	status=$$?; grep -c FAULT $(BUILD)/txs_bank/pnr/check_placed_bad.log | sed 's/^/faults found: /'; \
+	if [ $$status -eq 1 ] && grep -q 'overlaps' $(BUILD)/txs_bank/pnr/check_placed_bad.log && \
+	  grep -q 'not on a GROUND net' $(BUILD)/txs_bank/pnr/check_placed_bad.log; then \
+	  echo "check_placed failed the bad bank, as it should"; \
+	else echo "check_placed ended with $$status on the bad bank without both faults"; exit 1; fi
+
+# Landing check
+# Bench, coverage and mutants on the RTL; the bank and the filter through
+# placement with their floorplan, placement and equivalence checks; the
+# constraints of every level by early sign-off.
+CI_JOBS ?= 4
+.PHONY: ci ci-bench ci-mutants ci-layout ci-early
+ci: tools-present ci-bench ci-mutants ci-layout ci-early
+
+ci-bench:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(CI_JOBS) \
+	  --out $(BUILD)/signoff/ci-bench-$(level) &&) true
+	$(MAKE) --no-print-directory sim-xcheck
+
+ci-mutants:
+	signoff run signoff/txs_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ci-mutants
+
+ci-layout: check-floorplan-txs_bank check-floorplan-txs_filter check-floorplan-bad \
+  check-placed-txs_bank check-placed-txs_filter check-placed-bad eqcheck-placed-txs_bank
+
+ci-early: place-txs_bank place-txs_filter synth-txs_top
+	signoff run signoff/txs_bank.toml --early $(call placed_def,txs_bank) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_bank
+	signoff run signoff/txs_filter.toml --early $(call placed_def,txs_filter) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_filter
+	signoff run signoff/txs_top.toml --early $(BUILD)/txs_top/synth/txs_top.v -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_top
