@@ -38,3 +38,27 @@ eqcheck-$(1): $(BUILD)/$(1)/eqcheck/verdict.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence,$(level))))
+
+# Equivalence of the placed bank with its RTL
+# The placed netlist has scan flops and stitched chains. Scan is held off,
+# and scan_out, which the RTL ties low, is taken off the reference and off a
+# copy of the netlist, as the chains drive it there.
+PLACED_EQ := $(BUILD)/txs_bank/eqcheck_placed
+PLACED_NETLIST := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/3_place.v
+
+.PHONY: eqcheck-placed-txs_bank
+HELP_LINES += 'eqcheck-placed-txs_bank' 'equivalence of the placed bank with its RTL'
+
+$(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
+	rm -rf $(PLACED_EQ) && mkdir -p $(PLACED_EQ)/in
+	gatesyn ref --top txs_bank $$(sed 's/^/--lib /' $(BUILD)/txs_bank/synth/libraries.txt) --remove-port scan_out \
+	  -o $(PLACED_EQ)/in/reference.v $(call design_files,txs_bank) > $(PLACED_EQ)/reference.log 2>&1
+	python3 flow/drop_port.py txs_bank scan_out $(PLACED_NETLIST) $(PLACED_EQ)/in/txs_bank.v
+	sed -e "s|in/@TOP@.v|in/txs_bank.v|" -e "s|@TOP@|txs_bank|g" -e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" \
+	  -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(BUILD)/txs_bank/synth/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
+	  -e "/^hints:/d" tools/eqcheck.yaml > $(PLACED_EQ)/job.yaml
+	cd $$(realpath $(PLACED_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; \
+	  if [ $$status -eq 0 ]; then grep -h 'Verdict' run.log > verdict.txt; else echo "eqcheck exit $$status"; exit 1; fi
+
+eqcheck-placed-txs_bank: $(PLACED_EQ)/verdict.txt
