@@ -26,10 +26,15 @@ top           txs_top                 1       the five partitions    clk,
                                                                      ring_clk
 ============  ======================  ======  =====================  =========
 
-The planned sizes are 20,000 cells for each bank and for the filter, and
-12,000 for the top's own logic, about 112,000 in all with 16 SRAM macros.
-The decoder lane count DECODER_LANES (2, 4 or 8) is the parameter that moves
-the bank's size. Each partition has one clock. The ring clock domain, the
+The sizes were first planned at 20,000 cells for each bank and for the
+filter and 12,000 for the top's own logic, about 112,000 in all. The first
+synthesis (runs/, synthesis record) gave about 14,200 cells for a bank with
+eight decoder lanes, 6,000 for the filter and 15,500 for the top's own logic
+(4,312 of its flops hold the configuration three times: staging, the two
+snapshot buffers and the core's copy), about 78,000 in all with the 16 SRAM
+macros. These are now the planned sizes. The decoder lane count
+DECODER_LANES (2, 4 or 8) is the parameter that moves the bank's size, and
+eight lanes bring it nearest the first plan. Each partition has one clock. The ring clock domain, the
 ring node and the only clock-domain crossings are in the top's own logic.
 
 Surfaces and blocks
@@ -473,19 +478,20 @@ front of the chroma data macro's write pins, and a thin halo elsewhere. The
 compare logic beside the tag macros is placed at lower density, to leave
 room for a later change there.
 
-Sizes:
+Sizes, from the first placement of each level (runs/, placement records):
 
-* Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68). At about
-  0.13 um2 a cell, 20,000 cells take about 2,600 um2, so 50% utilization
-  needs about 12,000 um2. The 84 um luma data macro and two row margins set
-  a height of about 93 um, hence a width of about 130 um.
-* Filter: 20,000 cells at 58% need about 4,500 um2; at the banks' column
-  height of about 196 um that is about 23 um wide.
+* Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68), and the placed
+  cells with taps, scan flops and repair buffers about 2,000 um2, so 50%
+  utilization needs about 10,900 um2 of core. The 84 um luma data macro
+  with 16 rows above and below it sets a core height of 92.88 um, hence a
+  core width of 117.72 um and a die of 118.80 x 93.96 um.
+* Filter: about 1,000 um2 of placed cells at 58% need about 1,750 um2 of
+  core. It spans the height of a bank column so that no channel beside it
+  exceeds 12 um, which leaves a column 10.31 um wide (die 10.31 x 190.08 um).
 * Top: two banks and a channel make about 200 um of height, so the 2.5:1
-  outline is about 500 um wide and the west strip takes what the columns
-  leave.
-
-These sizes are corrected from the first synthesis (runs/, cell counts).
+  outline is 502.2 x 200.88 um; the west strip takes the 224.8 um that the
+  columns leave. The channel on each side of the filter is 11.5 um and the
+  one between the two banks of a column 2.14 um.
 
 Power grid
 ----------
