@@ -26,24 +26,24 @@ nothing was run.
      - Two-entry request buffer with a registered req_ready outside the held
        group; four-entry result buffer on the free-running clock whose full
        flag (stall_full) is a fifth hold input.
-     - Bench runs with misses under streaming traffic and random res_ready
-       back-pressure; the scoreboard checks every sample once and in order.
+     - Bench run misses: streaming misses with random res_ready and
+       fill_req_ready; the scoreboard checks every sample once and in order.
    * - DR-02
      - The global hold path came to about 1,025 ps with derate, uncertainty
        and skew.
      - high
      - The OR sits at each partition's hold_ pins, the stage clock gates sit
        beside their flops; 800 ps, 840 ps derated, against 920 ps.
-     - Flat timing of the hold_ paths at the first top placement and in
-       every sign-off run after routing.
+     - Flat timing of the hold_ paths at the first top placement (+251.6 ps
+       worst, run place-1); after routing, the flat timing script.
    * - DR-03
      - Writing the victim way without a mask overwrites the other way with
        another set's entry or zeros.
      - high
      - Allocation reads the missing set again, writes the merged word, then
        reads the waiting lookup's set again.
-     - Bench: a miss into a set with both ways valid followed by a hit on
-       the surviving way, and an eviction sequence on one set.
+     - Bench run misses: directed and random evictions on one set, and a
+       hit on the surviving way after a miss into a full set.
    * - DR-04
      - The macros' read ports do not hold through a hold, so held texels and
        tag words become unknown.
@@ -51,36 +51,37 @@ nothing was run.
      - While held, every macro not being written reads its waiting address
        on every edge; the project's macro models keep the read port unknown
        after an edge without a read.
-     - Bench: a miss held for 20 or more cycles in one bank; the four-state
-       simulation.
+     - Bench run misses: fill delays of 20 to 60 cycles while the other
+       banks wait; the four-state reset check.
    * - DR-05
      - Tag valid bits power up unknown, and a reset during a miss leaves an
        allocated way valid over the old block's data.
      - high
      - A tag sweep after every core reset, on commit-invalidate and on a
        window change; the memory side is reset with the core.
-     - Bench: a core reset in the middle of a miss, then a request for the
-       same block; the four-state simulation from unknown memories.
+     - Bench run reset: a core reset in the middle of a miss, memory
+       rewritten, then the same block; the four-state reset check.
    * - DR-06
      - With a toggle handshake a reset of either side commits reset values
        or stale staging, and writes after a commit tear the copy.
      - high
      - Snapshot registers without reset, a four-phase handshake resetting
        to 0 on both sides, and a pending commit.
-     - Bench: each reset alone in each cycle of the handshake, and a write
-       that follows a commit while a miss holds the drain.
+     - Bench run handshake: a core reset at every core-cycle offset of a
+       commit, a ring reset at every ring offset, and a write after a commit
+       while a miss holds the drain.
    * - DR-07
      - Chroma planes in different windows alias in the 21-bit chroma tags.
      - high
      - One chroma window for the unit and a tag sweep when it changes.
-     - Bench: two descriptors with equal chroma offsets return their own
-       colours, and a window change between samples.
+     - Bench run window: descriptors with equal chroma offsets, window
+       changes quiet and under traffic, commit-invalidate.
    * - DR-08
      - Six lanes cannot decode a block in 8/6 cycles.
      - medium
      - DECODER_LANES is 2, 4 or 8.
-     - Bench: cycles from each fill beat to the result against the
-       specification's decode times.
+     - Bench run timing: cycles from each fill beat to the result for flat
+       and full luma and chroma fills.
    * - DR-09
      - At about 2.5 W/mm2 a point feed per bump drops about 4% at the top.
      - medium
@@ -101,8 +102,8 @@ nothing was run.
        of hold at the fast corner on about 390 bits.
      - medium
      - Every partition input carries a minimum input delay of about 65 ps.
-     - Partition constraints from the first run; flat hold timing across the
-       hierarchy (not yet run).
+     - Partition constraints (-65 ps minimum input delay) from the first
+       run; flat hold timing at the fast corner (not yet run).
    * - R2-1
      - A second commit during a long drain only set a pending bit; later
        writes then changed staging, and the pending commit carried a mix of
@@ -110,22 +111,24 @@ nothing was run.
      - high
      - Two snapshot buffers: a commit during a transfer copies staging into
        the other buffer at once, and a later commit replaces that copy.
-     - Bench: commit run with a held drain, a second commit and later
-       writes.
+     - Bench run commits: a drain held by res_ready, a second commit,
+       later writes, and a third commit replacing the second.
    * - R2-2
      - A core reset while the ring holds its request high deadlocks: each
        side waits for the other to be idle.
      - high
      - The core serves a request that is high after its reset; only the
        ring waits for idle.
-     - Bench: core reset alone in each cycle of the handshake.
+     - Bench runs handshake and commits: core resets of several lengths
+       while the ring holds its request.
    * - R2-3
      - A ring reset during the core's drain lets the old acknowledge
        complete a new commit, which is then lost.
      - high
      - The core watches the synchronised request while it drains and drops
        the commit if it falls.
-     - Bench: ring reset alone during a drain, then a new commit.
+     - Bench runs handshake and commits: ring reset during a blocked
+       drain, then a new commit with its own values.
    * - R2-4
      - Clocking the macros 50 ps after the registers adds 50 ps to the hold
        needed at every macro input.
