@@ -24,10 +24,10 @@ next work (signoff/pending lists what is open).
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz | placed setup WNS: bank +10.8 ps, filter +19.5 ps, top -1.9 ps | place-1 (runs/, commit 5e146dd) |
-| Hit latency | at most 13 cycles | 11 cycles | bench workload, sign-off bench run on 5e146dd |
-| Hit throughput | one sample a cycle | 100% | same |
-| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; early sign-off passes | signoff --early at 5e146dd |
-| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | in the top SDC; early sign-off passes | same |
+| Hit latency | at most 13 cycles | 11 cycles | bench workload in the sign-off bench run of CI on 33bc1ab |
+| Hit throughput | one sample a cycle | 100% | same run |
+| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; early sign-off passes at every level | CI on 33bc1ab |
+| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | in the top SDC; early sign-off passes | CI on 33bc1ab |
 | SLVT share | at most 25% | 0% at synthesis; after placement repair not yet measured | synth-1 |
 | Utilization | bank 50%, filter 58% | 49.9%, 58.3% | place-1 |
 | Channels between partitions | at most 12 um | 11.5 um | place-1 |
