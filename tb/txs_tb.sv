@@ -376,6 +376,7 @@ module txs_tb;
   logic [39:0] fill_log[$];
   int     fill_lat_min = 1;
   int     fill_lat_max = 4;
+  int     fill_lat_plan[$];
   int     fill_ready_pct = 100;
   int     res_ready_pct = 100;
   bit     res_force_low = 1'b0;
@@ -391,6 +392,16 @@ module txs_tb;
 
   bit     rr_hist[$];
   bit     rv_hist[$];
+
+  // Recent fill beats, for the decode schedule
+  typedef struct {
+    longint accepted;
+    int     bank;
+    bit     chroma;
+    int     cycles;
+  } beat_t;
+
+  beat_t  beat_log[$];
 
   // Core reset, in clk edges: rst_fall is the first edge that samples rst_n
   // low and rst_rise the first that samples it high again.
@@ -664,10 +675,25 @@ module txs_tb;
 
     job.req = r;
     job.data = fill_beat(r, mem_now, rand64());
-    job.due = e + urange(fill_lat_min, fill_lat_max);
+    job.due = e + ((fill_lat_plan.size() > 0) ? fill_lat_plan.pop_front() : urange(fill_lat_min, fill_lat_max));
     fill_jobs.push_back(job);
     fill_log.push_back(r);
     trace_line($sformatf("fill request %s %010h", r[39] ? "chroma" : "luma", r[38:0]));
+  endfunction
+
+  function automatic int decode_cycles(logic [39:0] request, logic [127:0] data);
+    if (!request[39]) return data[63] ? 8 / DECODER_LANES : 1;
+    return (data[63] || data[127]) ? 16 / DECODER_LANES : 1;
+  endfunction
+
+  function automatic void log_beat(fill_job_t job, longint e);
+    beat_t b;
+    b.accepted = e;
+    b.chroma = job.req[39];
+    b.bank = job.req[39] ? int'(job.req[2:1]) : int'(job.req[1:0]);
+    b.cycles = decode_cycles(job.req, job.data);
+    beat_log.push_back(b);
+    if (beat_log.size() > 16) void'(beat_log.pop_front());
   endfunction
 
   function automatic void accept_request(longint e);
@@ -799,6 +825,7 @@ module txs_tb;
     if (frsp_x) begin
       trace_line($sformatf("fill beat %s %032h", rsp_kind == 1 ? "" : "spurious", fill_rsp_data));
       if (rsp_kind == 1) begin
+        if (fill_jobs.size() > 0) log_beat(fill_jobs[0], e);
         void'(fill_jobs.pop_front());
         last_beat_edge = e;
         beats++;
@@ -1837,6 +1864,38 @@ module txs_tb;
                      kind, lat, last_beat_edge, t));
   endtask
 
+  // Result time of a sample that missed alone. Each bank's decoder takes its
+  // beats in arrival order, a beat starting at the edge after it is accepted
+  // or at the edge that stores the block before it, whichever is later, and
+  // the result shows 7 edges after the last store.
+  task automatic check_fill_timing(string kind, longint beats_before);
+    longint free_edge [4];
+    longint start;
+    longint last_store;
+    longint seen;
+    int     n;
+    string  schedule;
+    n = int'(beats - beats_before);
+    if (n < 1 || n > beat_log.size()) begin
+      fail($sformatf("%s: %0d fill beats for a sample that missed", kind, n));
+      return;
+    end
+    free_edge = '{0, 0, 0, 0};
+    last_store = 0;
+    schedule = "";
+    for (int i = beat_log.size() - n; i < beat_log.size(); i++) begin
+      start = beat_log[i].accepted + 1;
+      if (free_edge[beat_log[i].bank] > start) start = free_edge[beat_log[i].bank];
+      free_edge[beat_log[i].bank] = start + beat_log[i].cycles;
+      if (free_edge[beat_log[i].bank] > last_store) last_store = free_edge[beat_log[i].bank];
+      schedule = {schedule, $sformatf(" %s%0d beat %0d store %0d", beat_log[i].chroma ? "C" : "L",
+                                      beat_log[i].bank, beat_log[i].accepted, free_edge[beat_log[i].bank])};
+    end
+    seen = seg[seg.size() - 1].first_edge;
+    if (seen != last_store + 7)
+      fail($sformatf("%s: result shown after edge %0d, expected %0d (%s)", kind, seen, last_store + 7, schedule));
+  endtask
+
   // Requests before any commit; the configuration must read 0
   task automatic zero_config_traffic(int n);
     wait_core_reset_done();
@@ -1892,8 +1951,10 @@ module txs_tb;
         hit_rows[i] = 8 * urange(0, 3) + 1;
         u = coord(16 * i + 1, urange(0, 255));
         v = coord(hit_rows[i], urange(0, 255));
+        b0 = beats;
         send(0, u, v);
         wait_requests_done();
+        check_fill_timing("luma and chroma of a new footprint", b0);
 
         b0 = beats;
         send(1, u, v);
@@ -1923,6 +1984,36 @@ module txs_tb;
       wait_requests_done();
       if (beats != b0) fail("back-to-back hits on resident footprints missed");
     end
+
+    // Footprints of one luma block and one chroma pair, each new. Layout 0
+    // misses both in bank 0, layout 1 luma in bank 0 and chroma in bank 2,
+    // and layout 2 chroma in bank 0 ahead of luma in bank 1.
+    note("luma and chroma misses of one sample, beats one to four cycles apart");
+    for (int pass = 0; pass < 2; pass++) begin
+      full = pass[0];
+      apply_scene(img, new_mem(full ? 100 : 0, 30), 1'b1);
+      for (int s = 0; s < 12; s++) begin
+        int layout;
+        int gap;
+        int lat;
+        layout = s % 3;
+        gap = 1 + s / 3;
+        lat = urange(1, 8);
+        u = coord(16 * (8 + s % 8) + (layout == 2 ? 5 : 1), urange(0, 255));
+        v = coord(8 * (2 * (s / 4) + (layout == 1 ? 1 : 0)) + 1, urange(0, 255));
+        fill_lat_plan = '{lat, lat + gap - 1};
+        b0 = beats;
+        send(0, u, v);
+        wait_requests_done();
+        if (beats == b0 + 2 && beat_log[beat_log.size() - 1].accepted - beat_log[beat_log.size() - 2].accepted != gap)
+          fail($sformatf("testbench: fill beats %0d cycles apart, planned %0d",
+                         beat_log[beat_log.size() - 1].accepted - beat_log[beat_log.size() - 2].accepted, gap));
+        check_fill_timing($sformatf("%s layout %0d, beats %0d apart", full ? "full blocks," : "flat blocks,",
+                                    layout, gap), b0);
+        if (beats != b0 + 2) fail($sformatf("layout %0d: %0d fill beats, expected 2", layout, beats - b0));
+      end
+    end
+    fill_lat_plan.delete();
   endtask
 
   // Resets alone and together under traffic
@@ -2147,6 +2238,8 @@ module txs_tb;
 
   task automatic test_commits();
     logic [2047:0] img;
+    logic [2047:0] upper;
+    desc_t d;
     int k;
     int c1;
     int c2;
@@ -2301,7 +2394,52 @@ module txs_tb;
     settle();
     for (int i = 0; i < 8; i++) send(urange(0, 7), coord(urange(0, 15), 60), coord(urange(0, 15), 60));
     wait_requests_done();
+
+    // Bytes 0x80 to 0xff are a new matrix, offsets and window and, at every
+    // other address, the complement of the descriptor byte 128 below. A write
+    // there that also reached a descriptor would flip every bit it landed on.
+    note("a write from 0x80 up, after the descriptors, leaves them alone");
+    upper = junk_image();
+    upper = with_matrix(upper, marker_coefs(), random_offsets());
+    upper = with_window(upper, 10'(rand64()));
+    // Descriptors 0 and 1 get height16_m1[0] set, so that their chroma pitch shows
+    upper[8 * 'h87 + 7] = 1'b0;
+    upper[8 * 'h97 + 7] = 1'b0;
+    img = upper;
+    img[0 +: 256] = ~upper[8 * 'h80 +: 256];
+    for (int i = 2; i < 8; i++) begin
+      d = random_desc(1'b0);
+      if (d.height16_m1 == 12'd0) d.height16_m1 = 12'd1;
+      img = with_desc(img, i, d);
+    end
+    img[8 * 'ha0 +: 768] = ~img[8 * 'h20 +: 768];
+
+    scene = with_window(with_matrix(img, random_coefs(1'b0), random_offsets()), 10'(rand64()));
+    apply_scene(scene, new_mem(90, 10), 1'b1);
+    probe_descriptors();
+
+    bytes.delete();
+    for (int a = 'h80; a < 256; a++) bytes.push_back(img[8 * a +: 8]);
+    ring_write('h80, bytes);
+    ring_commit(1'b1);
+    settle();
+    scene = img;
+    probe_descriptors();
     ring_noise_pct = 0;
+  endtask
+
+  // Corners for the sizes and edge modes, then points near the edges
+  task automatic probe_descriptors();
+    desc_t d;
+    for (int k = 0; k < 8; k++) begin
+      d = desc_of(scene, k);
+      send(k, 24'd0, 24'd0);
+      send(k, 24'hffffff, 24'hffffff);
+      send(k, 24'd0, 24'hffffff);
+      send(k, 24'hffffff, 24'd0);
+      for (int i = 0; i < 4; i++) send(k, edge_coord(luma_width(d)), edge_coord(luma_height(d)), urange(0, 1));
+    end
+    wait_requests_done();
   endtask
 
   // Chroma window
