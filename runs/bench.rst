@@ -51,8 +51,18 @@ descriptors after such a write. Survivor 28 changes which of a luma and a
 chroma beat the decoder serves first. Survivor 92 stops reset from
 clearing the not-recently-used bits; the bit matters only when both ways of
 a set are valid, and the second allocation has written it by then, so no
-port shows it. The first two get directed tests; they are listed until
-those land.
+port shows it. The bench then got two directed checks (commit after 6123848): a packet
+over every address from 0x80 up, whose bytes are the complement of the
+descriptor bytes 128 below them, followed by samples that show every
+descriptor field; and the exact result cycle of a sample that misses both
+planes in one bank, with the beats 1 to 4 cycles apart. The next draw
+(same seed) caught 29 of 30 over all modules and 19 of 20 in control logic.
+Survivor 24 is caught. Survivors 28 and 92 remain: within one bank the luma
+beat always arrives before the chroma beat (requests go out luma first and
+responses return in request order), so the decoder's record of the first
+plane never decides anything, and the not-recently-used bits are always
+written by an allocation before a victim choice reads them. Both are listed
+as weaknesses that no port shows; the design was left as it is.
 
 The landing check on commit 33bc1ab repeated the three partitions' bench
 runs (each level's configuration runs the top's bench where the partition
