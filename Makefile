@@ -96,3 +96,19 @@ ci-early: place-txs_bank place-txs_filter synth-txs_top
 	signoff run signoff/txs_bank.toml --early $(call placed_def,txs_bank) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_bank
 	signoff run signoff/txs_filter.toml --early $(call placed_def,txs_filter) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_filter
 	signoff run signoff/txs_top.toml --early $(BUILD)/txs_top/synth/txs_top.v -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_top
+
+# Whole sign-off, outside CI
+# Every level through its last layout stage, the sign-off command on each in
+# turn, then the checks beside it. All run, and the target fails if any did.
+# The sub-make has a line of its own, since make -n runs such a line.
+SIGNOFF_LAYOUT := $(if $(PNR_STAGES_finish),route,place views)
+SIGNOFF_STAGE := $(if $(PNR_STAGES_finish),6_final,3_place)
+SIGNOFF_FAILED = $(BUILD)/signoff/failed
+.PHONY: signoff
+signoff: $(SIGNOFF_LAYOUT)
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) --no-print-directory -k signoff-checks CHECK_STAGE=$(SIGNOFF_STAGE) || echo checks >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi

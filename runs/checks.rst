@@ -1,0 +1,208 @@
+Checks beside sign-off
+======================
+
+The sign-off command judges each level on its own, so some of the
+specification's numbers need checks of our own: timing across the levels,
+the scan chains, the floorplan figures, the SLVT budget, the clock tree
+budgets and the hold buffer count of design review row DR-10. The scripts
+are in ``signoff/scripts`` and ``tools/checks.mk`` runs them. ``make
+signoff`` runs them all on the final layout, after the sign-off command on
+every level. Before routing, ``make -k signoff-checks CHECK_STAGE=3_place``
+runs them on the placed databases.
+
+===========================  ======================  =========================================
+Target                       Script                  Bound
+===========================  ======================  =========================================
+``check-flat-timing``        ``flat_timing.tcl``     no negative setup or hold slack, func and
+                                                     shift, slow and fast corner
+``check-scan-shift``         ``scan_chains.py``      every chain shifts out after exactly its
+                                                     length, with its inversions, on its clock
+``check-utilization``        ``utilization.py``      bank 50%, filter 58%, within 2 points
+``check-channels``           ``channels.py``         at most 12 um between partitions
+``check-vt-share``           ``vt_share.py``         at most 25% SLVT cells, per level and in
+                                                     total
+``check-clock-tree``         ``clock_tree.tcl``      skew 30 ps in a level, 50 ps across
+                                                     levels, insertion 300 ps
+``check-hold-buffers``       ``hold_buffers.py``     none, a figure for DR-10
+``sim-xcheck``               (``tools/sim.mk``)      no unknown control output after reset
+``check-clock-slew``         none                    see below
+===========================  ======================  =========================================
+
+A check exits with 1 on a miss and with 2 when it cannot run, such as on a
+missing file or report section, a line it cannot read or a database without
+a clock tree. Either fails the target. ``make signoff-checks-bad``, which
+``signoff-checks`` runs too, gives each check a bad input from
+``tests/cases``, where it must fail.
+
+The constraints set no clock slew limit (no ``set_max_transition
+-clock_path`` in ``constraints/``), so no clock slew check is needed beyond
+the sign-off command's own. ``check-clock-slew`` fails once such a limit
+appears, so that the check gets written then.
+
+How the figures are taken
+-------------------------
+
+Flat timing reads every level's netlist into one session a mode and corner,
+with each level's parasitics read under every instance of it. Before routing
+the parasitics are estimated from the placement, afterwards extracted from
+the wires. Clocks stay ideal until the tree is built. The top's constraints
+name no SRAM, so the script gives the SRAMs the same 10% derate as the
+bank's constraints do. The global hold paths are listed by the partition
+whose clock gates they reach, and the texel paths by bank.
+
+The scan check follows each chain through the netlist, from its scan_in bit
+through buffers, inverters, SI pins and the partitions' scan ports to a
+scan_out bit, and counts its flops and inversions. Each scan flop inverts
+(it has only QN), so a chain of odd length comes out inverted. A testbench
+then shifts random bits through every chain in Verilator, with scan_en and
+test_mode high, first with clk alone and then with ring_clk alone, and
+expects each bit at scan_out after exactly the chain's length. A flop on the
+wrong clock stops its chain. The cells are modelled from the kit's typical
+Liberty by the synthesis tool. It gives the clock gate no model, so the
+project's clock gate model and SRAM models stand in.
+
+Utilization counts standard cells with taps and macros over the core, which
+is the rows' extent. Fill and decap (LEF class CORE SPACER) are left out.
+The SLVT share counts cells by number, without taps, fill and decap, and the
+bank four times in the total.
+
+Skew is the spread of the registers' clock arrivals, each taken midway
+between early and late so that the derates do not count. Insertion is the
+latest late arrival, counted from the level's own clock port, and in flat
+timing from the top's. The SRAMs' clock pins are left out of the skew and shown
+as their mean offset from the registers, since they are clocked early on
+purpose. Across levels we take the widest gap between a register of one level
+and one of another. All of it is at the slow corner in the functional mode.
+
+Hold buffers are the cells that timing repair names ``holdN``. Those that
+drive an SRAM input, directly or through other hold buffers, are counted
+apart.
+
+Runs
+----
+
+We ran the checks twice, with ``make -k signoff-checks``: on the placed
+levels (``CHECK_STAGE=3_place``) and then on the first layout that reached
+GDS at every level (the default, ``6_final``). In both, the bank was placed
+with SLVT allowed in repair. For the routed run the filter had been widened
+to a core of 13.5 um so that it routes. The run took 1 min 35 s placed and 2 min 29 s
+routed on 12 cores, with the bad inputs, and most of it went into building
+the flat scan testbench (about 50 s).
+
+=======================  ======================  ===========================  ==========
+Check                    Placed                  Routed                       Bound
+=======================  ======================  ===========================  ==========
+flat setup, worst        +3.2 ps (func, slow)    **-184.2 ps** (func, slow)   0
+flat hold, worst         +2.7 ps (func, fast)    +7.5 ps (func, fast)         0
+scan shift               36 chains pass          36 chains pass
+utilization, bank        49.1%                   51.2%                        50 +- 2
+utilization, filter      58.3%                   **42.9%**                    58 +- 2
+channels                 11.53, 11.47, 2.14 um   11.53, 11.47, 2.14 um        12 um
+SLVT, bank               **39.3%**               **37.1%**                    25%
+SLVT, filter and top     11.8% and 11.5%         12.5% and 17.6%              25%
+SLVT, total              **30.5%**               **29.6%**                    25%
+skew in a level          cannot run, no tree     8.6 to 29.3 ps               30 ps
+skew across levels       cannot run              25.3 ps                      50 ps
+insertion                cannot run              bank 238.0, filter 182.0,    300 ps
+                                                 **top 461.0** ps
+SRAM clock offset        cannot run              -47.6 ps
+hold buffers, bank       cannot run (38 so far)  2,666, 25 in front of SRAMs
+reset four-state         pass                    pass
+=======================  ======================  ===========================  ==========
+
+Flat timing, worst slack in ps. Placed, the clocks are ideal and the wires
+estimated. Routed, the clocks go through the trees and the wires are
+extracted.
+
+=====  ======  ============  ===========  ============  ===========
+Mode   Corner  Placed setup  Placed hold  Routed setup  Routed hold
+=====  ======  ============  ===========  ============  ===========
+func   slow            +3.2        +22.4        -184.2        +27.3
+func   fast          +218.0         +2.7        +124.7         +7.5
+shift  slow          +802.8        +22.4        +294.1        +27.3
+shift  fast          +907.3         +2.7        +654.9         +7.5
+=====  ======  ============  ===========  ============  ===========
+
+The routed miss is scan_en in the functional mode. Its port delay counts from
+the registers' mean clock arrival (446 ps), and its buffer tree then takes
+another 540 ps to the far SE pins. The clock gates see it worst, since their
+clock comes from high in the tree, about 150 ps ahead of the registers::
+
+  u_fill.u_data_gate.u_icg/SE (ICGx1_ASAP7_75t_R)            1206.90 1391.14 -184.24 (VIOLATED)
+  u_config.config_q[1074]$_SDFF_PP0_/SE (SDFHx1_ASAP7_75t_R) 1304.06 1486.60 -182.54 (VIOLATED)
+  u_ring.snapshot1[1075]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)    10128.78 10292.88 -164.10 (VIOLATED)
+
+Placed, the worst setup path was a fill beat into u_bank3's decoder, which
+reached the bank's input buffer at 478 ps against the 400 ps of the bank's
+constraints, and which the bank's SLVT logic made up.
+
+The clock trees hold skew and the SRAMs' early clock as planned, 12.4 ps in
+the bank with the SRAMs 47.6 ps ahead, and 25.3 ps at most between two levels
+in flat timing. Insertion does not. The top balances its own registers
+against the partitions' registers, which sit behind the partitions' own
+trees, so everything arrives 444 to 461 ps after the clock port.
+
+The filter's utilization follows from its wider column, which routing needed,
+and the specification's 58% no longer holds for it. The bank's SLVT share
+came with allowing SLVT in its repair, and with four banks it takes the total
+over 25% as well.
+
+The scan chains came out as the stitching report gives them: 387, 387, 387
+and 384 flops in each bank, 195, 195, 195 and 192 in the filter, four of 567
+on clk and four of 818 on ring_clk in the top. Every bit came out on time in
+all 28 chains of the flat top, placed and routed, through the clock trees.
+
+Design review figures
+~~~~~~~~~~~~~~~~~~~~~
+
+====== ========================== ========================== ==========================
+Row    Expected in the review     Placed                     Routed
+====== ========================== ========================== ==========================
+DR-02  global hold path 840 ps    worst slack +273.3 ps      +93.2 ps, u_bank2 into
+       derated, against 920 ps    (slow), u_bank2 into the   the top's own stage 1
+                                  filter's result gates      gate (partitions' gates
+                                                             +283.9 ps or more)
+DR-11  ``tex_`` 20 to 28 ps short no bit short, worst        no bit short, worst
+       of hold at the fast corner +93.8 ps (fast)            +145.3 ps (fast)
+DR-10  1,000 to 2,600 hold        no tree yet                2,666 in the bank, 25 of
+       buffers in front of the                               them in front of the SRAMs
+       densest pin band
+====== ========================== ========================== ==========================
+
+The early SRAM clock does what DR-10 asked of it, with only 25 hold buffers
+in front of the SRAM inputs (10 at the chroma data macro). The other 2,641
+are spread over the bank's inputs and flop-to-flop paths, more than the
+review expected in all.
+
+Bad inputs
+----------
+
+``make signoff-checks-bad`` took 14 s, and each check failed as it should.
+
+=========================  ====================================  =================================================
+Target                     Case                                  Failure
+=========================  ====================================  =================================================
+check-flat-timing-bad      functional clock at 500 ps            worst setup -496.8 ps: FAIL
+check-scan-shift-bad       one flop's SE tied low in the filter  chain 3, 133 of 259 bits wrong: SCAN FAIL
+check-utilization-bad      hand-made filter, 17% with 42% fill   utilization 17.0%: FAIL
+check-channels-bad         column B 20 um out, column A          19.99 um twice and -1.00 um: FAIL
+                           overlapping
+check-vt-share-bad         filter with LVT turned into SLVT      44.4%: FAIL
+check-clock-tree-bad       placed filter                         no clock tree, exit 2
+check-hold-buffers-bad     placed bank                           no clock tree, exit 2
+=========================  ====================================  =================================================
+
+Open points
+-----------
+
+* scan_en misses by 184 ps in the functional mode after routing, into the
+  clock gates' SE pins and the far scan flops of every level.
+* Insertion is 461 ps at the top against 300 ps. Either the top's tree gets
+  shorter or the budget is set for the sampler as a whole.
+* The filter's 42.9% and the bank's and the total SLVT shares miss the
+  specification, which should follow the layout or the layout it.
+* Flat timing after routing reads the router's own extraction, not the
+  sign-off command's parasitics. The two should be compared.
+* The 78 drivers without parasitics in flat timing are open outputs (unused
+  full adder carries, ties and the reserved request bits). Placed there were
+  240.
