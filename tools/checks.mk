@@ -1,0 +1,193 @@
+# Checks beside the signoff command, on one layout stage of every level
+
+# The final stage unless CHECK_STAGE names another (3_place before routing),
+# in the level folders under CHECK_ROOT
+CHECK_STAGE ?= 6_final
+CHECK_ROOT ?= $(BUILD)
+CHECK_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_CORES ?= 8
+CHECK_PNR = laypnr -exit -no_splash
+CHECK_SCRIPTS = signoff/scripts
+CHECK_PYTHON = python3 -B
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_LEVELS := txs_bank txs_filter txs_top
+
+check_results = $(CHECK_ROOT)/$(1)/pnr/results/asap7/$(1)/base
+check_file = $(call check_results,$(1))/$(CHECK_STAGE).$(2)
+check_netlists = $(foreach level,$(CHECK_LEVELS),$(call check_results,$(level))/$(1).v)
+
+# Libraries, one corner a session
+CHECK_SRAMS := fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256
+check_cell_libs = $(foreach flavour,RVT LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(flavour)_$(1)_nldm_211120.lib.gz INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  OA_$(flavour)_$(1)_nldm_211120.lib.gz SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
+CHECK_SRAM_LIBS = $(foreach macro,$(CHECK_SRAMS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+CHECK_LIBS_slow = $(call check_cell_libs,SS) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_fast = $(call check_cell_libs,FF) $(CHECK_SRAM_LIBS)
+
+CHECK_CELL_LEFS = $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_SRAM_LEFS = $(foreach macro,$(CHECK_SRAMS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+CHECK_PARTITION_LEFS = $(foreach level,txs_bank txs_filter,$(CHECK_ROOT)/$(level)/pnr/views/$(level).lef)
+
+CHECK_SDC_txs_bank = constraints/txs_bank.sdc
+CHECK_SDC_txs_filter = constraints/txs_filter.sdc
+CHECK_SDC_func = constraints/txs_top_func.sdc constraints/txs_top.sdc
+CHECK_SDC_txs_top = $(CHECK_SDC_func)
+CHECK_SDC_shift = constraints/txs_top_shift.sdc constraints/txs_top.sdc
+
+.PHONY: signoff-checks signoff-checks-bad check-parasitics check-flat-timing check-scan-shift \
+  check-utilization check-channels check-vt-share check-clock-tree check-hold-buffers check-clock-slew
+HELP_LINES += 'signoff-checks' 'the checks beside the signoff command (CHECK_STAGE=3_place before routing)' \
+  'signoff-checks-bad' 'each of those checks on its bad input, where it must fail'
+
+signoff-checks: check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
+  check-clock-tree check-hold-buffers check-clock-slew sim-xcheck signoff-checks-bad
+signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
+  check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
+
+# $(call check_verdict,COMMAND,LOG) runs a check into its log, shows the
+# verdict, which is the last line but for Verilator's closing ones, and keeps
+# a failure in status
+check_verdict = { { $(1); } > $(2) 2>&1 || status=1; grep -v '^- \|^Aborting\|Verilog \$$stop' $(2) | tail -n 1; }
+
+# Parasitics of each level, extracted from a routed stage or estimated from
+# the placement before it: $(call check_parasitics,ODB,SPEF)
+check_parasitics = CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_ODB=$(strip $(1)) CHECK_SPEF=$(strip $(2)) \
+  PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_PNR) $(CHECK_SCRIPTS)/level_parasitics.tcl > $(strip $(2)).log 2>&1 || \
+  { tail -n 3 $(strip $(2)).log; exit 1; }
+
+check-parasitics:
+	@mkdir -p $(CHECK_DIR)/parasitics
+	@$(foreach level,$(CHECK_LEVELS),$(call check_parasitics,$(call check_file,$(level),odb), \
+	  $(CHECK_DIR)/parasitics/$(level).spef);)
+
+# Flat timing in every mode at both corners:
+# $(call check_flat,MODE,CORNER,NETLISTS,PARASITICS,SDC)
+check_flat = CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_NETLISTS="$(3)" CHECK_PARASITICS=$(strip $(4)) CHECK_SDC="$(5)" \
+  CHECK_MODE=$(1) CHECK_CORNER=$(2) $(CHECK_PNR) $(CHECK_SCRIPTS)/flat_timing.tcl
+
+check-flat-timing: check-parasitics
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast,$(call check_verdict, \
+	  $(call check_flat,$(mode),$(corner),$(call check_netlists,$(CHECK_STAGE)),$(CHECK_DIR)/parasitics,$(CHECK_SDC_$(mode))), \
+	  $(CHECK_DIR)/flat_$(mode)_$(corner).log);)) exit $$status
+
+# Scan shift through every chain, on the kit's cells as modelled from
+# Liberty, with the project's clock gate and SRAM models
+CHECK_MODELS = $(BUILD)/checks/cells.v
+CHECK_SCAN_MODELS = $(CHECK_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/models/fakeram*.sv))
+
+$(CHECK_MODELS):
+	mkdir -p $(dir $@)
+	gatesyn models $(addprefix --lib ,$(call check_cell_libs,TT)) -o $@ > $@.log 2>&1
+
+# $(call check_scan,LEVEL,FOLDER,NETLISTS) traces the chains, then builds and
+# runs the testbench that they give
+check_scan = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_chains.py $(1) $(2) --models $(CHECK_SCAN_MODELS) --netlists $(3) && \
+  { verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_CORES) --top-module scan_shift_tb \
+    --Mdir $(2)/obj -o scan_shift $(2)/scan_shift_tb.sv $(2)/stubs.v $(CHECK_SCAN_MODELS) $(3) > $(2)/build.log 2>&1 || \
+    { echo "scan_chains: cannot run: the testbench did not build, see $(2)/build.log"; false; }; } && \
+  $(2)/obj/scan_shift +verilator+rand+reset+2
+
+check_scan_netlists_txs_bank = $(call check_file,txs_bank,v)
+check_scan_netlists_txs_filter = $(call check_file,txs_filter,v)
+check_scan_netlists_txs_top = $(call check_netlists,$(CHECK_STAGE))
+
+check-scan-shift: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan
+	@status=0; $(foreach level,$(CHECK_LEVELS),$(call check_verdict, \
+	  $(call check_scan,$(level),$(CHECK_DIR)/scan/$(level),$(check_scan_netlists_$(level))),$(CHECK_DIR)/scan/$(level).log);) \
+	exit $$status
+
+# Floorplan figures from the DEFs
+check-utilization:
+	@status=0; $(foreach level,txs_bank txs_filter,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/utilization.py $(level) \
+	  $(call check_file,$(level),def) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) || status=1;) exit $$status
+
+check-channels:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/channels.py $(call check_file,txs_top,def) $(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEFS)
+
+check-vt-share:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py $(call check_file,txs_bank,def):4 \
+	  $(call check_file,txs_filter,def) $(call check_file,txs_top,def)
+
+# Clock skew and insertion in each level, then flat:
+# $(call check_clock_tree,ODB,SPEF,SDC) and $(call check_flat_clock_tree,NETLISTS,PARASITICS)
+check_clock_tree = CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_ODB=$(strip $(1)) CHECK_SPEF=$(strip $(2)) CHECK_SDC="$(3)" \
+  $(CHECK_PNR) $(CHECK_SCRIPTS)/clock_tree.tcl
+check_flat_clock_tree = CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_NETLISTS="$(1)" CHECK_PARASITICS=$(strip $(2)) \
+  CHECK_SDC="$(CHECK_SDC_func)" $(CHECK_PNR) $(CHECK_SCRIPTS)/clock_tree.tcl
+
+check-clock-tree: check-parasitics
+	@status=0; $(foreach level,$(CHECK_LEVELS),$(call check_verdict,$(call check_clock_tree,$(call check_file,$(level),odb), \
+	  $(CHECK_DIR)/parasitics/$(level).spef,$(CHECK_SDC_$(level))),$(CHECK_DIR)/clock_tree_$(level).log);) \
+	$(call check_verdict,$(call check_flat_clock_tree,$(call check_netlists,$(CHECK_STAGE)),$(CHECK_DIR)/parasitics), \
+	  $(CHECK_DIR)/clock_tree_flat.log); exit $$status
+
+check-hold-buffers:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py $(call check_file,txs_bank,def)
+
+# Clock slew needs a check of its own only where the constraints limit it
+check-clock-slew:
+	@if grep -n 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	  echo 'the constraints limit clock slew, which no check here covers'; exit 1; \
+	else echo 'no clock slew limit in constraints/, so no clock slew check'; fi
+
+# Bad inputs
+# Each check must fail on its case under tests/cases, with the status and
+# the message of that fault. A case edits a file of the placed layout or
+# stands alone.
+CHECK_BAD = $(BUILD)/checks/bad
+check_placed_file = $(call check_results,$(1))/3_place.$(2)
+
+# $(call check_must_fail,NAME,COMMAND,LOG,STATUS,TEXT)
+check_must_fail = { $(2); } > $(3) 2>&1; status=$$?; grep -v '^- \|^Aborting\|Verilog \$$stop' $(3) | tail -n 1; \
+  if [ $$status -eq $(4) ] && grep -q '$(strip $(5))' $(3); then echo "$(1) failed the bad input, as it should"; \
+  else echo "$(1) ended with $$status on the bad input, not $(4) with '$(strip $(5))'"; exit 1; fi
+
+.PHONY: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
+  check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_BAD)/parasitics
+	@sed -f tests/cases/flat_timing_bad/half_period.sed constraints/txs_top.sdc > $(CHECK_BAD)/txs_top.sdc
+	@! cmp -s constraints/txs_top.sdc $(CHECK_BAD)/txs_top.sdc || { echo 'the edit changed nothing'; exit 1; }
+	@$(foreach level,$(CHECK_LEVELS),$(call check_parasitics,$(call check_placed_file,$(level),odb), \
+	  $(CHECK_BAD)/parasitics/$(level).spef);)
+	@$(call check_must_fail,flat_timing,$(call check_flat,func,slow,$(call check_netlists,3_place), \
+	  $(CHECK_BAD)/parasitics,constraints/txs_top_func.sdc $(CHECK_BAD)/txs_top.sdc),$(CHECK_BAD)/flat_timing.log,1,setup -[0-9.]* ps)
+
+check-scan-shift-bad: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)/scan
+	@sed -f tests/cases/scan_shift_bad/scan_enable_low.sed $(call check_placed_file,txs_filter,v) > $(CHECK_BAD)/scan/txs_filter.v
+	@! cmp -s $(call check_placed_file,txs_filter,v) $(CHECK_BAD)/scan/txs_filter.v || { echo 'the edit changed nothing'; exit 1; }
+	@$(call check_must_fail,scan_shift,$(call check_scan,txs_filter,$(CHECK_BAD)/scan,$(CHECK_BAD)/scan/txs_filter.v), \
+	  $(CHECK_BAD)/scan.log,1,SCAN FAIL)
+
+check-utilization-bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call check_must_fail,utilization,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/utilization.py txs_filter \
+	  tests/cases/utilization_bad/txs_filter.def $(CHECK_CELL_LEFS),$(CHECK_BAD)/utilization.log,1,utilization.*FAIL)
+
+check-channels-bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call check_must_fail,channels,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/channels.py tests/cases/channels_bad/txs_top.def \
+	  tests/cases/channels_bad/partitions.lef,$(CHECK_BAD)/channels.log,1,channels.*FAIL)
+
+check-vt-share-bad:
+	@mkdir -p $(CHECK_BAD)
+	@sed -f tests/cases/vt_share_bad/lvt_to_slvt.sed $(call check_placed_file,txs_filter,def) > $(CHECK_BAD)/txs_filter.def
+	@$(call check_must_fail,vt_share,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py $(CHECK_BAD)/txs_filter.def, \
+	  $(CHECK_BAD)/vt_share.log,1,^txs_filter .*FAIL)
+
+# A placed database has no clock tree, so these two cannot run on it
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_BAD)/parasitics
+	@$(call check_parasitics,$(call check_placed_file,txs_filter,odb),$(CHECK_BAD)/parasitics/txs_filter.spef)
+	@$(call check_must_fail,clock_tree,$(call check_clock_tree,$(call check_placed_file,txs_filter,odb), \
+	  $(CHECK_BAD)/parasitics/txs_filter.spef,$(CHECK_SDC_txs_filter)),$(CHECK_BAD)/clock_tree.log,2,no clock tree)
+
+check-hold-buffers-bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call check_must_fail,hold_buffers,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py \
+	  $(call check_placed_file,txs_bank,def),$(CHECK_BAD)/hold_buffers.log,2,no clock tree)
