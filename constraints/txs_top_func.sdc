@@ -7,5 +7,5 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Scan enable
 # Held low in functional operation. Its tree reaches every scan flop and
-# clock gate of all six partitions' copies and is timed in shift mode.
+# clock gate of the five partitions and the top, and is timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
