@@ -84,3 +84,15 @@ set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min $early_input [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+
+# Scan enable
+# Held low in functional operation, as at the top, and timed in shift mode.
+# In the functional mode the port may change 65 ps ahead of the mean clock
+# edge and arrive 650 ps after it, which left each SE pin a window of about
+# 15 ps between hold at the fast corner and setup at the slow one, and 1,500
+# of them outside it. The scan inputs keep their functional timing into the
+# first flop of each chain.
+if {!$::shift_mode} {
+  # Static outside shift mode
+  set_case_analysis 0 [get_ports scan_en]
+}
