@@ -30,7 +30,8 @@ TARGETS = {
         "density_region": True,
     },
     "txs_filter": {
-        "utilization": (58.0, 2.0),
+        # Set by the vertical routing demand, not by the cells
+        "utilization": (38.0, 2.0),
         "top_layer": "M5",
         "pin_layers": {"M4", "M5"},
         "macros": {},

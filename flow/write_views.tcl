@@ -1,19 +1,22 @@
-# A placed partition as a block of the top: its abstract and the timing view
+# A routed partition as a block of the top: its abstract and the timing view
 # of the one corner in CORNERS. Each corner needs a session of its own, since
 # with several loaded every view gets the slow clock-to-output.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The port drivers stay out, or the view would count the clock port's driver
 # into every arc
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
-set_clock_latency -source 0 [all_clocks]
+# The top derates the block's arcs itself, so they are written without it
+unset_timing_derate
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEW_DIR)
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib

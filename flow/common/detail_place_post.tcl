@@ -1,5 +1,7 @@
 source $::env(FLOW_COMMON)/density_regions.tcl
 restore_density_regions
+source $::env(FLOW_COMMON)/sram_clock.tcl
+lead_sram_clocks
 
 # Worst setup paths at the slow corner, over all and between registers: slack,
 # the number of cells between start and end, start and end

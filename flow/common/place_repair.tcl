@@ -3,6 +3,13 @@
 # 60 ps. Hold waits for the clock tree, where the macros' early clock takes
 # most of it.
 
+# The SRAMs will be clocked SRAM_CLOCK_LEAD ahead of the registers, which
+# costs the paths into them as much setup, so their ideal clock carries that
+# lead here. It lives only in this session: the saved constraints are the
+# floorplan's.
+source $::env(FLOW_COMMON)/sram_clock.tcl
+lead_sram_clocks
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

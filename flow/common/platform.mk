@@ -26,6 +26,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 export MIN_ROUTING_LAYER = M2
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export STRAP_PITCH = 5.4
 export SCAN_ENABLE_PORT = scan_en
 
 # Placement
@@ -35,3 +36,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/detail_place_post.tcl
+
+# SRAM clocks
+# Their pins are clocked ahead of the registers (early_clock.tcl), and
+# placement repair already times them so.
+export SRAM_MASTERS = fakeram*
+export SRAM_CLOCK_LEAD = 50
+
+# Later stages
+include $(FLOW_COMMON)/clock.mk $(FLOW_COMMON)/route.mk $(FLOW_COMMON)/finish.mk

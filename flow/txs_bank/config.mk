@@ -5,6 +5,12 @@ export MACROS = fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 
+# Repair may use SLVT here. The SRAMs' early clock takes 50 ps from the
+# decoder's writes into the data macros, which missed by 30 ps after
+# placement in RVT and LVT alone, and the tree's derates take about 35 ps
+# more from every input path.
+export ASAP7_USE_VT = RVT LVT SLVT
+
 # Outline, fixed from the first synthesis (runs/place_txs_bank.rst)
 export DIE_AREA = 0 0 118.80 93.96
 export CORE_AREA = 0.54 0.54 118.26 93.42
@@ -15,6 +21,11 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0.54 0.54
 export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl
+
+# M5 straps twice as dense as the filter's. At 5.4 um one VDD strap crossed
+# the 6 um chroma tag macro, whose M4 stripes then carried its 2 mW sideways
+# and dropped 1.2% against the 0.5% budget.
+export STRAP_PITCH = 2.7
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -9,10 +9,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 # the clock by 120 ps in RVT and LVT alone
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Outline, fixed from the first synthesis (runs/place_txs_filter.rst): as tall
-# as a bank column, as wide as 58% utilization needs
-export DIE_AREA = 0 0 10.314 190.08
-export CORE_AREA = 0.54 0.54 9.774 189.54
+# Outline: as tall as a bank column. The 58% of the first placement left a
+# column 9.2 um wide, whose vertical layers the texels of both bank rows and
+# the side data overflowed by up to 39% where they meet, and detailed routing
+# ended with shorts there (runs/route_txs_filter.rst). With 14 um of core
+# (38% cell utilization) the global route stays within its tracks.
+export DIE_AREA = 0 0 14.58 190.08
+export CORE_AREA = 0.54 0.54 14.04 189.54
 
 # Floorplan
 export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl

@@ -9,9 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 # partitions' budgets by up to 170 ps and the tile index sums by 60 ps
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# The placed partitions' abstracts and timing views
+# The routed partitions' abstracts, timing views and layouts
 PARTITION_VIEWS = $(FLOW_COMMON)/../../build/$(1)/pnr/views
+PARTITION_GDS = $(FLOW_COMMON)/../../build/$(1)/pnr/results/asap7/$(1)/base/6_final.gds
 export ADDITIONAL_LEFS += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part).lef)
+export ADDITIONAL_GDS += $(foreach part,txs_bank txs_filter,$(call PARTITION_GDS,$(part)))
 export SLOW_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_slow.lib)
 export FAST_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_fast.lib)
 export TYPICAL_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_VIEWS,$(part))/$(part)_typical.lib)

@@ -1,0 +1,19 @@
+# Before the tree
+
+# Clock wires are estimated as M5, where the tree is routed, and not at the
+# platform's mean of all layers (51 against 19 ohm/um)
+set_wire_rc -clock -layer M5
+
+# The density limits steer global placement only. Every detailed placement
+# from here on would take them for hard blockages and empty them, so they are
+# dropped for good.
+source $::env(FLOW_COMMON)/density_regions.tcl
+lift_density_regions
+
+# The SRAM clock pins leave the clock net, so that the tree is balanced over
+# the registers alone; the post-tree hook hangs them on it again
+source $::env(FLOW_COMMON)/sram_clock.tcl
+foreach iterm [sram_clock_iterms] {
+  puts "SRAM clock: [[$iterm getInst] getName]/clk off [[$iterm getNet] getName] until the tree stands"
+  $iterm disconnect
+}
