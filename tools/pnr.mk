@@ -1,24 +1,46 @@
-# Layout through placement: the stock OpenROAD flow scripts run on laypnr,
-# with the synthesized netlist in place of the flow's own synthesis.
+# Layout from floorplan to GDS: the stock OpenROAD flow scripts run on
+# laypnr, with the synthesized netlist in place of the flow's own synthesis.
 #
-# Every step reruns when the content of its inputs changes (netlist, SDC,
-# flow settings, hooks and scripts, and for the top the partitions' views),
-# not their dates. Stages run with the flow's do- targets, which skip its own
-# rules by date.
+# The flow is cut into stages (place, cts, grt, route, finish), each of which
+# saves its database. A stage reruns when the content of its inputs changes
+# (the stamp of the stage before it, and its own settings and hooks), not
+# their dates, and every later stage follows. Stages run with the flow's do-
+# targets, which skip its own rules by date.
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
+PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 PNR_VIEWER ?= openroad
 PNR_CORES ?= 4
 PNR_LEVELS := txs_bank txs_filter txs_top
 PNR_PARTITIONS := txs_bank txs_filter
 
-PNR_STAGES := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+PNR_STAGES_place := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
   do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
   do-3_5_place_dp do-3_place do-3_place.sdc
+PNR_STAGES_cts := do-4_1_cts do-4_cts
+PNR_STAGES_grt := do-5_1_grt
+PNR_STAGES_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+PNR_STAGES_finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 PNR_FLOORPLAN_STAGES := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
   do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Each later stage and what it reads besides the stage before it; what it
+# writes, cleared before it runs
+PNR_LATE_STAGES := cts grt route finish
+PNR_PREVIOUS_cts := place
+PNR_PREVIOUS_grt := cts
+PNR_PREVIOUS_route := grt
+PNR_PREVIOUS_finish := route
+PNR_FILES_cts := flow/common/clock.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl
+PNR_FILES_grt := flow/common/route.mk
+PNR_FILES_route :=
+PNR_FILES_finish := flow/common/finish.mk flow/common/final_rc.tcl flow/common/final_timing.tcl
+PNR_OUTPUTS_cts := 4_* 5_* 6_*
+PNR_OUTPUTS_grt := 5_* 6_*
+PNR_OUTPUTS_route := 5_2_* 5_3_* 5_route* 6_*
+PNR_OUTPUTS_finish := 6_*
 
 PNR_NETLIST_txs_bank ?= build/txs_bank/synth/txs_bank.v
 PNR_NETLIST_txs_filter ?= build/txs_filter/synth/txs_filter.v
@@ -30,48 +52,60 @@ PNR_SDC_txs_top ?= constraints/txs_top_func.sdc constraints/txs_top.sdc
 pnr_dir = build/$(1)/pnr
 pnr_sdc = build/$(1)/pnr/func.sdc
 pnr_results = build/$(1)/pnr/results/asap7/$(1)/base
+pnr_logs = build/$(1)/pnr/logs/asap7/$(1)/base
+pnr_reports = build/$(1)/pnr/reports/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/pnr) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) $(2)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) LEVEL_SDC=$(abspath $(call pnr_sdc,$(1))) $(2)
 
 # $(call pnr_stamp,STAMP,FILES) rewrites STAMP only when the content of FILES
-# changes
-pnr_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+# or the router's version changes
+pnr_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(PNR_VERSION)'; } > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || { mv $(1).new $(1) && echo "$(1): inputs changed"; }; }
 
-# Placed partitions as blocks of the top: LEF and one timing view a corner
+# $(call pnr_clear,LEVEL,PATTERNS) removes a stage's earlier results, logs
+# and reports
+pnr_clear = cd $(call pnr_dir,$(1)) && for pattern in $(2); do \
+  rm -rf results/asap7/$(1)/base/$$pattern logs/asap7/$(1)/base/$$pattern reports/asap7/$(1)/base/$$pattern; done
+
+# Placed and routed partitions as blocks of the top: LEF and one timing view
+# a corner
 PNR_VIEWS := $(foreach level,$(PNR_PARTITIONS),\
   $(call pnr_dir,$(level))/views/$(level).lef \
   $(call pnr_dir,$(level))/views/$(level)_slow.lib \
   $(call pnr_dir,$(level))/views/$(level)_typical.lib \
   $(call pnr_dir,$(level))/views/$(level)_fast.lib)
 
+PNR_LATE_FILES := $(foreach stage,$(PNR_LATE_STAGES),$(PNR_FILES_$(stage)))
+pnr_place_files = $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) flow/export.tcl \
+  $(filter-out $(PNR_LATE_FILES),$(sort $(wildcard flow/$(1)/* flow/common/*))) \
+  $(if $(filter txs_top,$(1)),$(sort $(wildcard $(PNR_VIEWS))))
+
 .PHONY: FORCE
 FORCE:
 
 # Floorplan and placement of one level
 define PNR_LEVEL
-$(call pnr_dir,$(1))/inputs.sha: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) FORCE
-	@$$(call pnr_stamp,$$@,$(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) flow/export.tcl \
-	  $$(sort $$(wildcard flow/$(1)/* flow/common/*)) tools/pnr.mk \
-	  $(if $(filter txs_top,$(1)),$$(sort $$(wildcard $(PNR_VIEWS)))))
+$(call pnr_dir,$(1))/place.sha: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) FORCE
+	@$$(call pnr_stamp,$$@,$$(call pnr_place_files,$(1)))
 
-$(call pnr_dir,$(1))/place.done: $(call pnr_dir,$(1))/inputs.sha
+$(call pnr_dir,$(1))/place.done: $(call pnr_dir,$(1))/place.sha
 	rm -rf $(call pnr_dir,$(1))/results $(call pnr_dir,$(1))/logs $(call pnr_dir,$(1))/reports
 	mkdir -p $(call pnr_results,$(1))
 	cp $(PNR_NETLIST_$(1)) $(call pnr_results,$(1))/1_2_yosys.v
 	cat $(PNR_SDC_$(1)) > $(call pnr_sdc,$(1))
 	cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
-	$(call pnr_flow,$(1),$(PNR_STAGES))
+	$(call pnr_flow,$(1),$(PNR_STAGES_place))
 	EXPORT_STEM=$(abspath $(call pnr_results,$(1)))/3_place \
 	  $(PNR_EXE) -exit -no_splash flow/export.tcl > $(call pnr_dir,$(1))/export.log 2>&1
 	touch $$@
 
-.PHONY: place-$(1) floorplan-$(1)
+.PHONY: place-$(1) floorplan-$(1) route-$(1)
 place-$(1): $(call pnr_dir,$(1))/place.done
+route-$(1): $(call pnr_dir,$(1))/finish.done
 
 # Floorplan alone, for a quick look; always runs
-floorplan-$(1): $(call pnr_dir,$(1))/inputs.sha
+floorplan-$(1): $(call pnr_dir,$(1))/place.sha
 	mkdir -p $(call pnr_results,$(1))
 	cp $(PNR_NETLIST_$(1)) $(call pnr_results,$(1))/1_2_yosys.v
 	cat $(PNR_SDC_$(1)) > $(call pnr_sdc,$(1))
@@ -83,10 +117,26 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call PNR_LEVEL,$(level))))
 
-# Views of a placed partition, each corner in a session of its own
+# One later stage of one level: $(call PNR_STAGE,LEVEL,STAGE)
+define PNR_STAGE
+$(call pnr_dir,$(1))/$(2).sha: $(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).done FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).sha $(PNR_FILES_$(2)))
+
+$(call pnr_dir,$(1))/$(2).done: $(call pnr_dir,$(1))/$(2).sha
+	$$(call pnr_clear,$(1),$(PNR_OUTPUTS_$(2)))
+	$(call pnr_flow,$(1),$(PNR_STAGES_$(2)))
+	touch $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call pnr_dir,$(1))/$(2).done
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_LATE_STAGES),$(eval $(call PNR_STAGE,$(level),$(stage)))))
+
+# Views of a routed partition, each corner in a session of its own
 define PNR_VIEW
-$(call pnr_dir,$(1))/views/inputs.sha: $(call pnr_dir,$(1))/place.done FORCE
-	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/inputs.sha flow/write_views.tcl)
+$(call pnr_dir,$(1))/views/inputs.sha: $(call pnr_dir,$(1))/finish.done FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/finish.sha flow/write_views.tcl)
 
 $(call pnr_dir,$(1))/views/$(1).lef $(call pnr_dir,$(1))/views/$(1)_slow.lib \
   $(call pnr_dir,$(1))/views/$(1)_typical.lib $(call pnr_dir,$(1))/views/$(1)_fast.lib &: \
@@ -98,7 +148,7 @@ endef
 
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call PNR_VIEW,$(level))))
 
-$(call pnr_dir,txs_top)/inputs.sha: $(PNR_VIEWS)
+$(call pnr_dir,txs_top)/place.sha: $(PNR_VIEWS)
 
 # Floorplan and scan checks on the placed DEF, and pictures
 PNR_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -121,12 +171,20 @@ check-floorplan-$(1): $(call pnr_dir,$(1))/place.done
 	  $(PNR_LEFS_$(1))
 
 $(call pnr_dir,$(1))/picture.sha: $(call pnr_dir,$(1))/place.done FORCE
-	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/inputs.sha flow/picture.tcl)
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/place.sha flow/picture.tcl)
 
 runs/place_$(1).png: $(call pnr_dir,$(1))/picture.sha
 	PICTURE_LEFS="$(PNR_LEFS_$(1))" PICTURE_DEF=$(call pnr_results,$(1))/3_place.def \
 	  PICTURE_PNG=$$@ PICTURE_PIXELS=$(PNR_PICTURE_PIXELS_$(1)) QT_QPA_PLATFORM=offscreen \
 	  $(PNR_VIEWER) -exit -no_splash flow/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1
+
+$(call pnr_dir,$(1))/route_picture.sha: $(call pnr_dir,$(1))/finish.done FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/finish.sha flow/picture.tcl)
+
+runs/route_$(1).png: $(call pnr_dir,$(1))/route_picture.sha
+	PICTURE_LEFS="$(PNR_LEFS_$(1))" PICTURE_DEF=$(call pnr_results,$(1))/6_final.def \
+	  PICTURE_PNG=$$@ PICTURE_PIXELS=$(PNR_PICTURE_PIXELS_$(1)) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEWER) -exit -no_splash flow/picture.tcl > $(call pnr_dir,$(1))/route_picture.log 2>&1
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call PNR_CHECK,$(level))))
@@ -142,9 +200,10 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call PNR_CONGESTION,$(level))))
 
-.PHONY: check-floorplan check-floorplan-bad pictures congestion
+.PHONY: check-floorplan check-floorplan-bad pictures route-pictures congestion
 check-floorplan: $(foreach level,$(PNR_LEVELS),check-floorplan-$(level))
 pictures: $(foreach level,$(PNR_LEVELS),runs/place_$(level).png)
+route-pictures: $(foreach level,$(PNR_LEVELS),runs/route_$(level).png)
 congestion: $(foreach level,$(PNR_LEVELS),congestion-$(level))
 
 # The check must fail, and not for want of inputs, on a bank with the faults
@@ -164,7 +223,7 @@ pnr_flat = FLAT_LIBS="$(PNR_FLAT_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap
   $(PNR_EXE) -exit -no_splash flow/txs_top/flat_timing.tcl
 
 $(PNR_FLAT)/inputs.sha: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/place.done) FORCE
-	@$(call pnr_stamp,$@,$(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/inputs.sha) \
+	@$(call pnr_stamp,$@,$(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/place.sha) \
 	  flow/txs_top/flat_timing.tcl)
 
 $(PNR_FLAT)/hold_paths.rpt: $(PNR_FLAT)/inputs.sha
@@ -176,8 +235,9 @@ $(PNR_FLAT)/hold_paths.rpt: $(PNR_FLAT)/inputs.sha
 	  $(pnr_flat) > $@.log 2>&1
 	grep -v '^\[INFO' $@.log > $@
 
-.PHONY: flat-hold place views layout
+.PHONY: flat-hold place route views layout
 flat-hold: $(PNR_FLAT)/hold_paths.rpt
 place: $(foreach level,$(PNR_LEVELS),place-$(level))
+route: $(foreach level,$(PNR_LEVELS),route-$(level))
 views: $(PNR_VIEWS)
-layout: place check-floorplan check-floorplan-bad flat-hold pictures
+layout: place check-floorplan check-floorplan-bad flat-hold pictures route route-pictures
