@@ -42,7 +42,8 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence,$(level))))
 # Equivalence of the placed bank with its RTL
 # The placed netlist has scan flops and stitched chains. Scan is held off,
 # and scan_out, which the RTL ties low, is taken off the reference and off a
-# copy of the netlist, as the chains drive it there.
+# copy of the netlist, as the chains drive it there. Repair after synthesis
+# may also use SLVT cells, so their views join synthesis's.
 PLACED_EQ := $(BUILD)/txs_bank/eqcheck_placed
 PLACED_NETLIST := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/3_place.v
 
@@ -55,7 +56,7 @@ $(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
 	  -o $(PLACED_EQ)/in/reference.v $(call design_files,txs_bank) > $(PLACED_EQ)/reference.log 2>&1
 	python3 flow/drop_port.py txs_bank scan_out $(PLACED_NETLIST) $(PLACED_EQ)/in/txs_bank.v
 	sed -e "s|in/@TOP@.v|in/txs_bank.v|" -e "s|@TOP@|txs_bank|g" -e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" \
-	  -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(BUILD)/txs_bank/synth/libraries.txt | paste -sd, | sed 's/,/, /g')|" \
+	  -e "s|@LIBRARIES@|$$({ cat $(BUILD)/txs_bank/synth/libraries.txt; grep '_RVT_' $(BUILD)/txs_bank/synth/libraries.txt | sed 's/_RVT_/_SLVT_/'; } | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
 	  -e "/^hints:/d" tools/eqcheck.yaml > $(PLACED_EQ)/job.yaml
 	cd $$(realpath $(PLACED_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' run.log; \
