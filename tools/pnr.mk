@@ -56,7 +56,21 @@ pnr_logs = build/$(1)/pnr/logs/asap7/$(1)/base
 pnr_reports = build/$(1)/pnr/reports/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/pnr) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) LEVEL_SDC=$(abspath $(call pnr_sdc,$(1))) $(2)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) LEVEL_SDC=$(abspath $(call pnr_sdc,$(1))) \
+  $(PNR_ARGS_$(1)) $(2)
+
+# Top before global routing
+# laypnr's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit asks for. After the top's global route that took
+# 10,500 buffers, and the north margin overflowed to 308% of its tracks, so
+# it is turned off there. The command is laypnr's own, hence a hook written
+# from here.
+PNR_TOP_HOOK := build/txs_top/pnr/before_global_route.tcl
+PNR_ARGS_txs_top = PRE_GLOBAL_ROUTE_TCL=$(abspath $(PNR_TOP_HOOK))
+PNR_FILES_grt_txs_top = $(PNR_TOP_HOOK) flow/txs_top/global_route_post.tcl
+
+$(PNR_TOP_HOOK): tools/pnr.mk
+	mkdir -p $(dir $@) && echo 'set_signoff_parts -noise_cures 0' > $@
 
 # $(call pnr_stamp,STAMP,FILES) rewrites STAMP only when the content of FILES
 # or the router's version changes
@@ -78,7 +92,8 @@ PNR_VIEWS := $(foreach level,$(PNR_PARTITIONS),\
 
 PNR_LATE_FILES := $(foreach stage,$(PNR_LATE_STAGES),$(PNR_FILES_$(stage)))
 pnr_place_files = $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) flow/export.tcl \
-  $(filter-out $(PNR_LATE_FILES),$(sort $(wildcard flow/$(1)/* flow/common/*))) \
+  $(filter-out $(PNR_LATE_FILES) $(foreach stage,$(PNR_LATE_STAGES),$(PNR_FILES_$(stage)_$(1))),\
+    $(sort $(wildcard flow/$(1)/* flow/common/*))) \
   $(if $(filter txs_top,$(1)),$(sort $(wildcard $(PNR_VIEWS))))
 
 .PHONY: FORCE
@@ -119,8 +134,8 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call PNR_LEVEL,$(level))))
 
 # One later stage of one level: $(call PNR_STAGE,LEVEL,STAGE)
 define PNR_STAGE
-$(call pnr_dir,$(1))/$(2).sha: $(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).done FORCE
-	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).sha $(PNR_FILES_$(2)))
+$(call pnr_dir,$(1))/$(2).sha: $(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).done $(PNR_FILES_$(2)_$(1)) FORCE
+	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/$(PNR_PREVIOUS_$(2)).sha $(PNR_FILES_$(2)) $(PNR_FILES_$(2)_$(1)))
 
 $(call pnr_dir,$(1))/$(2).done: $(call pnr_dir,$(1))/$(2).sha
 	$$(call pnr_clear,$(1),$(PNR_OUTPUTS_$(2)))

@@ -42,3 +42,6 @@ export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 
 # Placement
 export PLACE_DENSITY = 0.50
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl

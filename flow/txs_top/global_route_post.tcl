@@ -1,0 +1,17 @@
+# Scan enable tree on the global routes
+#
+# Both modes hold scan_en constant, and repair leaves the nets of a constant
+# port alone, while sign-off reads their slew from the port's driver. At the
+# top that left 19 SE pins over their 320 ps limit behind one buffer with 18
+# loads over 100 um. The constant is lifted for one repair on the global
+# routes, and the constraints are read again after it.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+estimate_parasitics -global_routing
