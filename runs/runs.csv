@@ -7,3 +7,15 @@ lanes-8,2026-12-23,ea89a15,txs_bank,synthesis,-0.195,-48.555,,,,5048.2,14207
 place-1,2026-12-23,5e146dd,txs_bank,3_5_place_dp,0.011,0.000,,0,,5461.0,17375
 place-1,2026-12-23,5e146dd,txs_filter,3_5_place_dp,0.020,0.000,,0,,1018.0,8482
 place-1,2026-12-23,5e146dd,txs_top,3_5_place_dp,-0.002,-0.002,,0,,3820.0,29885
+route-1,2026-12-24,2cb6fbc,txs_bank,4_cts,-0.095,-95.8,0.001,,,2171,
+route-2,2026-12-24,2cb6fbc,txs_bank,6_final,0.005,0.000,-0.035,21,0,2171,
+route-3,2026-12-24,2cb6fbc,txs_bank,6_final,0.014,0.000,-0.054,,0,2169,
+route-4,2026-12-24,2cb6fbc,txs_bank,6_final,-0.006,-0.006,-0.002,,0,2177,
+route-5,2026-12-24,2cb6fbc,txs_bank,6_final,0.012,0.000,-0.001,57,0,2174,18082
+route-1,2026-12-24,2cb6fbc,txs_filter,5_2_route,-0.022,-0.318,-0.062,2161,22,1231,
+route-2,2026-12-24,2cb6fbc,txs_filter,6_final,0.019,0.000,-0.022,3,0,1055,
+route-3,2026-12-24,2cb6fbc,txs_filter,6_final,0.023,0.000,-0.008,,0,1066,
+route-4,2026-12-24,2cb6fbc,txs_filter,6_final,0.001,0.000,0.002,9,0,1057,
+route-1,2026-12-24,2cb6fbc,txs_top,6_final,-0.188,,0.008,,0,,
+route-2,2026-12-24,2cb6fbc,txs_top,6_final,0.021,0.000,0.007,,0,5027,
+route-3,2026-12-24,2cb6fbc,txs_top,6_final,0.051,0.000,0.011,82,0,4490,
