@@ -16,10 +16,11 @@ The tree
 The top's tree balances its own registers against the partitions' registers,
 which sit behind the partitions' own trees (about 200 ps in a bank and 165 ps
 in the filter, from their views). The partitions' clock pins are reached at
-about 290 ps, and the top's registers at 476 ps on average at the slow
-corner. That is the partitions' skew budget across levels kept, and the
-specification's 300 ps of insertion missed by 176 ps. The tree has 601
-buffers and 52 ps of skew among the top's registers.
+about 290 ps, and the top's registers at about 460 ps on average at the slow
+corner (sign-off reads 459 ps). That keeps the partitions' skew budget
+across levels, and misses the specification's 300 ps of insertion by
+159 ps. The tree has 601 buffers and 41 ps of skew among the top's
+registers.
 
 Scan enable across the clocks
 -----------------------------
@@ -68,7 +69,7 @@ With the denser M8 straps the same repair took 10,500 buffers and global
 routing gave up on the north margin (308% of its tracks). It is now turned
 off before global routing, by a hook that ``tools/pnr.mk`` writes, and the
 repair after global routing adds 39 buffers. The port registers then lie
-within 22 ps of the mean. Without those buffers, though, 88 SE pins were
+within 20 ps of the mean. Without those buffers, though, 88 SE pins were
 left over their 320 ps slew limit: both modes hold scan_en constant, and the
 repair leaves the nets of a constant port alone. One repair on the global
 routes with the constant lifted (``flow/txs_top/global_route_post.tcl``)
@@ -81,14 +82,14 @@ Results
 Run                   route-1       route-2       route-3       route-4
 ===================== ============= ============= ============= =============
 Stage reached         6_final       6_final       6_final       6_final
-Setup WNS, slow       -187.8 ps     +21.4 ps      +50.5 ps      RESULT_SETUP
+Setup WNS, slow       -187.8 ps     +21.4 ps      +50.5 ps      +32.4 ps
 TNS                                 0             0             0
-Worst hold            +7.5 ps       +7.1 ps       +10.6 ps      RESULT_HOLD
+Worst hold            +7.5 ps       +7.1 ps       +10.6 ps      +2.9 ps
 Gcell edges over                                  82            200
 Router violations     0             0             0             0
 Static drop           not run       3.83%         2.66%         1.89%
-Port register skew    not run       72.7 ps       21.9 ps       RESULT_PSKEW
-Own cell area         not run       5,027 um2     4,490 um2     RESULT_AREA
+Port register skew    not run       72.7 ps       21.9 ps       20.2 ps
+Own cell area         not run       5,027 um2     4,490 um2     4,484 um2
 ===================== ============= ============= ============= =============
 
 route-1 is timed by the flow after routing, the others by sign-off. route-2
@@ -97,12 +98,26 @@ has scan_en held low in the functional mode, route-3 the M8 straps every
 scan enable repaired on the global routes. Cell area leaves out the
 partitions, taps and fill.
 
-RESULT_EXCERPT
+The last sign-off, on ``build/signoff/txs_top.full``:
+
+::
+
+  SIGNOFF FAIL txs_top (not signed off): 28 passed; failed: levels, record;
+  not applicable: frozen, antenna, rebuilt, faults
+  FAIL  levels       0 of 2 items passed, 0 s
+        fail txs_bank: build/signoff/txs_bank.full/report.json says FAIL
+        fail txs_filter: build/signoff/txs_filter.full/report.json says FAIL
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for txs_top
+
+Timing, clocks, the grid and drop, power (118.7 mW), routing, DRC and LVS
+pass. The levels fail only because the partitions' own runs do (one scan
+input of the bank 0.8 ps short of hold, and the record in both).
 
 Open points
 -----------
 
-* Insertion is 476 ps at the top against 300 ps. The partitions' own trees
+* Insertion is 459 ps at the top against 300 ps. The partitions' own trees
   take 165 to 200 ps of it, so either they get shorter or the budget is set
   for the sampler as a whole.
 * The check of the levels fails while a partition's own run does.

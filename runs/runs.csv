@@ -19,3 +19,4 @@ route-4,2026-12-24,2cb6fbc,txs_filter,6_final,0.001,0.000,0.002,9,0,1057,
 route-1,2026-12-24,2cb6fbc,txs_top,6_final,-0.188,,0.008,,0,,
 route-2,2026-12-24,2cb6fbc,txs_top,6_final,0.021,0.000,0.007,,0,5027,
 route-3,2026-12-24,2cb6fbc,txs_top,6_final,0.051,0.000,0.011,82,0,4490,
+route-4,2026-12-24,2cb6fbc,txs_top,6_final,0.032,0.000,0.003,200,0,4484,32077
