@@ -30,19 +30,19 @@ Runs are named as in runs/runs.csv and their records in runs/.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +12.4 ps, filter +1.2 ps, top +50.5 ps; flat across the hierarchy -8.2 ps | route-5, route-4, route-3; flat timing check on 6_final |
-| Hold, SS and FF | no negative slack | bank -0.8 ps (one scan input), filter +2.1 ps, top +10.6 ps | route-5, route-4, route-3 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +12.4 ps, filter +1.2 ps, top +32.4 ps; flat across the hierarchy -8.2 ps | route-5, route-4, route-4 (top); flat timing check on 6_final |
+| Hold, SS and FF | no negative slack | bank -0.8 ps (one scan input), filter +2.1 ps, top +2.9 ps | route-5, route-4, route-4 (top) |
 | Hit latency | at most 13 cycles | 11 cycles | bench workload in the landing check on 33bc1ab |
 | Hit throughput | one sample a cycle | 100% | same run |
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | route runs |
-| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc check passes; port register skew 21.9 ps | route-3 (top) |
+| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc check passes; port register skew 20.2 ps | route-4 (top) |
 | SLVT share | at most 25% | bank 36.9%, filter 14.1%, top 12.4%, sampler 28.3% (missed) | Vt share check on 6_final |
 | Utilization | bank 50%, filter 58% | 51.2%, 43.0% (filter missed: widened to route) | utilization check on 6_final |
 | Channels between partitions | at most 12 um | 11.53 um | channel check on 6_final |
 | Global hold path (DR-02) | one cycle | met, +93.2 ps worst flat after routing | own checks, first routed layout |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, top 2.66% (route-3; route-4 with denser M8 straps not finished) | route-3, route-5 |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, top 1.89% | route-5, route-4 (top) |
 | Clock skew, insertion | 30 ps, 300 ps | bank 11.6/228 ps, filter 11.0/186 ps, top 38.6/516.5 ps (missed) | clock tree check on 6_final |
-| Sign-off | SIGNOFF PASS at every level | FAIL at every level (items in signoff/pending) | route-5, route-4, route-3 |
+| Sign-off | SIGNOFF PASS at every level | FAIL at every level; the top fails only its levels and record checks (items in signoff/pending) | route-5, route-4, route-4 (top) |
 | Cells | bank 14,200, filter 6,000, top 15,500 (planned after the first synthesis) | 14,207, 5,987, 15,536 at synthesis | synth-1, lanes-8 |
 
 ## Layout of the repository
