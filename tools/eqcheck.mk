@@ -47,8 +47,8 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence,$(level))))
 PLACED_EQ := $(BUILD)/txs_bank/eqcheck_placed
 PLACED_NETLIST := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/3_place.v
 
-.PHONY: eqcheck-placed-txs_bank
-HELP_LINES += 'eqcheck-placed-txs_bank' 'equivalence of the placed bank with its RTL'
+.PHONY: equiv-placed-txs_bank
+HELP_LINES += 'equiv-placed-txs_bank' 'equivalence of the placed bank with its RTL'
 
 $(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
 	rm -rf $(PLACED_EQ) && mkdir -p $(PLACED_EQ)/in
@@ -62,4 +62,4 @@ $(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
 	  status=$$?; grep -h 'Verdict' run.log; \
 	  if [ $$status -eq 0 ]; then grep -h 'Verdict' run.log > verdict.txt; else echo "eqcheck exit $$status"; exit 1; fi
 
-eqcheck-placed-txs_bank: $(PLACED_EQ)/verdict.txt
+equiv-placed-txs_bank: $(PLACED_EQ)/verdict.txt
