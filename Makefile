@@ -90,7 +90,7 @@ ci-mutants:
 	signoff run signoff/txs_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ci-mutants
 
 ci-layout: check-floorplan-txs_bank check-floorplan-txs_filter check-floorplan-bad \
-  check-placed-txs_bank check-placed-txs_filter check-placed-bad eqcheck-placed-txs_bank
+  check-placed-txs_bank check-placed-txs_filter check-placed-bad equiv-placed-txs_bank
 
 ci-early: place-txs_bank place-txs_filter synth-txs_top
 	signoff run signoff/txs_bank.toml --early $(call placed_def,txs_bank) -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_bank
