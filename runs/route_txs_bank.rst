@@ -91,53 +91,63 @@ beside the line in ``constraints/txs_bank.sdc``. The change reran synthesis
 (14,145 cells against 14,203). The scan inputs keep the same budgets into
 the first flop of each chain. A second hold round after the repair, which
 may take setup slack, brought them from three misses of up to 5.9 ps to one
-of 0.8 ps.
+of 0.8 ps, into u_decoder.chroma_bypass[214] from scan_in[2], with 24.9 ps
+of setup slack on the same pin.
+
+Hold after routing
+------------------
+
+That last miss came from the routed wires (the flow read -1.9 ps after
+routing). A hook after detailed routing (``detail_route_post.tcl``) now
+extracts the layout and swaps the cell nearest each end that misses hold
+for the RVT cell of the same footprint, where the paths through it keep
+10 ps of setup. Here it took the scan input's buffer:
+
+::
+
+  Hold after routing: input286 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R
+  Hold after routing: 1 cells swapped for slower ones
+
+No wire moves, and hold at sign-off is +2.8 ps.
 
 Results
 -------
 
-===================== =========== =========== =========== =========== ===========
-Run                   route-1     route-2     route-3     route-4     route-5
-===================== =========== =========== =========== =========== ===========
-Stage reached         4_cts       6_final     6_final     6_final     6_final
-Setup WNS, slow       -95.1 ps    +4.6 ps     +14.4 ps    -5.9 ps     +12.4 ps
-TNS                   -95.8 ns    0           0           -5.9 ps     0
-Worst hold            +0.9 ps     -34.8 ps    -54.4 ps    -2.2 ps     -0.8 ps
-Gcell edges over                  21                                  57
-Router violations                 0           0           0           0
-Static drop                       1.20%       0.40%       0.40%       0.40%
-Cell area                         2,171 um2   2,169 um2   2,177 um2   2,174 um2
-===================== =========== =========== =========== =========== ===========
+===================== =========== =========== =========== =========== =========== ===========
+Run                   route-1     route-2     route-3     route-4     route-5     route-6
+===================== =========== =========== =========== =========== =========== ===========
+Stage reached         4_cts       6_final     6_final     6_final     6_final     6_final
+Setup WNS, slow       -95.1 ps    +4.6 ps     +14.4 ps    -5.9 ps     +12.4 ps    +10.1 ps
+TNS                   -95.8 ns    0           0           -5.9 ps     0           0
+Worst hold            +0.9 ps     -34.8 ps    -54.4 ps    -2.2 ps     -0.8 ps     +2.8 ps
+Gcell edges over                  21                                  57          57
+Router violations                 0           0           0           0           0
+Static drop                       1.20%       0.40%       0.40%       0.40%       0.40%
+Cell area                         2,171 um2   2,169 um2   2,177 um2   2,174 um2   2,174 um2
+===================== =========== =========== =========== =========== =========== ===========
 
 route-1 is RVT and LVT alone, timed after the tree. route-2 has SLVT, the
 SRAM taps timed on global routes and the delay cells for hold. route-3 adds
-the denser straps, route-4 the scan enable held low and route-5 the second
-hold round. route-2 to route-5 are sign-off's figures. Cell area leaves out
-macros, taps and fill. The bank has 108 clock buffers, 2,852 hold buffers
+the denser straps, route-4 the scan enable held low, route-5 the second hold
+round and route-6 the swap after routing. route-2 to route-6 are sign-off's
+figures. Cell area leaves out macros, taps and fill. The bank has 108 clock buffers, 2,852 hold buffers
 (2,391 of its cells are RVT delay cells) and 18,082 placed cells.
 
 The last sign-off, on ``build/signoff/txs_bank.full``:
 
 ::
 
-  SIGNOFF FAIL txs_bank (not signed off): 26 passed; failed: slack, record;
-  not applicable: frozen, antenna, rebuilt, levels, goals, faults
-  FAIL  slack        34 of 36 items passed, 48 s
-        fail hold/func/FF: -0.000839 ns (at least 0), scan_in[2] to
-        u_decoder.chroma_bypass[214]$_DFF_P_/SI; 1 of 3590 endpoints miss
-        fail hold/shift/FF: -0.000839 ns (at least 0), scan_in[2] to
-        u_decoder.chroma_bypass[214]$_DFF_P_/SI; 1 of 3590 endpoints miss
-  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF OPEN txs_bank (not signed off): 27 passed; open: record; not
+  applicable: frozen, antenna, rebuilt, levels, goals, faults
+  OPEN  record       0 of 1 items passed, 0 s
         error run: runs/signoff.csv has no row for txs_bank
 
-Setup has +12.4 ps, DRC, LVS, routing, the grid, power (28.4 mW) and drop
-pass.
+Setup has +10.1 ps and hold +2.8 ps over every mode and corner. DRC, LVS,
+routing, the grid, power (28.4 mW) and drop pass.
 
 Open points
 -----------
 
-* One scan input misses hold into the first flop of its chain by 0.8 ps at
-  the fast corner.
 * The figures are not recorded in ``runs/signoff.csv`` yet.
 * 36.9% SLVT cells, for the decoder's writes under the early SRAM clock.
 * The luma data macro is clocked 64 ps ahead at the slow corner, the others

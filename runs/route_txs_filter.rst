@@ -108,15 +108,15 @@ The tree has 63 buffers, 165.6 ps of insertion and 11.6 ps of skew at the
 slow corner. The filter holds 1,120 SLVT cells (14.1%) and 1,088 hold
 buffers, 1,314 of its cells being RVT delay cells.
 
-The last sign-off, on ``build/signoff/txs_filter.full``:
+The last sign-off, on ``build/signoff/txs_filter.full``, after the hook
+that mends hold after routing had found nothing to do here:
 
 ::
 
-  SIGNOFF FAIL txs_filter (not signed off): 26 passed; failed: record; not
+  SIGNOFF OPEN txs_filter (not signed off): 26 passed; open: record; not
   applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-  ERROR record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for txs_filter: run once with
-        --record, and commit it
+  OPEN  record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for txs_filter
 
 Every check but the record passes: setup +1.2 ps and hold +2.1 ps over all
 modes and corners, 0.12% of static drop, no router violation and a clean

@@ -17,9 +17,9 @@ The top's tree balances its own registers against the partitions' registers,
 which sit behind the partitions' own trees (about 200 ps in a bank and 165 ps
 in the filter, from their views). The partitions' clock pins are reached at
 about 290 ps, and the top's registers at about 460 ps on average at the slow
-corner (sign-off reads 459 ps). That keeps the partitions' skew budget
+corner (sign-off reads 463 ps). That keeps the partitions' skew budget
 across levels, and misses the specification's 300 ps of insertion by
-159 ps. The tree has 601 buffers and 41 ps of skew among the top's
+163 ps. The tree has 421 buffers and 32 ps of skew among the top's
 registers.
 
 Scan enable across the clocks
@@ -78,49 +78,51 @@ mends them.
 Results
 -------
 
-===================== ============= ============= ============= =============
-Run                   route-1       route-2       route-3       route-4
-===================== ============= ============= ============= =============
-Stage reached         6_final       6_final       6_final       6_final
-Setup WNS, slow       -187.8 ps     +21.4 ps      +50.5 ps      +32.4 ps
-TNS                                 0             0             0
-Worst hold            +7.5 ps       +7.1 ps       +10.6 ps      +2.9 ps
-Gcell edges over                                  82            200
-Router violations     0             0             0             0
-Static drop           not run       3.83%         2.66%         1.89%
-Port register skew    not run       72.7 ps       21.9 ps       20.2 ps
-Own cell area         not run       5,027 um2     4,490 um2     4,484 um2
-===================== ============= ============= ============= =============
+===================== ============= ============= ============= ============= =============
+Run                   route-1       route-2       route-3       route-4       route-5
+===================== ============= ============= ============= ============= =============
+Stage reached         6_final       6_final       6_final       6_final       6_final
+Setup WNS, slow       -187.8 ps     +21.4 ps      +50.5 ps      +32.4 ps      +33.8 ps
+TNS                                 0             0             0             0
+Worst hold            +7.5 ps       +7.1 ps       +10.6 ps      +2.9 ps       +4.2 ps
+Gcell edges over                                  82            200           625
+Router violations     0             0             0             0             0
+Static drop           not run       3.83%         2.66%         1.89%         1.89%
+Port register skew    not run       72.7 ps       21.9 ps       20.2 ps       14.7 ps
+Own cell area         not run       5,027 um2     4,490 um2     4,484 um2     4,497 um2
+===================== ============= ============= ============= ============= =============
 
 route-1 is timed by the flow after routing, the others by sign-off. route-2
 has scan_en held low in the functional mode, route-3 the M8 straps every
 25 um and the crosstalk buffers off, route-4 the straps every 12.5 um and the
-scan enable repaired on the global routes. Cell area leaves out the
-partitions, taps and fill.
+scan enable repaired on the global routes. route-5 is the same top on the
+bank of its route-6, whose one cell swapped after routing changed its view.
+Cell area leaves out the partitions, taps and fill.
 
-The last sign-off, on ``build/signoff/txs_top.full``:
+The last sign-off, on ``build/signoff/txs_top.full``, after both partitions'
+whole runs:
 
 ::
 
-  SIGNOFF FAIL txs_top (not signed off): 28 passed; failed: levels, record;
+  SIGNOFF OPEN txs_top (not signed off): 28 passed; open: levels, record;
   not applicable: frozen, antenna, rebuilt, faults
-  FAIL  levels       0 of 2 items passed, 0 s
-        fail txs_bank: build/signoff/txs_bank.full/report.json says FAIL
-        fail txs_filter: build/signoff/txs_filter.full/report.json says FAIL
-  ERROR record       0 of 1 items passed, 0 s
+  OPEN  levels       0 of 2 items passed, 0 s
+        fail txs_bank: build/signoff/txs_bank.full/report.json says OPEN
+        fail txs_filter: build/signoff/txs_filter.full/report.json says OPEN
+  OPEN  record       0 of 1 items passed, 0 s
         error run: runs/signoff.csv has no row for txs_top
 
-Timing, clocks, the grid and drop, power (118.7 mW), routing, DRC and LVS
-pass. The levels fail only because the partitions' own runs do (one scan
-input of the bank 0.8 ps short of hold, and the record in both).
+Timing, clocks, the grid and drop, power (118.5 mW), routing, DRC and LVS
+pass. The levels are open only because the partitions' own runs are, each
+on its record alone.
 
 Open points
 -----------
 
-* Insertion is 459 ps at the top against 300 ps. The partitions' own trees
+* Insertion is 463 ps at the top against 300 ps. The partitions' own trees
   take 165 to 200 ps of it, so either they get shorter or the budget is set
   for the sampler as a whole.
-* The check of the levels fails while a partition's own run does.
+* The check of the levels stays open while the partitions' runs are.
 * The figures are not recorded in ``runs/signoff.csv`` yet.
 
 .. image:: route_txs_top.png
