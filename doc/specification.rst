@@ -28,13 +28,16 @@ top           txs_top                 1       the five partitions    clk,
 
 The sizes were first planned at 20,000 cells for each bank and for the
 filter and 12,000 for the top's own logic, about 112,000 in all. The first
-synthesis (runs/, synthesis record) gave about 14,200 cells for a bank with
-eight decoder lanes, 6,000 for the filter and 15,500 for the top's own logic
+synthesis (runs/, synthesis record) gave about 10,100 cells for a bank with
+four decoder lanes, 6,000 for the filter and 15,500 for the top's own logic
 (4,312 of its flops hold the configuration three times: staging, the two
-snapshot buffers and the core's copy), about 78,000 in all with the 16 SRAM
+snapshot buffers and the core's copy), about 62,000 in all with the 16 SRAM
 macros. These are now the planned sizes. The decoder lane count
-DECODER_LANES (2, 4 or 8) is the parameter that moves the bank's size, and
-eight lanes bring it nearest the first plan. Each partition has one clock. The ring clock domain, the
+DECODER_LANES (2, 4 or 8) is the parameter that moves the bank's size. Eight
+lanes (14,200 cells) were built first and routed, and their last stage, two
+chained transforms and the clamp ahead of the data SRAM's write pins, needed
+SLVT cells in 37% of the bank under the early SRAM clock. Four lanes halve
+that stage. Each partition has one clock. The ring clock domain, the
 ring node and the only clock-domain crossings are in the top's own logic.
 
 Surfaces and blocks
@@ -318,8 +321,8 @@ register (every step is 1, 3, 5 or 7 times a power of two, so this is a
 shift and an add), which keeps the multiply off the path into the data SRAM.
 A lane does one four-point inverse transform a cycle; the rows of a block
 must finish before its columns, so DECODER_LANES is 2, 4 or 8. The design
-uses 8, which brings the bank nearest its planned size (runs/, synthesis
-record); a full luma block then takes one cycle and a full pair two. A beat that
+uses 4 (runs/, bank routing record); a full luma block then takes two cycles
+and a full pair four. A beat that
 waits for the decoder starts at the edge that stores the previous block,
 and its decode time counts from there.
 

@@ -5,7 +5,7 @@
 // SRAM, raises the plane's fill request and holds the pipeline until the
 // decoder has stored the block, which then reaches tex_ from a bypass register.
 module txs_bank #(
-  parameter int DECODER_LANES = 8
+  parameter int DECODER_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

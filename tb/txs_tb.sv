@@ -5,7 +5,7 @@ module txs_tb;
   import txs_ref_pkg::*;
 
   localparam int HIT_LATENCY = 11;
-  localparam int DECODER_LANES = 8;
+  localparam int DECODER_LANES = 4;
   localparam int SWEEP_CYCLES = 128;
   localparam int CORE_RESET_MIN = 8;
   localparam int RING_RESET_MIN = 4;
