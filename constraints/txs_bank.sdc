@@ -47,7 +47,9 @@ set core [at_mean_arrival clk]
 #   lkp_       100 top lookup flop + 250 across a bank column    in   400
 #              + 50 skew, leaving 570 for the tag address mux,
 #              the macro's setup (55) and its early clock (50)
-#   fill_      100 top beat register + 250 top wire + 50 skew    in   400
+#   fill_      100 top beat register + 280 top wire + 50 skew    in   430
+#              (the far column's wire crosses the near column;
+#              250 left flat timing 8 ps short)
 #   rst_n      100 top reset pipeline flop + 250 + 50            in   400
 #   miss_,     250 top wire + 250 fill arbiter select + 50       out  600
 #   fill_*addr setup + 50 skew
@@ -73,7 +75,7 @@ set_input_delay {*}$core -max 400 [get_ports {lkp_*}]
 set_input_delay {*}$core -min $early_input [get_ports {lkp_*}]
 
 # Fill beats and fill requests
-set_input_delay {*}$core -max 400 [get_ports {fill_valid fill_plane fill_data*}]
+set_input_delay {*}$core -max 430 [get_ports {fill_valid fill_plane fill_data*}]
 set_input_delay {*}$core -min $early_input [get_ports {fill_valid fill_plane fill_data*}]
 set_output_delay {*}$core -max 600 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]

@@ -5,15 +5,16 @@ export MACROS = fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 
-# Repair may use SLVT here. The SRAMs' early clock takes 50 ps from the
-# decoder's writes into the data macros, which missed by 30 ps after
-# placement in RVT and LVT alone, and the tree's derates take about 35 ps
-# more from every input path.
-export ASAP7_USE_VT = RVT LVT SLVT
+# RVT and LVT only. With eight decoder lanes the writes into the data macros
+# needed SLVT under the SRAMs' early clock (37% of the cells); four lanes
+# leave half the logic in front of the write pins.
+export ASAP7_USE_VT = RVT LVT
 
-# Outline, fixed from the first synthesis (runs/place_txs_bank.rst)
-export DIE_AREA = 0 0 118.80 93.96
-export CORE_AREA = 0.54 0.54 118.26 93.42
+# Outline for 50% at placement with four decoder lanes: 1,585 um2 of cells
+# and 3,390 um2 of macros (runs/route_txs_bank.rst). The height is the luma
+# data macro's and its margins.
+export DIE_AREA = 0 0 108.00 93.96
+export CORE_AREA = 0.54 0.54 107.46 93.42
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
