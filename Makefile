@@ -104,11 +104,13 @@ ci-early: place-txs_bank place-txs_filter synth-txs_top
 SIGNOFF_LAYOUT := $(if $(PNR_STAGES_finish),route,place views)
 SIGNOFF_STAGE := $(if $(PNR_STAGES_finish),6_final,3_place)
 SIGNOFF_FAILED = $(BUILD)/signoff/failed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) --no-print-directory -k signoff-checks CHECK_STAGE=$(SIGNOFF_STAGE) || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi

@@ -40,8 +40,12 @@ reason = "the chains are stitched after placement, so the synthesized netlist le
 
 # Port budgets, as derived in constraints/txs_bank.sdc
 [[timing.port]]
-name = ["hold_miss", "hold_stall", "lkp_*", "fill_valid", "fill_plane", "fill_data", "rst_n"]
+name = ["hold_miss", "hold_stall", "lkp_*", "rst_n"]
 input_ns = [-0.065, 0.4]
+
+[[timing.port]]
+name = ["fill_valid", "fill_plane", "fill_data"]
+input_ns = [-0.065, 0.43]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]

@@ -10,11 +10,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 # leave half the logic in front of the write pins.
 export ASAP7_USE_VT = RVT LVT
 
-# Outline for 50% at placement with four decoder lanes: 1,585 um2 of cells
-# and 3,390 um2 of macros (runs/route_txs_bank.rst). The height is the luma
-# data macro's and its margins.
-export DIE_AREA = 0 0 108.00 93.96
-export CORE_AREA = 0.54 0.54 107.46 93.42
+# Outline for 50% with four decoder lanes: 3,390 um2 of macros, and cells
+# of 1,585 um2 at placement and 1,910 um2 after the tree and its hold
+# buffers, which gives 48.4% and 51.6% (runs/route_txs_bank.rst). The height
+# is the luma data macro's and its margins.
+export DIE_AREA = 0 0 111.78 93.96
+export CORE_AREA = 0.54 0.54 111.24 93.42
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
