@@ -110,48 +110,86 @@ for the RVT cell of the same footprint, where the paths through it keep
 
 No wire moves, and hold at sign-off is +2.8 ps.
 
+Four decoder lanes
+------------------
+
+The SLVT cells of route-2 to route-6 all served one cone: with eight lanes
+the decoder chains the row and the column transform in the cycle that ends
+at the data macros' write pins, two adder levels each and the clamp behind
+them, and the SRAMs are clocked 50 ps early. The specification's planned
+four lanes (DECODER_LANES = 4) decode a full block in two steps, rows and
+then columns, so one transform and the clamp lie in front of the write pins.
+A full luma block then takes two cycles after its beat and a full pair four.
+The bench passes with those times, and the bank is back to RVT and LVT
+(``ASAP7_USE_VT`` in ``flow/txs_bank/config.mk``).
+
+The bank shrank to 10,264 cells at synthesis. In the old outline it filled
+45.5% of the core at placement, so the outline was narrowed. At 108.0 um
+(route-7) placement read 50.1%, but repair and the hold buffers after the
+tree brought it to 53.4% on the final layout. At 111.78 um (route-8) it is
+49.1% at placement and 51.2% at the end, within two points of 50% in both.
+
+Flat timing had missed by 8.2 ps on a fill beat from the top into bank 2's
+decoder, across the near bank column. The bank's fill inputs now budget
+280 ps of top wire instead of 250 (input delay 430 ps), and flat timing
+has +22.4 ps at the slow corner with the route-8 banks.
+
+::
+
+  level        copies      RVT      LVT     SLVT  SLVT %
+  txs_bank          4     8357     6167        0    0.0%  pass
+
 Results
 -------
 
-===================== =========== =========== =========== =========== =========== ===========
-Run                   route-1     route-2     route-3     route-4     route-5     route-6
-===================== =========== =========== =========== =========== =========== ===========
-Stage reached         4_cts       6_final     6_final     6_final     6_final     6_final
-Setup WNS, slow       -95.1 ps    +4.6 ps     +14.4 ps    -5.9 ps     +12.4 ps    +10.1 ps
-TNS                   -95.8 ns    0           0           -5.9 ps     0           0
-Worst hold            +0.9 ps     -34.8 ps    -54.4 ps    -2.2 ps     -0.8 ps     +2.8 ps
-Gcell edges over                  21                                  57          57
-Router violations                 0           0           0           0           0
-Static drop                       1.20%       0.40%       0.40%       0.40%       0.40%
-Cell area                         2,171 um2   2,169 um2   2,177 um2   2,174 um2   2,174 um2
-===================== =========== =========== =========== =========== =========== ===========
+===================== ========= ========= ========= ========= ========= ========= ========= =========
+Run                   route-1   route-2   route-3   route-4   route-5   route-6   route-7   route-8
+===================== ========= ========= ========= ========= ========= ========= ========= =========
+Decoder lanes         8         8         8         8         8         8         4         4
+Stage reached         4_cts     6_final   6_final   6_final   6_final   6_final   6_final   6_final
+Setup WNS, slow       -95.1 ps  +4.6 ps   +14.4 ps  -5.9 ps   +12.4 ps  +10.1 ps  +18.9 ps  +16.2 ps
+TNS                   -95.8 ns  0         0         -5.9 ps   0         0         0         0
+Worst hold            +0.9 ps   -34.8 ps  -54.4 ps  -2.2 ps   -0.8 ps   +2.8 ps   +2.7 ps   +1.5 ps
+Gcell edges over                21                            57        57                  84
+Router violations               0         0         0         0         0         0         0
+Static drop                     1.20%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%
+Cell area, um2        2,171     2,169     2,177     2,174     2,174     2,174     1,874     1,838
+SLVT share                      36.9%                                   36.9%     0.0%      0.0%
+===================== ========= ========= ========= ========= ========= ========= ========= =========
 
 route-1 is RVT and LVT alone, timed after the tree. route-2 has SLVT, the
 SRAM taps timed on global routes and the delay cells for hold. route-3 adds
 the denser straps, route-4 the scan enable held low, route-5 the second hold
-round and route-6 the swap after routing. route-2 to route-6 are sign-off's
-figures. Cell area leaves out macros, taps and fill. The bank has 108 clock buffers, 2,852 hold buffers
-(2,391 of its cells are RVT delay cells) and 18,082 placed cells.
+round and route-6 the swap after routing. route-7 and route-8 have four
+decoder lanes and RVT and LVT alone, in a 108.0 um and a 111.78 um outline.
+route-2 to route-8 are sign-off's figures. Cell area leaves out macros,
+taps and fill. In route-8 the bank has 110 clock buffers, 2,460 hold
+buffers (8 of them in front of an SRAM input, 1,871 RVT delay cells in all)
+and 14,524 placed cells, against 108, 2,852 and 18,082 in route-6.
 
-The last sign-off, on ``build/signoff/txs_bank.full``:
+The route-8 sign-off, on ``build/signoff/txs_bank``, after a run with
+``--record`` had written the figures to ``runs/signoff.csv``:
 
 ::
 
-  SIGNOFF OPEN txs_bank (not signed off): 27 passed; open: record; not
-  applicable: frozen, antenna, rebuilt, levels, goals, faults
-  OPEN  record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for txs_bank
+  figures: ... synth_cells=10264 die_area_um2=10503 core_area_um2=10282
+    cell_area_um2=1838.5 wire_length_um=1.1052e+05 power_mw=28.359 period_ns=1
+    setup_slack_ns=0.016217 hold_slack_ns=0.00145 ...
+  SIGNOFF PASS txs_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults
 
-Setup has +10.1 ps and hold +2.8 ps over every mode and corner. DRC, LVS,
-routing, the grid, power (28.4 mW) and drop pass.
+Setup has +16.2 ps and hold +1.5 ps over every mode and corner. DRC, LVS,
+routing, the grid, power (28.4 mW) and drop (0.40%) pass.
 
 Open points
 -----------
 
-* The figures are not recorded in ``runs/signoff.csv`` yet.
-* 36.9% SLVT cells, for the decoder's writes under the early SRAM clock.
-* The luma data macro is clocked 64 ps ahead at the slow corner, the others
-  49 to 56 ps.
+* Hold at the fast corner has 1.5 ps in the bank alone. Flat timing of the
+  whole sampler reads +6.6 ps there, so the bank's inputs are not the
+  closest ends when the top drives them.
+* The SRAMs are clocked 49.5 to 51.2 ps ahead of the registers' mean at the
+  slow corner and 28.4 to 31.1 ps at the fast one (route-8, the flow's
+  ``sram_clocks_final.rpt``), closer to the aim than in route-6.
 * The density limit of the compare region steers global placement only. The
   hooks drop it before the tree, so cells that later repairs add may stand
   there.

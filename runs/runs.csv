@@ -22,3 +22,5 @@ route-3,2026-12-24,2cb6fbc,txs_top,6_final,0.051,0.000,0.011,82,0,4490,
 route-4,2026-12-24,2cb6fbc,txs_top,6_final,0.032,0.000,0.003,200,0,4484,32077
 route-6,2026-12-24,53948f3,txs_bank,6_final,0.010,0.000,0.003,57,0,2174,18082
 route-5,2026-12-24,53948f3,txs_top,6_final,0.034,0.000,0.004,625,0,4497,32147
+route-7,2026-12-24,f356283,txs_bank,6_final,0.019,0.000,0.003,,0,1874,
+route-8,2026-12-24,476106f,txs_bank,6_final,0.016,0.000,0.001,84,0,1838,14524
