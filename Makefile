@@ -78,13 +78,17 @@ check-placed-bad: place-txs_bank
 # placement with their floorplan, placement and equivalence checks; the
 # constraints of every level by early sign-off.
 CI_JOBS ?= 4
-.PHONY: ci ci-bench ci-mutants ci-layout ci-early
-ci: tools-present ci-bench ci-mutants ci-layout ci-early
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-layout ci-early
+ci: tools-present ci-bench ci-coverage ci-mutants ci-layout ci-early
 
 ci-bench:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(CI_JOBS) \
 	  --out $(BUILD)/signoff/ci-bench-$(level) &&) true
 	$(MAKE) --no-print-directory sim-xcheck
+
+# Coverage of the whole RTL by the top's bench, from the RTL freeze on
+ci-coverage:
+	signoff run signoff/txs_top.toml --only coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-coverage
 
 ci-mutants:
 	signoff run signoff/txs_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ci-mutants

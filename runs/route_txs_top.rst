@@ -78,51 +78,48 @@ mends them.
 Results
 -------
 
-===================== ============= ============= ============= ============= =============
-Run                   route-1       route-2       route-3       route-4       route-5
-===================== ============= ============= ============= ============= =============
-Stage reached         6_final       6_final       6_final       6_final       6_final
-Setup WNS, slow       -187.8 ps     +21.4 ps      +50.5 ps      +32.4 ps      +33.8 ps
-TNS                                 0             0             0             0
-Worst hold            +7.5 ps       +7.1 ps       +10.6 ps      +2.9 ps       +4.2 ps
-Gcell edges over                                  82            200           625
-Router violations     0             0             0             0             0
-Static drop           not run       3.83%         2.66%         1.89%         1.89%
-Port register skew    not run       72.7 ps       21.9 ps       20.2 ps       14.7 ps
-Own cell area         not run       5,027 um2     4,490 um2     4,484 um2     4,497 um2
-===================== ============= ============= ============= ============= =============
+===================== =========== =========== =========== =========== =========== ===========
+Run                   route-1     route-2     route-3     route-4     route-5     route-6
+===================== =========== =========== =========== =========== =========== ===========
+Stage reached         6_final     6_final     6_final     6_final     6_final     6_final
+Setup WNS, slow       -187.8 ps   +21.4 ps    +50.5 ps    +32.4 ps    +33.8 ps    +43.9 ps
+TNS                               0           0           0           0           0
+Worst hold            +7.5 ps     +7.1 ps     +10.6 ps    +2.9 ps     +4.2 ps     +4.1 ps
+Gcell edges over                              82          200         625         1,246
+Router violations     0           0           0           0           0           0
+Static drop           not run     3.83%       2.66%       1.89%       1.89%       2.00%
+Port register skew    not run     72.7 ps     21.9 ps     20.2 ps     14.7 ps     19.4 ps
+Own cell area         not run     5,027 um2   4,490 um2   4,484 um2   4,497 um2   4,263 um2
+===================== =========== =========== =========== =========== =========== ===========
 
 route-1 is timed by the flow after routing, the others by sign-off. route-2
 has scan_en held low in the functional mode, route-3 the M8 straps every
 25 um and the crosstalk buffers off, route-4 the straps every 12.5 um and the
 scan enable repaired on the global routes. route-5 is the same top on the
 bank of its route-6, whose one cell swapped after routing changed its view.
-Cell area leaves out the partitions, taps and fill.
+route-6 is the top on the banks of their route-8 (four decoder lanes, 111.78
+um wide), in the same floorplan. Cell area leaves out the partitions, taps
+and fill. Every gcell edge over its adjusted capacity still had free tracks.
 
-The last sign-off, on ``build/signoff/txs_top.full``, after both partitions'
-whole runs:
+The route-6 sign-off, on ``build/signoff/txs_top``, with ``--record``, after
+the whole runs of bank route-8 and filter route-4 had passed:
 
 ::
 
-  SIGNOFF OPEN txs_top (not signed off): 28 passed; open: levels, record;
-  not applicable: frozen, antenna, rebuilt, faults
-  OPEN  levels       0 of 2 items passed, 0 s
-        fail txs_bank: build/signoff/txs_bank.full/report.json says OPEN
-        fail txs_filter: build/signoff/txs_filter.full/report.json says OPEN
-  OPEN  record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for txs_top
+  figures: ... synth_cells=16456 die_area_um2=1.0088e+05 cell_area_um2=4263.3
+    wire_length_um=4.2864e+05 power_mw=118.2 period_ns=1 setup_slack_ns=0.043887
+    hold_slack_ns=0.004111 timed_endpoints=25520 ...
+  SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
 
-Timing, clocks, the grid and drop, power (118.5 mW), routing, DRC and LVS
-pass. The levels are open only because the partitions' own runs are, each
-on its record alone.
+With this run all three levels passed sign-off on the same RTL and layouts.
+The record check is not applicable in a run that writes the figures.
 
 Open points
 -----------
 
-* Insertion is 463 ps at the top against 300 ps. The partitions' own trees
-  take 165 to 200 ps of it, so either they get shorter or the budget is set
-  for the sampler as a whole.
-* The check of the levels stays open while the partitions' runs are.
-* The figures are not recorded in ``runs/signoff.csv`` yet.
+* Insertion is 489.5 ps for the top's clk registers and 467.9 ps for
+  ring_clk in flat timing against 300 ps, and the clk registers have 32.0 ps
+  of skew against 30 ps (clock tree check on route-6).
 
 .. image:: route_txs_top.png

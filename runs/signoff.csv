@@ -29,3 +29,19 @@ txs_filter,setup_slack_ns,0.001226
 txs_filter,synth_cells,6075
 txs_filter,timed_endpoints,3202
 txs_filter,wire_length_um,47127.1
+txs_top,bench_cycles,10254
+txs_top,bench_hit_latency_cycles,11
+txs_top,bench_hit_throughput_pct,100
+txs_top,cell_area_um2,4263.31
+txs_top,core_area_um2,100124
+txs_top,die_area_um2,100882
+txs_top,excepted_endpoints,6582
+txs_top,exceptions,15
+txs_top,hold_slack_ns,0.004111
+txs_top,max_delays_ns,17
+txs_top,period_ns,1
+txs_top,power_mw,118.195
+txs_top,setup_slack_ns,0.043887
+txs_top,synth_cells,16456
+txs_top,timed_endpoints,25520
+txs_top,wire_length_um,428638
