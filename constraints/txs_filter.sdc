@@ -30,22 +30,27 @@ set core [at_mean_arrival clk]
 # Each path across the boundary gets one cycle of 1000 less 30 of
 # uncertainty and 50 of skew across levels, shared as below. The sender's
 # flop and its output buffer take 100, a wire across the whole top with its
-# repeaters 250, and one across a single bank column (about 155 um with the
-# channels, as from the west strip to us or from us to the east edge) 150.
+# repeaters 250, one across a single bank column (about 130 um with the
+# channels, as from the banks' pin channel over column B to us) 150, and one
+# through the 5.4 um east margin to the result ports 50.
 #
 #   hold_       100 flag flop + 250 top wire + 50 skew           in   400
 #               leaves 570 for the OR at the pins, its fan-out to
 #               the stage gates (300) and the gates' setup (150)
 #   stall_full  250 top wire + 300 OR and fan-out + 150 gate     out  750
 #               setup + 50 skew, leaving 220 for the flag flop
-#   tex_        400 bank texel flop and output + 50 channel      in   500
-#               + 50 skew, leaving 470 for the OR of four banks
-#   smp_, mat_  100 top flop + 150 across bank column A + 50     in   300
+#   tex_        400 bank texel flop and output + 150 across      in   600
+#               column B + 50 skew, leaving 370 for the OR of
+#               four banks (the bank keeps its 570 out)
+#   smp_, mat_  100 top flop + 250 across both bank columns      in   400
+#               + 50 skew
 #   rst_n       100 top reset pipeline flop + 150 + 50           in   300
-#   res_ready   400 top port budget + 150 across column B        in   550
-#   res_valid,  150 across column B + 450 top port budget        out  600
-#   res_data    (rst_n to res_valid, which the reset gates,
-#               keeps 70 for the gate and the pin buffers)
+#   res_ready   400 top port budget + 50 east margin, with 100  in   550
+#               to spare, since sign-off's port limits ask 550
+#   res_valid,  50 east margin + 450 top port budget, with 100   out  600
+#   res_data    to spare as for res_ready (rst_n to res_valid,
+#               which the reset gates, keeps 70 for the gate and
+#               the pin buffers)
 #   scan_en,    400 top port budget + 250 top wire               in   650
 #   scan_in
 #   scan_out    250 top wire + 450 top port budget               out  700
@@ -62,11 +67,11 @@ set_output_delay {*}$core -max 750 [get_ports stall_full]
 set_output_delay {*}$core -min 0 [get_ports stall_full]
 
 # Texels
-set_input_delay {*}$core -max 500 [get_ports {tex_*}]
+set_input_delay {*}$core -max 600 [get_ports {tex_*}]
 set_input_delay {*}$core -min $early_input [get_ports {tex_*}]
 
 # Sample side data and matrix
-set_input_delay {*}$core -max 300 [get_ports {smp_* mat_*}]
+set_input_delay {*}$core -max 400 [get_ports {smp_* mat_*}]
 set_input_delay {*}$core -min $early_input [get_ports {smp_* mat_*}]
 
 # Result

@@ -75,7 +75,7 @@ check-flat-timing: check-parasitics
 # Scan shift through every chain, on the kit's cells as modelled from
 # Liberty, with the project's clock gate and SRAM models
 CHECK_MODELS = $(BUILD)/checks/cells.v
-CHECK_SCAN_MODELS = $(CHECK_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/models/fakeram*.sv))
+CHECK_SCAN_MODELS = $(CHECK_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx5_ASAP7_75t_L.sv $(sort $(wildcard tb/models/fakeram*.sv))
 
 $(CHECK_MODELS):
 	mkdir -p $(dir $@)

@@ -9,13 +9,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 # the clock by 120 ps in RVT and LVT alone
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Outline: as tall as a bank column. The 58% of the first placement left a
-# column 9.2 um wide, whose vertical layers the texels of both bank rows and
-# the side data overflowed by up to 39% where they meet, and detailed routing
-# ended with shorts there (runs/route_txs_filter.rst). With 14 um of core
-# (38% cell utilization) the global route stays within its tracks.
-export DIE_AREA = 0 0 14.58 190.08
-export CORE_AREA = 0.54 0.54 14.04 189.54
+# Outline: near square, one channel east of bank column B at the top. A
+# full-height column at 58% was 9.2 um wide, and its vertical layers
+# overflowed where the texels of both bank rows and the side data met
+# (runs/route_txs_filter.rst). The 970 um2 of placed cells with taps fill
+# 57.2% of this core. We stay a point under 58% because hold repair after the
+# tree adds about 100 um2 of delay cells (every input may change 65 ps before
+# the clock), which takes the final layout to about 63%.
+export DIE_AREA = 0 0 42.12 42.39
+export CORE_AREA = 0.54 0.54 41.58 41.85
 
 # Floorplan
 export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl

@@ -41,7 +41,17 @@ export SCAN_ANCHOR_EDGE = bottom
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The own logic packs against the west edge of column A. At 0.50 one buffer
+# of the scan enable tree there took 65 loads, over the floorplan check's 64.
+export PLACE_DENSITY = 0.45
 
 # Global routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
+
+# Clock tree
+# At the partitions' skew bound of 20 ps the tree builder keeps back about
+# 42 ps for routing and balances all the harder. On the same placement that
+# left the clk registers at 470 ps with 34.5 ps of skew after routing, and
+# ring_clk at 418 ps; at 30 ps they come to 445 and 336 ps, with 26.5 and
+# 20.0 ps of skew.
+CLOCK_MAX_SKEW = 30

@@ -1,4 +1,4 @@
-# Partitions: west strip of own logic, bank column A, filter, bank column B
+# Partitions: west strip of own logic, bank columns A and B, filter east
 
 source $::env(FLOW_COMMON)/floorplan_util.tcl
 
@@ -22,23 +22,26 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
 lassign [master_size $bank(u_bank0)] bank_width bank_height
 lassign [master_size $filter] filter_width filter_height
 
-# Both columns and the filter share the same vertical span
+# Columns centred in the core height
 set column_height [expr { 2 * $bank_height + $stack_gap }]
-if { abs($filter_height - $column_height) > 0.01 } {
-  error "filter height $filter_height differs from the bank column's $column_height"
-}
 set south [expr { $core_y0 + ($core_y1 - $core_y0 - $column_height) / 2 }]
 set north [expr { $south + $bank_height + $stack_gap }]
+set middle [expr { $south + $bank_height + $stack_gap / 2 }]
 
 # From the east edge westwards; the strip keeps what is left
-set column_b [expr { $core_x1 - $east_margin - $bank_width }]
-set filter_x [expr { $column_b - $channel - $filter_width }]
-set column_a [expr { $filter_x - $channel - $bank_width }]
+set filter_x [expr { $core_x1 - $east_margin - $filter_width }]
+set column_b [expr { $filter_x - $channel - $bank_width }]
+set column_a [expr { $column_b - $channel - $bank_width }]
 puts [format "West strip %.2f um wide" [expr { $column_a - $core_x0 }]]
 
-# Every bank faces the filter with its pin edge
-place_fixed $bank(u_bank0) $column_a $north R0
-place_fixed $bank(u_bank1) $column_a $south MX
-place_fixed $filter $filter_x $south R0
-place_fixed $bank(u_bank2) $column_b $north MY
-place_fixed $bank(u_bank3) $column_b $south R180
+# Pin edges of both columns face the channel between them, and each bank's
+# pins lie next to the stack gap, so the texel buses cross column B on M6
+# near the middle of the column and meet the filter's west edge there
+place_fixed $bank(u_bank0) $column_a $north MX
+place_fixed $bank(u_bank1) $column_a $south R0
+place_fixed $bank(u_bank2) $column_b $north R180
+place_fixed $bank(u_bank3) $column_b $south MY
+
+# Filter on the middle of column B, one channel east of it
+set filter_y [expr { $middle - $filter_height / 2 }]
+place_fixed $filter $filter_x $filter_y R0
