@@ -53,8 +53,8 @@ set core [at_mean_arrival clk]
 #   rst_n      100 top reset pipeline flop + 250 + 50            in   400
 #   miss_,     250 top wire + 250 fill arbiter select + 50       out  600
 #   fill_*addr setup + 50 skew
-#   tex_       50 channel + 470 filter gather (OR of four        out  570
-#              banks, gate and setup) + 50 skew, leaving 400
+#   tex_       150 over column B + 370 filter gather (OR of      out  570
+#              four banks, gate and setup) + 50 skew, leaving 400
 #   scan_en,   400 top port budget + 250 top wire                in   650
 #   scan_in
 #   scan_out   250 top wire + 450 top port budget                out  700

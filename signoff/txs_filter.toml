@@ -44,12 +44,16 @@ name = ["hold_miss", "hold_stall"]
 input_ns = [-0.065, 0.4]
 
 [[timing.port]]
-name = ["smp_*", "mat_*", "rst_n"]
+name = ["rst_n"]
 input_ns = [-0.065, 0.3]
 
 [[timing.port]]
+name = ["smp_*", "mat_*"]
+input_ns = [-0.065, 0.4]
+
+[[timing.port]]
 name = ["tex_*"]
-input_ns = [-0.065, 0.5]
+input_ns = [-0.065, 0.6]
 
 [[timing.port]]
 name = ["res_ready"]

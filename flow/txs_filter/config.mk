@@ -12,12 +12,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # Outline: near square, one channel east of bank column B at the top. A
 # full-height column at 58% was 9.2 um wide, and its vertical layers
 # overflowed where the texels of both bank rows and the side data met
-# (runs/route_txs_filter.rst). The 970 um2 of placed cells with taps fill
-# 57.2% of this core. We stay a point under 58% because hold repair after the
-# tree adds about 100 um2 of delay cells (every input may change 65 ps before
-# the clock), which takes the final layout to about 63%.
-export DIE_AREA = 0 0 42.12 42.39
-export CORE_AREA = 0.54 0.54 41.58 41.85
+# (runs/route_txs_filter.rst). Hold repair after the tree adds about 80 um2
+# of delay cells, since every input may change 65 ps before the clock, so
+# the 1,065 um2 of final cells with taps fill 59% of this core and the
+# 972 um2 at placement 54%.
+export DIE_AREA = 0 0 43.74 43.47
+export CORE_AREA = 0.54 0.54 43.20 42.93
 
 # Floorplan
 export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl

@@ -55,3 +55,8 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
 # ring_clk at 418 ps; at 30 ps they come to 445 and 336 ps, with 26.5 and
 # 20.0 ps of skew.
 CLOCK_MAX_SKEW = 30
+# The fill beat registers sit behind a clock gate whose leaves come out about
+# 40 ps after the port registers' mean, and their inputs from the fill port
+# need that much hold delay. Routing moved those leaves by up to 19 ps, so
+# margins of 10 and 15 ps left -3.0 and -3.8 ps at the fast corner.
+export HOLD_SLACK_MARGIN = 30
