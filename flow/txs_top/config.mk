@@ -41,6 +41,7 @@ export SCAN_ANCHOR_EDGE = bottom
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 
 # Placement
+export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 # The own logic packs against the west edge of column A. At 0.50 one buffer
 # of the scan enable tree there took 65 loads, over the floorplan check's 64.
 export PLACE_DENSITY = 0.45
