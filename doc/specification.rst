@@ -442,7 +442,8 @@ with a consensus term that would leave the raw input live in func mode.
 The modes are func and shift (scan shift at 100 MHz on both clocks, with
 scan_en and test_mode set by case analysis). Clock gates are the kit's
 ICGx1 behind a wrapper, one per stage group, with scan_en on the test
-enable.
+enable. The clock tree step puts the stronger ICGx5 (same pins and
+function) in its place.
 
 The crossings are: the commit request (ring to core) and acknowledge (core
 to ring), each through a two-flop synchroniser; the snapshot buffers, the
@@ -462,9 +463,15 @@ Floorplan
 ---------
 
 The top is about 2.5 times as wide as tall. From west to east: the top's own
-logic, bank column A (u_bank0 north, u_bank1 south, MX), the filter, and
-bank column B (u_bank2 MY north, u_bank3 R180 south), so every bank faces the
-filter with its pin edge. Channels between partitions are at most 12 um.
+logic, bank column A (u_bank0 MX north, u_bank1 R0 south), bank column B
+(u_bank2 R180 north, u_bank3 MY south) and the filter, a near-square block
+one channel east of column B on the middle of its height. Both columns face
+the channel between them with their pin edges, each bank's pins next to the
+gap between the two banks of its column, so that the texel buses of both
+columns cross column B on M6 beside that gap to the filter's west edge.
+Channels between partitions are at most 12 um. A filter as tall as a bank
+column cannot reach its 58% (at that figure it is 9.2 um wide and does not
+route), which is why it stands apart from the columns.
 Requests and both fill ports are on the west edge, results on the east
 edge, the ring on the north edge and scan on the south edge. Partitions
 route up to M5; the top runs its fill and result buses over them on M6 and
@@ -483,18 +490,21 @@ room for a later change there.
 
 Sizes, from the first placement of each level (runs/, placement records):
 
-* Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68), and the placed
-  cells with taps, scan flops and repair buffers about 2,000 um2, so 50%
-  utilization needs about 10,900 um2 of core. The 84 um luma data macro
-  with 16 rows above and below it sets a core height of 92.88 um, hence a
-  core width of 117.72 um and a die of 118.80 x 93.96 um.
-* Filter: about 1,000 um2 of placed cells at 58% need about 1,750 um2 of
-  core. It spans the height of a bank column so that no channel beside it
-  exceeds 12 um, which leaves a column 10.31 um wide (die 10.31 x 190.08 um).
-* Top: two banks and a channel make about 200 um of height, so the 2.5:1
-  outline is 502.2 x 200.88 um; the west strip takes the 224.8 um that the
-  columns leave. The channel on each side of the filter is 11.5 um and the
-  one between the two banks of a column 2.14 um.
+* Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68), and with four
+  decoder lanes the placed cells with taps and scan flops about 1,600 um2,
+  which the tree and its hold buffers bring to about 1,850 um2. The 84 um
+  luma data macro with 16 rows above and below it sets a core height of
+  92.88 um, and a core width of 110.70 um gives 49% at placement and 51% at
+  the end (die 111.78 x 93.96 um).
+* Filter: about 970 um2 of placed cells, and about 1,050 um2 after hold
+  repair, since every input may change 65 ps before the clock. The core of
+  43.20 x 42.93 um holds 58% at the end and 54% at placement (die
+  43.74 x 43.47 um).
+* Top: two banks and the gap between them make about 190 um of height, so
+  the 2.5:1 outline is 502.2 x 200.88 um; the west strip takes the 207 um
+  that the columns and the filter leave. The channels between the columns
+  and between column B and the filter are 11.5 um, the gap between the two
+  banks of a column 2.14 um, and the filter stands 5.4 um from the east edge.
 
 Power grid
 ----------
@@ -521,6 +531,12 @@ each end and is unchanged. The budgets at the slow corner are 30 ps of skew
 inside a level (the macro offset is the one listed exception), 50 ps across
 levels in flat timing, and 300 ps of insertion delay. Clock trees use RVT
 and LVT cells.
+
+The insertion budget is not met at the top (runs/, top routing record). The
+core clock enters on the west edge, 350 to 540 um from the partitions' clock
+pins, whose own trees add 130 to 205 ps, and the top's gated groups of over
+1,000 registers spread across the west strip; the top then balances its own
+registers against the partitions.
 
 Late change
 -----------

@@ -139,57 +139,74 @@ has +22.4 ps at the slow corner with the route-8 banks.
   level        copies      RVT      LVT     SLVT  SLVT %
   txs_bank          4     8357     6167        0    0.0%  pass
 
+Stronger clock gates
+--------------------
+
+Below each ICGx1 clock gate of the RTL the first buffer took 34 ps, and the
+bank's tree had six stages of 24 to 44 ps. The tree step now puts ICGx5
+(LVT, the same pins, function and 2.1 fF clock pin) in place of every ICGx1
+before the tree is built (``flow/common/clock_tree_pre.tcl``). In route-9
+the bank's insertion is 204.8 ps against 246.1 ps in route-8, with 64 tree
+buffers instead of 110, and the SRAMs lead the registers' mean by 50.1 to
+53.6 ps at the slow corner. The scan inputs' narrow window then needed a
+hold margin of 12 ps in the bank (``flow/txs_bank/config.mk``) and a setup
+margin of 2 ps in the last repair after the tree, since routing had taken
+2.5 ps of setup and 1.2 ps of hold from the first flops of the chains.
+
 Results
 -------
 
-===================== ========= ========= ========= ========= ========= ========= ========= =========
-Run                   route-1   route-2   route-3   route-4   route-5   route-6   route-7   route-8
-===================== ========= ========= ========= ========= ========= ========= ========= =========
-Decoder lanes         8         8         8         8         8         8         4         4
-Stage reached         4_cts     6_final   6_final   6_final   6_final   6_final   6_final   6_final
-Setup WNS, slow       -95.1 ps  +4.6 ps   +14.4 ps  -5.9 ps   +12.4 ps  +10.1 ps  +18.9 ps  +16.2 ps
-TNS                   -95.8 ns  0         0         -5.9 ps   0         0         0         0
-Worst hold            +0.9 ps   -34.8 ps  -54.4 ps  -2.2 ps   -0.8 ps   +2.8 ps   +2.7 ps   +1.5 ps
-Gcell edges over                21                            57        57                  84
-Router violations               0         0         0         0         0         0         0
-Static drop                     1.20%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%
-Cell area, um2        2,171     2,169     2,177     2,174     2,174     2,174     1,874     1,838
-SLVT share                      36.9%                                   36.9%     0.0%      0.0%
-===================== ========= ========= ========= ========= ========= ========= ========= =========
+===================== ========= ========= ========= ========= ========= ========= ========= ========= =========
+Run                   route-1   route-2   route-3   route-4   route-5   route-6   route-7   route-8   route-9
+===================== ========= ========= ========= ========= ========= ========= ========= ========= =========
+Decoder lanes         8         8         8         8         8         8         4         4         4
+Stage reached         4_cts     6_final   6_final   6_final   6_final   6_final   6_final   6_final   6_final
+Setup WNS, slow       -95.1 ps  +4.6 ps   +14.4 ps  -5.9 ps   +12.4 ps  +10.1 ps  +18.9 ps  +16.2 ps  +8.8 ps
+TNS                   -95.8 ns  0         0         -5.9 ps   0         0         0         0         0
+Worst hold            +0.9 ps   -34.8 ps  -54.4 ps  -2.2 ps   -0.8 ps   +2.8 ps   +2.7 ps   +1.5 ps   +5.6 ps
+Gcell edges over                21                            57        57                  84        97
+Router violations               0         0         0         0         0         0         0         0
+Static drop                     1.20%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%
+Cell area, um2        2,171     2,169     2,177     2,174     2,174     2,174     1,874     1,838     1,844
+SLVT share                      36.9%                                   36.9%     0.0%      0.0%      0.0%
+Insertion, slow                                                                             246.1 ps  204.8 ps
+===================== ========= ========= ========= ========= ========= ========= ========= ========= =========
 
 route-1 is RVT and LVT alone, timed after the tree. route-2 has SLVT, the
 SRAM taps timed on global routes and the delay cells for hold. route-3 adds
 the denser straps, route-4 the scan enable held low, route-5 the second hold
 round and route-6 the swap after routing. route-7 and route-8 have four
-decoder lanes and RVT and LVT alone, in a 108.0 um and a 111.78 um outline.
-route-2 to route-8 are sign-off's figures. Cell area leaves out macros,
-taps and fill. In route-8 the bank has 110 clock buffers, 2,460 hold
+decoder lanes and RVT and LVT alone, in a 108.0 um and a 111.78 um outline,
+and route-9 the ICGx5 gates. route-2 to route-9 are sign-off's figures.
+Cell area leaves out macros, taps and fill. In route-8 the bank has 110 clock buffers, 2,460 hold
 buffers (8 of them in front of an SRAM input, 1,871 RVT delay cells in all)
-and 14,524 placed cells, against 108, 2,852 and 18,082 in route-6.
+and 14,524 placed cells, against 108, 2,852 and 18,082 in route-6. In
+route-9 it has 64 tree buffers, 2,502 hold buffers (2 in front of an SRAM
+input) and 14,647 placed cells.
 
-The route-8 sign-off, on ``build/signoff/txs_bank``, after a run with
-``--record`` had written the figures to ``runs/signoff.csv``:
+The route-9 sign-off, on ``build/signoff/txs_bank``, with ``--record``:
 
 ::
 
   figures: ... synth_cells=10264 die_area_um2=10503 core_area_um2=10282
-    cell_area_um2=1838.5 wire_length_um=1.1052e+05 power_mw=28.359 period_ns=1
-    setup_slack_ns=0.016217 hold_slack_ns=0.00145 ...
-  SIGNOFF PASS txs_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
-    levels, goals, faults
+    cell_area_um2=1843.9 wire_length_um=1.0985e+05 power_mw=28.306 period_ns=1
+    setup_slack_ns=0.0088 hold_slack_ns=0.0056 ...
+  SIGNOFF PASS txs_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
 
-Setup has +16.2 ps and hold +1.5 ps over every mode and corner. DRC, LVS,
-routing, the grid, power (28.4 mW) and drop (0.40%) pass.
+Setup has +8.8 ps and hold +5.6 ps over every mode and corner. DRC, LVS,
+routing, the grid, power (28.3 mW) and drop (0.40%) pass. route-8 had
+passed the same way before it (+16.2 ps and +1.5 ps).
 
 Open points
 -----------
 
-* Hold at the fast corner has 1.5 ps in the bank alone. Flat timing of the
-  whole sampler reads +6.6 ps there, so the bank's inputs are not the
-  closest ends when the top drives them.
-* The SRAMs are clocked 49.5 to 51.2 ps ahead of the registers' mean at the
-  slow corner and 28.4 to 31.1 ps at the fast one (route-8, the flow's
-  ``sram_clocks_final.rpt``), closer to the aim than in route-6.
+* Hold at the fast corner ends 4 to 6 ps above zero on SI pins of the scan
+  chains (the flow's report and sign-off), whose inputs have a window of
+  about 15 ps between hold and setup.
+* The SRAMs are clocked 50.1 to 53.6 ps ahead of the registers' mean at the
+  slow corner and 33.5 to 36.8 ps at the fast one (route-9, the flow's
+  ``sram_clocks_final.rpt``).
 * The density limit of the compare region steers global placement only. The
   hooks drop it before the tree, so cells that later repairs add may stand
   there.

@@ -62,9 +62,9 @@ At 14.58 um the routing demand on M3 and M5 falls from 70% to 36% of the
 tracks, because the placer no longer stacks the gather logic into the
 narrow column, and detailed routing closes with no violation. The filter is
 now 14.58 x 190.08 um (``flow/txs_filter/config.mk``), and column A of the
-top moves 4.3 um west, while the channels keep their 11.5 um. The floorplan check
-holds the filter to 38% from now on, which the specification's 58% and its
-10.31 um column should follow.
+top moves 4.3 um west, while the channels keep their 11.5 um. The 58% of
+the specification was then missed, and route-5 below takes the filter out of
+the column.
 
 Scan enable and scan inputs
 ---------------------------
@@ -82,53 +82,88 @@ gives back a hold fix whose setup cost it cannot win back, so the post-tree
 hook runs a second hold round that may take setup slack, and setup repair
 after it. The flow now reads the constraints exactly as sign-off does.
 
+A square block east of column B
+-------------------------------
+
+A column as tall as the banks cannot hold 58%: at that figure it is 9.2 um
+wide and does not route, and it routes from 13.5 um on, at 43%. The filter
+therefore left the space between the bank columns. Both columns now face the
+channel between them with their pin edges, and the filter is a near-square
+block one channel east of column B, on the middle of the column, with its
+384 texel pins on its west edge, side data, matrix, reset and hold flags on
+the north edge, results east and scan south. The texel buses cross column B
+on M6 next to its stack gap (``runs/route_txs_top.rst``). The texel input
+budget grows from 500 to 600 ps (150 ps over column B) and the side data and
+matrix from 300 to 400 ps (across both columns).
+
+Hold repair after the tree adds 9 to 10% to the cell area, because every
+input may change 65 ps before the clock. Trial outlines gave:
+
+=============== =========== ============
+Core            Placement   Final layout
+=============== =========== ============
+40.50 x 41.04   58.4%       63.9%
+41.04 x 41.31   57.2%       62.8%
+42.12 x 42.12   54.8%       60.0%
+43.20 x 42.93   53.7%       58.3%
+=============== =========== ============
+
+No outline holds both stages within 2 points of 58%, so the outline is sized
+for the final layout (die 43.74 x 43.47 um), and the placed figure stands
+in ``signoff/pending``. Global routing of the square block has no gcell edge
+over its tracks in the first trial, 78 in route-5, all with free tracks, and
+detailed routing none.
+
+The tree step now puts ICGx5 cells in place of the RTL's ICGx1 clock gates
+(``flow/common/clock_tree_pre.tcl``). The tree has 26 buffers, 127.9 ps of
+insertion and 13.0 ps of skew at the slow corner, against 63 buffers and
+165.6 ps in route-4.
+
 Results
 -------
 
-===================== ============= ============= ============= =============
-Run                   route-1       route-2       route-3       route-4
-===================== ============= ============= ============= =============
-Core width            9.23 um       13.50 um      13.50 um      13.50 um
-Stage reached         5_2, shorts   6_final       6_final       6_final
-Setup WNS, slow       -22.4 ps      +19.2 ps      +22.9 ps      +1.2 ps
-TNS                   -318 ps       0             0             0
-Worst hold            -62.3 ps      -21.7 ps      -8.1 ps       +2.1 ps
-Gcell edges over      2,161         3                           9
-Router violations     22            0             0             0
-Cell area             1,231 um2     1,055 um2     1,066 um2     1,057 um2
-===================== ============= ============= ============= =============
+===================== =========== =========== =========== =========== ===========
+Run                   route-1     route-2     route-3     route-4     route-5
+===================== =========== =========== =========== =========== ===========
+Core                  9.23 um     13.50 um    13.50 um    13.50 um    43.20 x
+                      wide        wide        wide        wide        42.93 um
+Stage reached         5_2, shorts 6_final     6_final     6_final     6_final
+Setup WNS, slow       -22.4 ps    +19.2 ps    +22.9 ps    +1.2 ps     +5.1 ps
+TNS                   -318 ps     0           0           0           0
+Worst hold            -62.3 ps    -21.7 ps    -8.1 ps     +2.1 ps     +5.3 ps
+Gcell edges over      2,161       3                       9           78
+Router violations     22          0           0           0           0
+Cell area             1,231 um2   1,055 um2   1,066 um2   1,057 um2   1,042 um2
+Utilization, final                            43.0%       43.0%       58.3%
+===================== =========== =========== =========== =========== ===========
 
 route-1 is the placed width with plain hold buffers, timed after the tree,
 since its routing ended with shorts. route-2 is the wider column, route-3
 the scan enable held low in the functional mode (from a new synthesis, since
-the constraints changed) and route-4 the second hold round, each timed by
-sign-off. Cell area leaves out taps and fill.
+the constraints changed), route-4 the second hold round and route-5 the
+square block, each timed by sign-off. Cell area leaves out taps and fill.
 
-The tree has 63 buffers, 165.6 ps of insertion and 11.6 ps of skew at the
-slow corner. The filter holds 1,120 SLVT cells (14.1%) and 1,088 hold
-buffers, 1,314 of its cells being RVT delay cells.
+In route-4 the tree had 63 buffers, 165.6 ps of insertion and 11.6 ps of
+skew at the slow corner, and the filter 1,120 SLVT cells (14.1%).
 
-The last sign-off, on ``build/signoff/txs_filter.full``, after the hook
-that mends hold after routing had found nothing to do here:
+The route-5 sign-off, on ``build/signoff/txs_filter``, with ``--record``:
 
 ::
 
-  SIGNOFF OPEN txs_filter (not signed off): 26 passed; open: record; not
-  applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-  OPEN  record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for txs_filter
+  figures: ... synth_cells=6089 die_area_um2=1901.4 core_area_um2=1808.4
+    cell_area_um2=1042.0 wire_length_um=28941 power_mw=1.3862 period_ns=1
+    setup_slack_ns=0.0051 hold_slack_ns=0.0053 ...
+  SIGNOFF PASS txs_filter: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
 
-Every check but the record passes: setup +1.2 ps and hold +2.1 ps over all
-modes and corners, 0.12% of static drop, no router violation and a clean
-DRC and LVS.
+Setup has +5.1 ps and hold +5.3 ps over every mode and corner, with 0.16%
+of static drop, no router violation and a clean DRC and LVS.
 
 Open points
 -----------
 
-* The figures are not recorded in ``runs/signoff.csv`` yet, and
-  ``signoff/pending`` holds the row.
-* The specification's filter outline (58%, 10.31 um) no longer holds.
-* Setup and hold on the first flops of the scan chains end within 2 ps of
-  zero, in a window that the scan input budgets leave narrow.
+* Utilization at placement is 53.7% against 58% (``signoff/pending``).
+* Setup and hold on the first flops of the scan chains end within a few ps
+  of zero, in a window that the scan input budgets leave narrow.
 
 .. image:: route_txs_filter.png
