@@ -75,22 +75,90 @@ repair leaves the nets of a constant port alone. One repair on the global
 routes with the constant lifted (``flow/txs_top/global_route_post.tcl``)
 mends them.
 
+Filter east of the columns
+--------------------------
+
+A filter as tall as a bank column could not reach its 58% (``runs/
+route_txs_filter.rst``), so in route-7 it moved out from between the
+columns. Two arrangements were placed and globally routed with the bank of
+route-8. With column B facing the filter, the fill inputs of column B cross
+both columns, and the worst crossing at placement had +92 ps and the trial
+global route 24 gcell edges over (107% at the tightest). With both columns
+facing the channel between them and the filter one channel east of column B,
+no interface crosses more than one column: +150 ps at placement and 11 edges
+over (104%). The second was kept (``flow/txs_top/macros.tcl``). In a routed
+trial of it, before the clock changes below, the texels from column A had
++146 ps, those from column B +149 ps, the fill beats +104 ps and the lookups
++188 ps at the slow corner.
+
+The gcell edges over capacity fell from 1,246 in route-6 to 15 in route-8,
+all with free tracks, since the channel between the columns no longer
+carries the filter's side data and results.
+
+Clock tree
+----------
+
+The partitions' trees are shorter with ICGx5 clock gates (bank 204.8 ps,
+filter 127.9 ps), and the top's tree is built with a skew bound of 30 ps
+instead of 20. At 20 ps the tree builder kept back about 42 ps for routing
+and balanced all the harder: on the old floorplan the clk registers came to
+470 ps with 34.5 ps of skew, against 445 and 26.5 ps at 30. Flat insertion
+still misses 300 ps in every run (clock tree check, slow corner):
+
+=============================== =========== ========= =========== =========
+Top                             clk         clk skew  ring_clk    ring skew
+=============================== =========== ========= =========== =========
+route-6                         489.5 ps    32.0 ps   467.9 ps    24.7 ps
+route-7                         428.4 ps    32.7 ps   483.9 ps    27.5 ps
+trial, clk port on south edge   388.3 ps    37.4 ps   358.4 ps    19.5 ps
+route-8                         381.0 ps    35.9 ps   405.0 ps    46.0 ps
+=============================== =========== ========= =========== =========
+
+The core clock port is on the west edge, 350 to 540 um from the
+partitions' clock pins, whose own trees add 130 to 205 ps, and the top's
+gated groups of over 1,000 registers each spread across the 207 um west
+strip, five buffer levels below their gate. The trial put the clk port on
+the south edge where the strip meets column A: the partitions' pins came
+closer, but skew grew, and the port was left on the west edge. Between
+runs that change only the placement the ring clock moved between 302 and
+489 ps and its skew between 15 and 46 ps, so these figures are weak guides
+to the next change.
+
+Fan-out of the scan enable
+--------------------------
+
+With the filter moved, the scan enable's repair tree had one buffer with 74
+SE pins at placement, over the floorplan check's 64. A fan-out bound of 64
+during placement repair, in that session only (``flow/txs_top/
+place_repair.tcl``), gives 42 at most. The same bound in the constraints
+also reached the clock tree and left 493 ps and 37.5 ps of skew, so it was
+not kept there.
+
+Hold at the fill inputs
+-----------------------
+
+The fill beat registers sit behind a clock gate whose leaves come out about
+40 ps after the port registers' mean. With hold margins of 10 and 15 ps the
+flow ended at -3.0 and -3.8 ps on fill_rsp_data into u_fill.fill_data at
+the fast corner, after routing moved those leaves by up to 19 ps. The top's
+margin is now 30 ps (``flow/txs_top/config.mk``).
+
 Results
 -------
 
-===================== =========== =========== =========== =========== =========== ===========
-Run                   route-1     route-2     route-3     route-4     route-5     route-6
-===================== =========== =========== =========== =========== =========== ===========
-Stage reached         6_final     6_final     6_final     6_final     6_final     6_final
-Setup WNS, slow       -187.8 ps   +21.4 ps    +50.5 ps    +32.4 ps    +33.8 ps    +43.9 ps
-TNS                               0           0           0           0           0
-Worst hold            +7.5 ps     +7.1 ps     +10.6 ps    +2.9 ps     +4.2 ps     +4.1 ps
-Gcell edges over                              82          200         625         1,246
-Router violations     0           0           0           0           0           0
-Static drop           not run     3.83%       2.66%       1.89%       1.89%       2.00%
-Port register skew    not run     72.7 ps     21.9 ps     20.2 ps     14.7 ps     19.4 ps
-Own cell area         not run     5,027 um2   4,490 um2   4,484 um2   4,497 um2   4,263 um2
-===================== =========== =========== =========== =========== =========== ===========
+===================== =========== =========== =========== =========== =========== =========== ===========
+Run                   route-1     route-2     route-3     route-4     route-5     route-6     route-8
+===================== =========== =========== =========== =========== =========== =========== ===========
+Stage reached         6_final     6_final     6_final     6_final     6_final     6_final     6_final
+Setup WNS, slow       -187.8 ps   +21.4 ps    +50.5 ps    +32.4 ps    +33.8 ps    +43.9 ps    +45.1 ps
+TNS                               0           0           0           0           0           0
+Worst hold            +7.5 ps     +7.1 ps     +10.6 ps    +2.9 ps     +4.2 ps     +4.1 ps     +17.1 ps
+Gcell edges over                              82          200         625         1,246       15
+Router violations     0           0           0           0           0           0           0
+Static drop           not run     3.83%       2.66%       1.89%       1.89%       2.00%       1.97%
+Port register skew    not run     72.7 ps     21.9 ps     20.2 ps     14.7 ps     19.4 ps     27.2 ps
+Own cell area         not run     5,027 um2   4,490 um2   4,484 um2   4,497 um2   4,263 um2   4,400 um2
+===================== =========== =========== =========== =========== =========== =========== ===========
 
 route-1 is timed by the flow after routing, the others by sign-off. route-2
 has scan_en held low in the functional mode, route-3 the M8 straps every
@@ -98,28 +166,34 @@ has scan_en held low in the functional mode, route-3 the M8 straps every
 scan enable repaired on the global routes. route-5 is the same top on the
 bank of its route-6, whose one cell swapped after routing changed its view.
 route-6 is the top on the banks of their route-8 (four decoder lanes, 111.78
-um wide), in the same floorplan. Cell area leaves out the partitions, taps
-and fill. Every gcell edge over its adjusted capacity still had free tracks.
+um wide), in the same floorplan. route-7, timed by the flow alone (+50.9 ps
+and +5.1 ps), has the filter east of the columns and the clock changes above,
+and route-8 adds the fan-out bound of the scan enable. Cell area leaves out
+the partitions, taps and fill. Every gcell edge over its adjusted capacity
+still had free tracks.
 
-The route-6 sign-off, on ``build/signoff/txs_top``, with ``--record``, after
-the whole runs of bank route-8 and filter route-4 had passed:
+The route-8 sign-off, on ``build/signoff/txs_top``, with ``--record``, after
+the whole runs of bank route-9 and filter route-5 had passed:
 
 ::
 
-  figures: ... synth_cells=16456 die_area_um2=1.0088e+05 cell_area_um2=4263.3
-    wire_length_um=4.2864e+05 power_mw=118.2 period_ns=1 setup_slack_ns=0.043887
-    hold_slack_ns=0.004111 timed_endpoints=25520 ...
+  figures: ... synth_cells=16456 die_area_um2=1.0088e+05 cell_area_um2=4400.3
+    wire_length_um=3.938e+05 power_mw=117.27 period_ns=1 setup_slack_ns=0.045145
+    hold_slack_ns=0.017054 timed_endpoints=25520 ...
   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt,
     faults, record
 
-With this run all three levels passed sign-off on the same RTL and layouts.
-The record check is not applicable in a run that writes the figures.
+route-6 had passed the same way on the earlier floorplan (+43.9 ps and
++4.1 ps). The record check is not applicable in a run that writes the
+figures.
 
 Open points
 -----------
 
-* Insertion is 489.5 ps for the top's clk registers and 467.9 ps for
-  ring_clk in flat timing against 300 ps, and the clk registers have 32.0 ps
-  of skew against 30 ps (clock tree check on route-6).
+* Insertion is 381.0 ps for the top's clk registers and 405.0 ps for
+  ring_clk in flat timing against 300 ps, and the top's registers have
+  35.9 ps (clk) and 46.0 ps (ring_clk) of skew against 30 ps (clock tree
+  check on route-8). Sign-off's own clock check passes, with 27.2 ps
+  between the port registers and their mean.
 
 .. image:: route_txs_top.png

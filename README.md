@@ -11,18 +11,23 @@ txs_filter) under txs_top.
 
 ![txs_bank after routing](runs/route_txs_bank.png)
 
-The bank after routing (run route-5): luma data macro on the west edge,
+The bank after routing (run route-9): luma data macro on the west edge,
 chroma data in the south-east corner, the two tag macros on the north edge
 with the compare logic between them, and the partition pins on the east
 edge.
 
-**Status: not signed off.** Every level is routed to GDS and has had a
-whole sign-off run. The filter fails only the record of its figures, the
-bank also one scan input 0.8 ps short of hold, and the top its levels check
-while those stand; signoff/pending lists every open item with its figure,
-among them the bank's SLVT share, the filter's utilization and the top's
-clock insertion. The RTL is not frozen yet: the planned fix of the SLVT
-share is a shorter last stage in the bank's decoder.
+**Status: not signed off.** Every level is routed to GDS and passes the
+sign-off command (SIGNOFF PASS for txs_bank route-9, txs_filter route-5 and
+txs_top route-8, figures in runs/signoff.csv), and flat timing, scan shift,
+the four-state check, the channels, the utilization of the final layouts
+and the SLVT share pass. The clock tree check still fails, so the design is
+not signed off: the top's flat insertion misses the plan's 300 ps and its
+registers' skew the 30 ps in a level. The floorplan check reports the
+filter's utilization at placement as open (the final layout meets 58%).
+signoff/pending lists each with its figure and cause.
+
+The RTL is frozen at commit fb61c9d (four decoder lanes). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,20 +35,20 @@ Runs are named as in runs/runs.csv and their records in runs/.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +12.4 ps, filter +1.2 ps, top +32.4 ps; flat across the hierarchy -8.2 ps | route-5, route-4, route-4 (top); flat timing check on 6_final |
-| Hold, SS and FF | no negative slack | bank -0.8 ps (one scan input), filter +2.1 ps, top +2.9 ps | route-5, route-4, route-4 (top) |
-| Hit latency | at most 13 cycles | 11 cycles | bench workload in the landing check on 33bc1ab |
-| Hit throughput | one sample a cycle | 100% | same run |
-| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | route runs |
-| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc check passes; port register skew 20.2 ps | route-4 (top) |
-| SLVT share | at most 25% | bank 36.9%, filter 14.1%, top 12.4%, sampler 28.3% (missed) | Vt share check on 6_final |
-| Utilization | bank 50%, filter 58% | 51.2%, 43.0% (filter missed: widened to route) | utilization check on 6_final |
-| Channels between partitions | at most 12 um | 11.53 um | channel check on 6_final |
-| Global hold path (DR-02) | one cycle | met, +93.2 ps worst flat after routing | own checks, first routed layout |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, top 1.89% | route-5, route-4 (top) |
-| Clock skew, insertion | 30 ps, 300 ps | bank 11.6/228 ps, filter 11.0/186 ps, top 38.6/516.5 ps (missed) | clock tree check on 6_final |
-| Sign-off | SIGNOFF PASS at every level | FAIL at every level; the top fails only its levels and record checks (items in signoff/pending) | route-5, route-4, route-4 (top) |
-| Cells | bank 14,200, filter 6,000, top 15,500 (planned after the first synthesis) | 14,207, 5,987, 15,536 at synthesis | synth-1, lanes-8 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +8.8 ps, filter +5.1 ps, top +45.1 ps; flat across the hierarchy +16.5 ps | route-9, route-5, route-8 (top); flat timing check |
+| Hold, SS and FF | no negative slack | bank +5.6 ps, filter +5.3 ps, top +17.1 ps; flat +10.8 ps | same runs |
+| Hit latency | at most 13 cycles | 11 cycles | sign-off bench runs of route-9, route-5, route-8 |
+| Hit throughput | one sample a cycle | 100% | same runs |
+| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | same runs |
+| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | route-8 (top) |
+| SLVT share | at most 25% | bank 0.0%, filter 11.7%, top 5.3%, sampler 2.6% | Vt share check on route-9, route-5, route-8 |
+| Utilization | bank 50%, filter 58% | final layout 51.3% and 58.3%; at placement 49.1% and 53.7% (filter missed) | utilization and floorplan checks, same runs |
+| Channels between partitions | at most 12 um | 11.54 um | channel check on route-8 |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9, route-5, route-8 |
+| Clock skew in a level, across levels | 30 ps, 50 ps | bank 15.0 ps, filter 13.0 ps, top clk 35.9 ps and ring_clk 46.0 ps (missed); across levels 42.6 ps at most | clock tree check on route-8 |
+| Clock insertion, flat | 300 ps | clk 381.0 ps, ring_clk 405.0 ps (missed) | clock tree check on route-8 |
+| Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9, route-5, route-8 |
+| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9, route-5, route-8 (sign-off size check) |
 
 ## Layout of the repository
 
@@ -71,6 +76,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make synth       # synthesis of every level
     make layout      # floorplan and placement of every level, with checks
     make signoff     # every level to GDS, the sign-off command and the own checks
+    make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
 
 The test command, which CI runs from a clean checkout:
