@@ -498,7 +498,7 @@ Sizes, from the first placement of each level (runs/, placement records):
   the end (die 111.78 x 93.96 um).
 * Filter: about 970 um2 of placed cells, and about 1,050 um2 after hold
   repair, since every input may change 65 ps before the clock. The core of
-  43.20 x 42.93 um holds 58% at the end and 54% at placement (die
+  42.66 x 42.39 um holds 58% at the end and 54% at placement (die
   43.74 x 43.47 um).
 * Top: two banks and the gap between them make about 190 um of height, so
   the 2.5:1 outline is 502.2 x 200.88 um; the west strip takes the 207 um

@@ -58,8 +58,9 @@ then shifts random bits through every chain in Verilator, with scan_en and
 test_mode high, first with clk alone and then with ring_clk alone, and
 expects each bit at scan_out after exactly the chain's length. A flop on the
 wrong clock stops its chain. The cells are modelled from the kit's typical
-Liberty by the synthesis tool. It gives the clock gate no model, so the
-project's clock gate model and SRAM models stand in.
+Liberty by the synthesis tool. It gives the clock gates no model, so the
+project's models of ICGx1 (in the RTL) and ICGx5 (which the clock tree step
+puts in its place) stand in, with those of the SRAMs.
 
 Utilization counts standard cells with taps and macros over the core, which
 is the rows' extent. Fill and decap (LEF class CORE SPACER) are left out.
@@ -174,6 +175,37 @@ in front of the SRAM inputs (10 at the chroma data macro). The other 2,641
 are spread over the bank's inputs and flop-to-flop paths, more than the
 review expected in all.
 
+Last run
+~~~~~~~~
+
+On bank route-9, filter route-5 and top route-8 (``make -k signoff-checks``
+on ``6_final``), every check but the clock tree passes:
+
+=======================  =============================================  ==========
+Check                    Routed                                         Bound
+=======================  =============================================  ==========
+flat setup, worst        +16.5 ps (func, slow)                          0
+flat hold, worst         +10.8 ps (func, fast)                          0
+scan shift               36 chains pass
+utilization, bank        51.3%                                          50 +- 2
+utilization, filter      58.3% (53.7% at placement, open)               58 +- 2
+channels                 11.50, 11.52, 2.14 um                          12 um
+SLVT                     bank 0.0%, filter 11.7%, top 5.3%, total 2.6%  25%
+skew in a level          bank 15.0, filter 13.0 ps; **top clk 35.9,      30 ps
+                         ring_clk 46.0 ps**
+skew across levels       42.6 ps at most                                50 ps
+insertion, flat          **clk 381.0 ps, ring_clk 405.0 ps**            300 ps
+SRAM clock offset        -52.5 ps
+hold buffers, bank       2,502, 2 in front of SRAMs
+reset four-state         pass
+=======================  =============================================  ==========
+
+DR-02's global hold paths have +186.1 ps at worst (u_bank2's flag into the
+top's stage 1 gate, slow corner), and DR-11's texel crossings +207.8 ps of
+hold at worst (fast corner). With four decoder lanes the bank needs no SLVT
+cells, and the fill beat into the far bank column, which missed by 8.2 ps
+on the eight-lane banks, has its 30 ps more of budget.
+
 Bad inputs
 ----------
 
@@ -195,12 +227,13 @@ check-hold-buffers-bad     placed bank                           no clock tree, 
 Open points
 -----------
 
-* scan_en misses by 184 ps in the functional mode after routing, into the
-  clock gates' SE pins and the far scan flops of every level.
-* Insertion is 461 ps at the top against 300 ps. Either the top's tree gets
-  shorter or the budget is set for the sampler as a whole.
-* The filter's 42.9% and the bank's and the total SLVT shares miss the
-  specification, which should follow the layout or the layout it.
+* The first routed run missed on scan_en by 184 ps in the functional mode,
+  into the clock gates' SE pins and the far scan flops of every level; the
+  functional mode now holds scan_en low at every level.
+* The last run misses the clock insertion and the skew among the top's
+  registers (``signoff/pending``).
+* The filter's 42.9% and the SLVT shares of the first routed run are met in
+  the last run (square filter, four decoder lanes).
 * Flat timing after routing reads the router's own extraction, not the
   sign-off command's parasitics. The two should be compared.
 * The 78 drivers without parasitics in flat timing are open outputs (unused

@@ -105,7 +105,7 @@ Core            Placement   Final layout
 40.50 x 41.04   58.4%       63.9%
 41.04 x 41.31   57.2%       62.8%
 42.12 x 42.12   54.8%       60.0%
-43.20 x 42.93   53.7%       58.3%
+42.66 x 42.39   53.7%       58.3%
 =============== =========== ============
 
 No outline holds both stages within 2 points of 58%, so the outline is sized
@@ -125,8 +125,8 @@ Results
 ===================== =========== =========== =========== =========== ===========
 Run                   route-1     route-2     route-3     route-4     route-5
 ===================== =========== =========== =========== =========== ===========
-Core                  9.23 um     13.50 um    13.50 um    13.50 um    43.20 x
-                      wide        wide        wide        wide        42.93 um
+Core                  9.23 um     13.50 um    13.50 um    13.50 um    42.66 x
+                      wide        wide        wide        wide        42.39 um
 Stage reached         5_2, shorts 6_final     6_final     6_final     6_final
 Setup WNS, slow       -22.4 ps    +19.2 ps    +22.9 ps    +1.2 ps     +5.1 ps
 TNS                   -318 ps     0           0           0           0
