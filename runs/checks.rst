@@ -200,6 +200,9 @@ hold buffers, bank       2,502, 2 in front of SRAMs
 reset four-state         pass
 =======================  =============================================  ==========
 
+``make signoff`` on a clean clone of a9b49cf gave the same figures from a
+layout rebuilt from synthesis, and SIGNOFF PASS at every level.
+
 DR-02's global hold paths have +186.1 ps at worst (u_bank2's flag into the
 top's stage 1 gate, slow corner), and DR-11's texel crossings +207.8 ps of
 hold at worst (fast corner). With four decoder lanes the bank needs no SLVT

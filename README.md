@@ -26,6 +26,11 @@ registers' skew the 30 ps in a level. The floorplan check reports the
 filter's utilization at placement as open (the final layout meets 58%).
 signoff/pending lists each with its figure and cause.
 
+`make signoff SIGNOFF_ARGS="-j 6"` on a clean clone of commit a9b49cf rebuilt
+every level from synthesis to GDS in 56 minutes, gave SIGNOFF PASS at every
+level with each figure within the record's 2%, and the same results of the
+project's own checks, the clock tree check failing as above.
+
 The RTL is frozen at commit fb61c9d (four decoder lanes). Later RTL changes
 need a reason from a report, a review or a failing test.
 
