@@ -1,6 +1,5 @@
-// Simulation model of the kit's stronger clock gate, which the clock tree step
-// puts in place of ICGx1, for the project's own netlist runs:
-// the enable latch is open while CLK is low.
+// Simulation model of the kit's stronger clock gate, which the clock tree
+// step puts in place of ICGx1: the same function, so the ICGx1 model serves.
 module ICGx5_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
@@ -8,14 +7,11 @@ module ICGx5_ASAP7_75t_L (
   input  logic CLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
 
 endmodule
