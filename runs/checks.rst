@@ -178,7 +178,8 @@ review expected in all.
 Last run
 ~~~~~~~~
 
-On bank route-9, filter route-5 and top route-8 (``make -k signoff-checks``
+On bank route-9 and filter route-5 (commit a66e7ec) and top route-8
+(5702e66) (``make -k signoff-checks``
 on ``6_final``), every check but the clock tree passes:
 
 =======================  =============================================  ==========

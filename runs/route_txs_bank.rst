@@ -184,7 +184,7 @@ and 14,524 placed cells, against 108, 2,852 and 18,082 in route-6. In
 route-9 it has 64 tree buffers, 2,502 hold buffers (2 in front of an SRAM
 input) and 14,647 placed cells.
 
-The route-9 sign-off, on ``build/signoff/txs_bank``, with ``--record``:
+The route-9 sign-off (commit a66e7ec), on ``build/signoff/txs_bank``, with ``--record``:
 
 ::
 

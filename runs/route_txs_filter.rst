@@ -146,7 +146,7 @@ square block, each timed by sign-off. Cell area leaves out taps and fill.
 In route-4 the tree had 63 buffers, 165.6 ps of insertion and 11.6 ps of
 skew at the slow corner, and the filter 1,120 SLVT cells (14.1%).
 
-The route-5 sign-off, on ``build/signoff/txs_filter``, with ``--record``:
+The route-5 sign-off (commit a66e7ec), on ``build/signoff/txs_filter``, with ``--record``:
 
 ::
 

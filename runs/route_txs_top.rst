@@ -172,7 +172,7 @@ and route-8 adds the fan-out bound of the scan enable. Cell area leaves out
 the partitions, taps and fill. Every gcell edge over its adjusted capacity
 still had free tracks.
 
-The route-8 sign-off, on ``build/signoff/txs_top``, with ``--record``, after
+The route-8 sign-off (commit 5702e66), on ``build/signoff/txs_top``, with ``--record``, after
 the whole runs of bank route-9 and filter route-5 had passed:
 
 ::

@@ -36,24 +36,24 @@ need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Runs are named as in runs/runs.csv and their records in runs/.
+Runs are named as in runs/runs.csv, which gives each run's commit, and their records are in runs/.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +8.8 ps, filter +5.1 ps, top +45.1 ps; flat across the hierarchy +16.5 ps | route-9, route-5, route-8 (top); flat timing check |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +8.8 ps, filter +5.1 ps, top +45.1 ps; flat across the hierarchy +16.5 ps | route-9 and route-5 (a66e7ec), route-8 (top, 5702e66); flat timing check |
 | Hold, SS and FF | no negative slack | bank +5.6 ps, filter +5.3 ps, top +17.1 ps; flat +10.8 ps | same runs |
-| Hit latency | at most 13 cycles | 11 cycles | sign-off bench runs of route-9, route-5, route-8 |
+| Hit latency | at most 13 cycles | 11 cycles | sign-off bench runs of route-9 and route-5 (a66e7ec), route-8 (5702e66) |
 | Hit throughput | one sample a cycle | 100% | same runs |
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | same runs |
-| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | route-8 (top) |
-| SLVT share | at most 25% | bank 0.0%, filter 11.7%, top 5.3%, sampler 2.6% | Vt share check on route-9, route-5, route-8 |
+| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | route-8 (top, 5702e66) |
+| SLVT share | at most 25% | bank 0.0%, filter 11.7%, top 5.3%, sampler 2.6% | Vt share check on route-9 and route-5 (a66e7ec), route-8 (5702e66) |
 | Utilization | bank 50%, filter 58% | final layout 51.3% and 58.3%; at placement 49.1% and 53.7% (filter missed) | utilization and floorplan checks, same runs |
-| Channels between partitions | at most 12 um | 11.54 um | channel check on route-8 |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9, route-5, route-8 |
-| Clock skew in a level, across levels | 30 ps, 50 ps | bank 15.0 ps, filter 13.0 ps, top clk 35.9 ps and ring_clk 46.0 ps (missed); across levels 42.6 ps at most | clock tree check on route-8 |
-| Clock insertion, flat | 300 ps | clk 381.0 ps, ring_clk 405.0 ps (missed) | clock tree check on route-8 |
-| Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9, route-5, route-8 |
-| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9, route-5, route-8 (sign-off size check) |
+| Channels between partitions | at most 12 um | 11.52 um at most | channel check on route-8 (5702e66) |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
+| Clock skew in a level, across levels | 30 ps, 50 ps | bank 15.0 ps, filter 13.0 ps, top clk 35.9 ps and ring_clk 46.0 ps (missed); across levels 42.6 ps at most | clock tree check on route-8 (5702e66) |
+| Clock insertion, flat | 300 ps | clk 381.0 ps, ring_clk 405.0 ps (missed) | clock tree check on route-8 (5702e66) |
+| Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
+| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9 and route-5 (a66e7ec), route-8 (5702e66), sign-off size check |
 
 ## Layout of the repository
 
