@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline that 50% utilization gives on the frozen RTL's final layout
+[[goal]]
+figure = "die_area_um2"
+max = 10800

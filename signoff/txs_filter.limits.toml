@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline that 58% utilization gives on the frozen RTL's final layout
+[[goal]]
+figure = "die_area_um2"
+max = 1950

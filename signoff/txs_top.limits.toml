@@ -76,3 +76,8 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# Outline of the 2.5:1 top around two bank columns and the filter
+[[goal]]
+figure = "die_area_um2"
+max = 101000
