@@ -11,15 +11,17 @@ HELP_LINES += 'synth' 'synthesis of every level' 'synth-LEVEL' 'synthesis of one
 
 synth: $(addprefix synth-,$(LEVELS))
 
-# $(call synthesis,LEVEL,FOLDER,OVERRIDES)
+# $(call synthesis,LEVEL,FOLDER,OVERRIDES[,DESIGN,NEEDS])
 # The stamp holds the sources, the constraints, the script, the tool's
 # version and the overrides, so a change to any of them redoes the run.
+# DESIGN names another design description of the same top module, whose
+# sources NEEDS makes.
 define synthesis
-$(2)/inputs.sha256: FORCE
-	@$$(call content_stamp,$$@,$$(call design_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/synth.mk,$(GATESYN_VERSION) $(3))
+$(2)/inputs.sha256: $(5) FORCE
+	@$$(call content_stamp,$$@,$$(call design_files,$(or $(4),$(1))) constraints/$(1).sdc tools/synth.tcl tools/synth.mk,$(GATESYN_VERSION) $(3))
 
 $(2)/$(1).v: $(2)/inputs.sha256
-	printf '%s\n' $$(call design_files,$(1)) > $(2)/sources.txt
+	printf '%s\n' $$(call design_files,$(or $(4),$(1))) > $(2)/sources.txt
 	$(GATESYN) tools/synth.tcl $(1) $(2) $(2)/sources.txt $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(2)/synth.log >> $(2)/summary.txt
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(2)/synth.log || true
@@ -27,6 +29,12 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level),$(BUILD)/$(level)/synth,)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
+
+# The bank with the late change
+$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank_eco/synth,,txs_bank_eco,$(ECO_SRC)/applied))
+.PHONY: synth-txs_bank_eco
+synth-txs_bank_eco: $(BUILD)/txs_bank_eco/synth/txs_bank.v
+HELP_LINES += 'synth-txs_bank_eco' 'synthesis of the bank with the late change'
 
 # Decoder lane trial
 # txs_bank with each lane count given at read time; the RTL keeps its own value.
