@@ -26,6 +26,27 @@ content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha
 # RTL of a level, as its design description lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# Late change
+# The revision with the late change is built from a copy of the sources with
+# the patches in eco/ applied; rtl/, model/ and tb/ stay as the base revision
+# has them, so make still rebuilds the base databases.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests
+ECO_SOURCES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(ECO_PATCHES) $(ECO_SOURCES),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
 # Tool steps
 # Each include adds its entry targets to ALL_TARGETS and its lines to HELP_LINES.
 ALL_TARGETS :=
