@@ -59,24 +59,35 @@ set core [at_mean_arrival clk]
 #   scan_in
 #   scan_out   250 top wire + 450 top port budget                out  700
 #
-# Every input may also change 65 ahead of our own mean clock edge, which
-# covers the skew across levels and the clock OCV at FF, so each partition
-# pads its own inputs for hold.
-set early_input -65
+# Earliest arrivals, for hold
+#
+# Each input's minimum delay is its sender's earliest arrival at FF, less 50
+# of skew across levels and 21 of clock OCV (5% of the sender's and our own
+# clock arrival at FF, each about 210). The arrival is the sending flop's
+# clock-to-output with the top's shortest wire and repeaters to our first
+# cell, read from the routed top (top route-8) by flow/input_arrivals.tcl,
+# without the top's own hold buffers. Flat hold at FF proves each figure.
+#
+#   hold_      a bank's flag flop through the top                67 - 71    -5
+#   lkp_       top lookup flop, inverter and wire                43 - 71   -28
+#   fill_      top beat register over column A                   89 - 71    18
+#   rst_n      top reset pipeline flop                          108 - 71    37
+#   scan_en,   top port (from the top's mean clock) and its      24 - 71   -47
+#   scan_in    input buffer
 
 # Global hold
 set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
-set_input_delay {*}$core -min $early_input [get_ports {hold_miss* hold_stall}]
+set_input_delay {*}$core -min -5 [get_ports {hold_miss* hold_stall}]
 set_output_delay {*}$core -max 750 [get_ports miss_hold]
 set_output_delay {*}$core -min 0 [get_ports miss_hold]
 
 # Lookup
 set_input_delay {*}$core -max 400 [get_ports {lkp_*}]
-set_input_delay {*}$core -min $early_input [get_ports {lkp_*}]
+set_input_delay {*}$core -min -28 [get_ports {lkp_*}]
 
 # Fill beats and fill requests
 set_input_delay {*}$core -max 430 [get_ports {fill_valid fill_plane fill_data*}]
-set_input_delay {*}$core -min $early_input [get_ports {fill_valid fill_plane fill_data*}]
+set_input_delay {*}$core -min 18 [get_ports {fill_valid fill_plane fill_data*}]
 set_output_delay {*}$core -max 600 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 
@@ -86,20 +97,20 @@ set_output_delay {*}$core -min 0 [get_ports {tex_*}]
 
 # Reset
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min $early_input [get_ports rst_n]
+set_input_delay {*}$core -min 37 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min $early_input [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min -47 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # Scan enable
 # Held low in functional operation, as at the top, and timed in shift mode.
-# In the functional mode the port may change 65 ps ahead of the mean clock
-# edge and arrive 650 ps after it, which left each SE pin a window of about
-# 15 ps between hold at the fast corner and setup at the slow one, and 1,500
-# of them outside it. The scan inputs keep their functional timing into the
+# With the port free in the functional mode (then 65 ps ahead of the mean
+# clock edge at the earliest and 650 ps after it at the latest), each SE pin
+# had a window of about 15 ps between hold at the fast corner and setup at
+# the slow one, and 1,500 of them fell outside it. The scan inputs keep their functional timing into the
 # first flop of each chain.
 if {!$::shift_mode} {
   # Static outside shift mode

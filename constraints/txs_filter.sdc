@@ -55,47 +55,62 @@ set core [at_mean_arrival clk]
 #   scan_in
 #   scan_out    250 top wire + 450 top port budget               out  700
 #
-# Every input may also change 65 ahead of our own mean clock edge, which
-# covers the skew across levels and the clock OCV at FF, so each partition
-# pads its own inputs for hold.
-set early_input -65
+# Earliest arrivals, for hold
+#
+# Each input's minimum delay is its sender's earliest arrival at FF, less 50
+# of skew across levels and 21 of clock OCV (5% of the sender's and our own
+# clock arrival at FF, each about 210). The arrival is the sending flop's
+# clock-to-output with the top's shortest wire and repeaters to our first
+# cell, read from the routed top (top route-8) by flow/input_arrivals.tcl,
+# without the top's own hold buffers. Flat hold at FF proves each figure.
+#
+#   hold_       our own result FIFO flag through the top          62 - 71    -9
+#   tex_        bank texel flop, its output path and the channel 111 - 71    40
+#   smp_        top side-data flop and wire                       44 - 71   -27
+#   mat_        top configuration flop and wire                   42 - 71   -29
+#   res_ready   top port (from the top's mean clock) and its      14 - 71   -57
+#               input buffer
+#   rst_n       top reset pipeline flop                          134 - 71    63
+#   scan_en,    top port and its input buffer                     22 - 71   -49
+#   scan_in
 
 # Global hold
 set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
-set_input_delay {*}$core -min $early_input [get_ports {hold_miss* hold_stall}]
+set_input_delay {*}$core -min -9 [get_ports {hold_miss* hold_stall}]
 set_output_delay {*}$core -max 750 [get_ports stall_full]
 set_output_delay {*}$core -min 0 [get_ports stall_full]
 
 # Texels
 set_input_delay {*}$core -max 600 [get_ports {tex_*}]
-set_input_delay {*}$core -min $early_input [get_ports {tex_*}]
+set_input_delay {*}$core -min 40 [get_ports {tex_*}]
 
 # Sample side data and matrix
 set_input_delay {*}$core -max 400 [get_ports {smp_* mat_*}]
-set_input_delay {*}$core -min $early_input [get_ports {smp_* mat_*}]
+set_input_delay {*}$core -min -27 [get_ports {smp_*}]
+set_input_delay {*}$core -min -29 [get_ports {mat_*}]
 
 # Result
 set_input_delay {*}$core -max 550 [get_ports res_ready]
-set_input_delay {*}$core -min $early_input [get_ports res_ready]
+set_input_delay {*}$core -min -57 [get_ports res_ready]
 set_output_delay {*}$core -max 600 [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
 
 # Reset
 set_input_delay {*}$core -max 300 [get_ports rst_n]
-set_input_delay {*}$core -min $early_input [get_ports rst_n]
+set_input_delay {*}$core -min 63 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min $early_input [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min -49 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # Scan enable
 # Held low in functional operation, as at the top, and timed in shift mode.
-# In the functional mode the port may change 65 ps ahead of the mean clock
-# edge and arrive 650 ps after it, which left each SE pin a window of about
-# 15 ps between hold at the fast corner and setup at the slow one, and 1,500
-# of them outside it. The scan inputs keep their functional timing into the
+# With the port free in the functional mode (then 65 ps ahead of the mean
+# clock edge at the earliest and 650 ps after it at the latest), each SE pin
+# had a window of about 15 ps between hold at the fast corner and setup at
+# the slow one, and 1,500 of them fell outside it. The scan inputs keep their functional timing into the
 # first flop of each chain.
 if {!$::shift_mode} {
   # Static outside shift mode
