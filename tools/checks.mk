@@ -127,6 +127,31 @@ check-clock-tree: check-parasitics
 check-hold-buffers:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py $(call check_file,txs_bank,def)
 
+# Reports for the run records
+# Hold buffers of each partition by the path they serve, and the earliest
+# arrivals at the partitions' inputs that their minimum input delays come
+# from. The flat timer reads one partition instance a session, since over
+# many path searches in one session it came to return paths whose points
+# could not be read.
+.PHONY: report-hold-classes report-input-arrivals
+HELP_LINES += 'report-hold-classes' 'hold buffers of each partition by the path they serve' \
+  'report-input-arrivals' 'earliest arrivals at the partitions'"'"' inputs, flat at FF'
+
+report-hold-classes: check-parasitics
+	@$(foreach level,txs_bank txs_filter,CLASS_ODB=$(call check_file,$(level),odb) CLASS_LIBS="$(CHECK_LIBS_fast)" \
+	  CLASS_SDC="$(CHECK_SDC_$(level))" CLASS_SPEF=$(CHECK_DIR)/parasitics/$(level).spef \
+	  $(CHECK_PNR) flow/hold_classes.tcl > $(CHECK_DIR)/hold_classes_$(level).log 2>&1 || \
+	  { tail -n 3 $(CHECK_DIR)/hold_classes_$(level).log; exit 1; }; \
+	  sed -n '/^hold buffers by/,$$p' $(CHECK_DIR)/hold_classes_$(level).log;)
+
+report-input-arrivals: check-parasitics
+	@$(foreach instance,u_bank0 u_bank1 u_bank2 u_bank3 u_filter,ARRIVAL_INSTANCES=$(instance) \
+	  ARRIVAL_LIBS="$(CHECK_LIBS_fast)" ARRIVAL_NETLISTS="$(call check_netlists,$(CHECK_STAGE))" \
+	  ARRIVAL_PARASITICS=$(CHECK_DIR)/parasitics ARRIVAL_SDC="$(CHECK_SDC_func)" \
+	  $(CHECK_PNR) flow/input_arrivals.tcl > $(CHECK_DIR)/input_arrivals_$(instance).log 2>&1 || \
+	  { tail -n 3 $(CHECK_DIR)/input_arrivals_$(instance).log; exit 1; }; \
+	  sed -n '/^partition/,$$p' $(CHECK_DIR)/input_arrivals_$(instance).log;)
+
 # Clock slew needs a check of its own only where the constraints limit it
 check-clock-slew:
 	@if grep -n 'set_max_transition.*-clock_path' constraints/*.sdc; then \
