@@ -1,0 +1,1 @@
+$a set_input_delay 100 -clock [get_clocks clk] [get_ports lkp_unknown]
