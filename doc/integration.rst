@@ -2,19 +2,129 @@ Integration notes
 =================
 
 These notes are for the team that places txs_top in the texture unit. The
-ports and their timing are in the interface document; the function is in
-the specification.
+ports and their timing are in the interface document, the function in the
+specification. The sampler is delivered in two revisions:
+
+* **base**, the frozen RTL as routed: bank route-9 and filter route-5
+  (commit a66e7ec) under top route-8 (commit 5702e66).
+* **eco**, the late change of the specification (section Late change),
+  applied as a script to the routed bank database. The bank changes inside
+  and keeps every port and pin. The filter and the top's own layout are
+  those of the base revision, and the top's GDS is merged again with the
+  ECO bank.
 
 Views
 -----
 
-``make`` builds each level from this repository. The views that an
-integrator uses are those of the top, txs_top: its netlist, LEF abstract,
-a Liberty view for each corner, SPEF and GDS, and the SDC of each mode
-(``constraints/txs_top.sdc`` with ``txs_top_func.sdc`` or
-``txs_top_shift.sdc``). The partitions' views (txs_bank, txs_filter) are
-inputs of the top's own build and need not be handled apart. Figures that
-rest on the SRAM macros' typical-only Liberty are estimates.
+``make handoff`` builds both revisions under ``build/handoff/base`` and
+``build/handoff/eco``; ``make handoff-base`` builds the base revision alone.
+Each revision holds the same files for every level (txs_bank, txs_filter,
+txs_top), and ``SHA256SUMS`` lists them with their checksums.
+
+============  =====================================  ===============================
+Folder        Content                                One file for
+============  =====================================  ===============================
+``gds``       layout; the top's holds the four       each level
+              banks and the filter
+``lef``       abstract                               each level
+``lib``       timing model                           each level and corner
+``netlist``   final netlist, without physical-only   each level
+              cells
+``spef``      extracted parasitics                   each level, for every corner
+``sdc``       constraints, ``_func`` and ``_shift``  each level and mode
+``pins``      pin order (next section)               each level
+``reports``   clock arrival at the registers         the top
+============  =====================================  ===============================
+
+The integrator needs only the top's files. The partitions' files are those
+the top was built and timed against, for a flat check or a look inside.
+
+Corners
+~~~~~~~
+
+========  ==================  ===============
+Corner    Cells               Liberty file
+========  ==================  ===============
+slow      SS, 0.63 V, 100 C   ``_slow.lib``
+typical   TT, 0.70 V, 25 C    ``_typical.lib``
+fast      FF, 0.77 V, 0 C     ``_fast.lib``
+========  ==================  ===============
+
+The SRAM macros have a typical view only, which stands in at every corner,
+so figures that rest on them are estimates. Each Liberty view is written in
+a session of its own with only that corner loaded, because with several
+corners loaded the fast view took the slow clock-to-output. The views are
+written from the functional constraints without ``set_driving_cell``,
+because the model would otherwise count the clock port's driver into every
+arc, and without on-chip variation derates, which the integrator applies.
+The top's model stands for the partitions by their own views of the same
+revision.
+
+The model leaves out the exceptions that use ``-through`` or ``-to``. At the
+top these are the bounds on the two reset inputs and on ring_rst_n to
+ring_out, so the model times those ports tighter than the SDC does. The
+crossings between clk and ring_clk are inside the block and are not part of
+the model.
+
+Parasitics
+~~~~~~~~~~
+
+There is one set of parasitics, not one a corner. The extraction rules of
+the layout flow's ASAP7 platform hold a single RC model, and the router
+refuses a request for a second (``RCX-0575 ... has no model 1``). Each level's SPEF is the final
+extraction of its routed layout with those rules, and it is used at every
+corner. RC variation between corners is therefore not modelled in any
+figure of this design.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each level and mode is written by the timer from the project's
+constraints, after it has read the routed layout with its parasitics at the
+slow and fast corners and propagated the clocks. The project's constraints
+compute their port budgets from the mean clock arrival with a shared
+script. The written SDC holds the result as plain commands and sources no
+file. Times are in ps and loads in fF.
+
+Two things follow from how it is written. Each port delay names, with
+``-reference_pin``, the clock pin of the register whose arrival is nearest
+the mean, so the SDC must be read with the block's netlist and not against
+its Liberty model. The driving cells name the slow corner's library, so a
+session that reads the SDC must load the slow libraries.
+
+Pin order
+---------
+
+``pins/LEVEL.csv`` lists every signal pin of a level: its edge, its place
+along the edge, its layer and the centre of its shape in um from the
+block's origin. West and east pins are counted from south to north, north
+and south pins from west to east. The supply pins (VDD, VSS) are straps
+over the whole block and stand on no edge, so they are left out. The table
+is written from the routed DEF and compared with the abstract: a signal pin
+that reaches no edge or sits in a corner, a pin that only one of the two
+files has, or a layer on which they disagree stops the build.
+
+The top's signal pins by edge in the base revision (run handoff-1):
+
+=====  =====  =====  ====================  ==============================================
+Edge   Pins   Layer  Span along the edge   Ports
+=====  =====  =====  ====================  ==============================================
+west   240    M4     y 0.78 to 200.08      clk, rst_n, req_*, fill_req_*, fill_rsp_*
+north  20     M5     x 245.58 to 348.97    ring_clk, ring_rst_n, ring_in_*, ring_out_*
+east   34     M4     y 86.89 to 95.44      res_valid, res_ready, res_data
+south  58     M5     x 186.35 to 494.89    scan_en, test_mode, scan_in, scan_out
+=====  =====  =====  ====================  ==============================================
+
+The pin placer chose the order within each edge, so the bits of a bus are
+not in bit order and the buses of the west edge are interleaved. Each pin
+is looked up by name. The first rows of the east edge:
+
+::
+
+  pin,direction,edge,order,layer,x_um,y_um
+  res_valid,output,east,1,M4,502.158,86.892
+  res_ready,input,east,2,M4,502.158,87.084
+  res_data[25],output,east,3,M4,502.158,88.044
 
 Placement and routing
 ---------------------
@@ -24,7 +134,8 @@ west edge, toward the address unit and the L1, results on the east edge,
 toward the shader return path, the ring on the north edge and scan on the
 south edge. The block routes up to M7; M8 and M9 carry its power mesh and
 take the SoC's feed. Signals of the surrounding design should not cross the
-block below M8.
+block below M8. The abstract blocks every layer that the block uses over
+its whole area.
 
 Clocks and resets
 -----------------
@@ -33,6 +144,30 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
 clock pins should be balanced to that arrival.
+
+The arrivals below were measured on the base revision by ``make
+handoff-base`` (run handoff-1, commit 8c9d400, on top route-8 with bank
+route-9 and filter route-5): all three levels' final netlists and
+parasitics read flat, the functional constraints, propagated clocks, slow
+corner. Mean is the mean over the registers of the middle of early and
+late arrival; latest is the latest late arrival, which is the insertion
+delay.
+
+========  ============  =========  ========  ========  ========
+Clock     Registers of  Registers  Earliest  Mean      Latest
+========  ============  =========  ========  ========  ========
+clk       top           2,268      298.7 ps  334.4 ps  381.0 ps
+clk       each bank     1,578      321.7 to  353.5 to  387.9 to
+                                   322.9 ps  354.8 ps  389.4 ps
+clk       filter        777        311.0 ps  343.0 ps  375.9 ps
+clk       all           9,357      298.7 ps  348.4 ps  389.4 ps
+ring_clk  top           3,272      310.2 ps  350.3 ps  404.9 ps
+========  ============  =========  ========  ========  ========
+
+The 16 SRAM clock pins are clocked on purpose ahead of the registers, at
+301.6 ps on average. The insertion delay misses the specification's 300 ps,
+which is an open sign-off item. ``reports/clock_arrival.rpt`` of each
+revision holds these figures for that revision.
 
 Both resets are asynchronous and active low, and are synchronised inside.
 Their minimum lengths are in the interface document. At power-up both are
@@ -61,7 +196,45 @@ a 50 um grid for each rail. Each data macro draws 6 mW and each tag macro
 Test
 ----
 
-Full scan with 28 chains (scan_in and scan_out bits in the interface
-document). test_mode is static and high in every test mode; scan_en enables
-shift and the clock gates' test input. Chains of this kit's scan flops
-invert along their length.
+The block has full scan in 28 chains, each with its own scan_in and
+scan_out bit: four in each bank, four in the filter, and four in each clock
+domain of the top (bits in the interface document, section Scan). test_mode
+is a static strap, high in every test mode, where it bypasses the reset
+synchronisers so that the tester controls the resets. scan_en enables shift
+and the clock gates' test input. Shift runs at 100 MHz on both clocks and
+is timed by the ``_shift`` SDC. Chains of this kit's scan flops invert
+along their length, so a chain's scan_out shows each bit true or inverted
+as the netlist's chain order says.
+
+The ECO revision
+----------------
+
+In the ECO revision each tag way stores the surface's quantizer table
+select (qsel) in its spare bit when it is filled. A lookup hits only if
+that bit equals lkp_qsel. A way whose tag matches but whose bit holds the
+other select is taken as the victim, so one block never sits in both ways
+of a set. No port changes, at the bank or at the top.
+
+================  ===========================================================
+Files             Change from the base revision
+================  ===========================================================
+bank, all         the ECO bank's layout, netlist, parasitics, views and SDC
+top GDS           merged with the ECO bank
+top Liberty       written with the ECO bank's views
+clock arrival     measured with the ECO bank's netlist and parasitics
+filter, all       none
+top netlist,      none, since the bank's ports are unchanged and the top's own
+SPEF, LEF, SDC,   layout is the base one
+pins
+================  ===========================================================
+
+The build compares each level's pin order with the base revision's and
+stops if a pin has moved.
+
+Software still needs an invalidate after a reallocation. The select bit
+tells apart only blocks decoded with different tables. When a surface's
+memory is reallocated and refilled with a surface of the same table,
+blocks of the old surface that were not looked up in between still carry
+matching tags and a matching bit, and would hit. The driver must therefore
+send a commit-invalidate after such a reallocation; it sweeps the tags, and
+req_ready stays low for the 128 cycles of the sweep.

@@ -1,0 +1,158 @@
+Handoff views
+=============
+
+The sampler goes to the texture unit as GDS, abstracts, Liberty at three
+corners, final netlists, parasitics, plain SDC of both modes and pin orders,
+for every level and for both revisions. ``make handoff-base`` builds the
+base revision from the routed layouts and the partitions' views, ``make
+handoff-eco`` the ECO revision from the ECO bank (after ``make eco-layout``),
+and ``make handoff`` both. The rules are in ``tools/handoff.mk``, the scripts
+in ``flow/`` (``handoff_views.tcl``, ``handoff_sdc.tcl``,
+``handoff_clock.tcl``, ``pin_order.py``). The ECO's input paths are the make
+variables ``ECO_BANK_RESULTS``, ``ECO_BANK_VIEWS`` and ``ECO_TOP_GDS``. The
+integration notes say what the files are and how to use them.
+
+Every step reruns when the content of its inputs changes, as the layout
+stages do. The copies follow a stamp of the level's routed files, the SDC,
+the top's views and the clock report each follow a stamp of their own
+inputs and script, and the pin order follows the DEF and the handed-off
+abstract.
+
+Run handoff-1
+-------------
+
+``make handoff-base`` at commit 8c9d400 on bank route-9, filter route-5 and
+top route-8 took 58 s (wall clock) from an empty ``build/handoff``. The
+layout stages it depends on were up to date and did not run. A second call
+took 2 s and rebuilt nothing. In a copy of the build, a change to
+``flow/handoff_clock.tcl`` reran only the clock report, in 9 s.
+
+It built these 31 files in ``build/handoff/base``, and ``SHA256SUMS``
+beside them:
+
+==========================  ==========  ==========================================
+File                        Bytes       Source
+==========================  ==========  ==========================================
+gds/txs_bank.gds            22,165,930  copy of the routed layout
+gds/txs_filter.gds          9,081,170   copy of the routed layout
+gds/txs_top.gds             89,903,640  copy of the routed layout, partitions merged
+lef/txs_bank.lef            71,684      partition's view
+lef/txs_filter.lef          94,410      partition's view
+lef/txs_top.lef             56,365      written (slow corner's session)
+lib/txs_bank_slow.lib       1,151,825   partition's view
+lib/txs_bank_typical.lib    1,132,629   partition's view
+lib/txs_bank_fast.lib       1,143,511   partition's view
+lib/txs_filter_slow.lib     1,706,609   partition's view
+lib/txs_filter_typical.lib  1,637,681   partition's view
+lib/txs_filter_fast.lib     1,583,355   partition's view
+lib/txs_top_slow.lib        956,655     written, one session a corner
+lib/txs_top_typical.lib     960,150     written, one session a corner
+lib/txs_top_fast.lib        957,070     written, one session a corner
+netlist/txs_bank.v          1,632,072   copy of the final netlist
+netlist/txs_filter.v        870,510     copy of the final netlist
+netlist/txs_top.v           3,403,372   copy of the final netlist
+spef/txs_bank.spef          17,760,655  copy of the final extraction
+spef/txs_filter.spef        6,038,745   copy of the final extraction
+spef/txs_top.spef           43,657,562  copy of the final extraction
+sdc/txs_bank_func.sdc       196,024     written by the timer
+sdc/txs_bank_shift.sdc      196,025     written by the timer
+sdc/txs_filter_func.sdc     296,740     written by the timer
+sdc/txs_filter_shift.sdc    296,741     written by the timer
+sdc/txs_top_func.sdc        2,602,233   written by the timer
+sdc/txs_top_shift.sdc       2,602,565   written by the timer
+pins/txs_bank.csv           20,939      pin order
+pins/txs_filter.csv         28,266      pin order
+pins/txs_top.csv            16,753      pin order
+reports/clock_arrival.rpt   744         flat clock arrival, slow corner
+==========================  ==========  ==========================================
+
+The top's SDC is large because the timer writes the reset and crossing
+exceptions out pin by pin.
+
+What the target checks
+----------------------
+
+Each written SDC is searched for a ``source`` line, and none of the six has
+one. Each is then read into a fresh session with the routed layout and its
+parasitics at the slow and fast corners. The read must give no warning or
+error and the same worst slack and total negative slack, setup and hold, as
+the session that wrote it from the project's constraints. All six did:
+
+==========  =====  =============  ============  =========
+Level       Mode   Worst setup    Worst hold    TNS
+==========  =====  =============  ============  =========
+txs_bank    func   +10.396 ps     +6.038 ps     0 and 0
+txs_bank    shift  +9,010.396 ps  +6.038 ps     0 and 0
+txs_filter  func   +3.101 ps      +6.541 ps     0 and 0
+txs_filter  shift  +9,003.102 ps  +6.541 ps     0 and 0
+txs_top     func   +27.929 ps     +16.183 ps    0 and 0
+txs_top     shift  +635.722 ps    +16.183 ps    0 and 0
+==========  =====  =============  ============  =========
+
+These are the router's timer on one level with two corners loaded, not
+sign-off's figures (runs/signoff.csv), whose setup slack is +8.8, +5.1 and
++45.1 ps on the same layouts.
+
+The pin order of every level was written from the DEF, and its signal pins
+are exactly those of the abstract, on the same layers:
+
+==========  ===========  ====  =====  ====  =====
+Level       Signal pins  West  North  East  South
+==========  ===========  ====  =====  ====  =====
+txs_bank    416          0     0      416   0
+txs_filter  608          384   181    34    9
+txs_top     352          240   20     34    58
+==========  ===========  ====  =====  ====  =====
+
+The SDC that the top's views are written from must keep no
+``set_driving_cell`` line, and every session must end without error.
+
+Checked once by hand
+--------------------
+
+* ``flow/handoff_views.tcl`` on the base bank with its own constraints gave
+  the three Liberty views and the abstract byte for byte as the partition's
+  view step had written them, so the top's views are written as the
+  partitions' are.
+* The three GDS files are identical to the routed layouts. The top's holds
+  the bank cell placed four times and the filter once, and each of the
+  nine Liberty files reads into a session without error.
+* Extraction on the routed filter with model 0 of the platform's rules gave
+  the flow's SPEF up to the order of a few nodes; models 1 and 2 were
+  refused (``RCX-0575``). There is one RC set.
+* In a copy of the build, with the base bank copied to the ECO paths and an
+  empty ``eco-layout`` target, ``make handoff`` built both revisions; the ECO
+  files were identical to the base ones and the pin comparison passed. That
+  tried the ECO's rules, not an ECO.
+
+Bad inputs
+----------
+
+``make handoff-checks-bad`` took 2 s, and each check failed as it should.
+
+=====================  ==========================================  ==============================================
+Check                  Case                                        Failure
+=====================  ==========================================  ==============================================
+pin order              tests/cases/pin_order_bad: a pin inside     four faults, FAIL
+                       the die, one in a corner, one on another
+                       layer than in the LEF, one missing
+no source line         base bank SDC with a ``source`` line        ``sources a file``
+read-back              base bank SDC with a delay on a port the    STA-0366 while the SDC was read
+                       bank lacks
+=====================  ==========================================  ==============================================
+
+Not done
+--------
+
+* The ECO revision has not been built, since its layout does not exist
+  yet. ``make handoff-eco`` stops at the missing ``eco-layout`` target until
+  then.
+* The sign-off command was not run on the handed-off files, and the top's
+  Liberty models were not compared with flat timing. The models leave out
+  the exceptions with ``-through`` or ``-to`` (the reset and ring_rst_n
+  bounds), which the writer reports as a warning in each of the three
+  sessions.
+* The parasitics are one RC set for every corner; the platform has no
+  other.
+* The abstracts were not checked against the GDS beyond their pins, and the
+  typical corner is used nowhere else in the project.

@@ -82,6 +82,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make layout      # floorplan and placement of every level, with checks
     make signoff     # every level to GDS, the sign-off command and the own checks
     make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv
+    make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
+    make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
 
 The test command, which CI runs from a clean checkout:
