@@ -12,12 +12,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # Outline: near square, one channel east of bank column B at the top. A
 # full-height column at 58% was 9.2 um wide, and its vertical layers
 # overflowed where the texels of both bank rows and the side data met
-# (runs/route_txs_filter.rst). Hold repair after the tree adds about 80 um2
-# of delay cells, since every input may change 65 ps before the clock, so
-# the 1,065 um2 of final cells with taps fill 59% of this core and the
-# 972 um2 at placement 54%.
-export DIE_AREA = 0 0 43.74 43.47
-export CORE_AREA = 0.54 0.54 43.20 42.93
+# (runs/route_txs_filter.rst). With the inputs' minimum delays taken from
+# their senders, hold repair after the tree adds about 30 um2, so the 972 um2
+# of cells with taps at placement and about 1,003 um2 on the final layout
+# fill 57.7% and 59.5% of this core.
+export DIE_AREA = 0 0 42.12 42.12
+export CORE_AREA = 0.54 0.54 41.58 41.58
 
 # Floorplan
 export PDN_TCL = $(FLOW_COMMON)/partition_pdn.tcl
