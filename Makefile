@@ -71,6 +71,7 @@ help:
 	@echo '  all                    every result from the committed files'
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
+	@echo '  report-cells           cells of the whole sampler by kind, at placement or REPORT_STAGE'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Placed-design check: legal macros and connected supplies
@@ -93,6 +94,13 @@ check-placed-bad: place-txs_bank
 	  grep -q 'not on a GROUND net' $(BUILD)/txs_bank/pnr/check_placed_bad.log; then \
 	  echo "check_placed failed the bad bank, as it should"; \
 	else echo "check_placed ended with $$status on the bad bank without both faults"; exit 1; fi
+
+# Cells of the whole sampler as placed (REPORT_STAGE=6_final for the final
+# layout), for the targets table
+REPORT_STAGE ?= 3_place
+.PHONY: report-cells
+report-cells:
+	python3 -B flow/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/results/asap7/$(level)/base/$(REPORT_STAGE).def)
 
 # Landing check
 # Bench, coverage and mutants on the RTL; the bank and the filter through
