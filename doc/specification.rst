@@ -186,7 +186,7 @@ Edge  Level    Registers loaded
                 low three bits of each texel coordinate, base, pitch and
                 three times the pitch; weights, tag and qsel
 2     top      tile indices (base + ty * pitch + tx, two bits of ty at a
-                time) and bank steering into the lookup registers (lkp_),
+                time) and bank steering into the lookup registers (lkp\_),
                 side data of the sample
 3     bank     tag SRAMs read, lookup in the tag stage
 4     bank     tag compare and way select done, data SRAMs read, miss flags
@@ -205,7 +205,7 @@ in the request buffer (after a hold) adds one cycle for each edge that it
 waits there; a result that waits in the result buffer adds the cycles that
 res_ready is low. The side data of a sample (tag, four weights, valid) goes
 from the top's lookup stage through three more registers in the top
-(edges 3 to 5) to the filter's smp_ ports, so it meets its texels at
+(edges 3 to 5) to the filter's smp\_ ports, so it meets its texels at
 edge 6.
 
 The critical path of the bank is the tag compare in the tag read cycle: tag
@@ -244,13 +244,13 @@ a read port holding its value.
 Lookup
 ~~~~~~
 
-At edge 3 the tag SRAMs read the sets named on the lkp_ ports and the
+At edge 3 the tag SRAMs read the sets named on the lkp\_ ports and the
 lookup enters the tag stage. At edge 4 each valid plane compares both ways
 (valid and tag equal); a hit reads the data SRAM at {set, way} and moves the
 lookup into the data stage. At edge 5 the texel select takes, for each
 enabled position p, byte ``pos_idx[p]`` of the decoded block (Cb and Cr
-from the two halves of the pair) onto tex_; disabled positions and planes
-give 0. The filter ORs the four banks' tex_ buses per position, since
+from the two halves of the pair) onto tex\_; disabled positions and planes
+give 0. The filter ORs the four banks' tex\_ buses per position, since
 exactly one bank serves each position of a valid sample.
 
 Victims
@@ -270,7 +270,7 @@ Misses and the global hold
 A plane that misses at edge 4 sets its outstanding flag (miss_luma or
 miss_chroma, with its tile index on fill_luma_addr or fill_chroma_addr) and
 the bank's miss_hold flop. miss_hold of the four banks and stall_full of the
-filter reach the hold_ ports of all five partitions in the next cycle, and
+filter reach the hold\_ ports of all five partitions in the next cycle, and
 each partition and the top OR the five bits at those ports. The OR drives
 the enables of the stage clock gates, which sit beside their flops. Edge 5
 is the first held edge everywhere: the missing lookup waits in the data
@@ -430,6 +430,33 @@ signed off at the slow corner and hold at the slow and fast corners, with
 extracted parasitics and 5% on-chip variation; the SRAM macros have only a
 typical view and get 10%.
 
+The partitions' port budgets follow from flat timing and stand, with their
+derivations, in each partition's constraints. For hold, every partition
+input has a minimum input delay of its own: the sender's earliest arrival at
+the fast corner (the sending register's clock-to-output and the top's
+shortest wire and repeaters to the pin, without the top's own hold buffers),
+less 50 ps of skew across levels and 21 ps of clock OCV (5% of each of the
+two clock arrivals, about 210 ps at the fast corner). Flat hold timing at
+the fast corner in both modes proves them. The arrivals were read from the
+routed top of run route-8.
+
+=============  ================================  ==========  ==========
+Inputs         Sender                            Arrival     Min. delay
+=============  ================================  ==========  ==========
+bank hold\_    flag flop of a bank               67 ps       -5 ps
+bank lkp\_     top lookup flop                   43 ps       -28 ps
+bank fill\_    top fill beat register            89 ps       18 ps
+bank rst_n     top reset pipeline flop           108 ps      37 ps
+bank scan\_    top port                          24 ps       -47 ps
+filter hold\_  flag flop of the filter           62 ps       -9 ps
+filter tex\_   bank texel flop                   111 ps      40 ps
+filter smp\_   top side-data flop                44 ps       -27 ps
+filter mat\_   top configuration flop            42 ps       -29 ps
+res_ready      top port                          14 ps       -57 ps
+filter rst_n   top reset pipeline flop           134 ps      63 ps
+filter scan\_  top port                          22 ps       -49 ps
+=============  ================================  ==========  ==========
+
 rst_n and ring_rst_n are asynchronous active-low inputs, each synchronised
 by two flops in its own domain. The scan flops of this kit have no reset
 pin, so every flop has a synchronous reset or none (snapshot and staging
@@ -491,15 +518,14 @@ room for a later change there.
 Sizes, from the first placement of each level (runs/, placement records):
 
 * Bank: the macros take 3,390 um2 (1,404 + 1,556 + 361 + 68), and with four
-  decoder lanes the placed cells with taps and scan flops about 1,600 um2,
-  which the tree and its hold buffers bring to about 1,850 um2. The 84 um
+  decoder lanes the placed cells with taps and scan flops about 1,700 um2,
+  which the tree and its hold buffers bring to about 1,760 um2. The 84 um
   luma data macro with 16 rows above and below it sets a core height of
-  92.88 um, and a core width of 110.70 um gives 49% at placement and 51% at
-  the end (die 111.78 x 93.96 um).
-* Filter: about 970 um2 of placed cells, and about 1,050 um2 after hold
-  repair, since every input may change 65 ps before the clock. The core of
-  42.66 x 42.39 um holds 58% at the end and 54% at placement (die
-  43.74 x 43.47 um).
+  92.88 um, and a core width of 110.70 um gives 49.5% at placement and
+  50.1% at the end (die 111.78 x 93.96 um).
+* Filter: about 970 um2 of placed cells, and about 1,000 um2 after hold
+  repair. The core of 41.04 x 41.04 um holds 57.7% at placement and 59.8%
+  at the end (die 42.12 x 42.12 um).
 * Top: two banks and the gap between them make about 190 um of height, so
   the 2.5:1 outline is 502.2 x 200.88 um; the west strip takes the 207 um
   that the columns and the filter leave. The channels between the columns
