@@ -41,6 +41,7 @@ export SCAN_ANCHOR_EDGE = bottom
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 
 # Placement
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/lift_region.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 # The own logic packs against the west edge of column A. At 0.50 one buffer
 # of the scan enable tree there took 65 loads, over the floorplan check's 64.
@@ -56,6 +57,7 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
 # ring_clk at 418 ps; at 30 ps they come to 445 and 336 ps, with 26.5 and
 # 20.0 ps of skew.
 CLOCK_MAX_SKEW = 30
+
 # The fill beat registers sit behind a clock gate whose leaves come out about
 # 40 ps after the port registers' mean, and their inputs from the fill port
 # need that much hold delay. Routing moved those leaves by up to 19 ps, so

@@ -45,3 +45,42 @@ place_fixed $bank(u_bank3) $column_b $south MY
 # Filter on the middle of column B, one channel east of it
 set filter_y [expr { $middle - $filter_height / 2 }]
 place_fixed $filter $filter_x $filter_y R0
+
+# Own logic region
+# Global placement holds every cell of the top's own netlist to a square
+# against the west side of column A, centred on the column, so that each
+# clock gate's group of registers spans tens of microns and not the whole
+# strip (lift_region.tcl drops it after global placement). At own_density
+# the synthesized cells leave room for the tree, the hold buffers and repair.
+set own_density 0.42
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set own_cells {}
+set own_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  lappend own_cells $inst
+  set own_area [expr { $own_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron }]
+}
+
+set site_width 0.054
+set row_height 0.27
+set side [expr { sqrt($own_area / $own_density) }]
+set own_x1 [expr { $column_a - [lindex $::env(MACRO_PLACE_HALO) 0] }]
+set own_x0 [expr { $own_x1 - round($side / $site_width) * $site_width }]
+set own_y0 [expr { $core_y0 + round(($middle - $side / 2 - $core_y0) / $row_height) * $row_height }]
+set own_y1 [expr { $own_y0 + round($side / $row_height) * $row_height }]
+
+set region [odb::dbRegion_create $block own_logic]
+odb::dbBox_create $region [expr { round($own_x0 * $micron) }] [expr { round($own_y0 * $micron) }] \
+  [expr { round($own_x1 * $micron) }] [expr { round($own_y1 * $micron) }]
+set group [odb::dbGroup_create $region own_logic]
+foreach inst $own_cells {
+  $group addInst $inst
+}
+puts [format "Own logic region %.2f %.2f %.2f %.2f um: %d cells, %.0f um2, %.0f%%" \
+  $own_x0 $own_y0 $own_x1 $own_y1 [llength $own_cells] $own_area \
+  [expr { 100.0 * $own_area / (($own_x1 - $own_x0) * ($own_y1 - $own_y0)) }]]
