@@ -58,6 +58,11 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
 # 20.0 ps of skew.
 CLOCK_MAX_SKEW = 30
 
+# The core clock's trunks (clock_trunk.tcl) are laid ahead of the tree builder
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_post.tcl
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+
 # The fill beat registers sit behind a clock gate whose leaves come out about
 # 40 ps after the port registers' mean, and their inputs from the fill port
 # need that much hold delay. Routing moved those leaves by up to 19 ps, so

@@ -1,0 +1,118 @@
+# Top before the tree: the common steps, then the core clock's trunk
+
+source $::env(FLOW_COMMON)/clock_tree_pre.tcl
+source $::env(FLOW_COMMON)/floorplan_util.tcl
+
+# Trunks of clk, from its port on the north edge above the channel between
+# the bank columns, on wide M6 and M7 wires. One buffer at the port drives
+# the banks' four clock pins straight down the channel. A second one feeds
+# the trunks to the middle of the own logic and to the filter's clock pin,
+# and a buffer at the end of each starts a tree, which the tree builder
+# builds and balances, the filter by its view.
+#
+# The trunk buffers and nets are kept from the tree builder, which otherwise
+# moved the buffers to the far ends of their trunks and added a root of its
+# own. The filter's trunk is planned too: built by the tree builder, the long
+# branch was priced on lower layers than it was routed on and came out 25 ps
+# early. The banks' pins leave the net while the tree is built, as the SRAM
+# pins do in the partitions, and clock_tree_post.tcl joins them again. With
+# the banks on the tree the own registers came out 20 to 30 ps after the
+# banks' registers and over the 300 ps of insertion.
+
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set port_net [[$block findBTerm clk] getNet]
+
+# A buffer named after the net it drives, NAME_buffer
+proc trunk_buffer { name master x y input } {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc output_net { inst } {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc move_loads { iterms net } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Loads of the port: the banks, the filter and the own logic, whose middle
+# the own trunk aims at
+set bank_pins {}
+set filter_pins {}
+set own_pins {}
+set own_x 0.0
+set own_y 0.0
+foreach iterm [$port_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if { [string match u_bank* $name] } {
+    lappend bank_pins $iterm
+  } elseif { $name eq "u_filter" } {
+    lappend filter_pins $iterm
+  } else {
+    lappend own_pins $iterm
+    lassign [$iterm getAvgXY] - x y
+    set own_x [expr { $own_x + $x }]
+    set own_y [expr { $own_y + $y }]
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set own_x [expr { $own_x / [llength $own_pins] / $micron }]
+set own_y [expr { $own_y / [llength $own_pins] / $micron }]
+
+# Trunk buffers at the port
+lassign [box_um [[$block findBTerm clk] getBBox]] port_x0 - port_x1 -
+lassign [core_box] - - - core_y1
+set port_x [expr { ($port_x0 + $port_x1) / 2 }]
+set port_y [expr { $core_y1 - 1.0 }]
+set banks [trunk_buffer clk_banks $buffer $port_x $port_y $port_net]
+set root [trunk_buffer clk_root $buffer $port_x $port_y $port_net]
+set own_trunk [trunk_buffer clk_own_trunk $buffer $port_x $port_y [output_net $root]]
+set filter_trunk [trunk_buffer clk_filter_trunk $buffer $port_x $port_y [output_net $root]]
+set own [trunk_buffer clk_own $buffer $own_x $own_y [output_net $own_trunk]]
+lassign [box_um [[lindex $filter_pins 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+set filter [trunk_buffer clk_filter $buffer [expr { ($pin_x0 + $pin_x1) / 2 }] \
+  [expr { ($pin_y0 + $pin_y1) / 2 }] [output_net $filter_trunk]]
+move_loads $bank_pins [output_net $banks]
+move_loads $filter_pins [output_net $filter]
+move_loads $own_pins [output_net $own]
+puts [format "Clock trunks from %.2f: own logic's to %.2f %.2f for %d loads" \
+  $port_x $own_x $own_y [llength $own_pins]]
+
+detailed_placement
+
+set trunk_buffers [list $banks $root $own_trunk $filter_trunk $own $filter]
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach name {clk clk_banks clk_own_trunk clk_filter_trunk} {
+  set_dont_touch [get_nets $name]
+}
+
+# Twice the width and spacing halve the trunks' resistance
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name {clk_banks clk_own_trunk clk_filter_trunk} {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# Banks off the clock until the tree stands
+unset_dont_touch [get_nets clk_banks]
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
