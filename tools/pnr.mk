@@ -60,17 +60,12 @@ pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_ARGS_$(1)) $(2)
 
 # Top before global routing
-# laypnr's repair also buffers nets into and over hardened blocks against
-# crosstalk, which no limit asks for. After the top's global route that took
-# 10,500 buffers, and the north margin overflowed to 308% of its tracks, so
-# it is turned off there. The command is laypnr's own, hence a hook written
-# from here.
-PNR_TOP_HOOK := build/txs_top/pnr/before_global_route.tcl
+# The top's hook holds laypnr's own commands: the crosstalk buffers of its
+# repair turned off, and the clock trunks kept to M6 and M7.
+PNR_TOP_HOOK := tools/txs_top_global_route.tcl
 PNR_ARGS_txs_top = PRE_GLOBAL_ROUTE_TCL=$(abspath $(PNR_TOP_HOOK))
 PNR_FILES_grt_txs_top = $(PNR_TOP_HOOK) flow/txs_top/global_route_post.tcl
-
-$(PNR_TOP_HOOK): tools/pnr.mk
-	mkdir -p $(dir $@) && echo 'set_signoff_parts -noise_cures 0' > $@
+PNR_FILES_cts_txs_top = flow/txs_top/clock_trunk.tcl flow/txs_top/clock_tree_post.tcl
 
 # $(call pnr_stamp,STAMP,FILES) rewrites STAMP only when the content of FILES
 # or the router's version changes

@@ -1,0 +1,25 @@
+# Top before global routing, in laypnr's own commands
+
+# laypnr's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit asks for. After the top's global route that took
+# 10,500 buffers, and the north margin overflowed to 308% of its tracks.
+set_signoff_parts -noise_cures 0
+
+# Clock wires longer than 40 um, the trunks among them, keep to M6 and M7.
+# Left to itself the router took the main trunk down the channel on M5 and
+# the branch to the own logic through the gap between the banks of column A
+# on M4, 80 ps for 140 um.
+set block [ord::get_db_block]
+set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
+set long_clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { [$box getDX] + [$box getDY] > $reach } {
+    lappend long_clock_nets [get_nets [$net getName]]
+  }
+}
+puts "Clock nets on M6 and M7: [llength $long_clock_nets]"
+set_net_routing -layers M6-M7 $long_clock_nets
