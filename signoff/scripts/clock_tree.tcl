@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] timing_common.tcl]
 
-set skew_limit 30.0
-set across_limit 50.0
-set insertion_limit 300.0
+# Limits of each clock in ps: skew in a level, skew across levels and
+# insertion, the same shares of each clock's period (1 ns and 10 ns)
+set limits [dict create \
+  clk {30.0 50.0 300.0} \
+  ring_clk {300.0 500.0 3000.0}]
 
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
@@ -31,9 +33,16 @@ set_propagated_clock [all_clocks]
 # Arrivals at the register clock pins, in ps: the late one, and the middle
 # of early and late, which leaves the derates out of the skew
 set failures 0
-puts [format "%-9s %-9s %8s %10s %9s %9s %9s" clock level registers "skew" insertion "macros" "verdict"]
+set summary {}
+puts [format "%-9s %-9s %8s %10s %9s %9s %9s %s" clock level registers "skew" insertion "macros" "verdict" limits]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
+  if { ![dict exists $limits $clock_name] } {
+    puts "clock_tree: cannot run: no limits for clock $clock_name"
+    exit 2
+  }
+  lassign [dict get $limits $clock_name] skew_limit across_limit insertion_limit
+  lappend summary [format "%s %.0f/%.0f/%.0f" $clock_name $skew_limit $across_limit $insertion_limit]
   set middle [dict create]
   set late [dict create]
   set macro [dict create]
@@ -71,8 +80,8 @@ foreach clock [all_clocks] {
     }
     set passed [expr { $skew <= $skew_limit && $insertion <= $insertion_limit }]
     incr failures [expr { !$passed }]
-    puts [format "%-9s %-9s %8d %10.1f %9.1f %9s %9s" $clock_name $level [llength $times] $skew $insertion \
-      $offset [expr { $passed ? "pass" : "FAIL" }]]
+    puts [format "%-9s %-9s %8d %10.1f %9.1f %9s %9s %.0f/%.0f" $clock_name $level [llength $times] $skew \
+      $insertion $offset [expr { $passed ? "pass" : "FAIL" }] $skew_limit $insertion_limit]
   }
 
   # Across levels: the widest gap between a register of one level and a
@@ -86,11 +95,12 @@ foreach clock [all_clocks] {
                           [tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$ones]) }]
       set passed [expr { $gap <= $across_limit }]
       incr failures [expr { !$passed }]
-      puts [format "%-9s %-19s %10.1f %29s" $clock_name "$first-$second" $gap [expr { $passed ? "pass" : "FAIL" }]]
+      puts [format "%-9s %-19s %10.1f %29s %.0f" $clock_name "$first-$second" $gap \
+        [expr { $passed ? "pass" : "FAIL" }] $across_limit]
     }
   }
 }
 
-puts [format "clock_tree %s: skew at most %.0f ps in a level and %.0f across levels, insertion at most %.0f ps: %s" \
-  $design $skew_limit $across_limit $insertion_limit [expr { $failures ? "FAIL" : "pass" }]]
+puts [format "clock_tree %s: skew in a level, skew across levels and insertion at most %s ps: %s" \
+  $design [join $summary ", "] [expr { $failures ? "FAIL" : "pass" }]]
 exit [expr { $failures ? 1 : 0 }]
