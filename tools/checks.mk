@@ -180,12 +180,18 @@ check-vt-share-bad:
 	@$(call check_must_fail,vt_share,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py $(CHECK_BAD)/txs_filter.def, \
 	  $(CHECK_BAD)/vt_share.log,1,^txs_filter .*FAIL)
 
-# A placed database has no clock tree, so these two cannot run on it
+# A placed database has no clock tree, so these two cannot run on it. The
+# clock tree check must also fail on the routed top with the ring clock's
+# insertion over its own limit.
 check-clock-tree-bad:
 	@mkdir -p $(CHECK_BAD)/parasitics
 	@$(call check_parasitics,$(call check_placed_file,txs_filter,odb),$(CHECK_BAD)/parasitics/txs_filter.spef)
 	@$(call check_must_fail,clock_tree,$(call check_clock_tree,$(call check_placed_file,txs_filter,odb), \
 	  $(CHECK_BAD)/parasitics/txs_filter.spef,$(CHECK_SDC_txs_filter)),$(CHECK_BAD)/clock_tree.log,2,no clock tree)
+	@$(call check_parasitics,$(call check_results,txs_top)/6_final.odb,$(CHECK_BAD)/parasitics/txs_top.spef)
+	@$(call check_must_fail,clock_tree,$(call check_clock_tree,$(call check_results,txs_top)/6_final.odb, \
+	  $(CHECK_BAD)/parasitics/txs_top.spef,$(CHECK_SDC_txs_top) tests/cases/clock_tree_bad/ring_latency.sdc), \
+	  $(CHECK_BAD)/clock_tree_ring.log,1,^ring_clk .*FAIL)
 
 check-hold-buffers-bad:
 	@mkdir -p $(CHECK_BAD)
