@@ -16,7 +16,7 @@ source $::env(FLOW_COMMON)/floorplan_util.tcl
 # branch was priced on lower layers than it was routed on and came out 25 ps
 # early. The banks' pins leave the net while the tree is built, as the SRAM
 # pins do in the partitions, and clock_tree_post.tcl joins them again. With
-# the banks on the tree the own registers came out 20 to 30 ps after the
+# the banks on the tree the own registers came out 60 to 70 ps after the
 # banks' registers and over the 300 ps of insertion.
 
 set block [ord::get_db_block]
