@@ -8,7 +8,7 @@ set_signoff_parts -noise_cures 0
 # Clock wires longer than 40 um, the trunks among them, keep to M6 and M7.
 # Left to itself the router took the main trunk down the channel on M5 and
 # the branch to the own logic through the gap between the banks of column A
-# on M4, 80 ps for 140 um.
+# on M4, which took 81 ps over 156 um.
 set block [ord::get_db_block]
 set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
 set long_clock_nets {}
