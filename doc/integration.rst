@@ -21,8 +21,10 @@ Placement and routing
 
 The outline is 502.2 x 200.88 um. Requests and both fill ports are on the
 west edge, toward the address unit and the L1, results on the east edge,
-toward the shader return path, the ring on the north edge and scan on the
-south edge. The block routes up to M7; M8 and M9 carry its power mesh and
+toward the shader return path, the ring and both clocks on the north edge
+and scan on the south edge. clk enters at x = 322.6 um, above the channel
+between the bank columns, and ring_clk at x = 151.1 um, above the own
+logic. The block routes up to M7; M8 and M9 carry its power mesh and
 take the SoC's feed. Signals of the surrounding design should not cross the
 block below M8.
 
@@ -32,7 +34,22 @@ Clocks and resets
 clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
-clock pins should be balanced to that arrival.
+clock pins should be balanced to that arrival. The clock tree check on the
+top's run route-9 (commit 862e4ef) gives these insertion delays from the
+clk pin, the latest arrival at the slow corner in flat timing:
+
+==========================  ==========  =========
+Registers                   Insertion   Skew
+==========================  ==========  =========
+top's own                   286.3 ps    12.9 ps
+each bank                   276.8 ps    15.0 ps
+filter                      274.7 ps    13.0 ps
+==========================  ==========  =========
+
+The widest gap between registers of two levels is 29.9 ps. ring_clk has
+210.8 ps of insertion and 9.5 ps of skew. The sign-off command's clock check
+on the same run puts the mean arrival of clk at its port registers at
+265 ps, with every port register within 9.1 ps of it.
 
 Both resets are asynchronous and active low, and are synchronised inside.
 Their minimum lengths are in the interface document. At power-up both are

@@ -473,9 +473,9 @@ Channels between partitions are at most 12 um. A filter as tall as a bank
 column cannot reach its 58% (at that figure it is 9.2 um wide and does not
 route), which is why it stands apart from the columns.
 Requests and both fill ports are on the west edge, results on the east
-edge, the ring on the north edge and scan on the south edge. Partitions
-route up to M5; the top runs its fill and result buses over them on M6 and
-M7.
+edge, the ring and the core clock on the north edge and scan on the south
+edge. Partitions route up to M5; the top runs its fill and result buses
+over them on M6 and M7.
 
 In a bank (R0, pin edge east), the luma data macro stands on the west edge
 mirrored so that its pins face east, the chroma data macro on the east
@@ -527,16 +527,33 @@ an early macro clock takes that from the data path instead of from hold
 buffers in front of the densest pin edge; a late macro clock would add to
 it. Setup into the macros loses the same 50 ps, which the paths from
 registers into macro inputs can spare; the tag-to-data path has a macro at
-each end and is unchanged. The budgets at the slow corner are 30 ps of skew
-inside a level (the macro offset is the one listed exception), 50 ps across
-levels in flat timing, and 300 ps of insertion delay. Clock trees use RVT
-and LVT cells.
+each end and is unchanged. Clock trees use RVT and LVT cells.
 
-The insertion budget is not met at the top (runs/, top routing record). The
-core clock enters on the west edge, 350 to 540 um from the partitions' clock
-pins, whose own trees add 130 to 205 ps, and the top's gated groups of over
-1,000 registers spread across the west strip; the top then balances its own
-registers against the partitions.
+The budgets apply at the slow corner. Skew in a level excludes the macro
+offset above, and skew across levels is taken in flat timing. The ring
+clock has the same shares of its 10 ns period as the core clock of its
+1 ns. Its registers are all in the top, so its skew across levels has
+nothing to compare.
+
+=========  ===============  ==================  =========
+Clock      Skew in a level  Skew across levels  Insertion
+=========  ===============  ==================  =========
+clk        30 ps            50 ps               300 ps
+ring_clk   300 ps           500 ps              3 ns
+=========  ===============  ==================  =========
+
+At the top, clk enters on the north edge above the channel between the
+bank columns, where the four banks' clock pins face each other. Buffers at
+the port drive planned trunks on wide M6 and M7 wires: one straight down the
+channel to the bank pins, one to the middle of the own logic and one to the
+filter's clock pin. The tree builder builds the trees at the ends of the
+last two and balances the filter against the own registers by the filter's
+timing view. The bank trunk is kept off the tree builder's balance and is
+made as short as the floorplan allows, because the banks' own trees (about
+205 ps) are the longest. The own logic is placed in a square of about 87 um
+against column A, so the gated groups of up to 1,079 registers each span
+tens of microns. The ring clock enters on the north edge above the own
+logic.
 
 Late change
 -----------

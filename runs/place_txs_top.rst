@@ -105,6 +105,30 @@ flag flop and its output buffer, 260 ps of top wire and repeaters from
 u_bank2 to u_bank3, and 271 ps for the bank's input buffer, the OR of the
 five bits and its fan-out to the gate.
 
+Own logic region
+----------------
+
+From route-9 (commit 862e4ef) global placement holds the top's own cells
+to a square against the west side of column A, centred on the column
+(``flow/txs_top/macros.tcl``), and lifts it before repair, since the
+legalizer keeps every cell outside the region's group out of it
+(``flow/txs_top/lift_region.tcl``). clk is on the north edge above the
+channel between the bank columns.
+
+================================ =========================================
+Region                           118.80 to 205.42 um by 57.24 to 143.91 um,
+                                 16,456 cells, 3,152 um2 (42%)
+Setup WNS at SS, func            +18.3 ps
+Largest gated group              84 by 87 um (ring snapshot, 1,079
+                                 registers), was up to 329 by 199 um
+Scan enable tree                 284 nets, fanout 46 at most
+Trial global route (M2 to M7)    89 gcell edges over the adjusted capacity,
+                                 all with free tracks
+================================ =========================================
+
+The picture below shows this placement; the tables above are of the first
+placement.
+
 Open points
 -----------
 

@@ -67,13 +67,13 @@ registers:
 
 With the denser M8 straps the same repair took 10,500 buffers and global
 routing gave up on the north margin (308% of its tracks). It is now turned
-off before global routing, by a hook that ``tools/pnr.mk`` writes, and the
-repair after global routing adds 39 buffers. The port registers then lie
-within 20 ps of the mean. Without those buffers, though, 88 SE pins were
-left over their 320 ps slew limit: both modes hold scan_en constant, and the
-repair leaves the nets of a constant port alone. One repair on the global
-routes with the constant lifted (``flow/txs_top/global_route_post.tcl``)
-mends them.
+off before global routing, by the top's hook in ``tools/`` (written by
+``tools/pnr.mk`` until route-8), and the repair after global routing adds 39
+buffers. The port registers then lie within 20 ps of the mean. Without those
+buffers, though, 88 SE pins were left over their 320 ps slew limit: both
+modes hold scan_en constant, and the repair leaves the nets of a constant
+port alone. One repair on the global routes with the constant lifted
+(``flow/txs_top/global_route_post.tcl``) mends them.
 
 Filter east of the columns
 --------------------------
@@ -112,6 +112,7 @@ route-6                         489.5 ps    32.0 ps   467.9 ps    24.7 ps
 route-7                         428.4 ps    32.7 ps   483.9 ps    27.5 ps
 trial, clk port on south edge   388.3 ps    37.4 ps   358.4 ps    19.5 ps
 route-8                         381.0 ps    35.9 ps   405.0 ps    46.0 ps
+route-9                         286.3 ps    12.9 ps   210.8 ps    9.5 ps
 =============================== =========== ========= =========== =========
 
 The core clock port is on the west edge, 350 to 540 um from the
@@ -143,22 +144,110 @@ flow ended at -3.0 and -3.8 ps on fill_rsp_data into u_fill.fill_data at
 the fast corner, after routing moved those leaves by up to 19 ps. The top's
 margin is now 30 ps (``flow/txs_top/config.mk``).
 
+Own logic region and clock trunks
+---------------------------------
+
+In route-8 the top's gated groups of over 1,000 registers spread over the
+whole west strip and the channels, and the core clock came from the west
+edge, 350 to 540 um from the partitions' clock pins. In route-9 (commit
+862e4ef) global placement holds every cell of the top's own netlist to a
+square of 86.6 x 86.7 um against the west side of column A, centred on the
+column, sized for 42% of the synthesized cells. The gated groups now span
+at most 84 by 87 um, against up to 329 by 199 um in route-8. clk moved to
+the north edge above the channel between the bank columns,
+which the four banks' clock pins face, and buffers at the port drive three
+planned trunks on wide M6 and M7 wires: straight down the channel to the
+bank pins, to the middle of the own logic, and to the filter's clock pin.
+The tree builder builds the trees at the ends of the last two, below a
+common root, and balances the filter against the own registers by its view.
+
+Each step was judged at placement, after the tree and at global route
+before anything was routed:
+
+* With the region kept through placement repair, the legalizer kept every
+  repair buffer out of it and moved cells up to 274 um. Setup fell to
+  -427 ps (config registers to the filter) at placement. The region now
+  steers global placement only, and placement ends at +18 ps with 89 gcell
+  edges over the adjusted capacity at the trial global route.
+* With the new port and the stock tree, the bank pins came at 136 ps and
+  the own registers at 348 ps (estimates after the tree, slow corner).
+* A trunk to a buffer between the bank pins gave 90 ps at the pins and
+  307 ps at the own registers after global routing.
+* Left to the router, the trunks took M5 down the channel and M4 through
+  the gap between the banks of column A, 81 ps from the buffer between the
+  bank pins to the output of the own logic's first buffer, 156 um away.
+  The top's hook before global routing now keeps clock wires over 40 um to
+  M6 and M7.
+* With the bank pins on the tree and their trunk straight from the port,
+  the tree builder balanced the own registers at 326 to 334 ps after global
+  routing, 60 to 70 ps after the banks' registers. The bank pins therefore
+  leave the net while the tree is built, as the SRAM pins do in the
+  partitions.
+* With the filter's branch left to the tree builder, the routed trial gave
+  the own registers 261.3 ps and the banks up to 282.0 ps, but the filter
+  222.2 ps: its long branch was priced on lower layers than it was routed
+  on, and the filter missed the 50 ps across levels by up to 20.4 ps. Its
+  trunk is now planned too, under the same root as the own logic's.
+
+The clock tree check on route-9, flat at the slow corner:
+
+::
+
+  clk       txs_top       2268       12.9     286.3         -      pass 30/300
+  clk       u_bank0       1578       15.0     271.6     -52.5      pass 30/300
+  clk       u_bank1       1578       15.0     276.8     -52.5      pass 30/300
+  clk       u_filter       777       13.0     274.7         -      pass 30/300
+  clk       txs_top-u_bank0           29.9                          pass 50
+  ring_clk  txs_top       3272        9.5     210.8         -      pass 300/3000
+
+=================================== ======================= =======================
+Figure                              route-8 (5702e66)       route-9 (862e4ef)
+=================================== ======================= =======================
+clk insertion, top's registers      381.0 ps                286.3 ps
+clk insertion, banks                389.4 ps                276.8 ps
+clk insertion, filter               375.9 ps                274.7 ps
+clk skew, top's registers           35.9 ps                 12.9 ps
+clk skew across levels, widest      42.6 ps                 29.9 ps
+ring_clk insertion / skew           405.0 / 46.0 ps         210.8 / 9.5 ps
+Sign-off setup / hold WNS           +45.1 / +17.1 ps        +44.1 / +19.3 ps
+Flat setup / hold WNS               +16.5 / +10.8 ps        +16.5 / +10.8 ps
+Port register skew (sign-off)       27.2 ps                 9.1 ps
+Gcell edges over (global route)     15                      338
+Router violations                   0                       0
+Own cells / cell area               30,375 / 4,400 um2      28,665 / 4,282 um2
+Tree buffers, clk / ring_clk        220 / 248               87 / 124
+Hold buffers after global route     2,919                   233
+=================================== ======================= =======================
+
+The clock figures are from ``make -k signoff-checks`` (all own checks pass,
+and each still fails on its bad input), the sign-off figures from
+``signoff run signoff/txs_top.toml --only slack,electrical`` and
+``--only clocks,sdc``, all of which passed. The worst flat setup and hold
+paths lie inside the filter, which did not change. route-9 was not run
+through the whole sign-off. Its tree buffers count the six trunk buffers.
+
+Every gcell edge over its adjusted capacity still had free tracks, and
+detailed routing was clean. In the flow's last congestion report (242
+edges) all lie over column A, between y = 99 and 142 um and 177 of them at
+99 to 101 um, level with the gap between its banks, where the own logic's
+buses cross to the bank pins. In route-8 the 15 edges were in the channels.
+
 Results
 -------
 
-===================== =========== =========== =========== =========== =========== =========== ===========
-Run                   route-1     route-2     route-3     route-4     route-5     route-6     route-8
-===================== =========== =========== =========== =========== =========== =========== ===========
-Stage reached         6_final     6_final     6_final     6_final     6_final     6_final     6_final
-Setup WNS, slow       -187.8 ps   +21.4 ps    +50.5 ps    +32.4 ps    +33.8 ps    +43.9 ps    +45.1 ps
-TNS                               0           0           0           0           0           0
-Worst hold            +7.5 ps     +7.1 ps     +10.6 ps    +2.9 ps     +4.2 ps     +4.1 ps     +17.1 ps
-Gcell edges over                              82          200         625         1,246       15
-Router violations     0           0           0           0           0           0           0
-Static drop           not run     3.83%       2.66%       1.89%       1.89%       2.00%       1.97%
-Port register skew    not run     72.7 ps     21.9 ps     20.2 ps     14.7 ps     19.4 ps     27.2 ps
-Own cell area         not run     5,027 um2   4,490 um2   4,484 um2   4,497 um2   4,263 um2   4,400 um2
-===================== =========== =========== =========== =========== =========== =========== ===========
+===================== =========== =========== =========== =========== =========== =========== =========== ===========
+Run                   route-1     route-2     route-3     route-4     route-5     route-6     route-8     route-9
+===================== =========== =========== =========== =========== =========== =========== =========== ===========
+Stage reached         6_final     6_final     6_final     6_final     6_final     6_final     6_final     6_final
+Setup WNS, slow       -187.8 ps   +21.4 ps    +50.5 ps    +32.4 ps    +33.8 ps    +43.9 ps    +45.1 ps    +44.1 ps
+TNS                               0           0           0           0           0           0           0
+Worst hold            +7.5 ps     +7.1 ps     +10.6 ps    +2.9 ps     +4.2 ps     +4.1 ps     +17.1 ps    +19.3 ps
+Gcell edges over                              82          200         625         1,246       15          338
+Router violations     0           0           0           0           0           0           0           0
+Static drop           not run     3.83%       2.66%       1.89%       1.89%       2.00%       1.97%       not run
+Port register skew    not run     72.7 ps     21.9 ps     20.2 ps     14.7 ps     19.4 ps     27.2 ps     9.1 ps
+Own cell area         not run     5,027 um2   4,490 um2   4,484 um2   4,497 um2   4,263 um2   4,400 um2   4,282 um2
+===================== =========== =========== =========== =========== =========== =========== =========== ===========
 
 route-1 is timed by the flow after routing, the others by sign-off. route-2
 has scan_en held low in the functional mode, route-3 the M8 straps every
@@ -168,7 +257,9 @@ bank of its route-6, whose one cell swapped after routing changed its view.
 route-6 is the top on the banks of their route-8 (four decoder lanes, 111.78
 um wide), in the same floorplan. route-7, timed by the flow alone (+50.9 ps
 and +5.1 ps), has the filter east of the columns and the clock changes above,
-and route-8 adds the fan-out bound of the scan enable. Cell area leaves out
+and route-8 adds the fan-out bound of the scan enable. route-9 has the own
+logic region and the clock trunks above, and its static drop was not run.
+Cell area leaves out
 the partitions, taps and fill. Every gcell edge over its adjusted capacity
 still had free tracks.
 
@@ -190,10 +281,22 @@ figures.
 Open points
 -----------
 
-* Insertion is 381.0 ps for the top's clk registers and 405.0 ps for
-  ring_clk in flat timing against 300 ps, and the top's registers have
-  35.9 ps (clk) and 46.0 ps (ring_clk) of skew against 30 ps (clock tree
-  check on route-8). Sign-off's own clock check passes, with 27.2 ps
-  between the port registers and their mean.
+* route-9 meets the clock budgets (clock tree check), but has not been
+  through the whole sign-off: only its slack, electrical, clocks and sdc
+  groups were run. Its static drop is not measured.
+* The bank trunk is outside the tree builder's balance, so the banks'
+  registers land where the trunk and their own trees put them. New bank
+  layouts with a longer or shorter tree shift the gap across levels
+  (29.9 ps of 50 in route-9) and the banks' insertion (276.8 ps of 300),
+  which the clock tree check reports.
+* The banks' own trees (about 205 ps) were not shortened; no partition was
+  rebuilt for this change.
+* The congestion over column A at the height of the gap between its banks
+  (338 gcell edges over the adjusted capacity, all with free tracks) is new
+  with the region. Detailed routing was clean.
+* The tree builder prices its long branches on lower layers than they are
+  routed on. The trunks to the filter and the own logic are planned for
+  that reason; a branch of its own that crosses a partition can still come
+  out up to 25 ps earlier than it planned.
 
 .. image:: route_txs_top.png

@@ -16,15 +16,16 @@ chroma data in the south-east corner, the two tag macros on the north edge
 with the compare logic between them, and the partition pins on the east
 edge.
 
-**Status: not signed off.** Every level is routed to GDS and passes the
-sign-off command (SIGNOFF PASS for txs_bank route-9, txs_filter route-5 and
-txs_top route-8, figures in runs/signoff.csv), and flat timing, scan shift,
-the four-state check, the channels, the utilization of the final layouts
-and the SLVT share pass. The clock tree check still fails, so the design is
-not signed off: the top's flat insertion misses the plan's 300 ps and its
-registers' skew the 30 ps in a level. The floorplan check reports the
-filter's utilization at placement as open (the final layout meets 58%).
-signoff/pending lists each with its figure and cause.
+**Status: not signed off.** Every level is routed to GDS. txs_bank route-9,
+txs_filter route-5 and txs_top route-8 pass the sign-off command (SIGNOFF
+PASS, figures in runs/signoff.csv), but route-8 misses the clock tree
+check's 300 ps of insertion and 30 ps of skew. The top's route-9 (commit
+862e4ef), with its own logic in a region and planned clock trunks, passes
+the clock tree check and the other checks of make signoff-checks, and the
+sign-off command's slack, electrical, clocks and sdc groups; it has not been
+through the whole sign-off yet. The floorplan check reports the filter's
+utilization at placement as open (the final layout meets 58%).
+signoff/pending lists it with its figure and cause.
 
 `make signoff SIGNOFF_ARGS="-j 6"` on a clean clone of commit a9b49cf rebuilt
 every level from synthesis to GDS in 56 minutes, gave SIGNOFF PASS at every
@@ -50,8 +51,8 @@ Runs are named as in runs/runs.csv, which gives each run's commit, and their rec
 | Utilization | bank 50%, filter 58% | final layout 51.3% and 58.3%; at placement 49.1% and 53.7% (filter missed) | utilization and floorplan checks, same runs |
 | Channels between partitions | at most 12 um | 11.52 um at most | channel check on route-8 (5702e66) |
 | Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Clock skew in a level, across levels | 30 ps, 50 ps | bank 15.0 ps, filter 13.0 ps, top clk 35.9 ps and ring_clk 46.0 ps (missed); across levels 42.6 ps at most | clock tree check on route-8 (5702e66) |
-| Clock insertion, flat | 300 ps | clk 381.0 ps, ring_clk 405.0 ps (missed) | clock tree check on route-8 (5702e66) |
+| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | bank 15.0 ps, filter 13.0 ps, top clk 12.9 ps and ring_clk 9.5 ps; across levels 29.9 ps at most | clock tree check on route-9 (top, 862e4ef) |
+| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 286.3 ps (top's registers), 276.8 ps (banks), 274.7 ps (filter); ring_clk 210.8 ps | clock tree check on route-9 (top, 862e4ef) |
 | Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
 | Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9 and route-5 (a66e7ec), route-8 (5702e66), sign-off size check |
 
