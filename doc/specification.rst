@@ -547,3 +547,10 @@ whose tag matches with the other select is taken as the victim, so one
 block never sits in both ways. Blocks that are not looked up between two
 reallocations of a surface still need an invalidate command, because their
 select bit cannot tell two reallocations with the same table apart.
+
+Only a valid way is matched with the other select, and the rule takes
+precedence over the not-recently-used bit. Such a lookup is an ordinary
+miss. It requests the block on the fill port, the block is decoded with the
+lookup's own select, and the allocation sets the bit to name the other way.
+The select is compared in the tag stage together with the tag, so the hit
+latency and the fill timing stay as given above.
