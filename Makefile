@@ -42,6 +42,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	python3 $(ECO_SRC)/model/make_vectors.py > $(ECO_SRC)/vectors.log
 	touch $@
 
 .PHONY: eco-src
