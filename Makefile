@@ -48,6 +48,19 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
+# Bench runs on the patched copy: every run of the base and the table
+# select run. The copy's vectors come from its own model, made above.
+ECO_SIM = SIM_ROOT=$(abspath $(ECO_SRC)) SIM_BUILD=$(abspath $(BUILD))/eco/tb SIM_RUNS="$(SIM_RUNS) qsel"
+.PHONY: eco-sim eco-fourstate eco-xcheck
+eco-sim: eco-src
+	$(MAKE) --no-print-directory sim-verilator $(ECO_SIM)
+
+eco-fourstate: eco-src
+	$(MAKE) --no-print-directory sim-fourstate $(ECO_SIM)
+
+eco-xcheck: eco-src
+	$(MAKE) --no-print-directory sim-xcheck $(ECO_SIM)
+
 # Tool steps
 # Each include adds its entry targets to ALL_TARGETS and its lines to HELP_LINES.
 ALL_TARGETS :=
@@ -72,6 +85,8 @@ help:
 	@echo '  all                    every result from the committed files'
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
+	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
+	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Placed-design check: legal macros and connected supplies

@@ -48,14 +48,15 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=vectors +vectors=build/eco/src/tests/cases/ref_vectors.hex",
       "+test=misses",
       "+test=timing",
       "+test=powerup",
       "+test=reset",
       "+test=handshake",
       "+test=commits",
-      "+test=window"
+      "+test=window",
+      "+test=qsel"
     ],
     "instance": "dut.u_bank0"
   },
