@@ -61,6 +61,41 @@ eco-fourstate: eco-src
 eco-xcheck: eco-src
 	$(MAKE) --no-print-directory sim-xcheck $(ECO_SIM)
 
+# The table select cases on two designs without the whole late change: the
+# base RTL, where every case but the same-table one must fail, and the
+# patched RTL without its victim rule (tests/cases/eco_no_victim_rule.sed),
+# where the cases built on that rule must fail. Every other case must pass.
+ECO_BAD := $(BUILD)/eco/bad
+ECO_QSEL_CASES := qsel_other qsel_r25 qsel_same qsel_ways qsel_alternate
+ECO_CAUGHT_base := qsel_other qsel_r25 qsel_ways qsel_alternate
+ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_alternate
+eco_bad_sim = SIM_ROOT=$(abspath $(ECO_BAD))/$(1)/src SIM_BUILD=$(abspath $(ECO_BAD))/$(1)/tb SIM_RUNS="$(ECO_QSEL_CASES)"
+
+.PHONY: eco-qsel-bad
+eco-qsel-bad: eco-src
+	rm -rf $(ECO_BAD)/base/src $(ECO_BAD)/novictim/src
+	mkdir -p $(ECO_BAD)/base/src $(ECO_BAD)/novictim/src
+	cp -rp rtl $(addprefix $(ECO_SRC)/,model tb tests) $(ECO_BAD)/base/src/
+	cp -rp $(addprefix $(ECO_SRC)/,rtl model tb tests) $(ECO_BAD)/novictim/src/
+	sed -i -f tests/cases/eco_no_victim_rule.sed $(ECO_BAD)/novictim/src/rtl/txs_bank_plane.sv
+	! cmp -s $(ECO_SRC)/rtl/txs_bank_plane.sv $(ECO_BAD)/novictim/src/rtl/txs_bank_plane.sv
+	-$(MAKE) --no-print-directory sim-verilator $(call eco_bad_sim,base)
+	-$(MAKE) --no-print-directory sim-verilator $(call eco_bad_sim,novictim)
+	@status=0; \
+	for variant in base novictim; do \
+	  caught=" $(ECO_CAUGHT_base) "; [ $$variant = novictim ] && caught=" $(ECO_CAUGHT_novictim) "; \
+	  for run in $(ECO_QSEL_CASES); do \
+	    log=$(ECO_BAD)/$$variant/tb/$$run.verilator.log; \
+	    if [[ "$$caught" == *" $$run "* ]]; then \
+	      if grep -q 'BENCH FAIL' $$log; then verdict=fails; else verdict="does not fail"; status=1; fi; \
+	    else \
+	      if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=passes; else verdict="does not pass"; status=1; fi; \
+	    fi; \
+	    printf '%-9s %-15s %s\n' $$variant $$run "$$verdict"; \
+	  done; \
+	done; \
+	exit $$status
+
 # Tool steps
 # Each include adds its entry targets to ALL_TARGETS and its lines to HELP_LINES.
 ALL_TARGETS :=
@@ -87,6 +122,7 @@ help:
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
 	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
+	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Placed-design check: legal macros and connected supplies
