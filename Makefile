@@ -147,12 +147,13 @@ check-placed-bad: place-txs_bank
 	else echo "check_placed ended with $$status on the bad bank without both faults"; exit 1; fi
 
 # Landing check
-# Bench, coverage and mutants on the RTL; the bank and the filter through
-# placement with their floorplan, placement and equivalence checks; the
-# constraints of every level by early sign-off.
+# Bench, coverage and mutants on the RTL, and on the revision with the late
+# change; the bank and the filter through placement with their floorplan,
+# placement and equivalence checks; the constraints of every level by early
+# sign-off.
 CI_JOBS ?= 4
-.PHONY: ci ci-bench ci-coverage ci-mutants ci-layout ci-early
-ci: tools-present ci-bench ci-coverage ci-mutants ci-layout ci-early
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-eco ci-layout ci-early
+ci: tools-present ci-bench ci-coverage ci-mutants ci-eco ci-layout ci-early
 
 ci-bench:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(CI_JOBS) \
@@ -165,6 +166,11 @@ ci-coverage:
 
 ci-mutants:
 	signoff run signoff/txs_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ci-mutants
+
+ci-eco: eco-src
+	signoff run signoff/txs_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci-bench-eco
+	signoff run signoff/txs_top_eco.toml --only mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-mutants-eco
+	signoff run signoff/txs_top_eco.toml --only coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-coverage-eco
 
 ci-layout: check-floorplan-txs_bank check-floorplan-txs_filter check-floorplan-bad \
   check-placed-txs_bank check-placed-txs_filter check-placed-bad equiv-placed-txs_bank
