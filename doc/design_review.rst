@@ -143,4 +143,6 @@ nothing was run.
      - The later change takes a way whose tag matches with the other select
        as the victim; blocks not looked up between two reallocations still
        need an invalidate.
-     - Not built yet; a directed case joins the bench with the change.
+     - Bench run qsel (case qsel_r25) on the revision with the change,
+       which fails on the base RTL and on the change without its victim
+       rule.
