@@ -42,10 +42,59 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	python3 $(ECO_SRC)/model/make_vectors.py > $(ECO_SRC)/vectors.log
 	touch $@
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
+
+# Bench runs on the patched copy: every run of the base and the table
+# select run. The copy's vectors come from its own model, made above.
+ECO_SIM = SIM_ROOT=$(abspath $(ECO_SRC)) SIM_BUILD=$(abspath $(BUILD))/eco/tb SIM_RUNS="$(SIM_RUNS) qsel"
+.PHONY: eco-sim eco-fourstate eco-xcheck
+eco-sim: eco-src
+	$(MAKE) --no-print-directory sim-verilator $(ECO_SIM)
+
+eco-fourstate: eco-src
+	$(MAKE) --no-print-directory sim-fourstate $(ECO_SIM)
+
+eco-xcheck: eco-src
+	$(MAKE) --no-print-directory sim-xcheck $(ECO_SIM)
+
+# The table select cases on two designs without the whole late change: the
+# base RTL, where every case but the same-table one must fail, and the
+# patched RTL without its victim rule (tests/cases/eco_no_victim_rule.sed),
+# where the cases built on that rule must fail. Every other case must pass.
+ECO_BAD := $(BUILD)/eco/bad
+ECO_QSEL_CASES := qsel_other qsel_r25 qsel_same qsel_ways qsel_alternate
+ECO_CAUGHT_base := qsel_other qsel_r25 qsel_ways qsel_alternate
+ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_alternate
+eco_bad_sim = SIM_ROOT=$(abspath $(ECO_BAD))/$(1)/src SIM_BUILD=$(abspath $(ECO_BAD))/$(1)/tb SIM_RUNS="$(ECO_QSEL_CASES)"
+
+.PHONY: eco-qsel-bad
+eco-qsel-bad: eco-src
+	rm -rf $(ECO_BAD)/base/src $(ECO_BAD)/novictim/src
+	mkdir -p $(ECO_BAD)/base/src $(ECO_BAD)/novictim/src
+	cp -rp rtl $(addprefix $(ECO_SRC)/,model tb tests) $(ECO_BAD)/base/src/
+	cp -rp $(addprefix $(ECO_SRC)/,rtl model tb tests) $(ECO_BAD)/novictim/src/
+	sed -i -f tests/cases/eco_no_victim_rule.sed $(ECO_BAD)/novictim/src/rtl/txs_bank_plane.sv
+	! cmp -s $(ECO_SRC)/rtl/txs_bank_plane.sv $(ECO_BAD)/novictim/src/rtl/txs_bank_plane.sv
+	-$(MAKE) --no-print-directory sim-verilator $(call eco_bad_sim,base)
+	-$(MAKE) --no-print-directory sim-verilator $(call eco_bad_sim,novictim)
+	@status=0; \
+	for variant in base novictim; do \
+	  caught=" $(ECO_CAUGHT_base) "; [ $$variant = novictim ] && caught=" $(ECO_CAUGHT_novictim) "; \
+	  for run in $(ECO_QSEL_CASES); do \
+	    log=$(ECO_BAD)/$$variant/tb/$$run.verilator.log; \
+	    if [[ "$$caught" == *" $$run "* ]]; then \
+	      if grep -q 'BENCH FAIL' $$log; then verdict=fails; else verdict="does not fail"; status=1; fi; \
+	    else \
+	      if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=passes; else verdict="does not pass"; status=1; fi; \
+	    fi; \
+	    printf '%-9s %-15s %s\n' $$variant $$run "$$verdict"; \
+	  done; \
+	done; \
+	exit $$status
 
 # Tool steps
 # Each include adds its entry targets to ALL_TARGETS and its lines to HELP_LINES.
@@ -72,6 +121,9 @@ help:
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
 	@echo '  report-cells           cells of the whole sampler by kind, at placement or REPORT_STAGE'
+	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
+	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
+	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Placed-design check: legal macros and connected supplies
@@ -103,12 +155,13 @@ report-cells:
 	python3 -B flow/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/results/asap7/$(level)/base/$(REPORT_STAGE).def)
 
 # Landing check
-# Bench, coverage and mutants on the RTL; the bank and the filter through
-# placement with their floorplan, placement and equivalence checks; the
-# constraints of every level by early sign-off.
+# Bench, coverage and mutants on the RTL, and on the revision with the late
+# change; the bank and the filter through placement with their floorplan,
+# placement and equivalence checks; the constraints of every level by early
+# sign-off.
 CI_JOBS ?= 4
-.PHONY: ci ci-bench ci-coverage ci-mutants ci-layout ci-early
-ci: tools-present ci-bench ci-coverage ci-mutants ci-layout ci-early
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-eco ci-layout ci-early
+ci: tools-present ci-bench ci-coverage ci-mutants ci-eco ci-layout ci-early
 
 ci-bench:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(CI_JOBS) \
@@ -121,6 +174,11 @@ ci-coverage:
 
 ci-mutants:
 	signoff run signoff/txs_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ci-mutants
+
+ci-eco: eco-src
+	signoff run signoff/txs_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci-bench-eco
+	signoff run signoff/txs_top_eco.toml --only mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-mutants-eco
+	signoff run signoff/txs_top_eco.toml --only coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-coverage-eco
 
 ci-layout: check-floorplan-txs_bank check-floorplan-txs_filter check-floorplan-bad \
   check-placed-txs_bank check-placed-txs_filter check-placed-bad equiv-placed-txs_bank

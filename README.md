@@ -86,6 +86,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
+    make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
 
 The test command, which CI runs from a clean checkout:
 
