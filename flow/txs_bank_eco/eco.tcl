@@ -1,0 +1,566 @@
+# Late change as an ECO on the base bank's routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_COMMON)/density_regions.tcl
+source [file join [file dirname [info script]] compare_paths.tcl]
+
+# Base database with the sign-off parasitics
+read_db $::env(ECO_BASE)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach { corner name } { slow SS fast FF } {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+}
+
+set before_slow [report_compare_paths slow "base database"]
+set before_fast [report_compare_paths fast "base database"]
+puts $before_slow
+puts $before_fast
+
+set block [ord::get_db_block]
+set new_insts {}
+set cone_copies {}
+set touched_nets {}
+
+# Netlist queries
+
+proc inst_named { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# The one register whose name matches, e.g. u_luma.data_way*
+proc register_matching { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "expected one register matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc signal_inputs { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc is_logic { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master getType] eq "CORE" && ![$master isSequential] }]
+}
+
+# Gates reached forward from a net, as far as the next register or macro
+proc forward_gates { net } {
+  set seen [dict create]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![is_logic $inst] || [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] $inst
+      lappend nets [output_net $inst]
+    }
+  }
+  return $seen
+}
+
+# Gates in the fan-in of a net, back to registers, macros and ports
+proc backward_gates { net } {
+  set seen [dict create]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    set inst [driver_inst $current]
+    if { $inst == "NULL" || ![is_logic $inst] || [dict exists $seen [$inst getName]] } {
+      continue
+    }
+    dict set seen [$inst getName] $inst
+    foreach iterm [signal_inputs $inst] {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $seen
+}
+
+# The inputs of a register's D driver that come from a cone, and the others
+proc split_inputs { register cone } {
+  set driver [driver_inst [pin_net $register D]]
+  if { $driver == "NULL" || ![is_logic $driver] } {
+    error "[$register getName]/D has no gate in front of it"
+  }
+  set inside {}
+  set outside {}
+  foreach iterm [signal_inputs $driver] {
+    set source [driver_inst [$iterm getNet]]
+    if { $source != "NULL" && [dict exists $cone [$source getName]] } {
+      lappend inside $iterm
+    } else {
+      lappend outside $iterm
+    }
+  }
+  return [list $driver $inside $outside]
+}
+
+# The scan input or scan_out port that a register's output reaches through
+# buffers and inverters, as {pin ITERM} or {port BTERM}
+proc scan_successor { net } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential] } {
+        lappend found [list pin $iterm]
+      } elseif { [is_logic $inst] && [llength [signal_inputs $inst]] == 1 } {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "[$net getName] reaches [llength $found] scan inputs, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Edits
+
+proc new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net == "NULL" } {
+    error "net $name exists already"
+  }
+  lappend ::touched_nets $net
+  return $net
+}
+
+proc touch { net } {
+  if { [lsearch -exact $::touched_nets $net] < 0 } {
+    lappend ::touched_nets $net
+  }
+}
+
+# A new cell: add_cell NAME MASTER OUTPUT_PIN {PIN NET ...}; returns the
+# output net
+proc add_cell { name master_name output inputs } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lappend ::new_insts $inst
+  foreach { pin net } $inputs {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  set net [new_net ${name}_out]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+proc reconnect { iterm net } {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# Every load of one net moved to another
+proc move_loads { from to } {
+  foreach iterm [$from getITerms] {
+    if { [$iterm isInputSignal] } {
+      reconnect $iterm $to
+    }
+  }
+}
+
+# Cells of the patch
+set cell_inv INVx1_ASAP7_75t_R
+set cell_and2 AND2x2_ASAP7_75t_R
+set cell_and3 AND3x1_ASAP7_75t_R
+set cell_xor XOR2x1_ASAP7_75t_R
+set cell_xnor XNOR2x1_ASAP7_75t_R
+set cell_nor2 NOR2x1_ASAP7_75t_R
+set cell_ao21 AO21x1_ASAP7_75t_R
+set cell_ao21_strong AO21x2_ASAP7_75t_R
+set cell_aoi21 AOI21x1_ASAP7_75t_R
+set cell_oa21 OA21x2_ASAP7_75t_R
+set cell_scan_flop SDFHx1_ASAP7_75t_R
+
+# Routing of the touched nets only, from here on
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Selects of the lookup in the tag stage and of the fill in the data stage.
+# The scan flops have QN only, so the tag select comes inverted.
+set tag_qsel_n [pin_net [register_matching tag_qsel*] QN]
+set data_qsel [add_cell eco_data_qsel $cell_inv Y [list A [pin_net [register_matching data_qsel*] QN]]]
+
+foreach plane { luma chroma } {
+  set tag_sram [inst_named u_${plane}_tag.u_macro]
+  set way_bits [expr { [llength [lsearch -all [lmap iterm [$tag_sram getITerms] \
+    { [$iterm getMTerm] getName }] rd_out*]] / 2 }]
+  set tag_bits [expr { $way_bits - 2 }]
+
+  # Tag word: each way holds {valid, spare, tag}
+  set valid0 [pin_net $tag_sram "rd_out\[[expr { $way_bits - 1 }]\]"]
+  set valid1 [pin_net $tag_sram "rd_out\[[expr { 2 * $way_bits - 1 }]\]"]
+  set spare0 [pin_net $tag_sram "rd_out\[$tag_bits\]"]
+  set spare1 [pin_net $tag_sram "rd_out\[[expr { $way_bits + $tag_bits }]\]"]
+
+  set data_way [register_matching u_${plane}.data_way*]
+  set data_hit [register_matching u_${plane}.data_hit*]
+  set victim [register_matching u_${plane}.victim*]
+
+  # Compare cone: gates from the valid bits to the hit and way nets
+  set from_valid0 [forward_gates $valid0]
+  set from_valid1 [forward_gates $valid1]
+  set from_both [dict filter $from_valid0 script { name inst } { dict exists $from_valid1 $name }]
+  lassign [split_inputs $data_hit $from_both] hit_gate hit_inputs
+  lassign [split_inputs $data_way $from_valid1] way_gate way_inputs reset_inputs
+  if { [llength $hit_inputs] != 1 || [llength $way_inputs] != 1 || [llength $reset_inputs] != 1 } {
+    error "$plane: the data_hit and data_way registers are not fed as the patch expects"
+  }
+  set hit [[lindex $hit_inputs 0] getNet]
+  set way [[lindex $way_inputs 0] getNet]
+  set reset [[lindex $reset_inputs 0] getNet]
+
+  set cone [dict merge [backward_gates $hit] [backward_gates $way]]
+  set cone [dict filter $cone script { name inst } {
+    expr { [dict exists $from_valid0 $name] || [dict exists $from_valid1 $name] }
+  }]
+  puts "ECO $plane: compare cone of [dict size $cone] gates from the valid bits, hit [$hit getName], way [$way getName]"
+
+  # Select match of each way. It gates the valid bit ahead of the compare
+  # cone, in parallel with the tag compare, so the long path through the
+  # tag bits gets no gate in series.
+  set match0 [add_cell eco_${plane}_match0 $cell_xor Y [list A $spare0 B $tag_qsel_n]]
+  set match1 [add_cell eco_${plane}_match1 $cell_xor Y [list A $spare1 B $tag_qsel_n]]
+  set differ0 [add_cell eco_${plane}_differ0 $cell_xnor Y [list A $spare0 B $tag_qsel_n]]
+  set differ1 [add_cell eco_${plane}_differ1 $cell_xnor Y [list A $spare1 B $tag_qsel_n]]
+  set hit_valid0 [add_cell eco_${plane}_hit_valid0 $cell_and2 Y [list A $valid0 B $match0]]
+  set hit_valid1 [add_cell eco_${plane}_hit_valid1 $cell_and2 Y [list A $valid1 B $match1]]
+  set stale_valid0 [add_cell eco_${plane}_stale_valid0 $cell_and2 Y [list A $valid0 B $differ0]]
+  set stale_valid1 [add_cell eco_${plane}_stale_valid1 $cell_and2 Y [list A $valid1 B $differ1]]
+
+  # Stale cone: a copy of the compare cone on the mismatching valid bits.
+  # Its hit node is stale and its way node stale_way.
+  set copies [dict create]
+  set index 0
+  dict for { name gate } $cone {
+    set inst [odb::dbInst_create $block [$gate getMaster] eco_${plane}_stale_cone$index]
+    lappend new_insts $inst
+    lappend cone_copies $inst
+    dict set copies $name $inst
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$inst findITerm [[$iterm getMTerm] getName]] connect [new_net eco_${plane}_stale_cone${index}_out]
+      }
+    }
+    incr index
+  }
+  dict for { name gate } $cone {
+    set copy [dict get $copies $name]
+    foreach iterm [signal_inputs $gate] {
+      set net [$iterm getNet]
+      set source [driver_inst $net]
+      if { $net == $valid0 } {
+        set net $stale_valid0
+      } elseif { $net == $valid1 } {
+        set net $stale_valid1
+      } elseif { $source != "NULL" && [dict exists $copies [$source getName]] } {
+        set net [output_net [dict get $copies [$source getName]]]
+      }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      touch $net
+    }
+  }
+  set stale [output_net [dict get $copies [[driver_inst $hit] getName]]]
+  set stale_way [output_net [dict get $copies [[driver_inst $way] getName]]]
+
+  # The compare cone itself takes the matching valid bits
+  dict for { name gate } $cone {
+    foreach iterm [signal_inputs $gate] {
+      if { [$iterm getNet] == $valid0 } {
+        reconnect $iterm $hit_valid0
+      } elseif { [$iterm getNet] == $valid1 } {
+        reconnect $iterm $hit_valid1
+      }
+    }
+  }
+
+  # Data stage: on a miss the way register keeps the stale way, and the new
+  # register records that the compare saw a stale way
+  set miss [add_cell eco_${plane}_miss $cell_inv Y [list A $hit]]
+  set way_next [add_cell eco_${plane}_way_next $cell_ao21 Y [list A1 $stale_way A2 $miss B $way]]
+  reconnect [lindex $way_inputs 0] $way_next
+  set stale_next [add_cell eco_${plane}_stale_next $cell_and3 Y [list A $reset B $miss C $stale]]
+
+  set stale_name [string map {data_way data_stale} [$data_way getName]]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $cell_scan_flop] $stale_name]
+  lappend new_insts $flop
+  foreach { pin net } [list D $stale_next CLK [pin_net $data_way CLK] SE [pin_net $data_way SE]] {
+    [$flop findITerm $pin] connect $net
+    touch $net
+  }
+  set data_stale_n [new_net eco_${plane}_data_stale_n]
+  [$flop findITerm QN] connect $data_stale_n
+
+  # Scan: the new register follows data_way in its chain, after any buffers
+  # that the flow put on the way to the next scan input
+  set data_way_n [pin_net $data_way QN]
+  lassign [scan_successor $data_way_n] kind successor
+  set chain_net [$successor getNet]
+  if { $kind eq "port" } {
+    $successor disconnect
+    $successor connect $data_stale_n
+    touch $chain_net
+  } else {
+    reconnect $successor $data_stale_n
+  }
+  [$flop findITerm SI] connect $chain_net
+
+  # Victim: the stale way when there is one
+  lassign [split_inputs $victim $from_valid0] victim_gate victim_inputs
+  if { [llength $victim_inputs] != 1 } {
+    error "$plane: the victim register is not fed as the patch expects"
+  }
+  set victim_next [[lindex $victim_inputs 0] getNet]
+  set stale_way_taken [add_cell eco_${plane}_stale_way_taken $cell_nor2 Y \
+    [list A $data_stale_n B $data_way_n]]
+  set victim_inputs [list A1 $data_stale_n A2 $victim_next B $stale_way_taken]
+  set victim_next_new [add_cell eco_${plane}_victim_next $cell_ao21_strong Y $victim_inputs]
+  set victim_next_new_n [add_cell eco_${plane}_victim_next_n $cell_aoi21 Y $victim_inputs]
+  foreach iterm [$victim_next getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] ni $new_insts } {
+      reconnect $iterm $victim_next_new
+    }
+  }
+
+  # Merged tag word. Synthesis took the valid bits of the base word from the
+  # read word alone, since the old victim was always a valid way0; with the
+  # stale way as victim both need the new victim_next.
+  set write_valid1 [driver_inst [pin_net $tag_sram "wd_in\[[expr { 2 * $way_bits - 1 }]\]"]]
+  set rewired 0
+  foreach iterm [signal_inputs $write_valid1] {
+    if { [$iterm getNet] == $valid0 } {
+      reconnect $iterm $victim_next_new
+      incr rewired
+    }
+  }
+  if { $rewired != 1 } {
+    error "$plane: the write data of valid bit 1 does not read valid bit 0 once"
+  }
+
+  set write_valid0 [$tag_sram findITerm "wd_in\[[expr { $way_bits - 1 }]\]"]
+  set not_sweeping [$write_valid0 getNet]
+  if { [dict exists $from_valid0 [[driver_inst $not_sweeping] getName]] } {
+    error "$plane: the write data of valid bit 0 depends on the read word"
+  }
+
+  # Spare bits: data_qsel into the way that is written
+  set write_spare0 [$tag_sram findITerm "wd_in\[$tag_bits\]"]
+  set write_spare1 [$tag_sram findITerm "wd_in\[[expr { $way_bits + $tag_bits }]\]"]
+  set selects {}
+  foreach write [list $write_spare0 $write_spare1] spare [list $spare0 $spare1] {
+    set gate [driver_inst [$write getNet]]
+    set inputs [lmap iterm [signal_inputs $gate] { $iterm getNet }]
+    if { [llength $inputs] != 2 || [lsearch -exact $inputs $spare] < 0 } {
+      error "$plane: the write data of a spare bit is not the read bit under one select"
+    }
+    lappend selects [lindex [lsearch -all -inline -not -exact $inputs $spare] 0]
+  }
+  lassign $selects keep_way0 keep_way1
+
+  set valid0_next [add_cell eco_${plane}_write_valid0 $cell_oa21 Y \
+    [list A1 $valid0 A2 $victim_next_new_n B $not_sweeping]]
+  reconnect $write_valid0 $valid0_next
+  foreach write [list $write_spare0 $write_spare1] select [list $keep_way1 $keep_way0] \
+    way_index { 0 1 } {
+    set old [$write getNet]
+    set next [add_cell eco_${plane}_write_spare$way_index $cell_ao21 Y \
+      [list A1 $select A2 $data_qsel B $old]]
+    reconnect $write $next
+  }
+}
+
+# Placement of the new cells in the compare region, which the floorplan
+# leaves between the keep-outs of the two tag SRAMs' pin edges, from the
+# lower tag's bottom edge to the top of the core. The copies of the compare
+# cone load its inner nets, so they go beside the gates they copy instead;
+# in the region their wires cost the chroma way bit about 10 ps more.
+set micron [$block getDbUnitsPerMicron]
+set margin $micron
+set luma_tag [inst_named u_luma_tag.u_macro]
+set chroma_tag [inst_named u_chroma_tag.u_macro]
+set region_x0 [[$luma_tag getBBox] xMax]
+set region_x1 [[$chroma_tag getBBox] xMin]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$blockage getInstance] == $luma_tag } {
+    set region_x0 [expr { max($region_x0, [$box xMax]) }]
+  } elseif { [$blockage getInstance] == $chroma_tag } {
+    set region_x1 [expr { min($region_x1, [$box xMin]) }]
+  }
+}
+set region_x0 [expr { $region_x0 + $margin }]
+set region_x1 [expr { $region_x1 - $margin }]
+set region_y0 [expr { min([[$luma_tag getBBox] yMin], [[$chroma_tag getBBox] yMin]) }]
+set region_y1 [expr { [[$block getCoreArea] yMax] - $margin }]
+puts [format "ECO region %.3f %.3f %.3f %.3f" {*}[lmap value \
+  [list $region_x0 $region_y0 $region_x1 $region_y1] { expr { double($value) / $micron } }]]
+
+proc placed_neighbours { inst } {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if { $neighbour != $inst && [$neighbour isPlaced] } {
+        set box [$other getBBox]
+        lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+          [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  return $points
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  foreach inst $new_insts {
+    set points [placed_neighbours $inst]
+    if { [llength $points] == 0 } {
+      continue
+    }
+    set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+    set master [$inst getMaster]
+    if { [lsearch -exact $cone_copies $inst] < 0 } {
+      set x [expr { min(max($x, $region_x0), $region_x1 - [$master getWidth]) }]
+      set y [expr { min(max($y, $region_y0), $region_y1 - [$master getHeight]) }]
+    }
+    set x [expr { int($x) }]
+    set y [expr { int($y) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize the new cells alone
+lift_density_regions
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+restore_density_regions
+check_placement -verbose
+global_connect
+
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  puts [format "ECO cell %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+}
+puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touched"
+
+# Routing of the touched nets
+foreach net $touched_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill as the base flow leaves it
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Compare paths after the patch, on the flow's own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+foreach corner { slow fast } {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+set after_slow [report_compare_paths slow "after the patch, flow extraction"]
+set after_fast [report_compare_paths fast "after the patch, flow extraction"]
+puts $after_slow
+puts $after_fast
+set report [open $::env(REPORTS_DIR)/eco_compare_paths.rpt w]
+puts $report [join [list $before_slow $before_fast $after_slow $after_fast] "\n"]
+close $report
