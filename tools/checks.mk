@@ -191,3 +191,14 @@ check-hold-buffers-bad:
 	@mkdir -p $(CHECK_BAD)
 	@$(call check_must_fail,hold_buffers,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py \
 	  $(call check_placed_file,txs_bank,def),$(CHECK_BAD)/hold_buffers.log,2,no clock tree)
+
+# Scan shift through the chains of the bank with the late change
+CHECK_ECO_NETLIST = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco/6_final.v
+
+.PHONY: check-scan-shift-txs_bank_eco
+HELP_LINES += 'check-scan-shift-txs_bank_eco' 'scan shift through the chains of the bank with the late change'
+
+check-scan-shift-txs_bank_eco: $(CHECK_MODELS) $(BUILD)/txs_bank_eco/pnr/layout.done
+	@mkdir -p $(BUILD)/checks/eco/scan
+	@status=0; $(call check_verdict,$(call check_scan,txs_bank,$(BUILD)/checks/eco/scan/txs_bank,$(CHECK_ECO_NETLIST)), \
+	  $(BUILD)/checks/eco/scan/txs_bank.log); exit $$status

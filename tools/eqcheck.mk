@@ -63,3 +63,52 @@ $(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
 	  if [ $$status -eq 0 ]; then grep -h 'Verdict' run.log > verdict.txt; else echo "eqcheck exit $$status"; exit 1; fi
 
 equiv-placed-txs_bank: $(PLACED_EQ)/verdict.txt
+
+# Equivalence of the bank with the late change, from its ECO layout, with the
+# patched RTL
+# As for the placed bank, scan is held off and scan_out is taken off both
+# sides. The final netlist also holds the tree's clock gate (ICGx5, LVT) and
+# the hold buffers, whose views join synthesis's with SLVT.
+ECO_EQ := $(BUILD)/txs_bank_eco/eqcheck
+ECO_EQ_NETLIST := $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco/6_final.v
+ECO_EQ_LIBRARIES := $(BUILD)/txs_bank_eco/synth/libraries.txt
+
+.PHONY: eqcheck-txs_bank_eco
+HELP_LINES += 'eqcheck-txs_bank_eco' 'equivalence of the bank with the late change, from its ECO layout, with the patched RTL'
+
+$(ECO_EQ)/inputs.sha256: $(BUILD)/txs_bank_eco/pnr/layout.done $(ECO_SRC)/applied FORCE
+	@$(call content_stamp,$@,$(ECO_EQ_NETLIST) $(call design_files,txs_bank_eco) $(ECO_EQ_LIBRARIES) \
+	  tools/eqcheck.yaml tools/eqcheck.mk flow/drop_port.py,$(EQCHECK_VERSION) $(GATESYN_VERSION))
+
+$(ECO_EQ)/verdict.txt: $(ECO_EQ)/inputs.sha256
+	rm -rf $(ECO_EQ)/in $(ECO_EQ)/verdict.txt && mkdir -p $(ECO_EQ)/in
+	gatesyn ref --top txs_bank $$(sed 's/^/--lib /' $(ECO_EQ_LIBRARIES)) --remove-port scan_out \
+	  -o $(ECO_EQ)/in/reference.v $(call design_files,txs_bank_eco) > $(ECO_EQ)/reference.log 2>&1
+	python3 flow/drop_port.py txs_bank scan_out $(ECO_EQ_NETLIST) $(ECO_EQ)/in/txs_bank.v
+	sed -e "s|in/@TOP@.v|in/txs_bank.v|" -e "s|@TOP@|txs_bank|g" -e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" \
+	  -e "s|@LIBRARIES@|$$({ cat $(ECO_EQ_LIBRARIES); grep '_RVT_' $(ECO_EQ_LIBRARIES) | sed 's/_RVT_/_SLVT_/'; } | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
+	  -e "/^hints:/d" tools/eqcheck.yaml > $(ECO_EQ)/job.yaml
+	cd $$(realpath $(ECO_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; \
+	  if [ $$status -eq 0 ]; then grep -h 'Verdict' run.log > verdict.txt; else echo "eqcheck exit $$status"; exit 1; fi
+
+eqcheck-txs_bank_eco: $(ECO_EQ)/verdict.txt
+
+# The base bank's final netlist against the patched RTL must be found
+# different, with the same reference and job (tests/cases/eqcheck_eco_bad)
+ECO_EQ_BAD := $(BUILD)/txs_bank_eco/eqcheck_bad
+ECO_EQ_BASE_NETLIST := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/6_final.v
+
+.PHONY: eqcheck-txs_bank_eco-bad
+HELP_LINES += 'eqcheck-txs_bank_eco-bad' 'the same proof on the unchanged bank, which must fail'
+
+eqcheck-txs_bank_eco-bad: $(ECO_EQ)/verdict.txt
+	rm -rf $(ECO_EQ_BAD) && mkdir -p $(ECO_EQ_BAD)/in
+	cp $(ECO_EQ)/in/reference.v $(ECO_EQ)/in/reference.v.boxes $(ECO_EQ_BAD)/in/
+	cp $(ECO_EQ)/job.yaml $(ECO_EQ_BAD)/
+	python3 flow/drop_port.py txs_bank scan_out $(ECO_EQ_BASE_NETLIST) $(ECO_EQ_BAD)/in/txs_bank.v
+	@cd $$(realpath $(ECO_EQ_BAD)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log; \
+	  if [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log; then \
+	    echo "the unchanged bank failed the proof against the patched RTL, as it should"; \
+	  else echo "the unchanged bank ended with $$status, not 1 with NOT-EQUIVALENT"; exit 1; fi
