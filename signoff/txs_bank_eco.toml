@@ -42,16 +42,24 @@ reason = "the chains are stitched after placement, so the synthesized netlist le
 
 # Port budgets, as derived in constraints/txs_bank.sdc
 [[timing.port]]
-name = ["hold_miss", "hold_stall", "lkp_*", "rst_n"]
-input_ns = [-0.065, 0.4]
+name = ["hold_miss", "hold_stall"]
+input_ns = [-0.005, 0.4]
+
+[[timing.port]]
+name = ["lkp_*"]
+input_ns = [-0.028, 0.4]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.037, 0.4]
 
 [[timing.port]]
 name = ["fill_valid", "fill_plane", "fill_data"]
-input_ns = [-0.065, 0.43]
+input_ns = [0.018, 0.43]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
-input_ns = [-0.065, 0.65]
+input_ns = [-0.047, 0.65]
 
 [[timing.port]]
 name = ["miss_hold"]
