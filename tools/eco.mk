@@ -80,3 +80,32 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/inputs.sha
 	@cat $(ECO_TOP)/gds.log
 
 eco-layout: $(ECO_PNR)/layout.done $(ECO_VIEWS)/txs_bank.lef $(ECO_TOP)/6_final.gds
+
+# Tag compare paths of the base and the changed bank, each with its own
+# sign-off parasitics
+ECO_AFTER_PARASITICS := $(ECO_DIR)/eco_parasitics
+ECO_COMPARE := $(ECO_DIR)/compare_paths.rpt
+
+.PHONY: eco-compare-paths
+HELP_LINES += 'eco-compare-paths' 'slack of the tag compare paths before and after the late change'
+
+$(ECO_AFTER_PARASITICS)/parasitics/SS.spef $(ECO_AFTER_PARASITICS)/parasitics/FF.spef &: $(ECO_PNR)/layout.done
+	signoff run signoff/txs_bank_eco.toml --only parasitics -j $(ECO_CORES) --out $(ECO_AFTER_PARASITICS)/run \
+	  > $(ECO_DIR)/eco_parasitics.log 2>&1 || { tail -n 5 $(ECO_DIR)/eco_parasitics.log; exit 1; }
+	mkdir -p $(ECO_AFTER_PARASITICS)/parasitics
+	cp $(ECO_AFTER_PARASITICS)/run/parasitics/SS.spef $(ECO_AFTER_PARASITICS)/run/parasitics/FF.spef \
+	  $(ECO_AFTER_PARASITICS)/parasitics/
+
+# $(call eco_compare,ODB,PARASITICS,TITLE,REPORT)
+eco_compare = $(call eco_flow,run RUN_SCRIPT=$(abspath flow/txs_bank_eco/compare_report.tcl) \
+  RUN_LOG_NAME_STEM=compare COMPARE_ODB=$(abspath $(1)) COMPARE_SDC=$(abspath constraints/txs_bank.sdc) \
+  COMPARE_PARASITICS=$(abspath $(2)) COMPARE_TITLE="$(3)" COMPARE_REPORT=$(abspath $(4))) > /dev/null
+
+$(ECO_COMPARE): $(ECO_AFTER_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/SS.spef \
+  flow/txs_bank_eco/compare_report.tcl flow/txs_bank_eco/compare_paths.tcl
+	$(call eco_compare,$(ECO_BASE)/6_final.odb,$(ECO_PARASITICS)/parasitics,base bank,$@.base)
+	$(call eco_compare,$(ECO_RESULTS)/6_final.odb,$(ECO_AFTER_PARASITICS)/parasitics,bank with the late change,$@.eco)
+	cat $@.base $@.eco > $@ && rm $@.base $@.eco
+
+eco-compare-paths: $(ECO_COMPARE)
+	@cat $(ECO_COMPARE)
