@@ -29,3 +29,4 @@ route-9,2026-12-24,a66e7ec,txs_bank,6_final,0.009,0.000,0.006,97,0,1844,14647
 route-5,2026-12-24,a66e7ec,txs_filter,6_final,0.005,0.000,0.005,78,0,1042,7770
 route-7,2026-12-24,a66e7ec,txs_top,6_final,0.051,0.000,0.005,,0,,
 route-8,2026-12-24,5702e66,txs_top,6_final,0.045,0.000,0.017,15,0,4400,30375
+eco-1,2026-12-24,fcadfb3,txs_bank_eco,6_final,0.010,0.000,0.010,4,0,1850,14694

@@ -14,6 +14,22 @@ txs_bank,setup_slack_ns,0.008775
 txs_bank,synth_cells,10264
 txs_bank,timed_endpoints,7726
 txs_bank,wire_length_um,109851
+txs_bank_eco,bench_cycles,10254
+txs_bank_eco,bench_hit_latency_cycles,11
+txs_bank_eco,bench_hit_throughput_pct,100
+txs_bank_eco,cell_area_um2,1849.58
+txs_bank_eco,core_area_um2,10281.8
+txs_bank_eco,die_area_um2,10502.8
+txs_bank_eco,eco_cells_changed,47
+txs_bank_eco,excepted_endpoints,0
+txs_bank_eco,exceptions,2
+txs_bank_eco,hold_slack_ns,0.009795
+txs_bank_eco,period_ns,1
+txs_bank_eco,power_mw,28.3135
+txs_bank_eco,setup_slack_ns,0.009833
+txs_bank_eco,synth_cells,10300
+txs_bank_eco,timed_endpoints,7734
+txs_bank_eco,wire_length_um,110635
 txs_filter,bench_cycles,10254
 txs_filter,bench_hit_latency_cycles,11
 txs_filter,bench_hit_throughput_pct,100

@@ -1,0 +1,242 @@
+Late change on the routed bank
+==============================
+
+The late change (each tag way keeps the quantizer select of its fill in the
+spare bit, a lookup hits only on an equal select, and a way whose tag
+matches with the other select is the next victim) went into the routed bank
+as an ECO, not as a new layout. The patch is derived by hand from the base
+netlist: 47 cells are added, none moved, resized or removed, and 247 nets
+are routed again. The result is proved equal to the patched RTL, and it
+passes every layout, timing and logic check of the sign-off command. The
+bench checks fail on the patched RTL itself, before any layout (see Open
+below).
+
+The figures below are from run eco-1, at commit fcadfb3, on the base bank of
+route-9. ``make eco-layout`` builds everything, and ``make
+eqcheck-txs_bank_eco``, ``make check-scan-shift-txs_bank_eco`` and ``make
+eco-compare-paths`` check it.
+
+The patch
+---------
+
+The compare of each plane ANDs the valid bit of a way with the equality of
+its tag bits. We gate each valid bit with the select match
+(``spare == tag_qsel``) before it enters that cone. The select compare runs
+beside the tag compare, so no gate is added in series on the 30-bit compare,
+and the cone's hit and way nets become the new hit and way.
+
+For ``stale`` and ``stale_way`` we need the same compare with the other
+select. The cells on the paths from the two valid bits to the hit and way
+nets (4 in luma, 6 in chroma) are copied, and the copies take the valid bits
+gated with the select mismatch. Their other inputs are the tag compare's own
+nets, so the copy of the hit node is ``stale`` and the copy of the way node
+is ``stale_way``. This is exact for any structure of the cone, since it only
+substitutes the valid bits.
+
+The rest follows the RTL:
+
+==========================  ===================================================
+Signal                      Cells
+==========================  ===================================================
+data_way input              ``way | (stale_way & !hit)`` ahead of the base reset gate
+data_stale register         SDFHx1, D = ``rst_n & !hit & stale``, on the clock
+                            leaf net of its plane's data_way
+victim_next                 ``data_stale ? data_way : victim_next``, in both
+                            polarities, driving every old load
+tag write data, spare bits  the old bit ORed with ``data_qsel`` under the select of
+                            the way that is written
+tag write data, valid bits  way 1 takes the new victim_next instead of valid0; way 0
+                            gets ``!sweep & (!victim_next | valid0)``
+==========================  ===================================================
+
+The last row is needed because synthesis simplified the base word: the old
+victim was always a valid way 0, so it wrote valid bit 0 as ``!sweep`` and
+valid bit 1 from the two read valid bits. With the stale way as victim that
+no longer holds.
+
+Every net is found from the registers, SRAM pins and ports that the RTL
+names (``u_luma_tag.u_macro/rd_out``, ``u_luma.data_way``, ``tag_qsel`` and
+so on), never by a generated net name, and the script stops with a message
+where the base netlist is not shaped as the patch expects.
+
+Cells of the patch (cell count from the ECO log, the rest from sign-off's
+frozen check):
+
+==============================  ======  ========
+Cells                           Luma    Chroma
+==============================  ======  ========
+select match and mismatch       4       4
+gated valid bits                4       4
+copied compare cone             4       6
+data stage and data_stale       4       4
+victim_next                     3       3
+tag write data                  3       3
+data_qsel inverter, shared      1
+added, moved, resized, removed  47, 0, 0, 0
+==============================  ======  ========
+
+Layout
+------
+
+``flow/txs_bank_eco/eco.tcl`` runs in the stock flow's environment on the
+base ``6_final.odb`` with sign-off's parasitics of the base layout at SS and
+FF (``signoff run signoff/txs_bank.toml --only parasitics``). It removes the
+fillers, starts an incremental global route, makes the edits, and places
+each new cell at the middle of what it connects to. Cells go into the
+compare region between the tag SRAMs' keep-outs (x 52.98 to 60.98 um, y
+71.86 to 92.42 um). The copies of the compare cone load the cone's inner
+nets, so they go beside the gates they copy, east of the chroma tag for the
+chroma plane. The detailed placer then legalizes the new cells with every
+other cell LOCKED (set back to PLACED after it), and with the density region
+lifted, since the placer would otherwise empty it. The largest move was
+4.0 um.
+
+The wires of the 112 nets that the edits touched are destroyed, the
+incremental global route ends, and the detailed router converged from 124
+violations to none in 11 iterations, in 1.6 s. No antenna violation was
+found. Fillers go back in, and the stock flow's last stage (fill, final
+report with SPEF and netlist, GDS) and the views, one corner a session, run
+on the result as on the base. The top's GDS takes the new bank cell with
+``flow/txs_bank_eco/replace_cell.py`` (KLayout), which leaves the top's own
+wiring and the filter exactly as in the top's GDS.
+
+The new data_stale registers follow their plane's data_way in its scan
+chain. In luma the chain reached the next scan input through buffers that
+the flow had added, so the script follows buffers and inverters to the next
+SI pin or scan_out port and puts the new register in front of it. The scan
+shift check passes with all 1,580 flops on the four chains of 395:
+
+::
+
+  1580 scan flops, 1580 on 4 chains
+  chain  3  clk        395 flops  inverted  0 of 256 bits wrong
+  SCAN PASS: 4 chains of txs_bank
+
+Tag compare paths
+-----------------
+
+Worst setup slack from the tag SRAM outputs, at SS with the constraints of
+the bank, propagated clocks and each layout's own sign-off parasitics
+(``make eco-compare-paths``, eco-1):
+
+==================================  ==========  ==========  ==========
+Ends                                Base        ECO         Change
+==================================  ==========  ==========  ==========
+data SRAM way bit (addr_in[0])      358.7 ps    285.1 ps    -73.6 ps
+way, hit and stale registers        375.2 ps    217.5 ps    -157.7 ps
+miss logic                          290.1 ps    200.2 ps    -89.9 ps
+tag SRAM write data                 355.7 ps    285.3 ps    -70.4 ps
+victim and not-recently-used bits   393.3 ps    325.6 ps    -67.7 ps
+==================================  ==========  ==========  ==========
+
+The other address bits take no path from the tag SRAMs. Every worst path
+starts at the chroma tag SRAM. In chroma the valid bits enter the compare cone at its
+first level, beside the tag bits' XORs, so the select compare and its AND
+are one level deeper than the tag bits. The inner nets also carry the
+copies, and the data_way input has one gate more (the way and stale_way
+select). The paths stay met by 200 ps or more, and the bank's worst setup
+and hold are elsewhere (scan input and decoder paths). In a trial before
+commit 87cfeb9 that kept the copied cone in the compare region too, the way
+bit had about 10 ps less (on the flow's own extraction).
+
+Sign-off
+--------
+
+``signoff run signoff/txs_bank_eco.toml -j 4 --record --out
+build/signoff/txs_bank_eco`` on eco-1 took 10 min 21 s:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 50 s
+        note: clock_tree: frozen.except allows 2 changes
+  PASS  equiv        6 of 6 items passed, 80 s
+  PASS  rtl          6 of 6 items passed, 89 s
+  PASS  slack        36 of 36 items passed, 104 s
+  PASS  routing      5 of 5 items passed, 271 s
+  PASS  drc          3 of 3 items passed, 616 s
+  PASS  goals        2 of 2 items passed, 0 s
+  FAIL  bench        10 of 12 items passed, 380 s
+  ERROR coverage     1 of 2 items passed, 393 s
+  ERROR mutants      0 of 1 items passed, 546 s
+  FAIL  gatesim      14 of 18 items passed, 564 s
+  SIGNOFF FAIL txs_bank_eco (not signed off): 25 passed; failed: bench, coverage,
+  mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+======================  ================  ================
+Figure                  Base (route-9)    ECO (eco-1)
+======================  ================  ================
+setup slack, SS         +8.8 ps           +9.8 ps
+hold slack, FF          +5.6 ps           +9.8 ps
+cell area               1,843.9 um2       1,849.6 um2
+utilization             51.27%            51.33%
+wire length             109,851 um        110,635 um
+static IR drop          0.40%             0.40%
+clock skew              15.3 ps           17.1 ps
+registers               1,578             1,580
+======================  ================  ================
+
+The ECO's hold slack is read with the bank's constraints after the merge of
+the main line, whose minimum input delays come from the senders, and the
+base's with the earlier ones, so the two hold figures do not compare.
+Before that merge the same ECO layout read +5.6 ps of hold, as the base
+(sign-off at commit 1228dac). The
+goal ``eco_cells_changed`` (cells added, moved and resized) reads 47 against
+at most 200. The frozen check keeps the ports, pins, pin order, outline,
+clock tree and placement of the base routed DEF, and excepts the two
+data_stale registers as new sinks of the tree. The 16 figures went into
+runs/signoff.csv.
+
+The equivalence flow proves the ECO bank's final netlist equal to the
+patched RTL, with scan held off and scan_out taken off both sides:
+
+::
+
+  [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
+it must (``make eqcheck-txs_bank_eco-bad``).
+
+Run times
+---------
+
+On four threads, from an empty folder: sign-off's base parasitics 78 s, the
+ECO script 5 s, the last stage 10 s, the three views 15 s, the top's GDS
+10 s, about 2 min in all. The equivalence proof takes 6 s, the scan shift
+check under a minute with its cell models, sign-off 10 to 12 min.
+
+What failed on the way
+----------------------
+
+- The density region of the floorplan is not in the final database, so the
+  compare region is taken from the keep-out blockages of the two tag SRAMs.
+- The ECO scripts first sat in ``flow/txs_bank``, which the base layout's
+  placement stamp reads in full, so they would have rerun the base layout.
+  They are in ``flow/txs_bank_eco``.
+- The first stitch took the SI pin on data_way's own output net. In luma a
+  buffer stands between them, so the chain branched and the scan check
+  found 121 flops on no chain. The script now follows buffers and inverters.
+- With every new cell in the compare region, the copies of the chroma
+  compare cone sat 12 um from the gates they copy and the way bit lost
+  another 10 ps. They now go beside those gates.
+- The top's GDS was first merged anew from the top's DEF, which takes the
+  filter's current GDS; while this ran, the main line's filter was being
+  routed again, and the merge picked up a GDS newer than the top's. The top's
+  GDS now keeps everything but the bank cell.
+
+Open
+----
+
+- bench, coverage, mutants and gatesim fail on the patched RTL and on its
+  synthesized netlist in the same way: the bench's reference model does not
+  know the late change yet, so a lookup that now misses on a different
+  select is reported as an unexpected fill request (``vectors``: expected
+  C:519fffffd0, seen L:7fffffffa8). The ECO netlist is proved equal to that
+  RTL, so the layout adds no fault of its own, but the bank with the late
+  change is not signed off until the reference models the select. The bench
+  figures in runs/signoff.csv come from this run and may move then.
+- The base layout in this build is route-9. When the base is routed again
+  from the main line's constraints, ``make eco-layout`` reruns on the new
+  database; the script stops if the new netlist is not shaped as the patch
+  expects.
+- No simulation of the ECO netlist with a reference that knows the change
+  was run; the function rests on the equivalence proofs.
