@@ -1,11 +1,8 @@
-# Late change on the routed bank: the ECO stage on the base bank's final
-# database, the flow's last stage and the views on its result, and the top's
-# GDS with the changed bank in place of the base one
-#
-# Nothing here depends on the base layout's make targets, only on the content
-# of its results, so the base is never rebuilt from here; a renewed base
-# database simply reruns the stage.
+# Late change on the routed bank: ECO stage, last stage, views and top GDS
 
+# These rules read the base layout's results by content and never name its
+# make targets, so the base is not rebuilt from here; a renewed base database
+# simply reruns the stage.
 ECO_BASE := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base
 ECO_DIR := $(BUILD)/txs_bank_eco
 ECO_PNR := $(ECO_DIR)/pnr
