@@ -146,3 +146,35 @@ nothing was run.
      - Bench run qsel (case qsel_r25) on the revision with the change,
        which fails on the base RTL and on the change without its victim
        rule.
+   * - PC-1
+     - Every partition input carried one minimum input delay of -65 ps,
+       which left out the sender's clock-to-output and the top's wire: 2,502
+       hold buffers in each bank and 956 in the filter, and +207.8 ps of
+       flat hold on the texel crossings.
+     - high
+     - Each input's minimum delay is its sender's earliest arrival at FF less
+       the skew across levels and the clock OCV.
+     - Hold buffers by class before and after, and flat hold at FF in both
+       modes (bank route-10, filter route-7, top route-10; the hold budget
+       record).
+   * - PC-2
+     - Clocking the macros after the registers adds to their 55 ps of hold.
+     - high
+     - The macros are clocked about 50 ps early (R2-4).
+     - SRAM clock offsets and hold buffers at SRAM inputs in the bank's
+       routing record (11 at SRAM inputs in route-10).
+   * - PC-3
+     - The 30 ps skew and 300 ps insertion budgets of the core clock were
+       applied to the 10 ns ring clock.
+     - low
+     - The ring clock takes the same shares of its period: 300 ps of skew
+       and 3 ns of insertion.
+     - Clock tree check (top route-9: 210.8 ps and 9.5 ps).
+   * - PC-4
+     - The core clock port on the west edge was 350 to 540 um from the
+       partitions' clock pins.
+     - low
+     - clk enters on the north edge above the channel between the bank
+       columns and drives planned trunks.
+     - Clock tree check, flat insertion and skew (top route-9: 286.3 ps and
+       12.9 ps).
