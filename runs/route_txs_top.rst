@@ -300,3 +300,36 @@ Open points
   out up to 25 ps earlier than it planned.
 
 .. image:: route_txs_top.png
+
+Route-11: the clock plan of route-9 with the renewed partitions
+---------------------------------------------------------------
+
+Route-11 (after the merge at 0980c83) is the top of route-9 with bank
+route-10 and filter route-7, whose inputs take their minimum delays from
+their senders (runs/hold_budgets.rst). The flow ran unchanged. Every
+project check passes on it (``make -k signoff-checks``), and each still
+fails on its bad input:
+
+===========================================  ================  ===============
+Figure                                       route-9           route-11
+===========================================  ================  ===============
+clk insertion, top's registers / banks /     286.3 / 276.8 /   282.1 / 281.8
+filter (flat, SS)                            274.7 ps          to 288.4 /
+                                                               269.8 ps
+clk skew, top's registers                    12.9 ps           17.6 ps
+flat setup / hold                            +16.5 / +10.8 ps  +13.2 / +11.3 ps
+DR-02 setup, DR-11 texel hold                not read          +138.4 / +131.1 ps
+SLVT share of the top's cells                not read          7.9%
+hold buffers in the top                      233 (global       5,712 (final)
+                                             route)
+===========================================  ================  ===============
+
+The top now carries 5,712 hold buffers. The partitions no longer pad their
+own inputs for the 65 ps that they used to allow, and the top's timing views
+of them ask for the inputs' new minimum delays (fill beats +18 ps, texels
++40 ps, resets +37 and +63 ps), on top of the top's hold margin of 30 ps.
+Over the whole sampler the hold buffers fell from about 13,900 (4 x 2,502 +
+956 + 2,919 after the top's global route in route-8) to 7,627. The top's
+buffers have not yet been classed by the path they serve, and the top's
+margin has not been revisited; both are open. The sign-off command has not
+run on route-11.

@@ -35,3 +35,4 @@ route-10,2026-12-24,88d3236,txs_bank,6_final,0.021,0.000,0.010,,0,1719,12633
 route-6,2026-12-24,88d3236,txs_filter,6_final,0.016,0.000,,,0,,
 route-7,2026-12-24,a26824e,txs_filter,6_final,0.017,0.000,0.007,,0,995,7214
 route-10,2026-12-24,a26824e,txs_top,6_final,0.083,0.000,,,0,,
+route-11,2026-12-24,0980c83,txs_top,6_final,0.107,0.000,,,0,,
