@@ -11,26 +11,35 @@ txs_filter) under txs_top.
 
 ![txs_bank after routing](runs/route_txs_bank.png)
 
-The bank after routing (run route-9): luma data macro on the west edge,
+The bank after routing (run route-10): luma data macro on the west edge,
 chroma data in the south-east corner, the two tag macros on the north edge
 with the compare logic between them, and the partition pins on the east
 edge.
 
-**Status: not signed off.** Every level is routed to GDS. txs_bank route-9,
-txs_filter route-5 and txs_top route-8 pass the sign-off command (SIGNOFF
-PASS, figures in runs/signoff.csv), but route-8 misses the clock tree
-check's 300 ps of insertion and 30 ps of skew. The top's route-9 (commit
-862e4ef), with its own logic in a region and planned clock trunks, passes
-the clock tree check and the other checks of make signoff-checks, and the
-sign-off command's slack, electrical, clocks and sdc groups; it has not been
-through the whole sign-off yet. The floorplan check reports the filter's
-utilization at placement as open (the final layout meets 58%).
-signoff/pending lists it with its figure and cause.
+**Status: not signed off.** Every level is routed to GDS. The last layouts
+are bank route-10, filter route-7 and top route-11 (commits 88d3236,
+a26824e, 0980c83): each partition input now takes its minimum delay from
+its sender (runs/hold_budgets.rst), the filter has a smaller outline, and
+the top has its own logic in a region with clk on the north edge and planned
+clock trunks. On these every project check passes, the clock tree check
+included (flat clk insertion 282.1 to 288.4 ps, top skew 17.6 ps), and the
+sign-off command passes every check of the bank and the filter but the
+record (their figures changed). The sign-off command has not run on top
+route-11, no `make signoff` from a clean checkout has run since these
+changes, and runs/signoff.csv still holds the figures of bank route-9,
+filter route-5 and top route-8, which passed at every level.
+
+The late change is built as a second revision: patches in eco/, an ECO
+stage on the routed bank that adds 47 cells (none moved or resized), its
+equivalence with the patched RTL, and the bench's new cases, which pass on
+the patched RTL (runs/eco_txs_bank.rst, runs/eco_bench.rst). The ECO bank's
+sign-off run eco-1 (fcadfb3, on bank route-9) failed in the bench groups
+only, before the bench's own patch was in; it has not run again, nor has the
+ECO top's. Release 1.0 is not declared.
 
 `make signoff SIGNOFF_ARGS="-j 6"` on a clean clone of commit a9b49cf rebuilt
-every level from synthesis to GDS in 56 minutes, gave SIGNOFF PASS at every
-level with each figure within the record's 2%, and the same results of the
-project's own checks, the clock tree check failing as above.
+every level from synthesis to GDS in 56 minutes and gave SIGNOFF PASS at
+every level (the layouts of that time).
 
 The RTL is frozen at commit fb61c9d (four decoder lanes). Later RTL changes
 need a reason from a report, a review or a failing test.
@@ -48,13 +57,15 @@ Runs are named as in runs/runs.csv, which gives each run's commit, and their rec
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | same runs |
 | Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | route-8 (top, 5702e66) |
 | SLVT share | at most 25% | bank 0.0%, filter 11.7%, top 5.3%, sampler 2.6% | Vt share check on route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Utilization | bank 50%, filter 58% | final layout 51.3% and 58.3%; at placement 49.1% and 53.7% (filter missed) | utilization and floorplan checks, same runs |
+| Utilization | bank 50%, filter 58% | final layout 50.1% and 59.8%; at placement 49.5% and 57.7% | utilization and floorplan checks on route-10 (88d3236) and route-7 (a26824e) |
 | Channels between partitions | at most 12 um | 11.52 um at most | channel check on route-8 (5702e66) |
 | Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | bank 15.0 ps, filter 13.0 ps, top clk 12.9 ps and ring_clk 9.5 ps; across levels 29.9 ps at most | clock tree check on route-9 (top, 862e4ef) |
-| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 286.3 ps (top's registers), 276.8 ps (banks), 274.7 ps (filter); ring_clk 210.8 ps | clock tree check on route-9 (top, 862e4ef) |
+| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | bank 11.5 ps, filter 12.3 ps, top clk 17.6 ps; across levels 50 ps held | clock tree check on top route-11 (0980c83) with route-10 and route-7 |
+| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.1 ps (top's registers), 281.8 to 288.4 ps (banks), 269.8 ps (filter) | clock tree check on top route-11 (0980c83) |
 | Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
 | Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9 and route-5 (a66e7ec), route-8 (5702e66), sign-off size check |
+| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 101,030 cells with taps, tree and hold buffers (78,853 without them) and 16 macros on the final layouts; 92,729 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | make report-cells on bank route-10, filter route-7, top route-11 |
+| Hold buffers | no target | bank 377 (was 2,502), filter 407 (was 956), top 5,712 (open) | runs/hold_budgets.rst, route-11 |
 
 ## Layout of the repository
 
