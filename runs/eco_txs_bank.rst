@@ -12,9 +12,9 @@ bench checks fail on the patched RTL itself, before any layout (see Open
 below).
 
 The figures below are from run eco-1, at commit fcadfb3, on the base bank of
-route-9. ``make eco-layout`` builds everything, and ``make
-eqcheck-txs_bank_eco``, ``make check-scan-shift-txs_bank_eco`` and ``make
-eco-compare-paths`` check it.
+route-9. ``make eco-layout`` builds everything, and the ECO bank's equivalence
+target (tools/eqcheck.mk), ``make check-scan-shift-txs_bank_eco`` and
+``make eco-compare-paths`` check it.
 
 The patch
 ---------
@@ -191,10 +191,10 @@ patched RTL, with scan held off and scan_out taken off both sides:
 
 ::
 
-  [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+  Verdict: EQUIVALENT (exit 0)
 
 The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
-it must (``make eqcheck-txs_bank_eco-bad``).
+it must (the bad-input target beside it in tools/eqcheck.mk).
 
 Run times
 ---------
