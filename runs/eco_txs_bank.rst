@@ -13,7 +13,7 @@ below).
 
 The figures below are from run eco-1, at commit fcadfb3, on the base bank of
 route-9. ``make eco-layout`` builds everything, and the ECO bank's equivalence
-target (tools/eqcheck.mk), ``make check-scan-shift-txs_bank_eco`` and
+target (in tools/), ``make check-scan-shift-txs_bank_eco`` and
 ``make eco-compare-paths`` check it.
 
 The patch
@@ -194,7 +194,7 @@ patched RTL, with scan held off and scan_out taken off both sides:
   Verdict: EQUIVALENT (exit 0)
 
 The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
-it must (the bad-input target beside it in tools/eqcheck.mk).
+it must (the bad-input target beside it in tools/).
 
 Run times
 ---------
