@@ -50,7 +50,17 @@ help:
 	@echo '  all                    every result from the committed files'
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
+	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
+
+# Mutant proofs
+# The survivors that the bench record calls harmless, proved so under the
+# interface's rules, and each proof run on bad inputs that it must reject.
+# Results and times go to $(BUILD)/proofs/summary.txt. This takes longer than
+# a minute, so the landing check leaves it out.
+.PHONY: mutant-proofs
+mutant-proofs:
+	tb/proofs/run.sh
 
 # Placed-design check: legal macros and connected supplies
 PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
