@@ -5,7 +5,7 @@
 module plane_miter (
   input logic         clk,
   input logic         rst_n,
-  input logic [3:0]   hold_miss,
+  input logic [3:1]   hold_other,
   input logic         hold_stall,
   input logic         lkp_luma_request,
   input logic [36:0]  lkp_luma_addr,
@@ -22,6 +22,7 @@ module plane_miter (
   input logic [127:0] fill_data
 );
 
+  logic [3:0]   hold_miss;
   logic         lkp_luma_valid;
   logic         lkp_chroma_valid;
   logic [3:0]   scan_out;
@@ -33,6 +34,9 @@ module plane_miter (
   logic [25:0]  fill_chroma_addr;
   logic [31:0]  tex_luma;
   logic [63:0]  tex_chroma;
+
+  // The bank's own hold comes back on its hold_miss input, as on the top
+  assign hold_miss = {hold_other, miss_hold};
 
   // Sweep, as shown on the top: no lookup while the bank sweeps its tags
   // The unswept run drops it, to show that the mutant then differs.
@@ -190,5 +194,50 @@ module plane_miter (
     assert (chroma_data_hit == u_bank.chroma_data_hit);
     assert (chroma_data_lookup_addr == fill_chroma_addr);
   end
+
+  // Invariants for the induction
+  // The runs on bad inputs leave them out, so that only an output can fail.
+`ifndef OUTPUTS_ONLY
+  // The copies differ only in the not-recently-used bits. A set whose bits
+  // differ has a way still invalid, or waits for the sweep that follows the
+  // reset which made them differ, and no lookup is in the stages meanwhile.
+  logic luma_differ;
+  logic chroma_differ;
+
+  assign luma_differ = u_bank.u_luma.nru != u_luma_mutant.nru;
+  assign chroma_differ = u_bank.u_chroma.nru != u_chroma_mutant.nru;
+
+  always_comb begin
+    assert (u_luma_mutant.tag_valid == u_bank.u_luma.tag_valid);
+    assert (u_luma_mutant.tag_lookup_addr == u_bank.u_luma.tag_lookup_addr);
+    assert (u_luma_mutant.data_way == u_bank.u_luma.data_way);
+    assert (u_luma_mutant.victim == u_bank.u_luma.victim);
+    assert (u_chroma_mutant.tag_valid == u_bank.u_chroma.tag_valid);
+    assert (u_chroma_mutant.tag_lookup_addr == u_bank.u_chroma.tag_lookup_addr);
+    assert (u_chroma_mutant.data_way == u_bank.u_chroma.data_way);
+    assert (u_chroma_mutant.victim == u_bank.u_chroma.victim);
+
+    if ((luma_differ || chroma_differ) && miss_sweep) begin
+      assert (!u_bank.u_luma.tag_valid && !u_bank.u_luma.data_valid);
+      assert (!u_bank.u_chroma.tag_valid && !u_bank.u_chroma.data_valid);
+    end
+  end
+
+  for (genvar set = 0; set < 128; set++) begin : g_luma_set
+    always_comb begin
+      assert (u_bank.u_luma.nru[set] == u_luma_mutant.nru[set]
+              || !(u_bank.u_luma_tag.u_macro.mem[set][63] && u_bank.u_luma_tag.u_macro.mem[set][31])
+              || (miss_sweep && u_bank.sweep_count <= 7'(set)));
+    end
+  end
+
+  for (genvar set = 0; set < 32; set++) begin : g_chroma_set
+    always_comb begin
+      assert (u_bank.u_chroma.nru[set] == u_chroma_mutant.nru[set]
+              || !(u_bank.u_chroma_tag.u_macro.mem[set][45] && u_bank.u_chroma_tag.u_macro.mem[set][22])
+              || (miss_sweep && u_bank.sweep_count <= 7'(set)));
+    end
+  end
+`endif
 
 endmodule

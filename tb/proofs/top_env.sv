@@ -108,16 +108,112 @@ module top_env (
 
   always_comb begin
     if (core_reset_seen) begin
-`ifdef CHECK_ORDER
-      // Fill order: no luma beat reaches a bank whose chroma pair waits or decodes
-      assert ((u_dut.fill_plane ? 4'd0 : u_dut.fill_valid & chroma_waiting) == 4'd0);
-      assert (outstanding <= 5'd8);
-`endif
 `ifdef CHECK_SWEEP
       // Sweep: no lookup is presented to a bank that sweeps its tags
       assert (((u_dut.lkp_luma_valid | u_dut.lkp_chroma_valid) & u_dut.miss_sweep) == 4'd0);
 `endif
     end
   end
+
+`ifdef CHECK_ORDER
+  // Invariants for the induction
+  // Flag i is bank i / 2 and plane i % 2, as in the fill unit. A flag's
+  // request is offered, queued, delivered towards the bank or loaded in the
+  // decoder, one of these at a time, and a bank's chroma request never gets
+  // ahead of its luma request.
+  logic [7:0] flag;
+  logic [7:0] offered;
+  logic [7:0] queued;
+  logic [7:0] delivered;
+  logic [7:0] loaded;
+  logic [3:0] count;
+  logic [3:0] alloc_busy;
+  logic [7:0] in_window;
+  logic [2:0] position [8];
+
+  assign flag = u_dut.u_fill.outstanding;
+  assign offered = u_dut.u_fill.offered;
+  assign count = u_dut.u_fill.write_pointer - u_dut.u_fill.read_pointer;
+  assign alloc_busy = {u_dut.u_bank3.alloc_count != 2'd0, u_dut.u_bank2.alloc_count != 2'd0,
+                       u_dut.u_bank1.alloc_count != 2'd0, u_dut.u_bank0.alloc_count != 2'd0};
+  assign loaded = {chroma_waiting[3], u_dut.u_bank3.u_decoder.luma_full,
+                   chroma_waiting[2], u_dut.u_bank2.u_decoder.luma_full,
+                   chroma_waiting[1], u_dut.u_bank1.u_decoder.luma_full,
+                   chroma_waiting[0], u_dut.u_bank0.u_decoder.luma_full};
+
+  // FIFO slot k holds a request when its distance from the read pointer is below the count
+  always_comb begin
+    queued = '0;
+    delivered = '0;
+    for (int k = 0; k < 8; k++) begin
+      position[k] = 3'(k) - u_dut.u_fill.read_pointer[2:0];
+      in_window[k] = 4'(position[k]) < count;
+      for (int i = 0; i < 8; i++) begin
+        if (in_window[k] && u_dut.u_fill.fifo[k] == 3'(i)) begin
+          queued[i] = 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (u_dut.fill_valid[bank]) begin
+        delivered[2 * bank + int'(u_dut.fill_plane)] = 1'b1;
+      end
+    end
+  end
+
+  // All of them in one check, which is then inductive on its own, with the
+  // fill order itself: no luma beat reaches a bank whose chroma pair waits
+  // or decodes
+  // The run on a bad input checks the fill order alone, so that only it can fail.
+  logic order_kept;
+  logic order_holds;
+
+  assign order_kept = (u_dut.fill_plane ? 4'd0 : u_dut.fill_valid & chroma_waiting) == 4'd0;
+
+  always_comb begin
+    order_holds = order_kept;
+    order_holds &= count <= 4'd8;
+    order_holds &= u_dut.miss_hold == (u_dut.miss_luma | u_dut.miss_chroma | alloc_busy);
+    order_holds &= $countones(u_dut.fill_valid) <= 1;
+
+    for (int j = 0; j < 8; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (j != k && in_window[j] && in_window[k]) begin
+          order_holds &= u_dut.u_fill.fifo[j] != u_dut.u_fill.fifo[k];
+          if (position[j] < position[k] && u_dut.u_fill.fifo[j][2:1] == u_dut.u_fill.fifo[k][2:1]) begin
+            order_holds &= !(u_dut.u_fill.fifo[j][0] && !u_dut.u_fill.fifo[k][0]);
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      order_holds &= int'(offered[i]) + int'(queued[i]) + int'(delivered[i]) + int'(loaded[i]) <= 1;
+      order_holds &= !(offered[i] || queued[i] || delivered[i] || loaded[i]) || flag[i];
+      order_holds &= !(queued[i] || delivered[i] || loaded[i]) || u_dut.u_fill.requested[i];
+      order_holds &= !(flag[i] && !u_dut.u_fill.requested[i]) || !(queued[i] || delivered[i] || loaded[i]);
+      order_holds &= !(flag[i] && u_dut.u_fill.requested[i]) || queued[i] || delivered[i] || loaded[i];
+      order_holds &= !offered[i] || !u_dut.u_fill.requested[i];
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      order_holds &= !loaded[2 * bank + 1] || !(offered[2 * bank] || queued[2 * bank] || delivered[2 * bank]);
+      order_holds &= !delivered[2 * bank + 1] || !(offered[2 * bank] || queued[2 * bank]);
+      order_holds &= !queued[2 * bank + 1] || !offered[2 * bank];
+      order_holds &= !((offered[2 * bank + 1] || u_dut.u_fill.requested[2 * bank + 1]) && flag[2 * bank])
+                     || u_dut.u_fill.requested[2 * bank];
+    end
+  end
+
+  always_comb begin
+    if (core_reset_seen) begin
+`ifdef ORDER_ALONE
+      assert (order_kept);
+`else
+      assert (order_holds);
+`endif
+    end
+  end
+`endif
 
 endmodule
