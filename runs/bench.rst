@@ -57,15 +57,110 @@ descriptor bytes 128 below them, followed by samples that show every
 descriptor field; and the exact result cycle of a sample that misses both
 planes in one bank, with the beats 1 to 4 cycles apart. The next draw
 (same seed) caught 29 of 30 over all modules and 19 of 20 in control logic.
-Survivor 24 is caught. Survivors 28 and 92 remain: within one bank the luma
-beat always arrives before the chroma beat (requests go out luma first and
-responses return in request order), so the decoder's record of the first
-plane never decides anything, and the not-recently-used bits are always
-written by an allocation before a victim choice reads them. Both are listed
-as weaknesses that no port shows; the design was left as it is.
+Survivor 24 is caught. Survivors 28 and 92 remained. Both were later shown
+by formal proofs to change no port under the interface's rules (section
+Survivors 28 and 92 below), so no bench case can catch them.
 
 The landing check on commit 33bc1ab repeated the three partitions' bench
 runs (each level's configuration runs the top's bench where the partition
 stands), the four-state reset check and the mutant draw, all passing, in
 7 minutes 19 seconds with the bank and filter placements and the early
 sign-off of every level.
+
+Survivors 28 and 92
+-------------------
+
+Survivor 28 inverts the reset of chroma_first, the decoder's record of
+which plane's beat came first, so out of reset it always reads 0 and a bank
+with both beat registers full serves luma first. That differs from the
+original only if a chroma beat is loaded before the luma beat of the same
+bank. Survivor 92 drops the reset term from the enable of the clock gate of
+the not-recently-used bits, so a core reset leaves them as they were. A
+stale bit is read only when both ways of its set are valid.
+
+Neither needed a new bench case. The interface (section Fill request and
+fill data) sends a bank's luma request ahead of its chroma request and asks
+for one beat a request, in request order, and no beat for a request made
+before a core reset. The core names the bank and plane of each beat from its
+own request FIFO, so the memory side chooses only the timing, and the bench
+already varies it (latencies of 1 to 60 cycles, fill_req_ready at 70 to 100%,
+spurious beats with nothing outstanding, beats offered during reset). For 92
+the specification (sections Victims and Tag sweep) clears the bits at reset
+and on every lkp_sweep, and the top holds req_ready low while a bank sweeps.
+Both claims were therefore proved instead (tb/proofs, ``make mutant-proofs``),
+with the RTL unchanged from commit fb61c9d. The mutated copies are made by sed
+from rtl/ on every run. Clock gates are turned into clock enables of the one
+clock for the proofs, and scan_en and test_mode are held at 0.
+
+====================  ===========================================  =====================  ======
+Proof                 Unit and rules                               Engine, result         Time
+====================  ===========================================  =====================  ======
+top_env sweep         txs_top with the filter, ring node and       PDR, PASS              12 s
+                      SRAM read data free. rst_n low at power-up
+                      and for 8 cycles or more; the memory side
+                      answers only requests made since its reset.
+                      Shows that no lookup reaches a bank that
+                      sweeps.
+top_env order         The same, with lookups and tag compare       k-induction, depth 1,  53 s
+                      results free as well. Shows that no luma     PASS
+                      beat reaches a bank whose chroma pair waits
+                      or decodes, with invariants on the flags,
+                      the request FIFO and the beat registers.
+decoder_miter mutant  Original and mutated txs_bank_decoder on     scorr and PDR, PASS    9 s
+                      the same beats, luma beats masked while the
+                      original holds a chroma pair (the order
+                      shown above), from all zeros.
+plane_miter mutant    txs_bank with a mutated copy of each plane   k-induction, depth 4,  20 s
+                      fed from the original plane's own port       PASS
+                      signals, tag SRAM contents kept, the bank's
+                      miss_hold fed back to hold_miss, lookups
+                      masked while the bank sweeps (shown above).
+                      Every plane output is compared in every
+                      cycle, the tag write data where the tag
+                      SRAM writes.
+====================  ===========================================  =====================  ======
+
+Every proof was also run on inputs that it must reject, kept in tests/cases,
+and each ended in a counterexample (FAIL), the miters' and the order check's
+on an output:
+
+========================  ===============================================  ======
+Run                       Bad input                                        Time
+========================  ===============================================  ======
+top_env sweep_bad         request port stays ready while the banks sweep   19 s
+top_env order_bad         fill arbiter serves the highest flag first       10 s
+decoder_miter unordered   mutant 28 with the fill order dropped            19 s
+decoder_miter bad         first-plane record inverted                      24 s
+plane_miter unswept       mutant 92 with lookups allowed during the sweep  12 s
+plane_miter bad           hit record names the way that was hit            3 s
+========================  ===============================================  ======
+
+``make mutant-proofs`` ran all ten on commit 3ca63d9 in 3 minutes 1 second
+(``proofs: 10 passed, 0 failed``). Run with a 2-second time-out, it reported
+every run as TIMEOUT and failed, as it must. It takes longer than a minute,
+so the landing check leaves it out.
+
+The proofs hold together by an argument that no tool checks. The decoder and
+plane miters assume the fill order and the sweep rule, and the top proofs
+show both on the original design. A bank built with a mutant runs the same
+trace as the original until its outputs first differ, and up to that cycle
+the original obeys both rules, so the miters apply and no difference can
+arise. The miters start from all zeros, as the sign-off's own proofs do,
+and the top proofs from any state followed by the power-up reset. The free
+filter, ring node, SRAM read data, lookups and compare results give the top
+proofs more behaviour than the design has, which cannot hide a violation.
+
+The sign-off's mutant draw was repeated on commit 1532162 (``signoff run
+signoff/txs_top.toml --only mutants -j 4``, 253 s) and passed, 2 of 2 items.
+It caught 29 of 30 drawn over all modules (two more were set aside by rule
+and redrawn) and 19 of 20 in control logic (one more was shown equivalent by
+its own proof). The same two survive, since its proof starts from zeros
+without the interface's rules and stays undecided::
+
+   survivor 25 (all): rtl/txs_bank_decoder.sv:241: u_bank0.u_chroma.rst_n inverted in 'if (!rst_n) begin', in the logic of u_bank2.u_decoder.chroma_first
+   survivor 92 (control): rtl/txs_bank_plane.sv:174: '!rst_n' stuck at 0, in the logic of u_bank1.u_luma.u_nru_gate.enable
+
+Survivor 25 is the same change as survivor 28 of the earlier draw, under a
+new number. Both stay in the draw's report, and are answered by the proofs
+above rather than by a bench case.
+

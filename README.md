@@ -83,6 +83,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make signoff     # every level to GDS, the sign-off command and the own checks
     make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
+    make mutant-proofs   # formal proofs of the two mutant survivors (runs/bench.rst)
 
 The test command, which CI runs from a clean checkout:
 
