@@ -124,7 +124,17 @@ help:
 	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
+	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
+
+# Mutant proofs
+# The survivors that the bench record calls harmless, proved so under the
+# interface's rules, and each proof run on bad inputs that it must reject.
+# Results and times go to $(BUILD)/proofs/summary.txt. This takes longer than
+# a minute, so the landing check leaves it out.
+.PHONY: mutant-proofs
+mutant-proofs:
+	tb/proofs/run.sh
 
 # Placed-design check: legal macros and connected supplies
 PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -171,7 +171,10 @@ caught, first by the reset and power-up runs. Two survived, the same two as on t
    survivor 25 (all): txs_bank_decoder.sv:241: u_bank0.u_chroma.rst_n inverted in 'if (!rst_n) begin', in the logic of u_bank2.u_decoder.chroma_first
    survivor 92 (control): txs_bank_plane.sv:199: '!rst_n' stuck at 0, in the logic of u_bank1.u_luma.u_nru_gate.enable
 
-Both remain listed weaknesses that no port shows. Coverage left two
+On the base RTL, formal proofs show that these two change no port under
+the interface's fill order and sweep rule (Bench record, Survivors 28 and
+92). Those proofs ran on the base RTL only, not on the patched copy, whose
+plane gains the two flops of the change. Coverage left two
 branches unreached, one in the decoder's lane grouping and one in the ring
 parser, and neither belongs to the change.
 

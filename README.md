@@ -98,6 +98,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
+    make mutant-proofs   # formal proofs of the two mutant survivors (runs/bench.rst)
 
 The test command, which CI runs from a clean checkout:
 
