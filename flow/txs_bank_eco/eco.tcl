@@ -228,6 +228,7 @@ proc move_loads { from to } {
 
 # Cells of the patch
 set cell_inv INVx1_ASAP7_75t_R
+set cell_buf BUFx4f_ASAP7_75t_R
 set cell_and2 AND2x2_ASAP7_75t_R
 set cell_and3 AND3x1_ASAP7_75t_R
 set cell_xor XOR2x1_ASAP7_75t_R
@@ -248,6 +249,12 @@ global_route -start_incremental
 # The scan flops have QN only, so the tag select comes inverted.
 set tag_qsel_n [pin_net [register_matching tag_qsel*] QN]
 set data_qsel [add_cell eco_data_qsel $cell_inv Y [list A [pin_net [register_matching data_qsel*] QN]]]
+
+# The tag select reaches eight new gates in the compare region, far from its
+# register. Loaded directly, their inputs saw 356 ps of slew at SS, over the
+# 320 ps limit (sign-off of the first patch on bank route-10), so one buffer
+# in the region drives them.
+set tag_qsel_n [add_cell eco_tag_qsel_buf $cell_buf Y [list A $tag_qsel_n]]
 
 foreach plane { luma chroma } {
   set tag_sram [inst_named u_${plane}_tag.u_macro]
