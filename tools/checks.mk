@@ -233,3 +233,25 @@ check-scan-shift-txs_bank_eco: $(CHECK_MODELS) $(BUILD)/txs_bank_eco/pnr/layout.
 	@mkdir -p $(BUILD)/checks/eco/scan
 	@status=0; $(call check_verdict,$(call check_scan,txs_bank,$(BUILD)/checks/eco/scan/txs_bank,$(CHECK_ECO_NETLIST)), \
 	  $(BUILD)/checks/eco/scan/txs_bank.log); exit $$status
+
+# Every check above on the revision with the late change
+# The revision's levels are the changed bank with the base filter and top,
+# whose layouts the change leaves as they are. A folder of links lays them
+# out as CHECK_ROOT expects, and the checks' logs go to checks/eco/6_final.
+# The bench's four-state and X runs on the patched sources come after them.
+ECO_CHECK_ROOT = $(BUILD)/checks/eco/levels
+ECO_CHECK_RESULTS = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco
+ECO_CHECKS = check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
+  check-clock-tree check-hold-buffers check-clock-slew
+
+.PHONY: signoff-checks-eco
+HELP_LINES += 'signoff-checks-eco' 'the same checks on the revision with the late change'
+
+signoff-checks-eco: eco-layout
+	@rm -rf $(ECO_CHECK_ROOT) && mkdir -p $(ECO_CHECK_ROOT)/txs_bank/pnr/results/asap7/txs_bank
+	@ln -s $(abspath $(ECO_CHECK_RESULTS)) $(ECO_CHECK_ROOT)/txs_bank/pnr/results/asap7/txs_bank/base
+	@ln -s $(abspath $(BUILD)/txs_bank_eco/pnr/views) $(ECO_CHECK_ROOT)/txs_bank/pnr/views
+	@ln -s $(abspath $(BUILD)/txs_filter) $(abspath $(BUILD)/txs_top) $(ECO_CHECK_ROOT)/
+	@status=0; $(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_STAGE=6_final CHECK_ROOT=$(ECO_CHECK_ROOT) \
+	  CHECK_DIR=$(BUILD)/checks/eco/6_final || status=1; \
+	$(MAKE) --no-print-directory -k eco-xcheck eco-fourstate || status=1; exit $$status
