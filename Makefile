@@ -199,19 +199,36 @@ ci-early: place-txs_bank place-txs_filter synth-txs_top
 	signoff run signoff/txs_top.toml --early $(BUILD)/txs_top/synth/txs_top.v -j $(CI_JOBS) --out $(BUILD)/signoff/ci-early-txs_top
 
 # Whole sign-off, outside CI
-# Every level through its last layout stage, the sign-off command on each in
-# turn, then the checks beside it. All run, and the target fails if any did.
-# The sub-make has a line of its own, since make -n runs such a line.
-SIGNOFF_LAYOUT := $(if $(PNR_STAGES_finish),route,place views)
+# Both revisions through their last layout stage: the base levels and, on
+# the routed base bank, the late change with the top's GDS that holds it.
+# The sign-off command then runs on the partitions of both revisions, then
+# on both tops, whose levels check reads the partitions' runs; then the own
+# checks on each revision. All run, and the target fails if any did. A run
+# that records (SIGNOFF_ARGS=--record) rewrites runs/signoff.csv at its end,
+# so such runs go one at a time; otherwise SIGNOFF_PARALLEL run side by side.
+# The sub-makes have lines of their own, since make -n runs such lines.
+SIGNOFF_LAYOUT := $(if $(PNR_STAGES_finish),route eco-src eco-layout synth-txs_bank_eco,place views)
 SIGNOFF_STAGE := $(if $(PNR_STAGES_finish),6_final,3_place)
+SIGNOFF_PARTITIONS := $(if $(PNR_STAGES_finish),txs_bank txs_bank_eco txs_filter,txs_bank txs_filter)
+SIGNOFF_TOPS := $(if $(PNR_STAGES_finish),txs_top txs_top_eco,txs_top)
 SIGNOFF_FAILED = $(BUILD)/signoff/failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
+SIGNOFF_PARALLEL ?= $(if $(filter --record,$(SIGNOFF_ARGS)),1,3)
 .PHONY: signoff
 signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || echo $$level >> $(SIGNOFF_FAILED); \
-	done
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_PARTITIONS)) || true
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_TOPS)) || true
 	$(MAKE) --no-print-directory -k signoff-checks CHECK_STAGE=$(SIGNOFF_STAGE) || echo checks >> $(SIGNOFF_FAILED)
+	$(if $(PNR_STAGES_finish),$(MAKE) --no-print-directory -k signoff-checks-eco || echo eco-checks >> $(SIGNOFF_FAILED),true)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+
+# One configuration, into its own folder and log; its summary is shown when
+# it ends, so that runs side by side don't mix their lines
+signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1 || \
+	  echo $* >> $(SIGNOFF_FAILED); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(BUILD)/signoff/$*.log || \
+	  { echo "$*: no verdict in $(BUILD)/signoff/$*.log"; echo $* >> $(SIGNOFF_FAILED); }
