@@ -1,4 +1,5 @@
-# Scan chains stitched by location, after the first global placement
+# Scan chains stitched by clock group and location, after the first global
+# placement
 #
 # SCAN_CHAINS lists each clock domain as port:first:count, where first is the
 # lowest scan_in bit of the domain. Every chain starts and ends near the edge
@@ -157,6 +158,33 @@ proc serpentine { flops bin_width } {
   return $order
 }
 
+# Order within one chain by clock group: the flops on one clock net (the
+# domain's root or one clock gate's output) form a serpentine loop of their
+# own, and the loops follow each other along the band. The tree gives one
+# group's flops nearby leaves, while two groups' leaves came out up to 18 ps
+# apart at the top (ring_clk, gated against free), so a link between groups
+# needs hold delay and a link inside one mostly doesn't.
+proc clock_group_order { band bin_width } {
+  set groups [dict create]
+  foreach entry $band {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $entry
+  }
+  set keyed {}
+  dict for {name entries} $groups {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr { $sum + [lindex $entry 2] }]
+    }
+    lappend keyed [list $name [expr { $sum / [llength $entries] }]]
+  }
+  set order {}
+  foreach key [lsort -real -index 1 $keyed] {
+    lappend order {*}[serpentine [dict get $groups [lindex $key 0]] $bin_width]
+  }
+  return $order
+}
+
 # Flops by domain, as {inst u v} with u the distance from the anchor edge
 set micron [expr { double([$block getDbUnitsPerMicron]) }]
 set die [$block getDieArea]
@@ -248,7 +276,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set index [expr { $first + $chain }]
     set band [lindex $bands $chain]
     set order {}
-    foreach entry [serpentine $band $bin_width] {
+    foreach entry [clock_group_order $band $bin_width] {
       lappend order [lindex $entry 0]
     }
 

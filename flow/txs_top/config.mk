@@ -63,8 +63,5 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_post.tcl
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 
-# The fill beat registers sit behind a clock gate whose leaves come out about
-# 40 ps after the port registers' mean, and their inputs from the fill port
-# need that much hold delay. Routing moved those leaves by up to 19 ps, so
-# margins of 10 and 15 ps left -3.0 and -3.8 ps at the fast corner.
-export HOLD_SLACK_MARGIN = 30
+# Hold repair keeps the common 10 ps margin; the fill response inputs get
+# 20 ps more in the flow's copy of the constraints (hold_margins.sdc).
