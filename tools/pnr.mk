@@ -47,7 +47,7 @@ PNR_NETLIST_txs_filter ?= build/txs_filter/synth/txs_filter.v
 PNR_NETLIST_txs_top ?= build/txs_top/synth/txs_top.v
 PNR_SDC_txs_bank ?= constraints/txs_bank.sdc
 PNR_SDC_txs_filter ?= constraints/txs_filter.sdc
-PNR_SDC_txs_top ?= constraints/txs_top_func.sdc constraints/txs_top.sdc
+PNR_SDC_txs_top ?= constraints/txs_top_func.sdc constraints/txs_top.sdc flow/txs_top/hold_margins.sdc
 
 pnr_dir = build/$(1)/pnr
 pnr_sdc = build/$(1)/pnr/func.sdc
