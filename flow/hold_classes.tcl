@@ -1,9 +1,12 @@
-# Hold buffers of a routed partition by the path that each one serves
+# Hold buffers of a routed level by the path that each one serves
 #
 # Each buffer that hold repair inserted (holdN) is counted under the start of
 # the shortest path through it at the fast corner: an input interface by its
 # port prefix, a scan flop's output into the next flop's SI, a register into
-# another register, or a register into an SRAM input.
+# another register, or a register into an SRAM input. At the top, where the
+# partitions are blocks with timing views, a path into a partition's input
+# counts under that input's prefix, and one from a partition's output under
+# the partition.
 
 # Libraries
 proc read_liberty_files { files } {
@@ -26,7 +29,17 @@ proc path_class { path } {
     }
     return "input $port"
   }
+  set start_cell [get_cells -quiet -of_objects $start]
   set end_cell [get_cells -quiet -of_objects $end]
+  if { $end_cell ne "" && [string match "txs_*" [get_property $end_cell ref_name]] } {
+    regsub {\[.*} [get_name $end] "" pin
+    set prefix $pin
+    regexp {^[a-z]+_} $pin prefix
+    return "into [get_property $end_cell ref_name] ${prefix}"
+  }
+  if { $start_cell ne "" && [string match "txs_*" [get_property $start_cell ref_name]] } {
+    return "from [get_property $start_cell ref_name]"
+  }
   if { $end_cell ne "" && [string match "fakeram*" [get_property $end_cell ref_name]] } {
     return "register to SRAM"
   }
