@@ -128,17 +128,20 @@ check-hold-buffers:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py $(call check_file,txs_bank,def)
 
 # Reports for the run records
-# Hold buffers of each partition by the path they serve, and the earliest
+# Hold buffers of each level by the path they serve, and the earliest
 # arrivals at the partitions' inputs that their minimum input delays come
 # from. The flat timer reads one partition instance a session, since over
 # many path searches in one session it came to return paths whose points
 # could not be read.
 .PHONY: report-hold-classes report-input-arrivals
-HELP_LINES += 'report-hold-classes' 'hold buffers of each partition by the path they serve' \
+HELP_LINES += 'report-hold-classes' 'hold buffers of each level by the path they serve' \
   'report-input-arrivals' 'earliest arrivals at the partitions'"'"' inputs, flat at FF'
 
+CHECK_VIEWS_fast = $(foreach level,txs_bank txs_filter,$(CHECK_ROOT)/$(level)/pnr/views/$(level)_fast.lib)
+class_libs = $(CHECK_LIBS_fast) $(if $(filter txs_top,$(1)),$(CHECK_VIEWS_fast))
+
 report-hold-classes: check-parasitics
-	@$(foreach level,txs_bank txs_filter,CLASS_ODB=$(call check_file,$(level),odb) CLASS_LIBS="$(CHECK_LIBS_fast)" \
+	@$(foreach level,$(CHECK_LEVELS),CLASS_ODB=$(call check_file,$(level),odb) CLASS_LIBS="$(call class_libs,$(level))" \
 	  CLASS_SDC="$(CHECK_SDC_$(level))" CLASS_SPEF=$(CHECK_DIR)/parasitics/$(level).spef \
 	  $(CHECK_PNR) flow/hold_classes.tcl > $(CHECK_DIR)/hold_classes_$(level).log 2>&1 || \
 	  { tail -n 3 $(CHECK_DIR)/hold_classes_$(level).log; exit 1; }; \
