@@ -65,14 +65,24 @@ set core [at_mean_arrival clk]
 # of skew across levels and 21 of clock OCV (5% of the sender's and our own
 # clock arrival at FF, each about 210). The arrival is the sending flop's
 # clock-to-output with the top's shortest wire and repeaters to our first
-# cell, read from the routed top (top route-8) by flow/input_arrivals.tcl,
-# without the top's own hold buffers. Flat hold at FF proves each figure.
+# cell, read from the routed top of route-12 by flow/input_arrivals.tcl,
+# without the top's own hold buffers, the least over the four banks. Each
+# figure from a register is rounded down to 5 ps, so that a later top
+# placement may move it a little; those from a top port and its input
+# buffer, which the placement hardly moves, to 1 ps, since the scan inputs
+# have only about 15 ps between hold and setup. Flat hold at
+# FF proves each figure. The top of route-13, laid out against these
+# budgets, read some arrivals earlier (lkp_ 85.9 ps, tex_ 133.7 ps), which
+# leaves 61 and 54 ps of the 71 ps allowance there; flat hold at FF passes
+# on it. Budgets taken from the least of both tops gave the bank a clock
+# tree one level deeper (242.5 ps of insertion, 314 to 322 ps flat, over the
+# 300 ps limit), so these stand.
 #
-#   hold_      a bank's flag flop through the top                67 - 71    -5
-#   lkp_       top lookup flop, inverter and wire                43 - 71   -28
-#   fill_      top beat register over column A                   89 - 71    18
-#   rst_n      top reset pipeline flop                          108 - 71    37
-#   scan_en,   top port (from the top's mean clock) and its      24 - 71   -47
+#   hold_      a bank's flag flop through the top              67.8 - 71    -5
+#   lkp_       top lookup flop and wire                        99.3 - 71    25
+#   fill_      top beat register over column A                 99.1 - 71    25
+#   rst_n      top reset pipeline flop                        169.1 - 71    95
+#   scan_en,   top port (from the top's mean clock) and its    25.9 - 71   -46
 #   scan_in    input buffer
 
 # Global hold
@@ -83,11 +93,11 @@ set_output_delay {*}$core -min 0 [get_ports miss_hold]
 
 # Lookup
 set_input_delay {*}$core -max 400 [get_ports {lkp_*}]
-set_input_delay {*}$core -min -28 [get_ports {lkp_*}]
+set_input_delay {*}$core -min 25 [get_ports {lkp_*}]
 
 # Fill beats and fill requests
 set_input_delay {*}$core -max 430 [get_ports {fill_valid fill_plane fill_data*}]
-set_input_delay {*}$core -min 18 [get_ports {fill_valid fill_plane fill_data*}]
+set_input_delay {*}$core -min 25 [get_ports {fill_valid fill_plane fill_data*}]
 set_output_delay {*}$core -max 600 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 
@@ -97,11 +107,11 @@ set_output_delay {*}$core -min 0 [get_ports {tex_*}]
 
 # Reset
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 37 [get_ports rst_n]
+set_input_delay {*}$core -min 95 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min -47 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min -46 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 

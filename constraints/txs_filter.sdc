@@ -61,43 +61,54 @@ set core [at_mean_arrival clk]
 # of skew across levels and 21 of clock OCV (5% of the sender's and our own
 # clock arrival at FF, each about 210). The arrival is the sending flop's
 # clock-to-output with the top's shortest wire and repeaters to our first
-# cell, read from the routed top (top route-8) by flow/input_arrivals.tcl,
-# without the top's own hold buffers. Flat hold at FF proves each figure.
+# cell, read from the routed top of route-12 by flow/input_arrivals.tcl,
+# without the top's own hold buffers, the least over the four banks for the
+# texels. Each figure from a register is rounded down to 5 ps, so that a
+# later top placement may move it a little; those from a top port and its
+# input buffer, which the placement hardly moves, to 1 ps, since the scan
+# inputs have only about 15 ps between hold and setup. Flat hold at FF
+# proves each figure. The top of route-13, laid out against these
+# budgets, read some arrivals earlier (lkp_ 85.9 ps, tex_ 133.7 ps), which
+# leaves 61 and 54 ps of the 71 ps allowance there; flat hold at FF passes
+# on it. Budgets taken from the least of both tops gave the bank a clock
+# tree one level deeper (242.5 ps of insertion, 314 to 322 ps flat, over the
+# 300 ps limit), so these stand.
 #
-#   hold_       our own result FIFO flag through the top          62 - 71    -9
-#   tex_        bank texel flop, its output path and the channel 111 - 71    40
-#   smp_        top side-data flop and wire                       44 - 71   -27
-#   mat_        top configuration flop and wire                   42 - 71   -29
-#   res_ready   top port (from the top's mean clock) and its      14 - 71   -57
+#   hold_       our own result FIFO flag through the top        75.8 - 71     0
+#   tex_        bank texel flop, its output path and the       152.9 - 71    80
+#               channel
+#   smp_        top side-data flop and wire                    193.6 - 71   120
+#   mat_        top configuration flop and wire                159.7 - 71    85
+#   res_ready   top port (from the top's mean clock) and its    13.2 - 71   -58
 #               input buffer
-#   rst_n       top reset pipeline flop                          134 - 71    63
-#   scan_en,    top port and its input buffer                     22 - 71   -49
+#   rst_n       top reset pipeline flop                        183.3 - 71   110
+#   scan_en,    top port and its input buffer                   22.5 - 71   -49
 #   scan_in
 
 # Global hold
 set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
-set_input_delay {*}$core -min -9 [get_ports {hold_miss* hold_stall}]
+set_input_delay {*}$core -min 0 [get_ports {hold_miss* hold_stall}]
 set_output_delay {*}$core -max 750 [get_ports stall_full]
 set_output_delay {*}$core -min 0 [get_ports stall_full]
 
 # Texels
 set_input_delay {*}$core -max 600 [get_ports {tex_*}]
-set_input_delay {*}$core -min 40 [get_ports {tex_*}]
+set_input_delay {*}$core -min 80 [get_ports {tex_*}]
 
 # Sample side data and matrix
 set_input_delay {*}$core -max 400 [get_ports {smp_* mat_*}]
-set_input_delay {*}$core -min -27 [get_ports {smp_*}]
-set_input_delay {*}$core -min -29 [get_ports {mat_*}]
+set_input_delay {*}$core -min 120 [get_ports {smp_*}]
+set_input_delay {*}$core -min 85 [get_ports {mat_*}]
 
 # Result
 set_input_delay {*}$core -max 550 [get_ports res_ready]
-set_input_delay {*}$core -min -57 [get_ports res_ready]
+set_input_delay {*}$core -min -58 [get_ports res_ready]
 set_output_delay {*}$core -max 600 [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
 
 # Reset
 set_input_delay {*}$core -max 300 [get_ports rst_n]
-set_input_delay {*}$core -min 63 [get_ports rst_n]
+set_input_delay {*}$core -min 110 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]

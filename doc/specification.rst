@@ -436,25 +436,29 @@ input has a minimum input delay of its own: the sender's earliest arrival at
 the fast corner (the sending register's clock-to-output and the top's
 shortest wire and repeaters to the pin, without the top's own hold buffers),
 less 50 ps of skew across levels and 21 ps of clock OCV (5% of each of the
-two clock arrivals, about 210 ps at the fast corner). Flat hold timing at
-the fast corner in both modes proves them. The arrivals were read from the
-routed top of run route-8.
+two clock arrivals, about 210 ps at the fast corner), rounded down to 5 ps
+where the sender is a register and to 1 ps where it is a top port.
+Flat hold timing at the fast corner in both modes proves them. The arrivals
+were read from the routed top of run route-12, the least over the four
+banks. The top laid out against these budgets (route-13) read lkp\_ at
+85.9 ps and tex\_ at 133.7 ps, which leaves 61 and 54 ps of the 71 ps
+allowance for skew and OCV on those inputs; flat hold passes there.
 
 =============  ================================  ==========  ==========
 Inputs         Sender                            Arrival     Min. delay
 =============  ================================  ==========  ==========
-bank hold\_    flag flop of a bank               67 ps       -5 ps
-bank lkp\_     top lookup flop                   43 ps       -28 ps
-bank fill\_    top fill beat register            89 ps       18 ps
-bank rst_n     top reset pipeline flop           108 ps      37 ps
-bank scan\_    top port                          24 ps       -47 ps
-filter hold\_  flag flop of the filter           62 ps       -9 ps
-filter tex\_   bank texel flop                   111 ps      40 ps
-filter smp\_   top side-data flop                44 ps       -27 ps
-filter mat\_   top configuration flop            42 ps       -29 ps
-res_ready      top port                          14 ps       -57 ps
-filter rst_n   top reset pipeline flop           134 ps      63 ps
-filter scan\_  top port                          22 ps       -49 ps
+bank hold\_    flag flop of a bank               67.8 ps     -5 ps
+bank lkp\_     top lookup flop                   99.3 ps     25 ps
+bank fill\_    top fill beat register            99.1 ps     25 ps
+bank rst_n     top reset pipeline flop           169.1 ps    95 ps
+bank scan\_    top port                          25.9 ps     -46 ps
+filter hold\_  flag flop of the filter           75.8 ps     0 ps
+filter tex\_   bank texel flop                   152.9 ps    80 ps
+filter smp\_   top side-data flop                193.6 ps    120 ps
+filter mat\_   top configuration flop            159.7 ps    85 ps
+res_ready      top port                          13.2 ps     -58 ps
+filter rst_n   top reset pipeline flop           183.3 ps    110 ps
+filter scan\_  top port                          22.5 ps     -49 ps
 =============  ================================  ==========  ==========
 
 rst_n and ring_rst_n are asynchronous active-low inputs, each synchronised

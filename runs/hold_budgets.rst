@@ -72,7 +72,97 @@ fill beat delay into a bank fell from 89 ps to 58 ps, so the fill budget of
 carries the proof there. The budgets are to be read again from the final
 top.
 
-Scan Q to SI is now a third of the bank's buffers. All 125 sit between
-flops on different clock leaves, whose capture clocks come 13 to 26 ps
-after the launch at FF; ordering each chain by clock leaf after the tree
-would remove most of them. That was not done in this round.
+Scan Q to SI was then a third of the bank's buffers. All 125 sat between
+flops on different clock leaves, whose capture clocks came 13 to 26 ps
+after the launch at FF.
+
+Second round: chain order, the top's margin, budgets from the final top
+-----------------------------------------------------------------------
+
+Runs: top route-11 (0980c83) before; bank route-11, filter route-8 and top
+route-12 with the new chain order and top margin (75608e4); bank route-13,
+filter route-10 and top route-13 with the budgets read from top route-12.
+Route-13 and route-10 were run once more from the committed files with the
+router's default of 4 threads, and gave the same figures; these are the
+final layouts.
+
+The top's 5,712 hold buffers on route-11 were classed the same way (``make
+report-hold-classes`` now covers the top, with the partitions' fast views):
+5,221 served scan Q to SI, 447 register to register, and 44 ports and
+partition outputs. They were not padding for the partitions' new minimum
+delays, as the route-11 record had guessed. Two causes:
+
+* The stitcher ordered each chain by location over the whole clock domain.
+  The top's ring registers sit in groups behind different clock gates, and
+  a link from a free leaf to a gated one had its capture clock about 18 ps
+  after its launch (for example staging_descriptor[690] at 105.1 ps into
+  snapshot0[690] at 122.7 ps, ring_clk, FF). The stitcher now makes each
+  chain a series of loops, one for each clock net (the domain's root or one
+  gate's output), so that a link crosses groups only where a loop ends
+  (flow/common/scan_stitch.tcl). This is done at stitching, before the tree;
+  the tree gives one group's flops nearby leaves.
+* The top's hold margin was 30 ps for the fill response inputs alone (their
+  leaves behind a clock gate moved by up to 19 ps in routing), and it put
+  nearly every link above over the margin. The margin is back to the
+  common 10 ps, and those inputs get 20 ps more by a lower minimum input
+  delay in the layout flow's copy of the constraints alone
+  (flow/txs_top/hold_margins.sdc); sign-off and the own checks read the
+  constraints unchanged.
+
+With both (route-12), the top carried 79 hold buffers, the bank 292 (scan
+Q to SI 125 to 1) and the filter 342. Every own check passed; flat setup
++24.4 ps and hold +9.4 ps at FF.
+
+``make report-input-arrivals`` on top route-12 then read every sender far
+later than on route-8, since the top's own logic now sits in its region by
+column A: lkp\_ 99.3 ps (was 43), fill\_ 99.1 (89), rst_n 169.1 (108),
+texels 152.9 (111), smp\_ 193.6 (44), mat\_ 159.7 (42). The budgets were
+derived again from these, rounded down to 5 ps where the sender is a
+register and to 1 ps where it is a top port (the scan inputs have a window
+of about 15 ps, and a first try at -50 ps on the bank's scan inputs, bank
+route-12, left its first chain flop at -2.1 ps of setup in the flow's
+report). The constraints and the specification hold the table.
+
+The top laid out against them (route-13) read lkp\_ at 85.9 ps and the
+texels at 133.7 ps, 10.1 and 16.7 ps inside the 71 ps allowance for skew
+and clock OCV. Budgets from the least of route-12 and route-13 (lkp\_ 10,
+tex\_ 60, bank rst_n 60, filter hold\_ -5 ps; bank route-14, filter route-11,
+top route-14) moved the bank's placement so that its tree builder made one
+level more: 242.5 ps of insertion in the bank, 314 to 322 ps flat, over the
+300 ps limit. The budgets of route-13 stand, and flat hold at FF, the
+proof, passes on them.
+
+=======================  ============  ============  ============
+Hold buffers             before        chain order,  budgets from
+                                       top margin    top route-12
+=======================  ============  ============  ============
+bank (each of four)      377           292           30
+filter                   407           342           75
+top                      5,712         79            171
+whole sampler            7,627         1,589         366
+=======================  ============  ============  ============
+
+The columns are bank route-10 / route-11 / route-13, filter route-7 /
+route-8 / route-10 and top route-11 / route-12 / route-13. By class:
+
+=======================  ===========  ===========  ===========
+Class                    route-11     route-12     route-13
+=======================  ===========  ===========  ===========
+bank input lkp\_         232          274          18
+bank input fill\_        0            2            0
+bank input hold\_        9            0            0
+bank input scan_in       11           15           8
+bank scan Q to SI        125          1            4
+filter input mat\_       245          240          0
+filter input smp\_       63           60           0
+filter input res\_       32           20           42
+filter input scan_in     10           9            9
+filter reg. to reg.      19           9            20
+filter scan Q to SI      38           4            4
+top scan Q to SI         5,221        18           46
+top register to register 447          30           102
+top inputs               44           31           23
+=======================  ===========  ===========  ===========
+
+(For the bank and the filter the route-11 column gives route-10 and
+route-7, the layouts under top route-11.)

@@ -47,19 +47,19 @@ input_ns = [-0.005, 0.4]
 
 [[timing.port]]
 name = ["lkp_*"]
-input_ns = [-0.028, 0.4]
+input_ns = [0.025, 0.4]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.037, 0.4]
+input_ns = [0.095, 0.4]
 
 [[timing.port]]
 name = ["fill_valid", "fill_plane", "fill_data"]
-input_ns = [0.018, 0.43]
+input_ns = [0.025, 0.43]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
-input_ns = [-0.047, 0.65]
+input_ns = [-0.046, 0.65]
 
 [[timing.port]]
 name = ["miss_hold"]

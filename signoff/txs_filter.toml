@@ -41,27 +41,27 @@ reason = "the chains are stitched after placement, so the synthesized netlist le
 # Port budgets, as derived in constraints/txs_filter.sdc
 [[timing.port]]
 name = ["hold_miss", "hold_stall"]
-input_ns = [-0.009, 0.4]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.063, 0.3]
+input_ns = [0.11, 0.3]
 
 [[timing.port]]
 name = ["smp_*"]
-input_ns = [-0.027, 0.4]
+input_ns = [0.12, 0.4]
 
 [[timing.port]]
 name = ["mat_*"]
-input_ns = [-0.029, 0.4]
+input_ns = [0.085, 0.4]
 
 [[timing.port]]
 name = ["tex_*"]
-input_ns = [0.04, 0.6]
+input_ns = [0.08, 0.6]
 
 [[timing.port]]
 name = ["res_ready"]
-input_ns = [-0.057, 0.55]
+input_ns = [-0.058, 0.55]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
