@@ -155,26 +155,26 @@ nothing was run.
      - Each input's minimum delay is its sender's earliest arrival at FF less
        the skew across levels and the clock OCV.
      - Hold buffers by class before and after, and flat hold at FF in both
-       modes (bank route-10, filter route-7, top route-10; the hold budget
-       record).
+       modes (bank route-13, filter route-10, top route-13: 30, 75 and 171
+       hold buffers, flat hold +3.6 ps; the hold budget record).
    * - PC-2
      - Clocking the macros after the registers adds to their 55 ps of hold.
      - high
      - The macros are clocked about 50 ps early (R2-4).
      - SRAM clock offsets and hold buffers at SRAM inputs in the bank's
-       routing record (11 at SRAM inputs in route-10).
+       routing record (none at SRAM inputs in route-13).
    * - PC-3
      - The 30 ps skew and 300 ps insertion budgets of the core clock were
        applied to the 10 ns ring clock.
      - low
      - The ring clock takes the same shares of its period: 300 ps of skew
        and 3 ns of insertion.
-     - Clock tree check (top route-9: 210.8 ps and 9.5 ps).
+     - Clock tree check (top route-13: 203.8 ps and 6.4 ps).
    * - PC-4
      - The core clock port on the west edge was 350 to 540 um from the
        partitions' clock pins.
      - low
      - clk enters on the north edge above the channel between the bank
        columns and drives planned trunks.
-     - Clock tree check, flat insertion and skew (top route-9: 286.3 ps and
-       12.9 ps).
+     - Clock tree check, flat insertion and skew (top route-13: 282.2 ps
+       and 12.5 ps at the top's registers, 281.3 to 288.2 ps in the banks).
