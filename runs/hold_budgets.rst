@@ -130,7 +130,9 @@ tex\_ 60, bank rst_n 60, filter hold\_ -5 ps; bank route-14, filter route-11,
 top route-14) moved the bank's placement so that its tree builder made one
 level more: 242.5 ps of insertion in the bank, 314 to 322 ps flat, over the
 300 ps limit. The budgets of route-13 stand, and flat hold at FF, the
-proof, passes on them.
+proof, passes on them. Bank route-12 and the route-14 runs ran on edits of
+the constraints that were never committed, so the run table gives them no
+commit; their figures stand here and in the table.
 
 =======================  ============  ============  ============
 Hold buffers             before        chain order,  budgets from
