@@ -5,16 +5,15 @@ The late change (each tag way keeps the quantizer select of its fill in the
 spare bit, a lookup hits only on an equal select, and a way whose tag
 matches with the other select is the next victim) went into the routed bank
 as an ECO, not as a new layout. The patch is derived by hand from the base
-netlist: 47 cells are added, none moved, resized or removed, and 247 nets
-are routed again. The result is proved equal to the patched RTL, and it
-passes every layout, timing and logic check of the sign-off command. The
-bench checks fail on the patched RTL itself, before any layout (see Open
-below).
+netlist: 48 cells are added, none moved, resized or removed, and 113 nets
+are routed again. The result is proved equal to the patched RTL.
 
-The figures below are from run eco-1, at commit fcadfb3, on the base bank of
-route-9. ``make eco-layout`` builds everything, and the ECO bank's equivalence
-target (in tools/), ``make check-scan-shift-txs_bank_eco`` and
-``make eco-compare-paths`` check it.
+The figures below are from run eco-2, on the base bank of route-13 (commit
+4adacd8, with the ECO stage of 4b2ecd9). The first run, eco-1 (commit
+fcadfb3), was on bank route-9; its figures stand at the end. ``make
+eco-layout`` builds everything; the ECO bank's equivalence target (in
+tools/), ``make signoff-checks-eco`` and ``make eco-compare-paths`` check
+it.
 
 The patch
 ---------
@@ -72,7 +71,8 @@ data stage and data_stale       4       4
 victim_next                     3       3
 tag write data                  3       3
 data_qsel inverter, shared      1
-added, moved, resized, removed  47, 0, 0, 0
+tag select buffer, shared       1
+added, moved, resized, removed  48, 0, 0, 0
 ==============================  ======  ========
 
 Layout
@@ -89,12 +89,18 @@ nets, so they go beside the gates they copy, east of the chroma tag for the
 chroma plane. The detailed placer then legalizes the new cells with every
 other cell LOCKED (set back to PLACED after it), and with the density region
 lifted, since the placer would otherwise empty it. The largest move was
-4.0 um.
+1.5 um.
 
-The wires of the 112 nets that the edits touched are destroyed, the
-incremental global route ends, and the detailed router converged from 124
-violations to none in 11 iterations, in 1.6 s. No antenna violation was
-found. Fillers go back in, and the stock flow's last stage (fill, final
+The tag select reaches eight new compare gates in the region, far from its
+register. In the first patch on bank route-13 they hung on the register's
+own net, and sign-off's electrical check found 11 pins over the 320 ps slew
+limit at SS (356 ps at eco_chroma_match1/B). One BUFx4f in the region now
+drives them, and the check passes.
+
+The wires of the 113 nets that the edits touched are destroyed, the
+incremental global route ends, and the detailed router converged from 76
+violations to none in 5 iterations, in under a second. No antenna violation
+was found. Fillers go back in, and the stock flow's last stage (fill, final
 report with SPEF and netlist, GDS) and the views, one corner a session, run
 on the result as on the base. The top's GDS takes the new bank cell with
 ``flow/txs_bank_eco/replace_cell.py`` (KLayout), which leaves the top's own
@@ -104,7 +110,8 @@ The new data_stale registers follow their plane's data_way in its scan
 chain. In luma the chain reached the next scan input through buffers that
 the flow had added, so the script follows buffers and inverters to the next
 SI pin or scan_out port and puts the new register in front of it. The scan
-shift check passes with all 1,580 flops on the four chains of 395:
+shift check (``make signoff-checks-eco``) passes with all 1,580 flops on the
+four chains of 395:
 
 ::
 
@@ -117,24 +124,27 @@ Tag compare paths
 
 Worst setup slack from the tag SRAM outputs, at SS with the constraints of
 the bank, propagated clocks and each layout's own sign-off parasitics
-(``make eco-compare-paths``, eco-1):
+(``make eco-compare-paths``, eco-2 on bank route-13):
 
 ==================================  ==========  ==========  ==========
 Ends                                Base        ECO         Change
 ==================================  ==========  ==========  ==========
-data SRAM way bit (addr_in[0])      358.7 ps    285.1 ps    -73.6 ps
-way, hit and stale registers        375.2 ps    217.5 ps    -157.7 ps
-miss logic                          290.1 ps    200.2 ps    -89.9 ps
-tag SRAM write data                 355.7 ps    285.3 ps    -70.4 ps
-victim and not-recently-used bits   393.3 ps    325.6 ps    -67.7 ps
+data SRAM way bit (addr_in[0])      326.2 ps    277.9 ps    -48.3 ps
+way, hit and stale registers        364.0 ps    224.3 ps    -139.7 ps
+miss logic                          246.7 ps    180.1 ps    -66.6 ps
+tag SRAM write data                 412.9 ps    342.9 ps    -70.0 ps
+victim and not-recently-used bits   432.6 ps    377.1 ps    -55.5 ps
 ==================================  ==========  ==========  ==========
+
+At FF the same ends keep 475.6 ps or more. On eco-1 (bank route-9) the way
+bit went from 358.7 to 285.1 ps.
 
 The other address bits take no path from the tag SRAMs. Every worst path
 starts at the chroma tag SRAM. In chroma the valid bits enter the compare cone at its
 first level, beside the tag bits' XORs, so the select compare and its AND
 are one level deeper than the tag bits. The inner nets also carry the
 copies, and the data_way input has one gate more (the way and stale_way
-select). The paths stay met by 200 ps or more, and the bank's worst setup
+select). The paths stay met by 180 ps or more, and the bank's worst setup
 and hold are elsewhere (scan input and decoder paths). In a trial before
 commit 87cfeb9 that kept the copied cone in the compare region too, the way
 bit had about 10 ps less (on the flow's own extraction).

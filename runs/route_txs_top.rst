@@ -333,3 +333,36 @@ Over the whole sampler the hold buffers fell from about 13,900 (4 x 2,502 +
 buffers have not yet been classed by the path they serve, and the top's
 margin has not been revisited; both are open. The sign-off command has not
 run on route-11.
+
+Route-12 and route-13
+---------------------
+
+Classed afterwards (``make report-hold-classes``), 5,221 of route-11's
+5,712 hold buffers served scan Q to SI between flops behind different clock
+gates, and 447 register to register; the guess above was wrong. Route-12
+(75608e4) stitches each chain by clock group and repairs hold at the common
+10 ps margin, with 20 ps more on the fill response inputs alone in the
+flow's copy of the constraints: 79 hold buffers. Route-13 (4adacd8) has the
+partitions' budgets read from route-12 (runs/hold_budgets.rst) and 171 hold
+buffers. Route-13 is the final top; it was run again at 4 threads with the
+same figures. Route-14, a trial with lower budgets that was not committed,
+failed the flat clock tree check (insertion 314 to 322 ps in the banks).
+
+===========================================  ===============  ===============
+Figure                                       route-12         route-13
+===========================================  ===============  ===============
+clk insertion, top's registers / banks /     285.2 / 285.7    282.2 / 281.3
+filter (flat, SS)                            (bank0) ps       to 288.2 /
+                                                              273.7 ps
+clk skew, top's registers                    10.5 ps          12.5 ps
+ring_clk insertion, skew                     215.3, 5.1 ps    203.8, 6.4 ps
+flat setup / hold (FF)                       +24.4 / +9.4 ps  +23.0 / +3.6 ps
+DR-02 setup into gate enables, SS (least)     not read         +167.4 ps
+DR-11 texel hold at FF (least)               not read         +129.7 ps
+flow's final setup / hold                    +86.6 / +6.6 ps  +108.2 / +4.2 ps
+hold buffers in the top                      79               171
+SLVT share of the top's cells                8.4%             8.8%
+===========================================  ===============  ===============
+
+Every project check passes on route-13 (``make -k signoff-checks``), and on
+the revision with the late change (``make signoff-checks-eco``).
