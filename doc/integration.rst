@@ -5,8 +5,8 @@ These notes are for the team that places txs_top in the texture unit. The
 ports and their timing are in the interface document, the function in the
 specification. The sampler is delivered in two revisions:
 
-* **base**, the frozen RTL as routed: bank route-9 and filter route-5
-  (commit a66e7ec) under top route-8 (commit 5702e66).
+* **base**, the frozen RTL as routed: bank route-13 and filter route-10
+  under top route-13 (commit 4adacd8).
 * **eco**, the late change of the specification (section Late change),
   applied as a script to the routed bank database. The bank changes inside
   and keeps every port and pin. The filter and the top's own layout are
@@ -104,15 +104,16 @@ is written from the routed DEF and compared with the abstract: a signal pin
 that reaches no edge or sits in a corner, a pin that only one of the two
 files has, or a layer on which they disagree stops the build.
 
-The top's signal pins by edge in the base revision (run handoff-1):
+The top's signal pins by edge, the same in both revisions (run handoff-2):
 
 =====  =====  =====  ====================  ==============================================
 Edge   Pins   Layer  Span along the edge   Ports
 =====  =====  =====  ====================  ==============================================
-west   240    M4     y 0.78 to 200.08      clk, rst_n, req_*, fill_req_*, fill_rsp_*
-north  20     M5     x 245.58 to 348.97    ring_clk, ring_rst_n, ring_in_*, ring_out_*
-east   34     M4     y 86.89 to 95.44      res_valid, res_ready, res_data
-south  58     M5     x 186.35 to 494.89    scan_en, test_mode, scan_in, scan_out
+west   239    M4     y 0.78 to 200.08      rst_n, req_*, fill_req_*, fill_rsp_*
+north  21     M5     x 152.75 to 324.20    clk, ring_clk, ring_rst_n, ring_in_*,
+                                           ring_out_*
+east   34     M4     y 67.69 to 120.68     res_valid, res_ready, res_data
+south  58     M5     x 126.16 to 494.80    scan_en, test_mode, scan_in, scan_out
 =====  =====  =====  ====================  ==============================================
 
 The pin placer chose the order within each edge, so the bits of a bus are
@@ -122,9 +123,9 @@ is looked up by name. The first rows of the east edge:
 ::
 
   pin,direction,edge,order,layer,x_um,y_um
-  res_valid,output,east,1,M4,502.158,86.892
-  res_ready,input,east,2,M4,502.158,87.084
-  res_data[25],output,east,3,M4,502.158,88.044
+  res_valid,output,east,1,M4,502.158,67.692
+  res_ready,input,east,2,M4,502.158,117.612
+  res_data[9],output,east,3,M4,502.158,117.708
 
 Placement and routing
 ---------------------
@@ -132,8 +133,8 @@ Placement and routing
 The outline is 502.2 x 200.88 um. Requests and both fill ports are on the
 west edge, toward the address unit and the L1, results on the east edge,
 toward the shader return path, the ring and both clocks on the north edge
-and scan on the south edge. clk enters at x = 322.6 um, above the channel
-between the bank columns, and ring_clk at x = 151.1 um, above the own
+and scan on the south edge. clk enters at x = 324.2 um, above the channel
+between the bank columns, and ring_clk at x = 152.7 um, above the own
 logic. The block routes up to M7; M8 and M9 carry its power mesh and
 take the SoC's feed. Signals of the surrounding design should not cross the
 block below M8. The abstract blocks every layer that the block uses over
@@ -145,46 +146,32 @@ Clocks and resets
 clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
-clock pins should be balanced to that arrival. The clock tree check on the
-top's run route-9 (commit 862e4ef) gives these insertion delays from the
-clk pin, the latest arrival at the slow corner in flat timing:
-
-==========================  ==========  =========
-Registers                   Insertion   Skew
-==========================  ==========  =========
-top's own                   286.3 ps    12.9 ps
-each bank                   276.8 ps    15.0 ps
-filter                      274.7 ps    13.0 ps
-==========================  ==========  =========
-
-The widest gap between registers of two levels is 29.9 ps. ring_clk has
-210.8 ps of insertion and 9.5 ps of skew. The sign-off command's clock check
-on the same run puts the mean arrival of clk at its port registers at
-265 ps, with every port register within 9.1 ps of it.
-
-The arrivals below were measured on the base revision by ``make
-handoff-base`` (run handoff-1, commit 8c9d400, on top route-8 with bank
-route-9 and filter route-5): all three levels' final netlists and
+clock pins should be balanced to that arrival. The arrivals below were
+measured by ``make handoff`` (run handoff-2, commit 4adacd8, on top route-13
+with bank route-13 and filter route-10): all three levels' final netlists and
 parasitics read flat, the functional constraints, propagated clocks, slow
-corner. Mean is the mean over the registers of the middle of early and
-late arrival; latest is the latest late arrival, which is the insertion
-delay.
+corner. Mean is the mean over the registers of the middle of early and late
+arrival; latest is the latest late arrival, which is the insertion delay.
 
 ========  ============  =========  ========  ========  ========
 Clock     Registers of  Registers  Earliest  Mean      Latest
 ========  ============  =========  ========  ========  ========
-clk       top           2,268      298.7 ps  334.4 ps  381.0 ps
-clk       each bank     1,578      321.7 to  353.5 to  387.9 to
-                                   322.9 ps  354.8 ps  389.4 ps
-clk       filter        777        311.0 ps  343.0 ps  375.9 ps
-clk       all           9,357      298.7 ps  348.4 ps  389.4 ps
-ring_clk  top           3,272      310.2 ps  350.3 ps  404.9 ps
+clk       top           2,268      229.8 ps  254.7 ps  282.2 ps
+clk       each bank     1,578      227.1 to  253.5 to  281.2 to
+                                   233.0 ps  259.9 ps  288.1 ps
+clk       filter        777        217.7 ps  246.6 ps  273.7 ps
+clk       all           9,357      217.7 ps  255.5 ps  288.1 ps
+ring_clk  top           3,272      168.5 ps  185.8 ps  203.8 ps
 ========  ============  =========  ========  ========  ========
 
 The 16 SRAM clock pins are clocked on purpose ahead of the registers, at
-301.6 ps on average. The insertion delay misses the specification's 300 ps,
-which is an open sign-off item. ``reports/clock_arrival.rpt`` of each
-revision holds these figures for that revision.
+205.8 ps on average. The insertion delay of clk is 288.1 ps, within the
+specification's 300 ps; for the chip's clock budget, the block's clk pin
+should be taken as about 255 ps ahead of its registers' mean arrival. In the
+ECO revision each bank has 1,580 registers and the same figures within
+0.1 ps. ``reports/clock_arrival.rpt`` of each revision holds these figures
+for that revision. The clock tree check on route-13 gives 12.5 ps of skew
+among the top's registers and 12.2 to 16.4 ps in the partitions.
 
 Both resets are asynchronous and active low, and are synchronised inside.
 Their minimum lengths are in the interface document. At power-up both are

@@ -141,12 +141,51 @@ read-back              base bank SDC with a delay on a port the    STA-0366 whil
                        bank lacks
 =====================  ==========================================  ==============================================
 
+Run handoff-2
+-------------
+
+``make handoff`` at commit 4adacd8 on bank route-13, filter route-10, top
+route-13 and the ECO bank of eco-2 (48 cells added) built both revisions in
+2 min 5 s (wall clock), 31 files each in ``build/handoff/base`` and
+``build/handoff/eco``, with ``SHA256SUMS`` beside them:
+
+============  ==============  ==============
+Folder        base (bytes)    eco (bytes)
+============  ==============  ==============
+gds           114,332,504     112,474,490
+lef           223,018         223,018
+lib           10,673,605      10,674,272
+netlist       5,046,308       5,055,162
+spef          67,635,162      67,739,817
+sdc           6,185,130       6,185,130
+pins          66,242          66,242
+reports       744             744
+============  ==============  ==============
+
+Every SDC had no ``source`` line and read back with the same slacks
+(router's timer, one level, two corners loaded):
+
+==========  =====  ======================  =====================
+Level       Mode   base setup / hold       eco setup / hold
+==========  =====  ======================  =====================
+txs_bank    func   +11.805 / +3.340 ps     +11.819 / +3.338 ps
+txs_bank    shift  +9,011.806 / +3.340 ps  +9,011.819 / +3.338 ps
+txs_filter  func   +23.374 / +8.197 ps     the same
+txs_filter  shift  +9,023.374 / +8.197 ps  the same
+txs_top     func   +108.241 / +4.609 ps    the same
+txs_top     shift  +779.027 / +4.609 ps    the same
+==========  =====  ======================  =====================
+
+The pin orders of both revisions are identical at every level (the ECO's
+pin comparison passed): txs_bank 416 pins on the east edge, txs_filter 608
+(west 384, north 181, east 34, south 9), txs_top 352 (west 239, north 21,
+east 34, south 58). The flat clock arrival report gives clk 288.1 ps of
+insertion and 255.5 ps of mean arrival in both revisions, ring_clk 203.8 ps
+(doc/integration.rst has the table).
+
 Not done
 --------
 
-* The ECO revision has not been built, since its layout does not exist
-  yet. ``make handoff-eco`` stops at the missing ``eco-layout`` target until
-  then.
 * The sign-off command was not run on the handed-off files, and the top's
   Liberty models were not compared with flat timing. The models leave out
   the exceptions with ``-through`` or ``-to`` (the reset and ring_rst_n
