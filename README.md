@@ -9,63 +9,96 @@ built in the ASAP7 kit for 1.0 GHz at the slow corner, as two hardened
 partitions (txs_bank, placed four times with four SRAM macros each, and
 txs_filter) under txs_top.
 
-![txs_bank after routing](runs/route_txs_bank.png)
+![txs_top after routing](runs/route_txs_top.png)
 
-The bank after routing (run route-10): luma data macro on the west edge,
-chroma data in the south-east corner, the two tag macros on the north edge
-with the compare logic between them, and the partition pins on the east
-edge.
+The top after routing (run route-13): the four banks in two columns, the
+filter east of the second column, the top's own logic in its region by the
+first column, clk entering on the north edge above the channel between the
+columns. The partitions' pictures are runs/route_txs_bank.png and
+runs/route_txs_filter.png.
 
-**Status: not signed off.** Every level is routed to GDS. The last layouts
-are bank route-10, filter route-7 and top route-11 (commits 88d3236,
-a26824e, 0980c83): each partition input now takes its minimum delay from
-its sender (runs/hold_budgets.rst), the filter has a smaller outline, and
-the top has its own logic in a region with clk on the north edge and planned
-clock trunks. On these every project check passes, the clock tree check
-included (flat clk insertion 282.1 to 288.4 ps, top skew 17.6 ps), and the
-sign-off command passes every check of the bank and the filter but the
-record (their figures changed). The sign-off command has not run on top
-route-11, no `make signoff` from a clean checkout has run since these
-changes, and runs/signoff.csv still holds the figures of bank route-9,
-filter route-5 and top route-8, which passed at every level.
+## Release 1.0
 
-The late change is built as a second revision: patches in eco/, an ECO
-stage on the routed bank that adds 47 cells (none moved or resized), its
-equivalence with the patched RTL, and the bench's new cases, which pass on
-the patched RTL (runs/eco_txs_bank.rst, runs/eco_bench.rst). The ECO bank's
-sign-off run eco-1 (fcadfb3, on bank route-9) failed in the bench groups
-only, before the bench's own patch was in; it has not run again, nor has the
-ECO top's. Release 1.0 is not declared.
+**Release 1.0 is declared at commit @@RELEASE@@.** Both revisions are signed
+off there:
 
-`make signoff SIGNOFF_ARGS="-j 6"` on a clean clone of commit a9b49cf rebuilt
-every level from synthesis to GDS in 56 minutes and gave SIGNOFF PASS at
-every level (the layouts of that time).
+* `make signoff SIGNOFF_ARGS="-j 5 --record" SIGNOFF_PARALLEL=3` on a clean
+  clone of commit 5cefc82 built both revisions to GDS (the layouts were up to
+  date and did not run) and gave SIGNOFF PASS at txs_bank, txs_bank_eco,
+  txs_filter, txs_top and txs_top_eco, and every own check passed on both
+  revisions. Its figures are in runs/signoff.csv (commit @@RECORD@@).
+* `make signoff SIGNOFF_ARGS="-j 5 --release"` on a clean clone of commit
+  @@RELEASE@@ applied the release bars: @@RELEASE_VERDICTS@@
+* The layouts are bank route-13, filter route-10 and top route-13 (commit
+  4adacd8), and for the revision with the late change the ECO run eco-2 on
+  bank route-13, which adds 48 cells and moves or resizes none (goal: at
+  most 200).
 
-The RTL is frozen at commit fb61c9d (four decoder lanes). Later RTL changes
-need a reason from a report, a review or a failing test.
+The runs record each figure (runs/). Between the record and the release
+commits only documents and records changed; no source, constraint, flow or
+configuration file did.
+
+The RTL is frozen at commit fb61c9d (four decoder lanes). The late change
+is kept as patches in eco/, applied to a copy of the sources under build/.
 
 ## Targets and results
 
-Runs are named as in runs/runs.csv, which gives each run's commit, and their records are in runs/.
+Runs are named as in runs/runs.csv, which gives each run's commit; their
+records are in runs/. Sign-off figures are from the make signoff at 5cefc82
+(runs/signoff.csv); own checks are from the same run.
 
-| Target | Specified | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +8.8 ps, filter +5.1 ps, top +45.1 ps; flat across the hierarchy +16.5 ps | route-9 and route-5 (a66e7ec), route-8 (top, 5702e66); flat timing check |
-| Hold, SS and FF | no negative slack | bank +5.6 ps, filter +5.3 ps, top +17.1 ps; flat +10.8 ps | same runs |
-| Hit latency | at most 13 cycles | 11 cycles | sign-off bench runs of route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Hit throughput | one sample a cycle | 100% | same runs |
-| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | same runs |
-| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | route-8 (top, 5702e66) |
-| SLVT share | at most 25% | bank 0.0%, filter 11.7%, top 5.3%, sampler 2.6% | Vt share check on route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Utilization | bank 50%, filter 58% | final layout 50.1% and 59.8%; at placement 49.5% and 57.7% | utilization and floorplan checks on route-10 (88d3236) and route-7 (a26824e) |
-| Channels between partitions | at most 12 um | 11.52 um at most | channel check on route-8 (5702e66) |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.16%, top 1.97% | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | bank 11.5 ps, filter 12.3 ps, top clk 17.6 ps; across levels 50 ps held | clock tree check on top route-11 (0980c83) with route-10 and route-7 |
-| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.1 ps (top's registers), 281.8 to 288.4 ps (banks), 269.8 ps (filter) | clock tree check on top route-11 (0980c83) |
-| Sign-off | SIGNOFF PASS at every level | PASS at every level | route-9 and route-5 (a66e7ec), route-8 (5702e66) |
-| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | route-9 and route-5 (a66e7ec), route-8 (5702e66), sign-off size check |
-| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 101,030 cells with taps, tree and hold buffers (78,853 without them) and 16 macros on the final layouts; 92,729 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | make report-cells on bank route-10, filter route-7, top route-11 |
-| Hold buffers | no target | bank 377 (was 2,502), filter 407 (was 956), top 5,712 (open) | runs/hold_budgets.rst, route-11 |
+| Target | Specified | Base revision | Revision with the late change | Run |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +13.0 ps, filter +28.5 ps, top @@TOP_SETUP@@; flat across the hierarchy +23.0 ps | bank +12.9 ps, top @@TOPECO_SETUP@@; flat +23.1 ps | bank route-13, filter route-10, top route-13 (4adacd8); eco-2 |
+| Hold, SS and FF | no negative slack | bank +4.9 ps, filter +7.6 ps, top @@TOP_HOLD@@; flat +3.6 ps at FF | bank +5.0 ps, top @@TOPECO_HOLD@@; flat +3.6 ps | same runs |
+| Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level |
+| Hit throughput | one sample a cycle | 100% | 100% | same |
+| Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | the same SDC | same |
+| Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | same | same |
+| SLVT share | at most 25% | bank 0.0%, filter 8.7%, top 8.8%, sampler 3.4% | sampler 3.4% | Vt share check |
+| Utilization | bank 50%, filter 58% | final 49.3% and 58.0%; at placement 48.9% and 57.7% | bank 49.4% | utilization and floorplan checks |
+| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top @@TOP_IR@@ | bank 0.40% | sign-off ir check |
+| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | top 12.5 ps, banks 12.2 to 12.3 ps, filter 16.4 ps; 28.9 ps at most across levels; ring_clk 6.4 ps | the same within 0.1 ps | clock tree check, top route-13 |
+| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.2 ps (top's registers), 281.3 to 288.2 ps (banks), 273.7 ps (filter); ring_clk 203.8 ps | 288.1 ps at most | clock tree check; runs/handoff.rst |
+| Sign-off | SIGNOFF PASS at every level | PASS at txs_bank, txs_filter, txs_top | PASS at txs_bank_eco, txs_top_eco | make signoff at 5cefc82 |
+| Late change | at most 200 cells added, moved or resized | - | 48 added, 0 moved, 0 resized; proved equal to the patched RTL | eco-2, runs/eco_txs_bank.rst |
+| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | bank 10,300 | sign-off size check |
+| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 92,090 cells with taps, tree and hold buffers (77,140 without them) and 16 macros on the final layouts; 90,054 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | 92,282 (four banks of 48 more) | make report-cells on route-13, route-10, route-13 |
+| Hold buffers | no target | bank 30 (was 2,502), filter 75 (was 956), top 171 (was 5,712 on route-11); 366 in the whole sampler | the same | runs/hold_budgets.rst |
+
+## Status
+
+Closed since the last release candidate:
+
+* Every partition input takes its minimum delay from its sender on the
+  routed top (route-12), so hold repair inside the partitions no longer pads
+  inputs; scan chains are stitched by clock group; the top's hold margin is
+  back to 10 ps. Hold buffers in the whole sampler fell from about 13,900 to
+  366 (runs/hold_budgets.rst).
+* The filter holds 58% at placement and final; the top's clock meets 300 ps
+  of insertion and 30 ps of skew; the locked limits with their die area
+  goals hold (bank 10,502.8, filter 1,774.1, top 100,881.9 um2).
+* The late change is built as a second revision, signed off at the bank and
+  the top, and handed off with the base (make handoff, runs/handoff.rst,
+  doc/integration.rst).
+
+Open, and what is known about it:
+
+* The budgets rest on top route-12. The final top (route-13) read lkp\_ at
+  85.9 ps and the texels at 133.7 ps, which leaves 61 and 54 ps of the
+  71 ps allowance for skew and OCV; flat hold at FF passes (+3.6 ps overall,
+  +129.7 ps on the texel crossings). Budgets from the least of both tops
+  made the bank's clock tree one level deeper and missed the 300 ps
+  insertion (trial route-14), so they were not taken.
+* The scan inputs of the partitions keep a window of about 15 ps between
+  hold and setup; bank setup in sign-off is +13.0 ps.
+* The ECO case qsel_ways does not catch a missing victim rule, which
+  qsel_r25 and qsel_alternate do (runs/eco_bench.rst). The mutant survivors
+  of the base draw are proved to change no port under the interface's fill
+  order and sweep rule (make mutant-proofs, runs/bench.rst); those proofs
+  ran on the base RTL, not on the patched copy.
+* The platform has one set of RC rules, so one SPEF serves every corner.
 
 ## Layout of the repository
 
