@@ -152,6 +152,71 @@ bit had about 10 ps less (on the flow's own extraction).
 Sign-off
 --------
 
+``make signoff SIGNOFF_ARGS="-j 5 --record"`` on a clean clone of commit
+5cefc82 ran ``signoff run signoff/txs_bank_eco.toml`` on eco-2 beside the
+base levels, in 11 min 28 s:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 51 s
+        note: clock_tree: frozen.except allows 2 changes
+  PASS  equiv        6 of 6 items passed, 85 s
+  PASS  rtl          6 of 6 items passed, 316 s
+  PASS  electrical   13 of 13 items passed, 382 s
+  PASS  slack        36 of 36 items passed, 382 s
+  PASS  bench        13 of 13 items passed, 483 s
+  PASS  gatesim      20 of 20 items passed, 587 s
+  PASS  drc          3 of 3 items passed, 671 s
+  PASS  mutants      2 of 2 items passed, 688 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS txs_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt,
+    levels, faults, record
+
+The lock check had no locked files beside the clone to compare against, and
+the record was written, not compared.
+
+======================  ================  ================
+Figure                  Base (route-13)   ECO (eco-2)
+======================  ================  ================
+setup slack, SS         +13.0 ps          +12.9 ps
+hold slack, FF          +4.9 ps           +5.0 ps
+cell area               1,644.9 um2       1,650.7 um2
+utilization             49.33%            49.39%
+wire length             103,968 um        104,588 um
+power (sign-off)        28.287 mW         28.293 mW
+static IR drop          0.40%             0.40%
+clock skew              11.1 ps           11.0 ps
+registers               1,578             1,580
+======================  ================  ================
+
+The goal ``eco_cells_changed`` (cells added, moved and resized) reads 48
+against at most 200. The frozen check keeps the ports, pins, pin order,
+outline, clock tree and placement of the base routed DEF, and excepts the
+two data_stale registers as new sinks of the tree. The bench, gate-level
+simulation, coverage and mutant draw run on the patched sources under
+build/, the bench with the table select run among the others.
+
+The top of this revision (signoff/txs_top_eco.toml: the top's own layout,
+its GDS merged with the ECO bank, the ECO bank's views in all four
+positions) passed in the same make signoff (runs/route_txs_top.rst), its
+levels check reading this run. Every own check passed on the revision as
+well (``make signoff-checks-eco``: flat setup +23.1 ps and hold +3.6 ps,
+scan shift on all 28 chains, clock tree, utilization 49.4%, Vt share).
+
+The equivalence flow proves the ECO bank's final netlist equal to the
+patched RTL, with scan held off and scan_out taken off both sides (run at
+commit 4b2ecd9 on eco-2):
+
+::
+
+  Verdict: EQUIVALENT (exit 0)
+
+The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
+it must (the bad-input target beside it in tools/).
+
+Sign-off of eco-1 (bank route-9)
+--------------------------------
+
 ``signoff run signoff/txs_bank_eco.toml -j 4 --record --out
 build/signoff/txs_bank_eco`` on eco-1 took 10 min 21 s:
 
@@ -236,17 +301,13 @@ What failed on the way
 Open
 ----
 
-- bench, coverage, mutants and gatesim fail on the patched RTL and on its
-  synthesized netlist in the same way: the bench's reference model does not
-  know the late change yet, so a lookup that now misses on a different
-  select is reported as an unexpected fill request (``vectors``: expected
-  C:519fffffd0, seen L:7fffffffa8). The ECO netlist is proved equal to that
-  RTL, so the layout adds no fault of its own, but the bank with the late
-  change is not signed off until the reference models the select. The bench
-  figures in runs/signoff.csv come from this run and may move then.
-- The base layout in this build is route-9. When the base is routed again
-  from the main line's constraints, ``make eco-layout`` reruns on the new
-  database; the script stops if the new netlist is not shaped as the patch
-  expects.
-- No simulation of the ECO netlist with a reference that knows the change
-  was run; the function rests on the equivalence proofs.
+- The first eco-1 run failed in the bench groups because the reference
+  model did not know the late change yet; eco/model.patch and eco/tb.patch
+  closed that, and on eco-2 the bench, coverage, the mutant draw and the
+  gate-level runs of the synthesized and the final netlist pass with the
+  patched reference.
+- The partition draw on this revision leaves the same four survivors as on
+  the base bank (91, 93, 99 and 107, in control logic outside the change);
+  runs/bench.rst gives what is known about them.
+- The ECO case qsel_ways does not catch a missing victim rule
+  (runs/eco_bench.rst).
