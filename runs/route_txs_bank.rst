@@ -198,15 +198,53 @@ Setup has +8.8 ps and hold +5.6 ps over every mode and corner. DRC, LVS,
 routing, the grid, power (28.3 mW) and drop (0.40%) pass. route-8 had
 passed the same way before it (+16.2 ps and +1.5 ps).
 
+Route-10 to route-14
+--------------------
+
+The later runs changed hold, not the floorplan (runs/hold_budgets.rst).
+Route-10 has each input's minimum delay from its sender on top route-8,
+route-11 the scan chains stitched by clock group, route-13 the budgets read
+from top route-12. Route-12 (scan inputs at -50 ps, left its first chain
+flop at -2.1 ps of setup) and route-14 (lower budgets, a clock tree one
+level deeper, 242.5 ps of insertion) were trials on constraints that were
+not committed. Route-13 is the final bank, run twice with the same figures.
+
+=======================  ==========  ==========  ==========
+Figure                   route-10    route-11    route-13
+=======================  ==========  ==========  ==========
+hold buffers             377         292         30
+setup                    +21.1 ps    +19.1 ps    +6.7 ps
+hold                     +10.4 ps    +9.9 ps     +6.3 ps
+clock insertion, skew    not read    214.6 ps,   213.3 ps,
+(clock tree check)                   14.5 ps     12.2 ps
+placed cells (final)     12,633      13,883      13,295
+=======================  ==========  ==========  ==========
+
+Setup and hold of route-10 are sign-off's figures, the others the flow's
+final report.
+
+The sign-off run of route-13, from ``make signoff SIGNOFF_ARGS="-j 5
+--record"`` on a clean clone of 5cefc82:
+
+::
+
+  figures: ... synth_cells=10264 die_area_um2=10503 core_area_um2=10282
+    cell_area_um2=1644.9 wire_length_um=1.0397e+05 power_mw=28.286 period_ns=1
+    setup_slack_ns=0.013047 hold_slack_ns=0.004927 ...
+  SIGNOFF PASS txs_bank: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+Setup has +13.0 ps and hold +4.9 ps over every mode and corner; drop is
+0.40%, utilization 49.3%.
+
 Open points
 -----------
 
-* Hold at the fast corner ends 4 to 6 ps above zero on SI pins of the scan
-  chains (the flow's report and sign-off), whose inputs have a window of
-  about 15 ps between hold and setup.
-* The SRAMs are clocked 50.1 to 53.6 ps ahead of the registers' mean at the
-  slow corner and 33.5 to 36.8 ps at the fast one (route-9, the flow's
-  ``sram_clocks_final.rpt``).
+* Setup and hold at the scan inputs end a few ps above zero (route-13:
+  +6.7 ps of setup in the flow's report on the first flop of chain 0),
+  since the scan input budgets leave a window of about 15 ps.
+* The SRAMs are clocked about 51 ps ahead of the registers' mean at the
+  slow corner (route-13, clock tree check).
 * The density limit of the compare region steers global placement only. The
   hooks drop it before the tree, so cells that later repairs add may stand
   there.

@@ -159,10 +159,48 @@ The route-5 sign-off (commit a66e7ec), on ``build/signoff/txs_filter``, with ``-
 Setup has +5.1 ps and hold +5.3 ps over every mode and corner, with 0.16%
 of static drop, no router violation and a clean DRC and LVS.
 
+Route-7 to route-11
+-------------------
+
+Route-7 has the 42.12 um outline and each input's minimum delay from its
+sender on top route-8, route-8 the scan chains stitched by clock group,
+route-10 the budgets read from top route-12 (runs/hold_budgets.rst). Route-9
+(first budget try) and route-11 (lower budgets) ran on constraints that were
+not committed. Route-10 is the final filter, run twice with the same
+figures.
+
+=======================  ==========  ==========  ==========
+Figure                   route-7     route-8     route-10
+=======================  ==========  ==========  ==========
+hold buffers             407         342         75
+setup                    +17.0 ps    +24.4 ps    +23.4 ps
+hold                     +7.1 ps     +5.5 ps     +7.8 ps
+utilization, final       59.8%       59.3%       58.0%
+placed cells (final)     7,214       7,507       7,251
+=======================  ==========  ==========  ==========
+
+Setup and hold of route-7 are sign-off's figures, the others the flow's
+final report.
+
+The sign-off run of route-10, from ``make signoff SIGNOFF_ARGS="-j 5
+--record"`` on a clean clone of 5cefc82:
+
+::
+
+  figures: ... synth_cells=6089 die_area_um2=1774.1 core_area_um2=1684.3
+    cell_area_um2=965.25 wire_length_um=26677 power_mw=1.3498 period_ns=1
+    setup_slack_ns=0.028525 hold_slack_ns=0.007608 ...
+  SIGNOFF PASS txs_filter: 26 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+Setup has +28.5 ps and hold +7.6 ps over every mode and corner, with 0.15%
+of static drop and 58.0% utilization (57.7% at placement).
+
 Open points
 -----------
 
-* Utilization at placement is 53.7% against 58% (``signoff/pending``).
+* Utilization at placement was 53.7% against 58% up to route-5; the
+  outline of route-7 holds 58% within 2 points at both stages.
 * Setup and hold on the first flops of the scan chains end within a few ps
   of zero, in a window that the scan input budgets leave narrow.
 
