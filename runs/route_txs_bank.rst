@@ -217,7 +217,7 @@ setup                    +21.1 ps    +19.1 ps    +6.7 ps
 hold                     +10.4 ps    +9.9 ps     +6.3 ps
 clock insertion, skew    not read    214.6 ps,   213.3 ps,
 (clock tree check)                   14.5 ps     12.2 ps
-placed cells (final)     12,633      13,883      13,295
+cells without taps       12,633      12,588      12,000
 =======================  ==========  ==========  ==========
 
 Setup and hold of route-10 are sign-off's figures, the others the flow's

@@ -176,7 +176,7 @@ hold buffers             407         342         75
 setup                    +17.0 ps    +24.4 ps    +23.4 ps
 hold                     +7.1 ps     +5.5 ps     +7.8 ps
 utilization, final       59.8%       59.3%       58.0%
-placed cells (final)     7,214       7,507       7,251
+cells without taps       7,214       7,126       6,870
 =======================  ==========  ==========  ==========
 
 Setup and hold of route-7 are sign-off's figures, the others the flow's
