@@ -19,9 +19,13 @@ module decoder_miter (
   logic [255:0] chroma_bypass [2];
 
   // Fill order
-  // The unordered run drops it, to show that the mutant then differs.
+  // The unordered run drops it, to show that the mutant then differs. The
+  // runs for mutants 93 and 107 also keep a plane's beat out of a beat
+  // register that is still loaded, which the top order proof shows as well.
 `ifdef FILL_ANY_ORDER
   assign fill_valid = fill_valid_in;
+`elsif SINGLE_BEAT
+  assign fill_valid = fill_valid_in && (fill_plane ? !u_original.chroma_full : !u_original.chroma_full && !u_original.luma_full);
 `else
   assign fill_valid = fill_valid_in && (fill_plane || !u_original.chroma_full);
 `endif

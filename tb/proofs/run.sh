@@ -15,6 +15,12 @@ mutants=$out/mutants
 ./mutate.sh ../../tests/cases/mutant28_bad.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant28_bad/txs_bank_decoder_mutant.sv" &&
 ./mutate.sh mutant92.sed ../../rtl/txs_bank_plane.sv "$mutants/mutant92/txs_bank_plane_mutant.sv" &&
 ./mutate.sh ../../tests/cases/mutant92_bad.sed ../../rtl/txs_bank_plane.sv "$mutants/mutant92_bad/txs_bank_plane_mutant.sv" &&
+./mutate.sh mutant93.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant93/txs_bank_decoder_mutant.sv" &&
+./mutate.sh ../../tests/cases/mutant93_bad.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant93_bad/txs_bank_decoder_mutant.sv" &&
+./mutate.sh mutant107.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant107/txs_bank_decoder_mutant.sv" &&
+./mutate.sh ../../tests/cases/mutant107_bad.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant107_bad/txs_bank_decoder_mutant.sv" &&
+./mutate.sh mutant105.sed ../../rtl/txs_filter_result.sv "$mutants/mutant105/txs_filter_result_mutant.sv" &&
+./mutate.sh ../../tests/cases/mutant105_bad.sed ../../rtl/txs_filter_result.sv "$mutants/mutant105_bad/txs_filter_result_mutant.sv" &&
 ./mutate.sh ../../tests/cases/fill_order_bad.sed ../../rtl/txs_top_fill.sv "$mutants/fill_order_bad/txs_top_fill.sv" &&
 ./mutate.sh ../../tests/cases/sweep_lookup_bad.sed ../../rtl/txs_top_sample.sv "$mutants/sweep_lookup_bad/txs_top_sample.sv" || exit 1
 
@@ -57,6 +63,17 @@ run decoder_miter bad FAIL
 run plane_miter mutant PASS
 run plane_miter unswept FAIL
 run plane_miter bad FAIL
+
+# Bank survivors 93 and 107: the first-plane record, one beat a plane
+run decoder_miter mutant93 PASS
+run decoder_miter bad93 FAIL
+run decoder_miter mutant107 PASS
+run decoder_miter bad107 FAIL
+
+# Filter survivor 105: clock gate enable of the last result entry
+run result_miter mutant PASS
+run result_miter unheld FAIL
+run result_miter bad FAIL
 
 echo "proofs: $passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

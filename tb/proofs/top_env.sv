@@ -163,12 +163,13 @@ module top_env (
 
   // All of them in one check, which is then inductive on its own, with the
   // fill order itself: no luma beat reaches a bank whose chroma pair waits
-  // or decodes
+  // or decodes, and no beat reaches a beat register that is still loaded
   // The run on a bad input checks the fill order alone, so that only it can fail.
   logic order_kept;
   logic order_holds;
 
-  assign order_kept = (u_dut.fill_plane ? 4'd0 : u_dut.fill_valid & chroma_waiting) == 4'd0;
+  assign order_kept = (u_dut.fill_plane ? 4'd0 : u_dut.fill_valid & chroma_waiting) == 4'd0
+                      && (delivered & loaded) == 8'd0;
 
   always_comb begin
     order_holds = order_kept;
