@@ -324,6 +324,9 @@ module txs_tb;
       end
     end
 
+    eval_texels[0] = luma_tex;
+    eval_texels[1] = cb_tex;
+    eval_texels[2] = cr_tex;
     result = {req[63:56], filter_convert(cfg, f, luma_tex, cb_tex, cr_tex)};
   endfunction
 
@@ -389,6 +392,7 @@ module txs_tb;
   longint spurious_beats = 0;
   longint fill_requests = 0;
   mem_t   mem_now = '{salt: 32'h5eed_0001, full_pct: 8'd50, extreme_pct: 8'd10};
+  logic [31:0] eval_texels [3];
 
   bit     rr_hist[$];
   bit     rv_hist[$];
@@ -1750,6 +1754,7 @@ module txs_tb;
     end
     res_ready_pct = 100;
     fill_ready_pct = 100;
+    check_rounding();
 
     for (int plane = 0; plane < 2; plane++)
       for (int wrap = 0; wrap < 2; wrap++)
@@ -1757,6 +1762,76 @@ module txs_tb;
           if (cover_edge[plane][wrap][side] == 0)
             fail($sformatf("no %s sample crossed edge %0d in %s mode", plane != 0 ? "chroma" : "luma", side,
                            wrap != 0 ? "wrap" : "clamp"));
+  endtask
+
+  // Column rounding at the carry boundary
+  // The column blend adds 32768 before the shift, and random texels and
+  // weights almost never bring the sum within two of a carry into bit 16.
+  // We take each plane's texels from the reference and search the weights
+  // for such a sum, then sample there with a unit matrix, so the rounded
+  // Y, Cb and Cr reach res_data unchanged.
+  task automatic check_rounding();
+    logic [2047:0] img;
+    cfg_t          cfg;
+    coefs_t        unit;
+    desc_t         d;
+    logic [31:0]   value;
+    logic [7:0][39:0] fills;
+    int            nfills;
+    bit            miss;
+    int            found [3];
+    int            k;
+    int            x;
+    int            y;
+    int            row0;
+    int            row1;
+    int            sum;
+    logic [23:0]   u;
+    logic [23:0]   v;
+    logic [31:0]   t;
+
+    img = resident_scene();
+    unit = '0;
+    unit[0] = 12'd256;
+    unit[4] = 12'd256;
+    unit[8] = 12'd256;
+    img = with_matrix(img, unit, '0);
+    apply_scene(img, new_mem(60, 30), 1'b1);
+    scene = img;
+    cfg = cfg_from_image(img);
+
+    for (int plane = 0; plane < 3; plane++) begin
+      found[plane] = 0;
+      for (int attempt = 0; attempt < 400 && found[plane] < 3; attempt++) begin
+        bit hit;
+        k = urange(0, 7);
+        d = desc_of(img, k);
+        x = urange(0, (luma_width(d) >> (plane != 0)) - 1);
+        y = urange(0, (luma_height(d) >> (plane != 0)) - 1);
+        u = (plane != 0) ? 24'(2 * (x * 256 + 128)) : coord(x, 0);
+        v = (plane != 0) ? 24'(2 * (y * 256 + 128)) : coord(y, 0);
+        eval_sample(cfg, {8'd0, 5'd0, v, u, 3'(k)}, mem_now, 1'b1, 1'b0, value, fills, nfills, miss);
+        t = eval_texels[plane];
+        hit = 1'b0;
+        for (int wy = 0; wy < 256 && !hit; wy++) begin
+          for (int wx = 0; wx < 256 && !hit; wx++) begin
+            row0 = int'(t[7:0]) * (256 - wx) + int'(t[15:8]) * wx;
+            row1 = int'(t[23:16]) * (256 - wx) + int'(t[31:24]) * wx;
+            sum = row0 * (256 - wy) + row1 * wy;
+            if (sum % 65536 >= 32766 && sum % 65536 <= 32767) begin
+              hit = 1'b1;
+              u = (plane != 0) ? 24'(2 * (x * 256 + 128 + wx)) : coord(x, wx);
+              v = (plane != 0) ? 24'(2 * (y * 256 + 128 + wy)) : coord(y, wy);
+              send(k, u, v);
+              found[plane]++;
+            end
+          end
+        end
+      end
+      if (found[plane] == 0) fail($sformatf("rounding: no footprint of plane %0d reaches the carry boundary", plane));
+    end
+    wait_requests_done();
+    note($sformatf("rounding: %0d, %0d and %0d samples at the carry boundary", found[0], found[1], found[2]));
   endtask
 
   // Misses
