@@ -164,3 +164,155 @@ Survivor 25 is the same change as survivor 28 of the earlier draw, under a
 new number. Both stay in the draw's report, and are answered by the proofs
 above rather than by a bench case.
 
+
+Partition draws
+---------------
+
+The bank's and the filter's sign-off configurations draw their own mutants
+on the partition RTL and simulate each one in the top's bench, with the
+mutated partition standing at u_bank0 or u_filter. After the directed
+checks above, these draws left six survivors, and the bank's four came back
+unchanged on the revision with the late change::
+
+   bank survivor 91 (control): rtl/txs_bank.sv:171: 'sweep_count[6:5] == 2'b00' inverted, in the logic of chroma_sweep_write
+   bank survivor 93 (control): rtl/txs_bank_decoder.sv:238: u_decoder.chroma_first stuck at 1 in 'fill_valid ? !fill_plane : chroma_first', in the logic of u_decoder.chroma_first_next
+   bank survivor 99 (control): rtl/txs_bank.sv:197: bit 1 of a constant inverted in 'if (!rst_n) begin', in the logic of alloc_count (Yosys's $mux, pin A, bit 1 of 2)
+   bank survivor 107 (control): rtl/txs_bank_decoder.sv:240: u_decoder.chroma_first stuck at 0
+   filter survivor 8 (all): rtl/txs_filter.sv:64: bit 1 of a constant inverted in 'signed'({upper, 8'h00}) + step * signed'({1'b0, weight}) + 24'sd32768', in the logic of vertical_value (Yosys's $add, pin B, bit 1 of 17)
+   filter survivor 105 (control): rtl/txs_filter_result.sv:50: '!entry_valid[i]' stuck at 1, in the logic of u_result.g_entry[3].u_gate.enable
+
+The RTL and the draws were left as they were. Four survivors are answered
+and two stay open:
+
+==========  ==========================================  =======================
+Survivor    Outcome                                     Where
+==========  ==========================================  =======================
+bank 93     proved harmless under the fill rules        decoder_miter mutant93
+bank 107    proved harmless under the fill rules        decoder_miter mutant107
+filter 105  proved harmless with hold_stall returned    result_miter mutant
+filter 8    caught by a new check in the vectors run    check_rounding
+bank 91     open, no proof or bench case yet            --
+bank 99     open, no proof or bench case yet            --
+==========  ==========================================  =======================
+
+Bank survivors 93 and 107
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both change the decoder's first-plane record. Survivor 93 reads the record
+as 1 in its own hold term, so it sets on every edge without a beat.
+Survivor 107 holds it at 0 for both of its readers, the job choice and the
+next-step choice. The record only matters while both beat registers are
+loaded.
+
+The decoder miter of survivor 28, as it stood, proved survivor 107 (10 s)
+but not survivor 93. Its run on survivor 93 ended in a counterexample of five steps, in which a second
+luma beat replaced a full luma block that was still decoding with a flat one,
+so the step count ran past the luma's last step while a chroma pair waited.
+That needs two beats for one luma request. The interface (section Fill
+request and fill data) asks for one beat a request, and the bank raises one
+request for each rising flag and clears the flag only when the block is
+stored, so no beat reaches a beat register that is still loaded. The top
+order proof already kept a delivered beat apart from a loaded one in its
+invariant, and its checked fill order now states this as well. The runs for
+93 and 107 then mask any beat into a loaded register on top of the luma
+order, and both pass. With that rule, both registers are loaded only when a
+chroma pair arrives during a luma decode, which ends within the next cycle
+at four lanes, so the record is never consulted with a different value.
+
+Filter survivor 105
+~~~~~~~~~~~~~~~~~~~
+
+With the stuck term, entry 3 of the result buffer also loads on a write
+that finds the buffer full without a read, which overwrites the last
+result. The filter writes only at an edge that is not held, and the
+interface (section Partition ports) returns the filter's own stall_full on
+hold_stall, so a full buffer is never written. The proof (result_miter)
+takes the whole filter with its hold_stall tied to its stall_full and a
+mutated copy of the result buffer fed from the original buffer's port
+signals. The results written into the buffer are left free, and res_valid,
+res_data and full are compared in every cycle. The unheld run leaves
+hold_stall free and fails, which shows that the rule is what the proof
+rests on.
+
+Filter survivor 8
+~~~~~~~~~~~~~~~~~
+
+The changed constant adds 32770 instead of 32768 before the column
+blend's shift. The draw's mutated netlist shows that it is the Cb plane's
+copy of the blend (the one whose result loses offset byte 1). The result
+differs only when the blend's sum before rounding lies at 32766 or 32767
+modulo 65536, for example texels 0 and 0 over 0 and 129 with wx = 1 and
+wy = 254. The interface allows such texels and weights, but random
+samples reach them about twice in 65536 per plane, and no run had.
+
+The vectors run now ends with check_rounding. It sets a unit matrix with
+zero offsets, so res_data carries the rounded Y, Cb and Cr unchanged, takes
+each plane's four texels for random footprints from the reference model,
+searches the 65536 weight pairs for a sum at the carry boundary, and sends
+three such samples per plane. It fails if a plane finds none.
+
+==============================================  ============================
+Run (bench commit 428999a)                      Result
+==============================================  ============================
+vectors, Verilator, RTL as is                   pass, 0.27 s, 3, 3 and 3
+                                                samples at the boundary
+vectors, Verilator, Cb blend constant 32770     BENCH FAIL at cycle 18034,
+(copy of the RTL outside the repository)        result ebaaf4ca, expected
+                                                ebaaf3ca
+==============================================  ============================
+
+The check lives inside the existing run, so the designs' plusargs and the
+run list are unchanged. On commit 428999a all nine runs passed in Verilator
+(2.95 s together), ``signoff run signoff/txs_bank.toml --only bench -j 4``
+passed 12 of 12 items in 45 s, and eco/tb.patch still applied to the changed
+bench, with all ten runs of the late-change copy passing (``make eco-sim``,
+2.68 s of runs).
+
+Bank survivors 91 and 99
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stay open. Survivor 91 makes the chroma plane's sweep write its 32 sets
+three times during sweep counts 32 to 127 instead of once during counts 0
+to 31. Both versions end every sweep with all chroma sets invalid, and the
+top proof shows that no lookup reaches a bank while it sweeps, so we expect
+no port to show it. The only reader of the chroma tags during a sweep would
+be an allocation still in progress when lkp_sweep arrives. The
+specification (section Configuration commit) rules that out, since the core
+applies a commit only once the request buffer and every pipeline stage are
+empty. A miter would have to
+keep two chroma tag SRAMs whose contents differ through most of a sweep,
+and none was written yet.
+
+Survivor 99 resets alloc_count to 2 instead of 0. alloc_read and
+alloc_write act only while the data stage holds a miss, which reset clears,
+so the planes see nothing. miss_hold, however, is high for one cycle after
+every core reset, so the bank's own ports do show the mutant. It can only
+be harmless at the top's ports, where that cycle falls inside the tag sweep
+that follows every reset with req_ready low and the pipeline empty. Showing
+this needs a proof over the whole top, original against mutant, which was
+not written. If such a proof found a top port that does change, the bench
+would need a case for it instead.
+
+Proof runs
+~~~~~~~~~~
+
+``make mutant-proofs`` ran all 17 runs on commit abe4a49 in 231 s
+(``proofs: 17 passed, 0 failed``), including the earlier ten. The order
+proof took 41 s with the added fill rule. New runs:
+
+========================  ===============================================  =======  ======
+Run                       Unit, input                                      Result   Time
+========================  ===============================================  =======  ======
+decoder_miter mutant93    decoder miter, one beat a plane, survivor 93     PASS     7 s
+decoder_miter bad93       the same, chroma pair served ahead of a luma     FAIL     20 s
+                          block it interrupts
+decoder_miter mutant107   decoder miter, one beat a plane, survivor 107    PASS     8 s
+decoder_miter bad107      the same, first-plane record stuck at 1          FAIL     22 s
+result_miter mutant       filter with hold_stall from stall_full,          PASS     0 s
+                          survivor 105
+result_miter unheld       survivor 105 with hold_stall free                FAIL     1 s
+result_miter bad          entry 2 also loads on a write while valid        FAIL     1 s
+========================  ===============================================  =======  ======
+
+Every FAIL above ended in a counterexample on an output assertion of its
+miter. The sign-off's own draws were not repeated after these changes.

@@ -21,7 +21,9 @@ module decoder_miter (
   // Fill order
   // The unordered run drops it, to show that the mutant then differs. The
   // runs for mutants 93 and 107 also keep a plane's beat out of a beat
-  // register that is still loaded, which the top order proof shows as well.
+  // register that is still loaded. The interface (section Fill request and
+  // fill data) answers each request with one beat, and the top order proof
+  // shows the rule on the whole design.
 `ifdef FILL_ANY_ORDER
   assign fill_valid = fill_valid_in;
 `elsif SINGLE_BEAT
