@@ -296,9 +296,10 @@ would need a case for it instead.
 Proof runs
 ~~~~~~~~~~
 
-``make mutant-proofs`` ran all 17 runs on commit abe4a49 in 231 s
-(``proofs: 17 passed, 0 failed``), including the earlier ten. The order
-proof took 41 s with the added fill rule. New runs:
+``make mutant-proofs`` ran all 17 runs on commit abe4a49 in 231 s and
+again on commit 7f25fa0 in 205 s, both with ``proofs: 17 passed, 0
+failed``, the earlier ten included. The order proof took 41 s and 39 s
+with the added fill rule. New runs, with the times of the first pass:
 
 ========================  ===============================================  =======  ======
 Run                       Unit, input                                      Result   Time
@@ -315,4 +316,11 @@ result_miter bad          entry 2 also loads on a write while valid        FAIL 
 ========================  ===============================================  =======  ======
 
 Every FAIL above ended in a counterexample on an output assertion of its
-miter. The sign-off's own draws were not repeated after these changes.
+miter.
+
+The filter's draw was repeated on commit 7f25fa0 (``signoff run
+signoff/txs_filter.toml --only mutants -j 4``, 62 s) and passed, 2 of 2
+items. Survivor 8 is now caught by the vectors run, and survivor 105 stays
+in the draw's report, answered by the proof above. The bank's draws, on
+both revisions, were not repeated, and their four survivors are unchanged
+by this work: 93 and 107 are answered by proofs, 91 and 99 remain open.
