@@ -19,24 +19,26 @@ runs/route_txs_filter.png.
 
 ## Release 1.0
 
-**Release 1.0 is declared at commit @@RELEASE@@.** Both revisions are signed
+**Release 1.0 is declared at commit bc266b0.** Both revisions are signed
 off there:
 
 * `make signoff SIGNOFF_ARGS="-j 5 --record" SIGNOFF_PARALLEL=3` on a clean
-  clone of commit 5cefc82 built both revisions to GDS (the layouts were up to
-  date and did not run) and gave SIGNOFF PASS at txs_bank, txs_bank_eco,
-  txs_filter, txs_top and txs_top_eco, and every own check passed on both
-  revisions. Its figures are in runs/signoff.csv (commit @@RECORD@@).
+  clone of commit 5cefc82 took 70 min. The layouts were up to date, so only
+  the ECO bank's synthesis ran again. It gave SIGNOFF PASS at txs_bank,
+  txs_bank_eco, txs_filter, txs_top and txs_top_eco, and every own check
+  passed on both revisions. Its figures are in runs/signoff.csv (commit
+  46ad459).
 * `make signoff SIGNOFF_ARGS="-j 5 --release"` on a clean clone of commit
-  @@RELEASE@@ applied the release bars: @@RELEASE_VERDICTS@@
+  bc266b0 applied the release bars: @@RELEASE_VERDICTS@@
 * The layouts are bank route-13, filter route-10 and top route-13 (commit
   4adacd8), and for the revision with the late change the ECO run eco-2 on
   bank route-13, which adds 48 cells and moves or resizes none (goal: at
   most 200).
 
-The runs record each figure (runs/). Between the record and the release
-commits only documents and records changed; no source, constraint, flow or
-configuration file did.
+Between the two commits the bench gained a rounding check in its vectors
+run, which catches a mutant survivor of the filter's draw, and formal proofs
+of three other survivors came in (runs/bench.rst); no RTL, constraint, flow
+or layout changed. The release run repeated every check on them.
 
 The RTL is frozen at commit fb61c9d (four decoder lanes). The late change
 is kept as patches in eco/, applied to a copy of the sources under build/.
@@ -49,8 +51,8 @@ records are in runs/. Sign-off figures are from the make signoff at 5cefc82
 
 | Target | Specified | Base revision | Revision with the late change | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +13.0 ps, filter +28.5 ps, top @@TOP_SETUP@@; flat across the hierarchy +23.0 ps | bank +12.9 ps, top @@TOPECO_SETUP@@; flat +23.1 ps | bank route-13, filter route-10, top route-13 (4adacd8); eco-2 |
-| Hold, SS and FF | no negative slack | bank +4.9 ps, filter +7.6 ps, top @@TOP_HOLD@@; flat +3.6 ps at FF | bank +5.0 ps, top @@TOPECO_HOLD@@; flat +3.6 ps | same runs |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +13.0 ps, filter +28.5 ps, top +121.3 ps; flat across the hierarchy +23.0 ps | bank +12.9 ps, top +121.3 ps; flat +23.1 ps | bank route-13, filter route-10, top route-13 (4adacd8); eco-2 |
+| Hold, SS and FF | no negative slack | bank +4.9 ps, filter +7.6 ps, top +4.5 ps; flat +3.6 ps at FF | bank +5.0 ps, top +4.5 ps; flat +3.6 ps | same runs |
 | Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level |
 | Hit throughput | one sample a cycle | 100% | 100% | same |
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | the same SDC | same |
@@ -58,7 +60,7 @@ records are in runs/. Sign-off figures are from the make signoff at 5cefc82
 | SLVT share | at most 25% | bank 0.0%, filter 8.7%, top 8.8%, sampler 3.4% | sampler 3.4% | Vt share check |
 | Utilization | bank 50%, filter 58% | final 49.3% and 58.0%; at placement 48.9% and 57.7% | bank 49.4% | utilization and floorplan checks |
 | Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top @@TOP_IR@@ | bank 0.40% | sign-off ir check |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top 1.93% | bank 0.40% | sign-off ir check |
 | Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | top 12.5 ps, banks 12.2 to 12.3 ps, filter 16.4 ps; 28.9 ps at most across levels; ring_clk 6.4 ps | the same within 0.1 ps | clock tree check, top route-13 |
 | Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.2 ps (top's registers), 281.3 to 288.2 ps (banks), 273.7 ps (filter); ring_clk 203.8 ps | 288.1 ps at most | clock tree check; runs/handoff.rst |
 | Sign-off | SIGNOFF PASS at every level | PASS at txs_bank, txs_filter, txs_top | PASS at txs_bank_eco, txs_top_eco | make signoff at 5cefc82 |
@@ -94,10 +96,13 @@ Open, and what is known about it:
 * The scan inputs of the partitions keep a window of about 15 ps between
   hold and setup; bank setup in sign-off is +13.0 ps.
 * The ECO case qsel_ways does not catch a missing victim rule, which
-  qsel_r25 and qsel_alternate do (runs/eco_bench.rst). The mutant survivors
-  of the base draw are proved to change no port under the interface's fill
-  order and sweep rule (make mutant-proofs, runs/bench.rst); those proofs
-  ran on the base RTL, not on the patched copy.
+  qsel_r25 and qsel_alternate do (runs/eco_bench.rst).
+* Mutant survivors: those of the top's draw (28 or 25, 92) and of the
+  partitions' draws (93, 107, 105) are proved to change no port under the
+  interface's rules (make mutant-proofs), and filter survivor 8 is caught by
+  the vectors run. Bank survivors 91 (the chroma sweep's write window) and
+  99 (alloc_count's reset value) stay open (runs/bench.rst). The proofs ran
+  on the base RTL, not on the patched copy.
 * The platform has one set of RC rules, so one SPEF serves every corner.
 
 ## Layout of the repository
@@ -109,6 +114,8 @@ Open, and what is known about it:
 | tb/ | self-checking testbench, reference package, macro models |
 | model/ | the Python reference model and its vector generator |
 | constraints/ | SDC by level and mode |
+| eco/ | the late change as patches to the RTL, the reference model and the bench |
+| designs/ | design descriptions of each sign-off configuration |
 | flow/ | floorplan, grid, placement and check scripts by level |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | tools/ | everything that names the team's tools: make includes, the synthesis script, versions |
@@ -125,13 +132,16 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make help        # every target
     make synth       # synthesis of every level
     make layout      # floorplan and placement of every level, with checks
-    make signoff     # every level to GDS, the sign-off command and the own checks
-    make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv
+    make signoff     # both revisions to GDS, the sign-off command on all five configurations, the own checks of both
+    make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv (runs one at a time)
+    make signoff SIGNOFF_ARGS="-j 5 --release"  # the same under the release bars
+    make signoff-checks signoff-checks-eco      # the own checks alone, on each revision
+    make report-hold-classes report-input-arrivals report-cells   # figures for the run records
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
-    make mutant-proofs   # formal proofs of the two mutant survivors (runs/bench.rst)
+    make mutant-proofs   # formal proofs of the mutant survivors, about 4 min (runs/bench.rst)
 
 The test command, which CI runs from a clean checkout:
 
