@@ -210,20 +210,53 @@ hold at worst (fast corner). With four decoder lanes the bank needs no SLVT
 cells, and the fill beat into the far bank column, which missed by 8.2 ps
 on the eight-lane banks, has its 30 ps more of budget.
 
+Final layouts, both revisions
+-----------------------------
+
+``make signoff`` on a clean clone of 5cefc82 ran the checks on bank
+route-13, filter route-10 and top route-13 (commit 4adacd8), and again on
+the revision with the late change (``make signoff-checks-eco``: the ECO bank
+of eco-2 with the same filter and top). Every check passed in both:
+
+=======================  =============================================  ===================  ==========
+Check                    Base                                           Late change          Bound
+=======================  =============================================  ===================  ==========
+flat setup, worst        +23.0 ps (func, slow)                          +23.1 ps             0
+flat hold, worst         +3.6 ps (func and shift, fast)                 +3.6 ps              0
+scan shift               36 chains pass                                 36 chains pass
+utilization, bank        49.3%                                          49.4%                50 +- 2
+utilization, filter      58.0% (57.7% at placement)                     the same             58 +- 2
+channels                 11.50, 11.54, 2.14 um                          the same             12 um
+SLVT                     bank 0.0%, filter 8.7%, top 8.8%, total 3.4%   total 3.4%           25%
+skew in a level          bank 12.2, filter 16.4, top clk 12.5,          the same             30 ps
+                         ring_clk 6.4 ps
+skew across levels       28.9 ps at most                                the same             50 ps
+insertion, flat          clk 288.2 ps, ring_clk 203.8 ps                the same             300 ps,
+                                                                                             3 ns
+hold buffers, bank       30, none in front of SRAMs                     30                   none
+reset four-state         pass                                           pass
+=======================  =============================================  ===================  ==========
+
+DR-02's global hold paths keep +167.4 ps of setup at worst (the filter's
+flag into its entry 3 gate, slow corner), and DR-11's texel crossings
++129.7 ps of hold at worst (fast corner). The bench's four-state runs pass
+on the patched sources too.
+
 Bad inputs
 ----------
 
-``make signoff-checks-bad`` took 14 s, and each check failed as it should.
+In the make signoff at 5cefc82 (``make signoff-checks-bad``), each check
+failed its bad input as it should.
 
 =========================  ====================================  =================================================
 Target                     Case                                  Failure
 =========================  ====================================  =================================================
-check-flat-timing-bad      functional clock at 500 ps            worst setup -496.8 ps: FAIL
-check-scan-shift-bad       one flop's SE tied low in the filter  chain 3, 133 of 259 bits wrong: SCAN FAIL
+check-flat-timing-bad      functional clock at 500 ps            worst setup -565.4 ps: FAIL
+check-scan-shift-bad       one flop's SE tied low in the filter  chain 1, 130 of 256 bits wrong: SCAN FAIL
 check-utilization-bad      hand-made filter, 17% with 42% fill   utilization 17.0%: FAIL
 check-channels-bad         column B 20 um out, column A          19.99 um twice and -1.00 um: FAIL
                            overlapping
-check-vt-share-bad         filter with LVT turned into SLVT      44.4%: FAIL
+check-vt-share-bad         filter with LVT turned into SLVT      45.3%: FAIL
 check-clock-tree-bad       placed filter                         no clock tree, exit 2
 check-hold-buffers-bad     placed bank                           no clock tree, exit 2
 =========================  ====================================  =================================================
@@ -234,8 +267,8 @@ Open points
 * The first routed run missed on scan_en by 184 ps in the functional mode,
   into the clock gates' SE pins and the far scan flops of every level; the
   functional mode now holds scan_en low at every level.
-* The last run misses the clock insertion and the skew among the top's
-  registers (``signoff/pending``).
+* The clock insertion and the skew among the top's registers, missed on
+  route-8, are met since top route-9 (clock plan) and on the final layouts.
 * The filter's 42.9% and the SLVT shares of the first routed run are met in
   the last run (square filter, four decoder lanes).
 * Flat timing after routing reads the router's own extraction, not the
