@@ -366,3 +366,28 @@ SLVT share of the top's cells                8.4%             8.8%
 
 Every project check passes on route-13 (``make -k signoff-checks``), and on
 the revision with the late change (``make signoff-checks-eco``).
+
+``make signoff SIGNOFF_ARGS="-j 5 --record"`` on a clean clone of 5cefc82
+ran the sign-off command on route-13 as txs_top (its levels check reading
+bank route-13 and filter route-10) and, with the ECO bank's GDS and views
+in all four positions, as txs_top_eco (reading eco-2):
+
+::
+
+  PASS  slack        36 of 36 items passed, 282 s
+  PASS  clocks       16 of 16 items passed, 550 s
+  PASS  ir           2 of 2 items passed, 1002 s
+  PASS  drc          3 of 3 items passed, 3217 s
+  PASS  levels       2 of 2 items passed, 0 s
+  figures: ... synth_cells=16456 die_area_um2=1.0088e+05 cell_area_um2=3879.1
+    wire_length_um=4.439e+05 power_mw=117.42 setup_slack_ns=0.12134
+    hold_slack_ns=0.004505 ...
+  SIGNOFF PASS txs_top: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults, record
+  SIGNOFF PASS txs_top_eco: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults, record
+
+Setup has +121.3 ps and hold +4.5 ps over every mode and corner, static
+drop 1.93%, clock skew 12.5 ps and port skew 7.3 ps. The ECO top reads the
+same slacks and 117.44 mW. The top's run took 54 min beside the ECO top's,
+53 of them in the DRC deck.
