@@ -389,5 +389,5 @@ in all four positions, as txs_top_eco (reading eco-2):
 
 Setup has +121.3 ps and hold +4.5 ps over every mode and corner, static
 drop 1.93%, clock skew 12.5 ps and port skew 7.3 ps. The ECO top reads the
-same slacks and 117.44 mW. The top's run took 54 min beside the ECO top's,
-53 of them in the DRC deck.
+same slacks and 117.44 mW. The DRC deck ended last, 3,217 s into the top's
+run, which ran beside the ECO top's.
