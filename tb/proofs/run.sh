@@ -21,6 +21,8 @@ mutants=$out/mutants
 ./mutate.sh ../../tests/cases/mutant107_bad.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant107_bad/txs_bank_decoder_mutant.sv" &&
 ./mutate.sh mutant105.sed ../../rtl/txs_filter_result.sv "$mutants/mutant105/txs_filter_result_mutant.sv" &&
 ./mutate.sh ../../tests/cases/mutant105_bad.sed ../../rtl/txs_filter_result.sv "$mutants/mutant105_bad/txs_filter_result_mutant.sv" &&
+./mutate.sh mutant91.sed ../../rtl/txs_bank.sv "$mutants/mutant91/txs_bank_mutant.sv" &&
+./mutate.sh ../../tests/cases/mutant91_bad.sed ../../rtl/txs_bank.sv "$mutants/mutant91_bad/txs_bank_mutant.sv" &&
 ./mutate.sh ../../tests/cases/fill_order_bad.sed ../../rtl/txs_top_fill.sv "$mutants/fill_order_bad/txs_top_fill.sv" &&
 ./mutate.sh ../../tests/cases/sweep_lookup_bad.sed ../../rtl/txs_top_sample.sv "$mutants/sweep_lookup_bad/txs_top_sample.sv" || exit 1
 
@@ -74,6 +76,10 @@ run decoder_miter bad107 FAIL
 run result_miter mutant PASS
 run result_miter unheld FAIL
 run result_miter bad FAIL
+
+# Bank survivor 91: chroma sweep writes during counts 32 to 127
+run sweep_miter mutant PASS
+run sweep_miter bad FAIL
 
 echo "proofs: $passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
