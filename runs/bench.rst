@@ -181,8 +181,8 @@ unchanged on the revision with the late change::
    filter survivor 8 (all): rtl/txs_filter.sv:64: bit 1 of a constant inverted in 'signed'({upper, 8'h00}) + step * signed'({1'b0, weight}) + 24'sd32768', in the logic of vertical_value (Yosys's $add, pin B, bit 1 of 17)
    filter survivor 105 (control): rtl/txs_filter_result.sv:50: '!entry_valid[i]' stuck at 1, in the logic of u_result.g_entry[3].u_gate.enable
 
-The RTL and the draws were left as they were. Four survivors are answered
-and two stay open:
+The RTL and the draws were left as they were. Five survivors are answered
+and one stays open:
 
 ==========  ==========================================  =======================
 Survivor    Outcome                                     Where
@@ -191,7 +191,7 @@ bank 93     proved harmless under the fill rules        decoder_miter mutant93
 bank 107    proved harmless under the fill rules        decoder_miter mutant107
 filter 105  proved harmless with hold_stall returned    result_miter mutant
 filter 8    caught by a new check in the vectors run    check_rounding
-bank 91     open, no proof or bench case yet            --
+bank 91     proved harmless under the commit rules      sweep_miter mutant
 bank 99     open, no proof or bench case yet            --
 ==========  ==========================================  =======================
 
@@ -268,30 +268,72 @@ passed 12 of 12 items in 45 s, and eco/tb.patch still applied to the changed
 bench, with all ten runs of the late-change copy passing (``make eco-sim``,
 2.68 s of runs).
 
-Bank survivors 91 and 99
-~~~~~~~~~~~~~~~~~~~~~~~~
+Bank survivor 91
+~~~~~~~~~~~~~~~~
 
-Both stay open. Survivor 91 makes the chroma plane's sweep write its 32 sets
-three times during sweep counts 32 to 127 instead of once during counts 0
-to 31. Both versions end every sweep with all chroma sets invalid, and the
-top proof shows that no lookup reaches a bank while it sweeps, so we expect
-no port to show it. The only reader of the chroma tags during a sweep would
-be an allocation still in progress when lkp_sweep arrives. The
-specification (section Configuration commit) rules that out, since the core
-applies a commit only once the request buffer and every pipeline stage are
-empty. A miter would have to
-keep two chroma tag SRAMs whose contents differ through most of a sweep,
-and none was written yet.
+Survivor 91 makes the chroma plane's sweep write its 32 sets three times
+during sweep counts 32 to 127 instead of once during counts 0 to 31. Both
+versions end every sweep with all chroma words zero. The chroma tags would
+only be read during a sweep by a lookup or by an allocation still in
+progress, and neither can happen. The top proof shows that no lookup reaches
+a bank while it sweeps, and the specification (section Configuration commit)
+applies a commit, and so pulses lkp_sweep, only once every stage up to the
+sums stage is empty and requests are held off.
 
-Survivor 99 resets alloc_count to 2 instead of 0. alloc_read and
-alloc_write act only while the data stage holds a miss, which reset clears,
-so the planes see nothing. miss_hold, however, is high for one cycle after
-every core reset, so the bank's own ports do show the mutant. It can only
-be harmless at the top's ports, where that cycle falls inside the tag sweep
-that follows every reset with req_ready low and the pipeline empty. Showing
-this needs a proof over the whole top, original against mutant, which was
-not written. If such a proof found a top port that does change, the bench
-would need a case for it instead.
+The proof (sweep_miter) puts the original and the mutated bank side by side
+on the same ports, with the bank's own miss_hold returned on hold_miss as on
+the top. Each copy keeps its own chroma tag SRAM, with power-up words that
+need not agree. The decoder outputs and the read ports of the other three
+SRAMs are left free and handed to both copies alike, which the miter backs
+by asserting that both drive the same commands into those SRAMs. The
+assumptions are the three rules above: no lookup while the bank sweeps, no
+lookup and empty tag and data stages when lkp_sweep is high, and a plane's
+block stored only while its fill is outstanding (interface, section Fill
+request and fill data, one beat a request). The invariants state which
+chroma sets each copy has cleared at a given sweep count and that the two
+tag SRAMs agree outside a sweep. Every bank port is compared in every cycle,
+and the proof closes by induction at depth 4. The bad input drops miss_sweep
+from the chroma sweep write, so the sweep keeps writing set 0 after it ends,
+and the same miter rejects it. Its counterexample runs through the first
+sweep and ends at step 130, where a chroma lookup compared against the
+unknown word of a port that was writing, so the two copies read different
+chroma data SRAM addresses.
+
+The miter keeps each SRAM model's read flop apart from the memory
+(``memory -nordff``), so its read port really is unknown after an edge that
+does not read. When the flop is merged into the memory's read port, the
+port holds or reads the addressed word instead. This is what happens in the
+plane miter of survivor 92 (``memory -nomap`` alone): its model on commit
+e3decb0 has no free value for the tag SRAM read ports, so that proof treats
+them as holding or reading the addressed word, which is weaker than its
+script's comment states. It is listed here and was not changed.
+
+Bank survivor 99
+~~~~~~~~~~~~~~~~
+
+Survivor 99 stays open. It resets alloc_count to 2 instead of 0. alloc_read
+and alloc_write act only while the data stage holds a miss, which reset
+clears, so the planes see nothing. miss_hold, however, is high for one cycle
+after every core reset, so the bank's own ports do show the mutant, and the
+whole top is held for the first edge after the reset.
+
+We expect no top port to show that edge. req_ready is low and the request
+buffer and the valid bits are empty, because the tag sweep that follows
+every reset has started. The fill unit and the configuration logic do not
+take the hold, and the filter writes a result only with its sums stage
+valid, which reset clears. The stage registers without reset in the banks
+and the filter load on every edge of the reset from inputs that stay
+constant until the first sample, so after a reset of at least eight cycles
+(interface, section Reset) the held edge reloads values they already hold.
+The data SRAMs read once more in the mutated top, and that port is read
+again before any lookup uses it.
+
+This is an argument, not a proof. A proof needs two whole tops, original
+against mutant, and the filter's stage registers of the two copies agree
+only because the reset is long enough, which an induction would have to
+carry as an invariant through the filter's datapath. That miter was not
+written, and no bench case was added, since no case was found in which a
+top port shows the mutant.
 
 Proof runs
 ~~~~~~~~~~
@@ -315,12 +357,23 @@ result_miter unheld       survivor 105 with hold_stall free                FAIL 
 result_miter bad          entry 2 also loads on a write while valid        FAIL     1 s
 ========================  ===============================================  =======  ======
 
+``make mutant-proofs`` then ran all 19 runs on commit e3decb0 in 373 s,
+with ``proofs: 19 passed, 0 failed``. The two new runs:
+
+========================  ===============================================  =======  ======
+Run                       Unit, input                                      Result   Time
+========================  ===============================================  =======  ======
+sweep_miter mutant        bank miter under the sweep and commit rules,     PASS     16 s
+                          survivor 91
+sweep_miter bad           the same, chroma sweep write without miss_sweep  FAIL     143 s
+========================  ===============================================  =======  ======
+
 Every FAIL above ended in a counterexample on an output assertion of its
-miter.
+miter (for sweep_miter bad, the chroma data SRAM address).
 
 The filter's draw was repeated on commit 7f25fa0 (``signoff run
 signoff/txs_filter.toml --only mutants -j 4``, 62 s) and passed, 2 of 2
 items. Survivor 8 is now caught by the vectors run, and survivor 105 stays
 in the draw's report, answered by the proof above. The bank's draws, on
 both revisions, were not repeated, and their four survivors are unchanged
-by this work: 93 and 107 are answered by proofs, 91 and 99 remain open.
+by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
