@@ -22,15 +22,15 @@ The specification, the interface and both benches were changed to it
 (commit 6d21ba9). After it, all nine runs passed in Verilator (2.0 s
 together) and in four states, and the four-state reset check passed.
 
-========================  ===============  ==============
-Run                       Before (78e8228) After (6d21ba9)
-========================  ===============  ==============
-powerup, Verilator        2 of 7 seeds     pass, 7 of 7
+========================  ================  ==============
+Run                       Before (78e8228)  After (6d21ba9)
+========================  ================  ==============
+powerup, Verilator        2 of 7 seeds      pass, 7 of 7
                           fail
-powerup, four states      fail             pass
-four-state reset check    fail             pass
-other eight runs          pass             pass
-========================  ===============  ==============
+powerup, four states      fail              pass
+four-state reset check    fail              pass
+other eight runs          pass              pass
+========================  ================  ==============
 
 Sign-off's bench, coverage and mutants
 --------------------------------------
