@@ -32,9 +32,9 @@ nothing was run.
      - The global hold path came to about 1,025 ps with derate, uncertainty
        and skew.
      - high
-     - The OR sits at each partition's hold_ pins, the stage clock gates sit
+     - The OR sits at each partition's hold\_ pins, the stage clock gates sit
        beside their flops; 800 ps, 840 ps derated, against 920 ps.
-     - Flat timing of the hold_ paths at the first top placement (+251.6 ps
+     - Flat timing of the hold\_ paths at the first top placement (+251.6 ps
        worst, run place-1); after routing, the flat timing script.
    * - DR-03
      - Writing the victim way without a mask overwrites the other way with
@@ -98,7 +98,7 @@ nothing was run.
      - Hold buffer count per bank after repair, in the run records (not yet
        run).
    * - DR-11
-     - A bank's tex_ flop into the filter's gather flop is 20 to 28 ps short
+     - A bank's tex\_ flop into the filter's gather flop is 20 to 28 ps short
        of hold at the fast corner on about 390 bits.
      - medium
      - Every partition input carries a minimum input delay of about 65 ps.

@@ -233,37 +233,37 @@ unless the table says otherwise.
 
 txs_bank (four copies, u_bank0 to u_bank3):
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Use
-=================  ===  =====  ===============================================
-clk, rst_n         in   1      core clock, synchronous reset (active low)
-scan_en            in   1      scan shift enable, also the clock gates' test
-scan_in            in   4      chain inputs
-scan_out           out  4      chain outputs
-hold_miss          in   4      miss_hold of banks 0 to 3
-hold_stall         in   1      stall_full of the filter
-lkp_luma_valid     in   1      a luma block is looked up in this bank
-lkp_luma_addr      in   37     luma tile index: set [6:0], tag [36:7]
-lkp_luma_pos_en    in   4      footprint positions served by this block
-lkp_luma_pos_idx   in   16     texel index in the block, 4 bits a position
-lkp_chroma_valid   in   1      a chroma pair is looked up in this bank
-lkp_chroma_addr    in   26     chroma tile index: set [4:0], tag [25:5]
-lkp_chroma_pos_en  in   4      chroma footprint positions served
-lkp_chroma_pos_idx in   16     texel index, 4 bits a position
-lkp_qsel           in   1      quantizer table select of the surface
-lkp_sweep          in   1      one-cycle pulse: start a tag sweep
-fill_valid         in   1      a fill beat for this bank
-fill_plane         in   1      0 luma, 1 chroma
-fill_data          in   128    the beat, shared by all four banks
-miss_hold          out  1      this bank holds the pipeline
-miss_luma          out  1      luma block outstanding
-miss_chroma        out  1      chroma pair outstanding
-miss_sweep         out  1      tag sweep in progress
-fill_luma_addr     out  37     tile index of the outstanding luma block
-fill_chroma_addr   out  26     tile index of the outstanding chroma pair
-tex_luma           out  32     luma texel of position p in [8p+7:8p]
-tex_chroma         out  64     Cb of position p in [16p+7:16p], Cr above it
-=================  ===  =====  ===============================================
+==================  ===  =====  ===============================================
+Port                Dir  Width  Use
+==================  ===  =====  ===============================================
+clk, rst_n          in   1      core clock, synchronous reset (active low)
+scan_en             in   1      scan shift enable, also the clock gates' test
+scan_in             in   4      chain inputs
+scan_out            out  4      chain outputs
+hold_miss           in   4      miss_hold of banks 0 to 3
+hold_stall          in   1      stall_full of the filter
+lkp_luma_valid      in   1      a luma block is looked up in this bank
+lkp_luma_addr       in   37     luma tile index: set [6:0], tag [36:7]
+lkp_luma_pos_en     in   4      footprint positions served by this block
+lkp_luma_pos_idx    in   16     texel index in the block, 4 bits a position
+lkp_chroma_valid    in   1      a chroma pair is looked up in this bank
+lkp_chroma_addr     in   26     chroma tile index: set [4:0], tag [25:5]
+lkp_chroma_pos_en   in   4      chroma footprint positions served
+lkp_chroma_pos_idx  in   16     texel index, 4 bits a position
+lkp_qsel            in   1      quantizer table select of the surface
+lkp_sweep           in   1      one-cycle pulse: start a tag sweep
+fill_valid          in   1      a fill beat for this bank
+fill_plane          in   1      0 luma, 1 chroma
+fill_data           in   128    the beat, shared by all four banks
+miss_hold           out  1      this bank holds the pipeline
+miss_luma           out  1      luma block outstanding
+miss_chroma         out  1      chroma pair outstanding
+miss_sweep          out  1      tag sweep in progress
+fill_luma_addr      out  37     tile index of the outstanding luma block
+fill_chroma_addr    out  26     tile index of the outstanding chroma pair
+tex_luma            out  32     luma texel of position p in [8p+7:8p]
+tex_chroma          out  64     Cb of position p in [16p+7:16p], Cr above it
+==================  ===  =====  ===============================================
 
 txs_filter (one copy, u_filter):
 

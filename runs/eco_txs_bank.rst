@@ -72,8 +72,10 @@ victim_next                     3       3
 tag write data                  3       3
 data_qsel inverter, shared      1
 tag select buffer, shared       1
-added, moved, resized, removed  48, 0, 0, 0
+added in all                    48
 ==============================  ======  ========
+
+No cell was moved, resized or removed.
 
 Layout
 ------

@@ -162,7 +162,7 @@ filter input scan_in     10           9            9
 filter reg. to reg.      19           9            20
 filter scan Q to SI      38           4            4
 top scan Q to SI         5,221        18           46
-top register to register 447          30           102
+top reg. to reg.         447          30           102
 top inputs               44           31           23
 =======================  ===========  ===========  ===========
 
