@@ -87,7 +87,8 @@ nothing was run.
      - medium
      - Wide M8 and M9 straps, feeds along the straps under 16 um pads, the
        3% shared as 2.5% for the top and 0.5% for each partition.
-     - Sign-off ir check at each level (not yet run).
+     - Sign-off ir check at each level: bank 0.40%, filter 0.15%, top
+       1.93% (bank route-13, filter route-10, top route-13).
    * - DR-10
      - Each of a bank's 528 macro inputs needs 55 ps of hold at the fast
        corner, which would crowd 1,000 to 2,600 hold buffers in front of the
@@ -95,15 +96,16 @@ nothing was run.
      - medium
      - Macro clock offset from the register tree (made early by R2-4), and a
        keep-out in front of that pin band sized for the buffers left.
-     - Hold buffer count per bank after repair, in the run records (not yet
-       run).
+     - Hold buffer count per bank after repair (route-13: 30, none in front
+       of an SRAM input; hold buffer check).
    * - DR-11
      - A bank's tex\_ flop into the filter's gather flop is 20 to 28 ps short
        of hold at the fast corner on about 390 bits.
      - medium
-     - Every partition input carries a minimum input delay of about 65 ps.
-     - Partition constraints (-65 ps minimum input delay) from the first
-       run; flat hold timing at the fast corner (not yet run).
+     - Every partition input carries a minimum input delay of about 65 ps,
+       later its sender's own (PC-1).
+     - Flat hold timing at the fast corner: texel crossings +129.7 ps at
+       worst (top route-13).
    * - R2-1
      - A second commit during a long drain only set a pending bit; later
        writes then changed staging, and the pending commit carried a mix of
