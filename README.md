@@ -37,7 +37,7 @@ off there:
 
 Between the two commits the bench gained a rounding check in its vectors
 run, which catches a mutant survivor of the filter's draw, and formal proofs
-of three other survivors came in (runs/bench.rst); no RTL, constraint, flow
+of other survivors came in (runs/bench.rst); no RTL, constraint, flow
 or layout changed. The release run repeated every check on them.
 
 The RTL is frozen at commit fb61c9d (four decoder lanes). The late change
@@ -99,10 +99,14 @@ Open, and what is known about it:
   qsel_r25 and qsel_alternate do (runs/eco_bench.rst).
 * Mutant survivors: those of the top's draw (28 or 25, 92) and of the
   partitions' draws (93, 107, 105) are proved to change no port under the
-  interface's rules (make mutant-proofs), and filter survivor 8 is caught by
-  the vectors run. Bank survivors 91 (the chroma sweep's write window) and
-  99 (alloc_count's reset value) stay open (runs/bench.rst). The proofs ran
-  on the base RTL, not on the patched copy.
+  interface's rules (make mutant-proofs, 19 proofs), and filter survivor 8
+  is caught by the vectors run. Bank survivor 91 (the chroma sweep's write
+  window) is proved harmless too. Bank survivor 99 (alloc_count's reset
+  value) holds the bank's miss_hold one cycle longer after reset; it stays
+  open, with an argument but no proof that no top port shows it
+  (runs/bench.rst). The proofs ran on the base RTL, not on the patched
+  copy, and the proof of survivor 92 merges the tag SRAM's read register
+  into the memory, which makes it weaker than its comment says.
 * The platform has one set of RC rules, so one SPEF serves every corner.
 
 ## Layout of the repository
@@ -141,7 +145,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
-    make mutant-proofs   # formal proofs of the mutant survivors, about 4 min (runs/bench.rst)
+    make mutant-proofs   # formal proofs of the mutant survivors, about 6 min (runs/bench.rst)
 
 The test command, which CI runs from a clean checkout:
 
