@@ -29,7 +29,17 @@ off there:
   passed on both revisions. Its figures are in runs/signoff.csv (commit
   46ad459).
 * `make signoff SIGNOFF_ARGS="-j 5 --release"` on a clean clone of commit
-  bc266b0 applied the release bars: @@RELEASE_VERDICTS@@
+  bc266b0 applied the release bars and compared every figure with the
+  record, in 69 min. The verdicts:
+
+      SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  The lock and record checks passed in each, and every own check passed on
+  both revisions in the same run.
 * The layouts are bank route-13, filter route-10 and top route-13 (commit
   4adacd8), and for the revision with the late change the ECO run eco-2 on
   bank route-13, which adds 48 cells and moves or resizes none (goal: at
