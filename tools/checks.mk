@@ -41,8 +41,9 @@ CHECK_SDC_shift = constraints/txs_top_shift.sdc constraints/txs_top.sdc
 HELP_LINES += 'signoff-checks' 'the checks beside the signoff command (CHECK_STAGE=3_place before routing)' \
   'signoff-checks-bad' 'each of those checks on its bad input, where it must fail'
 
-signoff-checks: check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
-  check-clock-tree check-hold-buffers check-clock-slew sim-xcheck signoff-checks-bad
+LAYOUT_CHECKS = check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
+  check-clock-tree check-hold-buffers check-clock-slew
+signoff-checks: $(LAYOUT_CHECKS) sim-xcheck signoff-checks-bad
 signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
   check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
 
@@ -226,17 +227,6 @@ check-hold-buffers-bad:
 	@$(call check_must_fail,hold_buffers,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_buffers.py \
 	  $(call check_placed_file,txs_bank,def),$(CHECK_BAD)/hold_buffers.log,2,no clock tree)
 
-# Scan shift through the chains of the bank with the late change
-CHECK_ECO_NETLIST = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco/6_final.v
-
-.PHONY: check-scan-shift-txs_bank_eco
-HELP_LINES += 'check-scan-shift-txs_bank_eco' 'scan shift through the chains of the bank with the late change'
-
-check-scan-shift-txs_bank_eco: $(CHECK_MODELS) $(BUILD)/txs_bank_eco/pnr/layout.done
-	@mkdir -p $(BUILD)/checks/eco/scan
-	@status=0; $(call check_verdict,$(call check_scan,txs_bank,$(BUILD)/checks/eco/scan/txs_bank,$(CHECK_ECO_NETLIST)), \
-	  $(BUILD)/checks/eco/scan/txs_bank.log); exit $$status
-
 # Every check above on the revision with the late change
 # The revision's levels are the changed bank with the base filter and top,
 # whose layouts the change leaves as they are. A folder of links lays them
@@ -244,8 +234,6 @@ check-scan-shift-txs_bank_eco: $(CHECK_MODELS) $(BUILD)/txs_bank_eco/pnr/layout.
 # The bench's four-state and X runs on the patched sources come after them.
 ECO_CHECK_ROOT = $(BUILD)/checks/eco/levels
 ECO_CHECK_RESULTS = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco
-ECO_CHECKS = check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
-  check-clock-tree check-hold-buffers check-clock-slew
 
 .PHONY: signoff-checks-eco
 HELP_LINES += 'signoff-checks-eco' 'the same checks on the revision with the late change'
@@ -255,6 +243,6 @@ signoff-checks-eco: eco-layout
 	@ln -s $(abspath $(ECO_CHECK_RESULTS)) $(ECO_CHECK_ROOT)/txs_bank/pnr/results/asap7/txs_bank/base
 	@ln -s $(abspath $(BUILD)/txs_bank_eco/pnr/views) $(ECO_CHECK_ROOT)/txs_bank/pnr/views
 	@ln -s $(abspath $(BUILD)/txs_filter) $(abspath $(BUILD)/txs_top) $(ECO_CHECK_ROOT)/
-	@status=0; $(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_STAGE=6_final CHECK_ROOT=$(ECO_CHECK_ROOT) \
+	@status=0; $(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) CHECK_STAGE=6_final CHECK_ROOT=$(ECO_CHECK_ROOT) \
 	  CHECK_DIR=$(BUILD)/checks/eco/6_final || status=1; \
 	$(MAKE) --no-print-directory -k eco-xcheck eco-fourstate || status=1; exit $$status
