@@ -46,3 +46,4 @@ route-13,2026-12-24,4adacd8,txs_top,6_final,0.108,0.000,0.004,,0,4123.3,23284
 route-14,2026-12-24,none,txs_bank,6_final,0.004,0.000,0.008,,0,,
 route-11,2026-12-24,none,txs_filter,6_final,0.023,0.000,0.008,,0,,
 route-14,2026-12-24,none,txs_top,6_final,0.106,0.000,0.006,,0,,
+eco-2,2026-12-24,4adacd8,txs_bank_eco,6_final,0.013,0.000,0.005,,0,1650.7,12048

@@ -63,19 +63,19 @@ records are in runs/. Sign-off figures are from the make signoff at 5cefc82
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +13.0 ps, filter +28.5 ps, top +121.3 ps; flat across the hierarchy +23.0 ps | bank +12.9 ps, top +121.3 ps; flat +23.1 ps | bank route-13, filter route-10, top route-13 (4adacd8); eco-2 |
 | Hold, SS and FF | no negative slack | bank +4.9 ps, filter +7.6 ps, top +4.5 ps; flat +3.6 ps at FF | bank +5.0 ps, top +4.5 ps; flat +3.6 ps | same runs |
-| Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level |
+| Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level, make signoff at 5cefc82 |
 | Hit throughput | one sample a cycle | 100% | 100% | same |
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | the same SDC | same |
 | Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | same | same |
-| SLVT share | at most 25% | bank 0.0%, filter 8.7%, top 8.8%, sampler 3.4% | sampler 3.4% | Vt share check |
-| Utilization | bank 50%, filter 58% | final 49.3% and 58.0%; at placement 48.9% and 57.7% | bank 49.4% | utilization and floorplan checks |
-| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top 1.93% | bank 0.40% | sign-off ir check |
+| SLVT share | at most 25% | bank 0.0%, filter 8.7%, top 8.8%, sampler 3.4% | sampler 3.4% | Vt share check on route-13, route-10, route-13 (4adacd8) and eco-2 |
+| Utilization | bank 50%, filter 58% | final 49.3% and 58.0%; at placement 48.9% and 57.7% | bank 49.4% | utilization and floorplan checks on bank route-13, filter route-10 (4adacd8) and eco-2 |
+| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check on top route-13 (4adacd8) |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top 1.93% | bank 0.40% | sign-off ir check, make signoff at 5cefc82 |
 | Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | top 12.5 ps, banks 12.2 to 12.3 ps, filter 16.4 ps; 28.9 ps at most across levels; ring_clk 6.4 ps | the same within 0.1 ps | clock tree check, top route-13 |
 | Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.2 ps (top's registers), 281.3 to 288.2 ps (banks), 273.7 ps (filter); ring_clk 203.8 ps | 288.1 ps at most | clock tree check; runs/handoff.rst |
 | Sign-off | SIGNOFF PASS at every level | PASS at txs_bank, txs_filter, txs_top | PASS at txs_bank_eco, txs_top_eco | make signoff at 5cefc82 |
 | Late change | at most 200 cells added, moved or resized | - | 48 added, 0 moved, 0 resized; proved equal to the patched RTL | eco-2, runs/eco_txs_bank.rst |
-| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | bank 10,300 | sign-off size check |
+| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | bank 10,300 | sign-off size check, make signoff at 5cefc82 |
 | Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 92,090 cells with taps, tree and hold buffers (77,140 without them) and 16 macros on the final layouts; 90,054 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | 92,282 (four banks of 48 more) | make report-cells on route-13, route-10, route-13 |
 | Hold buffers | no target | bank 30 (was 2,502), filter 75 (was 956), top 171 (was 5,712 on route-11); 366 in the whole sampler | the same | runs/hold_budgets.rst |
 
