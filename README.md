@@ -164,4 +164,4 @@ The test command, which CI runs from a clean checkout:
 It runs the bench, mutants and coverage on both revisions, the bank through
 global placement with its equivalence proof, early sign-off of every level
 and the floorplan checks, in its own build folder. On a clean clone of
-commit 56faa07 with an empty HOME it passed in 14 min 6 s.
+commit d003c03 with an empty HOME it passed in 15 min 13 s.
