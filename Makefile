@@ -2,7 +2,6 @@
 
 LEVELS := txs_bank txs_filter txs_top
 BUILD := build
-BUILD_STORE := /var/cache/roseroot-build
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -13,8 +12,9 @@ SHELL := bash
 .PHONY: all help FORCE $(addprefix signoff-early-,$(LEVELS))
 
 # Build folder
-# Results live outside the work tree, where later sessions and CI find them.
-$(shell [ -e $(BUILD) ] || { mkdir -p $(BUILD_STORE) && ln -s $(BUILD_STORE) $(BUILD); })
+# The checkout's own, made on first use. A link made by hand in its place
+# lets checkouts share results, as the Build folder section of the read-me says.
+$(shell mkdir -p $(BUILD))
 
 # Stamps by content
 # $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the
