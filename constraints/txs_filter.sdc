@@ -55,6 +55,12 @@ set core [at_mean_arrival clk]
 #   scan_in
 #   scan_out    250 top wire + 450 top port budget               out  700
 #
+# In shift mode the top gives each scan port 4000 of the 10 ns period, so
+# the scan ports take that and the same 250 of top wire.
+#
+#   scan_in     4000 top port budget + 250 top wire              in  4250
+#   scan_out    250 top wire + 4000 top port budget              out 4250
+#
 # Earliest arrivals, for hold
 #
 # Each input's minimum delay is its sender's earliest arrival at FF, less 50
@@ -65,8 +71,7 @@ set core [at_mean_arrival clk]
 # without the top's own hold buffers, the least over the four banks for the
 # texels. Each figure from a register is rounded down to 5 ps, so that a
 # later top placement may move it a little; those from a top port and its
-# input buffer, which the placement hardly moves, to 1 ps, since the scan
-# inputs have only about 15 ps between hold and setup. Flat hold at FF
+# input buffer, which the placement hardly moves, to 1 ps. Flat hold at FF
 # proves each figure. The top of route-13, laid out against these
 # budgets, read some arrivals earlier (lkp_ 85.9 ps, tex_ 133.7 ps), which
 # leaves 61 and 54 ps of the 71 ps allowance there; flat hold at FF passes
@@ -111,9 +116,12 @@ set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 110 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$core -max 650 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min -49 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 700 [get_ports {scan_out*}]
+set scan_budget [expr {$::shift_mode ? 4250 : 650}]
+set_input_delay {*}$core -max 650 [get_ports scan_en]
+set_input_delay {*}$core -min -49 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in*}]
+set_input_delay {*}$core -min -49 [get_ports {scan_in*}]
+set_output_delay {*}$core -max [expr {$::shift_mode ? 4250 : 700}] [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # Scan enable
@@ -121,9 +129,22 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 # With the port free in the functional mode (then 65 ps ahead of the mean
 # clock edge at the earliest and 650 ps after it at the latest), each SE pin
 # had a window of about 15 ps between hold at the fast corner and setup at
-# the slow one, and 1,500 of them fell outside it. The scan inputs keep their functional timing into the
-# first flop of each chain.
+# the slow one, and 1,500 of them fell outside it.
 if {!$::shift_mode} {
   # Static outside shift mode
   set_case_analysis 0 [get_ports scan_en]
+
+  # Scan data
+  # With SE low a scan flop takes D, yet the library gives SI one setup and
+  # one hold check without a condition on SE beside those that need SE high,
+  # and the timer keeps such checks under case analysis. Setup at SI is cut
+  # here and timed in shift mode. Hold at SI stays: it does not depend on the
+  # period, so it equals the shift mode's check, and the layout, which reads
+  # this mode alone, repairs it. The scan outputs stay timed as well, as
+  # plain register outputs with budget to spare. The layout's own checks
+  # prove that SE is low at every pin that this names.
+  set scan_data [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_data] > 0} {
+    set_false_path -setup -to $scan_data
+  }
 }

@@ -476,6 +476,15 @@ ICGx1 behind a wrapper, one per stage group, with scan_en on the test
 enable. The clock tree step puts the stronger ICGx5 (same pins and
 function) in its place.
 
+Scan data is timed in shift mode, where the top gives each scan port 4000 ps
+of the 10 ns period and a partition's scan ports take that and 250 ps of top
+wire (4250 ps). In func mode SE is low, so setup at every SI pin is cut
+there. The kit's scan flops carry an SI check with no condition on SE,
+which case analysis alone leaves in place. Hold at SI is kept in func mode,
+since it equals the shift mode's check and the layout repairs hold in func
+mode only. The own checks confirm that SE is held low at every SI pin that
+the cut names.
+
 The crossings are: the commit request (ring to core) and acknowledge (core
 to ring), each through a two-flop synchroniser; the snapshot buffers, the
 select bit and the invalidate flags, which are held stable while the request

@@ -18,7 +18,6 @@ export POST_CTS_TCL = $(FLOW_COMMON)/clock_tree_post.tcl
 # post-tree hook reads the constraints again and repairs instead
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export CLOCK_TREE_SETUP_MARGIN = 2
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # SRAM clock buffers, the first for the search of the tap point and the

@@ -21,14 +21,11 @@ source $::env(LEVEL_SDC)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper -max_buffer_percent 40
 
-# The repair gives back a hold fix whose setup cost it cannot win back, and
-# left the first flops of four scan chains up to 8 ps short of hold with
-# over 30 ps of setup slack on the same pins. A second round may take setup
-# slack for hold, and setup is repaired after it. The setup margin covers
-# what routing took from the bank's scan inputs (2.5 ps).
+# The repair gives back a hold fix whose setup cost it cannot win back, so
+# a second round may take setup slack for hold, and setup is repaired after it
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_buffer_percent 40
-repair_timing -setup -setup_margin $::env(CLOCK_TREE_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -40,7 +40,3 @@ export SCAN_ANCHOR_EDGE = right
 # Placement
 export PLACE_DENSITY = 0.62
 
-# Clock tree
-# The scan inputs have a window of about 15 ps between hold and setup, and
-# routing took 1 to 2 ps of hold from the first flops of the chains
-export HOLD_SLACK_MARGIN = 12

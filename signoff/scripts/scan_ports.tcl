@@ -1,0 +1,50 @@
+# Setup and hold at the scan ports of one level (CHECK_ODB) or of the flat
+# sampler, in one mode at one corner, for the scan timing record
+
+source [file join [file dirname [info script]] timing_common.tcl]
+
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+if { [info exists ::env(CHECK_ODB)] } {
+  read_db $::env(CHECK_ODB)
+  read_spef $::env(CHECK_SPEF)
+  set design [current_design]
+} else {
+  read_flat_design $::env(CHECK_NETLISTS) $::env(CHECK_PARASITICS)
+  set design "[current_design]-flat"
+}
+set ::clock_tree_built 1
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+
+# Worst path of each kind, or "none" where the mode times no such path
+proc worst { delay args } {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if { [llength $paths] == 0 } {
+    return [format "%9s  %s" none -]
+  }
+  set path [lindex $paths 0]
+  return [format "%9.1f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+set inputs [get_ports -quiet scan_in*]
+set outputs [get_ports -quiet scan_out*]
+if { [llength $inputs] == 0 || [llength $outputs] == 0 } {
+  puts "scan_ports: cannot run: no scan ports on $design"
+  exit 2
+}
+set label [format "%-16s %-6s %-5s" $design $::env(CHECK_MODE) $::env(CHECK_CORNER)]
+if { $::env(CHECK_CORNER) eq "slow" } {
+  puts "$label scan_in  setup [worst max -from $inputs]"
+  puts "$label scan_out setup [worst max -to $outputs]"
+} else {
+  puts "$label scan_in  hold  [worst min -from $inputs]"
+  puts "$label scan_out hold  [worst min -to $outputs]"
+}
