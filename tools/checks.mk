@@ -36,15 +36,15 @@ CHECK_SDC_func = constraints/txs_top_func.sdc constraints/txs_top.sdc
 CHECK_SDC_txs_top = $(CHECK_SDC_func)
 CHECK_SDC_shift = constraints/txs_top_shift.sdc constraints/txs_top.sdc
 
-.PHONY: signoff-checks signoff-checks-bad check-parasitics check-flat-timing check-scan-shift \
+.PHONY: signoff-checks signoff-checks-bad check-parasitics check-flat-timing check-scan-shift check-scan-data \
   check-utilization check-channels check-vt-share check-clock-tree check-hold-buffers check-clock-slew
 HELP_LINES += 'signoff-checks' 'the checks beside the signoff command (CHECK_STAGE=3_place before routing)' \
   'signoff-checks-bad' 'each of those checks on its bad input, where it must fail'
 
-LAYOUT_CHECKS = check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
+LAYOUT_CHECKS = check-flat-timing check-scan-shift check-scan-data check-utilization check-channels check-vt-share \
   check-clock-tree check-hold-buffers check-clock-slew
 signoff-checks: $(LAYOUT_CHECKS) sim-xcheck signoff-checks-bad
-signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
+signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-utilization-bad check-channels-bad \
   check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
 
 # $(call check_verdict,COMMAND,LOG) runs a check into its log, shows the
@@ -99,6 +99,43 @@ check-scan-shift: $(CHECK_MODELS)
 	@status=0; $(foreach level,$(CHECK_LEVELS),$(call check_verdict, \
 	  $(call check_scan,$(level),$(CHECK_DIR)/scan/$(level),$(check_scan_netlists_$(level))),$(CHECK_DIR)/scan/$(level).log);) \
 	exit $$status
+
+# Scan enable held low at every scan data pin that the functional
+# constraints cut, in each partition and flat:
+# $(call check_scan_data,ODB,SDC) and $(call check_flat_scan_data,NETLISTS,PARASITICS,SDC)
+check_scan_data = CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_ODB=$(strip $(1)) CHECK_SDC="$(2)" \
+  $(CHECK_PNR) $(CHECK_SCRIPTS)/scan_data.tcl
+check_flat_scan_data = CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_NETLISTS="$(1)" CHECK_PARASITICS=$(strip $(2)) \
+  CHECK_SDC="$(3)" $(CHECK_PNR) $(CHECK_SCRIPTS)/scan_data.tcl
+
+check-scan-data: check-parasitics
+	@status=0; $(foreach level,txs_bank txs_filter,$(call check_verdict,$(call check_scan_data, \
+	  $(call check_file,$(level),odb),$(CHECK_SDC_$(level))),$(CHECK_DIR)/scan_data_$(level).log);) \
+	$(call check_verdict,$(call check_flat_scan_data,$(call check_netlists,$(CHECK_STAGE)),$(CHECK_DIR)/parasitics, \
+	  $(CHECK_SDC_func)),$(CHECK_DIR)/scan_data_flat.log); exit $$status
+
+# Setup at the slow corner and hold at the fast one at the scan ports of
+# each partition and of the flat sampler, in both modes
+SCAN_PORTS_LOG = $(CHECK_DIR)/scan_ports.txt
+CHECK_SDC_shift_txs_bank = constraints/txs_bank_shift.sdc constraints/txs_bank.sdc
+CHECK_SDC_shift_txs_filter = constraints/txs_filter_shift.sdc constraints/txs_filter.sdc
+CHECK_SDC_func_txs_bank = $(CHECK_SDC_txs_bank)
+CHECK_SDC_func_txs_filter = $(CHECK_SDC_txs_filter)
+scan_ports = CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_MODE=$(1) CHECK_CORNER=$(2) $(3) $(CHECK_PNR) $(CHECK_SCRIPTS)/scan_ports.tcl
+
+.PHONY: report-scan-ports
+HELP_LINES += 'report-scan-ports' 'setup and hold at the scan ports of every level, in both modes'
+report-scan-ports: check-parasitics
+	@rm -f $(SCAN_PORTS_LOG)
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,txs_bank txs_filter, \
+	  $(call scan_ports,$(mode),$(corner),CHECK_ODB=$(call check_file,$(level),odb) \
+	    CHECK_SPEF=$(CHECK_DIR)/parasitics/$(level).spef CHECK_SDC="$(CHECK_SDC_$(mode)_$(level))") \
+	    2>&1 | grep '^txs_\|cannot run' >> $(SCAN_PORTS_LOG);) \
+	  $(call scan_ports,$(mode),$(corner),CHECK_NETLISTS="$(call check_netlists,$(CHECK_STAGE))" \
+	    CHECK_PARASITICS=$(CHECK_DIR)/parasitics CHECK_SDC="$(CHECK_SDC_$(mode))") \
+	    2>&1 | grep '^txs_\|cannot run' >> $(SCAN_PORTS_LOG);))
+	@cat $(SCAN_PORTS_LOG)
+	@! grep -q 'cannot run' $(SCAN_PORTS_LOG)
 
 # Floorplan figures from the DEFs
 check-utilization:
@@ -174,7 +211,7 @@ check_must_fail = { $(2); } > $(3) 2>&1; status=$$?; grep -v '^- \|^Aborting\|Ve
   if [ $$status -eq $(4) ] && grep -q '$(strip $(5))' $(3); then echo "$(1) failed the bad input, as it should"; \
   else echo "$(1) ended with $$status on the bad input, not $(4) with '$(strip $(5))'"; exit 1; fi
 
-.PHONY: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
+.PHONY: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-utilization-bad check-channels-bad \
   check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
 
 check-flat-timing-bad:
@@ -192,6 +229,13 @@ check-scan-shift-bad: $(CHECK_MODELS)
 	@! cmp -s $(call check_placed_file,txs_filter,v) $(CHECK_BAD)/scan/txs_filter.v || { echo 'the edit changed nothing'; exit 1; }
 	@$(call check_must_fail,scan_shift,$(call check_scan,txs_filter,$(CHECK_BAD)/scan,$(CHECK_BAD)/scan/txs_filter.v), \
 	  $(CHECK_BAD)/scan.log,1,SCAN FAIL)
+
+check-scan-data-bad:
+	@mkdir -p $(CHECK_BAD)
+	@sed -f tests/cases/scan_data_bad/scan_enable_free.sed $(CHECK_SDC_txs_bank) > $(CHECK_BAD)/txs_bank_scan_free.sdc
+	@! cmp -s $(CHECK_SDC_txs_bank) $(CHECK_BAD)/txs_bank_scan_free.sdc || { echo 'the edit changed nothing'; exit 1; }
+	@$(call check_must_fail,scan_data,$(call check_scan_data,$(call check_placed_file,txs_bank,odb), \
+	  $(CHECK_BAD)/txs_bank_scan_free.sdc),$(CHECK_BAD)/scan_data.log,1,^scan_data .*FAIL)
 
 check-utilization-bad:
 	@mkdir -p $(CHECK_BAD)
