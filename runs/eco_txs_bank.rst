@@ -108,6 +108,14 @@ on the result as on the base. The top's GDS takes the new bank cell with
 ``flow/txs_bank_eco/replace_cell.py`` (KLayout), which leaves the top's own
 wiring and the filter exactly as in the top's GDS.
 
+eco-2 has no overflow figure in the run table. Its global route is the
+incremental one around the touched nets, which keeps no congestion markers
+of its own and prints no count of gcell edges over capacity
+(``tools/global_route_overflow.txt``). The base layout under it, bank
+route-13, ends its global route stage with 50 edges over, all with free
+tracks. The 4 of eco-1 was written when that run ended. Its log is gone, so
+what it counted is not known.
+
 The new data_stale registers follow their plane's data_way in its scan
 chain. In luma the chain reached the next scan input through buffers that
 the flow had added, so the script follows buffers and inverters to the next

@@ -237,6 +237,29 @@ The sign-off run of route-13, from ``make signoff SIGNOFF_ARGS="-j 5
 Setup has +13.0 ps and hold +4.9 ps over every mode and corner; drop is
 0.40%, utilization 49.3%.
 
+Gcell edges over capacity
+-------------------------
+
+The overflow column of the run table counts the gcell edges that the global
+routes load beyond their adjusted capacity at the end of the global route
+stage, after the incremental routes of the repairs, which is what detailed
+routing starts from. The router's lines are in
+``tools/global_route_overflow.txt``.
+
+In route-13 the global route left 63 edges over by 74 tracks, 59 of the
+tracks on M4, and the repairs' incremental routes brought that to 50 edges
+over by 59 tracks. Every one still had free tracks, and detailed routing
+ended with no violation.
+
+The other routed runs without a figure have no global route log left. The
+build folder keeps the logs of a level's last layout only, and each of
+route-3, route-4, route-7, route-10, route-11, route-12 and route-14 was
+followed by another bank layout in the same folder or was built in a work
+tree that has since been removed. Route-1 stopped after the clock tree and
+was not routed. The figures of route-2, route-5, route-6 and route-8 were
+written when those runs ended. Their logs are gone too, so it is not known
+at which point of the stage they were counted.
+
 Open points
 -----------
 

@@ -196,6 +196,27 @@ The sign-off run of route-10, from ``make signoff SIGNOFF_ARGS="-j 5
 Setup has +28.5 ps and hold +7.6 ps over every mode and corner, with 0.15%
 of static drop and 58.0% utilization (57.7% at placement).
 
+Gcell edges over capacity
+-------------------------
+
+The overflow column of the run table counts the gcell edges that the global
+routes load beyond their adjusted capacity at the end of the global route
+stage, after the incremental routes of the repairs, which is what detailed
+routing starts from. The router's lines are in
+``tools/global_route_overflow.txt``.
+
+In route-10 no edge is over. The first routes had 42 edges over and the
+next pass 2, the final congestion report reads 0 on every layer, and the
+repairs' incremental routes reported none.
+
+The other routed runs without a figure have no global route log left. The
+build folder keeps the logs of a level's last layout only, and each of
+route-3, route-6, route-7, route-8 and route-11 was followed by another
+filter layout in the same folder or was built in a work tree that has since
+been removed. The figures of route-1, route-2 and route-4 were written when
+those runs ended. Their logs are gone too, so it is not known at which
+point of the stage they were counted.
+
 Open points
 -----------
 

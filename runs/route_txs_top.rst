@@ -391,3 +391,30 @@ Setup has +121.3 ps and hold +4.5 ps over every mode and corner, static
 drop 1.93%, clock skew 12.5 ps and port skew 7.3 ps. The ECO top reads the
 same slacks and 117.44 mW. The DRC deck ended last, 3,217 s into the top's
 run, which ran beside the ECO top's.
+
+Gcell edges over capacity
+-------------------------
+
+The overflow column of the run table counts the gcell edges that the global
+routes load beyond their adjusted capacity at the end of the global route
+stage, after the incremental routes of the repairs, which is what detailed
+routing starts from. The router's lines are in
+``tools/global_route_overflow.txt``.
+
+In route-13 the global route left 185 edges over by 185 tracks, the
+tightest gcell at 105% of what detailed routing can fill at (315, 100) um,
+level with the gap between the banks of column A. The repairs' incremental
+routes brought that to 165 edges. Every one still had free tracks, and
+detailed routing was clean.
+
+The rebuild of route-8 from a clean clone, with the same sign-off figures,
+reads 25 edges after the global route and 15 at the end of the stage, the
+table's figure.
+
+The other routed runs without a figure have no global route log left. The
+build folder keeps the logs of a level's last layout only, and each of
+route-1, route-2, route-7, route-10, route-11, route-12 and route-14 was
+followed by another top layout in the same folder or was built in a work
+tree that has since been removed. The figures of route-3 to route-6 and
+route-9 were written when those runs ended. Their logs are gone too, so it
+is not known at which point of the stage they were counted.

@@ -40,9 +40,9 @@ route-11,2026-12-24,75608e4,txs_bank,6_final,0.019,0.000,0.010,,0,1746.2,12588
 route-8,2026-12-24,75608e4,txs_filter,6_final,0.024,0.000,0.005,,0,999.4,7126
 route-12,2026-12-24,75608e4,txs_top,6_final,0.087,0.000,0.007,,0,4110.2,23146
 route-12,2026-12-24,none,txs_bank,6_final,-0.002,-0.002,,,0,,
-route-13,2026-12-24,4adacd8,txs_bank,6_final,0.007,0.000,0.006,,0,1682.7,12000
-route-10,2026-12-24,4adacd8,txs_filter,6_final,0.023,0.000,0.008,,0,976.4,6870
-route-13,2026-12-24,4adacd8,txs_top,6_final,0.108,0.000,0.004,,0,4123.3,23284
+route-13,2026-12-24,4adacd8,txs_bank,6_final,0.007,0.000,0.006,50,0,1682.7,12000
+route-10,2026-12-24,4adacd8,txs_filter,6_final,0.023,0.000,0.008,0,0,976.4,6870
+route-13,2026-12-24,4adacd8,txs_top,6_final,0.108,0.000,0.004,165,0,4123.3,23284
 route-14,2026-12-24,none,txs_bank,6_final,0.004,0.000,0.008,,0,,
 route-11,2026-12-24,none,txs_filter,6_final,0.023,0.000,0.008,,0,,
 route-14,2026-12-24,none,txs_top,6_final,0.106,0.000,0.006,,0,,
