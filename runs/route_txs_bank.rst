@@ -164,7 +164,7 @@ Stage reached         4_cts     6_final   6_final   6_final   6_final   6_final 
 Setup WNS, slow       -95.1 ps  +4.6 ps   +14.4 ps  -5.9 ps   +12.4 ps  +10.1 ps  +18.9 ps  +16.2 ps  +8.8 ps
 TNS                   -95.8 ns  0         0         -5.9 ps   0         0         0         0         0
 Worst hold            +0.9 ps   -34.8 ps  -54.4 ps  -2.2 ps   -0.8 ps   +2.8 ps   +2.7 ps   +1.5 ps   +5.6 ps
-Gcell edges over                21                            57        57                  84        97
+Gcell edges over                21                            57        57                  84        78
 Router violations               0         0         0         0         0         0         0         0
 Static drop                     1.20%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%
 Cell area, um2        2,171     2,169     2,177     2,174     2,174     2,174     1,874     1,838     1,844
@@ -250,6 +250,11 @@ In route-13 the global route left 63 edges over by 74 tracks, 59 of the
 tracks on M4, and the repairs' incremental routes brought that to 50 edges
 over by 59 tracks. Every one still had free tracks, and detailed routing
 ended with no violation.
+
+Route-9 was built again from a clean clone, with the same
+sign-off figures. Its log reads 85 edges after the global route, 97 after
+the timing repair and 78 at the end of the stage. The table held 97 and now
+holds 78, counted as for route-13.
 
 The other routed runs without a figure have no global route log left. The
 build folder keeps the logs of a level's last layout only, and each of

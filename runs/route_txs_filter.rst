@@ -110,9 +110,9 @@ Core            Placement   Final layout
 
 No outline holds both stages within 2 points of 58%, so the outline is sized
 for the final layout (die 43.74 x 43.47 um), and the placed figure stands
-in ``signoff/pending``. Global routing of the square block has no gcell edge
-over its tracks in the first trial, 78 in route-5, all with free tracks, and
-detailed routing none.
+in ``signoff/pending``. Global routing of the square block leaves no gcell
+edge over its tracks, in the first trial or in route-5, and detailed routing
+no violation.
 
 The tree step now puts ICGx5 cells in place of the RTL's ICGx1 clock gates
 (``flow/common/clock_tree_pre.tcl``). The tree has 26 buffers, 127.9 ps of
@@ -131,7 +131,7 @@ Stage reached         5_2, shorts 6_final     6_final     6_final     6_final
 Setup WNS, slow       -22.4 ps    +19.2 ps    +22.9 ps    +1.2 ps     +5.1 ps
 TNS                   -318 ps     0           0           0           0
 Worst hold            -62.3 ps    -21.7 ps    -8.1 ps     +2.1 ps     +5.3 ps
-Gcell edges over      2,161       3                       9           78
+Gcell edges over      2,161       3                       9           0
 Router violations     22          0           0           0           0
 Cell area             1,231 um2   1,055 um2   1,066 um2   1,057 um2   1,042 um2
 Utilization, final                            43.0%       43.0%       58.3%
@@ -208,6 +208,11 @@ routing starts from. The router's lines are in
 In route-10 no edge is over. The first routes had 42 edges over and the
 next pass 2, the final congestion report reads 0 on every layer, and the
 repairs' incremental routes reported none.
+
+Route-5 was built again from a clean clone, with the same
+sign-off figures. Its log reads no edge over at the end of the stage, and 0
+on every layer. The table held 78, which is bank route-9's
+count at the end of its stage, and now holds 0.
 
 The other routed runs without a figure have no global route log left. The
 build folder keeps the logs of a level's last layout only, and each of

@@ -417,4 +417,7 @@ route-1, route-2, route-7, route-10, route-11, route-12 and route-14 was
 followed by another top layout in the same folder or was built in a work
 tree that has since been removed. The figures of route-3 to route-6 and
 route-9 were written when those runs ended. Their logs are gone too, so it
-is not known at which point of the stage they were counted.
+is not known at which point of the stage they were counted. For route-9 this
+record gives 338 edges in the results and 242 in the flow's last congestion
+report. The table keeps 338, which may be the count after the first global
+route and not at the end of the stage.

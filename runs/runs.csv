@@ -25,8 +25,8 @@ route-5,2026-12-24,53948f3,txs_top,6_final,0.034,0.000,0.004,625,0,4497,32147
 route-7,2026-12-24,f356283,txs_bank,6_final,0.019,0.000,0.003,,0,1874,
 route-8,2026-12-24,476106f,txs_bank,6_final,0.016,0.000,0.001,84,0,1838,14524
 route-6,2026-12-24,476106f,txs_top,6_final,0.044,0.000,0.004,1246,0,4263,29790
-route-9,2026-12-24,a66e7ec,txs_bank,6_final,0.009,0.000,0.006,97,0,1844,14647
-route-5,2026-12-24,a66e7ec,txs_filter,6_final,0.005,0.000,0.005,78,0,1042,7770
+route-9,2026-12-24,a66e7ec,txs_bank,6_final,0.009,0.000,0.006,78,0,1844,14647
+route-5,2026-12-24,a66e7ec,txs_filter,6_final,0.005,0.000,0.005,0,0,1042,7770
 route-7,2026-12-24,a66e7ec,txs_top,6_final,0.051,0.000,0.005,,0,,
 route-8,2026-12-24,5702e66,txs_top,6_final,0.045,0.000,0.017,15,0,4400,30375
 route-9,2026-12-24,862e4ef,txs_top,6_final,0.044,0.000,0.019,338,0,4282,28665
