@@ -121,6 +121,7 @@ help:
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
 	@echo '  report-cells           cells of the whole sampler by kind, at placement or REPORT_STAGE'
+	@echo '  report-power           power of the whole sampler by part, from the last sign-off runs'
 	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
@@ -163,6 +164,19 @@ REPORT_STAGE ?= 3_place
 .PHONY: report-cells
 report-cells:
 	python3 -B flow/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/results/asap7/$(level)/base/$(REPORT_STAGE).def)
+
+# Power of the whole sampler by part, from the last sign-off run of each
+# level, for the integration notes
+.PHONY: report-power report-power-bad
+report-power:
+	python3 -B flow/power_split.py $(BUILD)/signoff
+	python3 -B flow/power_split.py $(BUILD)/signoff txs_top_eco txs_bank_eco txs_filter
+
+# The split must refuse a top whose banks come from another sign-off run
+report-power-bad:
+	@python3 -B flow/power_split.py tests/cases/power_split_bad; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "power_split refused the mixed runs, as it should"; \
+	else echo "power_split ended with $$status on the mixed runs, not 1"; exit 1; fi
 
 # Landing check
 # Bench, coverage and mutants on the RTL, and on the revision with the late
