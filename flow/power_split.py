@@ -104,8 +104,8 @@ def main():
         return level["sequential_power_mw"] + level["combinational_power_mw"]
 
     rows = [
-        ("SRAMs, Liberty figure", None, liberty, None),
-        ("SRAMs, specified addition", None, specified, None),
+        ("SRAMs, Liberty (assumed)", None, liberty, None),
+        ("SRAMs, added (assumed)", None, specified, None),
         ("Logic", logic(top), logic(bank), logic(filt)),
         ("Clock tree", top["clock_power_mw"], bank["clock_power_mw"], filt["clock_power_mw"]),
         ("Total", top["power_mw"] - top["macro_power_mw"], bank["power_mw"], filt["power_mw"]),
