@@ -151,6 +151,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make signoff SIGNOFF_ARGS="-j 5 --release"  # the same under the release bars
     make signoff-checks signoff-checks-eco      # the own checks alone, on each revision
     make report-hold-classes report-input-arrivals report-cells   # figures for the run records
+    make report-power   # power of the whole sampler by part, from the last sign-off runs (integration notes)
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
