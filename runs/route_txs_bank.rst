@@ -164,7 +164,7 @@ Stage reached         4_cts     6_final   6_final   6_final   6_final   6_final 
 Setup WNS, slow       -95.1 ps  +4.6 ps   +14.4 ps  -5.9 ps   +12.4 ps  +10.1 ps  +18.9 ps  +16.2 ps  +8.8 ps
 TNS                   -95.8 ns  0         0         -5.9 ps   0         0         0         0         0
 Worst hold            +0.9 ps   -34.8 ps  -54.4 ps  -2.2 ps   -0.8 ps   +2.8 ps   +2.7 ps   +1.5 ps   +5.6 ps
-Gcell edges over                21                            57        57                  84        97
+Gcell edges over                21                            57        57                  84        78
 Router violations               0         0         0         0         0         0         0         0
 Static drop                     1.20%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%     0.40%
 Cell area, um2        2,171     2,169     2,177     2,174     2,174     2,174     1,874     1,838     1,844
@@ -236,6 +236,34 @@ The sign-off run of route-13, from ``make signoff SIGNOFF_ARGS="-j 5
 
 Setup has +13.0 ps and hold +4.9 ps over every mode and corner; drop is
 0.40%, utilization 49.3%.
+
+Gcell edges over capacity
+-------------------------
+
+The overflow column of the run table counts the gcell edges that the global
+routes load beyond their adjusted capacity at the end of the global route
+stage, after the incremental routes of the repairs, which is what detailed
+routing starts from. The router's lines are in
+``tools/global_route_overflow.txt``.
+
+In route-13 the global route left 63 edges over by 74 tracks, 59 of the
+tracks on M4, and the repairs' incremental routes brought that to 50 edges
+over by 59 tracks. Every one still had free tracks, and detailed routing
+ended with no violation.
+
+Route-9 was built again from a clean clone, with the same
+sign-off figures. Its log reads 85 edges after the global route, 97 after
+the timing repair and 78 at the end of the stage. The table held 97 and now
+holds 78, counted as for route-13.
+
+The other routed runs without a figure have no global route log left. The
+build folder keeps the logs of a level's last layout only, and each of
+route-3, route-4, route-7, route-10, route-11, route-12 and route-14 was
+followed by another bank layout in the same folder or was built in a work
+tree that has since been removed. Route-1 stopped after the clock tree and
+was not routed. The figures of route-2, route-5, route-6 and route-8 were
+written when those runs ended. Their logs are gone too, so it is not known
+at which point of the stage they were counted.
 
 Open points
 -----------
