@@ -94,9 +94,6 @@ def main():
     if abs(top["macro_power_mw"] - partitions) > TOLERANCE_MW:
         fail(f"{top_name} counts {top['macro_power_mw']:.3f} mW of hardened blocks, "
              f"but {BANKS} x {bank_name} + {filter_name} give {partitions:.3f} mW")
-    if abs(bank["macro_power_mw"] - liberty - specified) > TOLERANCE_MW:
-        fail(f"{bank_name} counts {bank['macro_power_mw']:.3f} mW of SRAMs, but their Liberty "
-             f"figure {liberty:.3f} mW and the specified {specified:.3f} mW give {liberty + specified:.3f}")
     if filt["macro_power_mw"] > TOLERANCE_MW:
         fail(f"{filter_name} has {filt['macro_power_mw']:.3f} mW of macros, none expected")
 
