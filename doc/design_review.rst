@@ -35,7 +35,8 @@ nothing was run.
      - The OR sits at each partition's hold\_ pins, the stage clock gates sit
        beside their flops; 800 ps, 840 ps derated, against 920 ps.
      - Flat timing of the hold\_ paths at the first top placement (+251.6 ps
-       worst, run place-1); after routing, the flat timing script.
+       worst, run place-1); after routing, the flat timing check (+124.2 ps
+       at SS on bank route-15, filter route-12, top route-15).
    * - DR-03
      - Writing the victim way without a mask overwrites the other way with
        another set's entry or zeros.
@@ -96,7 +97,7 @@ nothing was run.
      - medium
      - Macro clock offset from the register tree (made early by R2-4), and a
        keep-out in front of that pin band sized for the buffers left.
-     - Hold buffer count per bank after repair (route-13: 30, none in front
+     - Hold buffer count per bank after repair (route-15: 34, none in front
        of an SRAM input; hold buffer check).
    * - DR-11
      - A bank's tex\_ flop into the filter's gather flop is 20 to 28 ps short
@@ -104,8 +105,8 @@ nothing was run.
      - medium
      - Every partition input carries a minimum input delay of about 65 ps,
        later its sender's own (PC-1).
-     - Flat hold timing at the fast corner: texel crossings +129.7 ps at
-       worst (top route-13).
+     - Flat hold timing at the fast corner: texel crossings +124.1 ps at
+       worst (top route-15).
    * - R2-1
      - A second commit during a long drain only set a pending bit; later
        writes then changed staging, and the pending commit carried a mix of
@@ -157,26 +158,41 @@ nothing was run.
      - Each input's minimum delay is its sender's earliest arrival at FF less
        the skew across levels and the clock OCV.
      - Hold buffers by class before and after, and flat hold at FF in both
-       modes (bank route-13, filter route-10, top route-13: 30, 75 and 171
-       hold buffers, flat hold +3.6 ps; the hold budget record).
+       modes (bank route-15, filter route-12, top route-15: 34, 40 and 172
+       hold buffers, flat hold +9.4 ps; the hold budget and scan timing
+       records).
    * - PC-2
      - Clocking the macros after the registers adds to their 55 ps of hold.
      - high
      - The macros are clocked about 50 ps early (R2-4).
      - SRAM clock offsets and hold buffers at SRAM inputs in the bank's
-       routing record (none at SRAM inputs in route-13).
+       routing record (none at SRAM inputs in route-15).
    * - PC-3
      - The 30 ps skew and 300 ps insertion budgets of the core clock were
        applied to the 10 ns ring clock.
      - low
      - The ring clock takes the same shares of its period: 300 ps of skew
        and 3 ns of insertion.
-     - Clock tree check (top route-13: 203.8 ps and 6.4 ps).
+     - Clock tree check (top route-15: 210.4 ps of insertion and 9.0 ps of
+       skew).
    * - PC-4
      - The core clock port on the west edge was 350 to 540 um from the
        partitions' clock pins.
      - low
      - clk enters on the north edge above the channel between the bank
        columns and drives planned trunks.
-     - Clock tree check, flat insertion and skew (top route-13: 282.2 ps
-       and 12.5 ps at the top's registers, 281.3 to 288.2 ps in the banks).
+     - Clock tree check, flat insertion and skew (top route-15: 278.1 ps
+       and 10.0 ps at the top's registers, 279.5 to 285.7 ps in the banks).
+   * - PC-5
+     - Scan data was timed into the first flop of each chain at 1 GHz in
+       the functional mode, where scan_en is low: the kit's SI checks
+       include one without a condition on SE, which case analysis leaves.
+       The bank's scan inputs kept about 15 ps between hold and setup and
+       needed a 12 ps hold margin on every flop.
+     - medium
+     - The functional constraints cut setup at every SI pin and keep hold;
+       the shift mode times scan data from the top's shift budget
+       (4250 ps at a partition's scan ports). The margins went.
+     - Scan data check (SE low at every cut pin, in each partition and
+       flat) and the scan timing record (bank route-15: scan_in hold
+       +25.9 ps at FF, was +3.4 ps).
