@@ -112,3 +112,112 @@ eqcheck-txs_bank_eco-bad: $(ECO_EQ)/verdict.txt
 	  if [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log; then \
 	    echo "the unchanged bank failed the proof against the patched RTL, as it should"; \
 	  else echo "the unchanged bank ended with $$status, not 1 with NOT-EQUIVALENT"; exit 1; fi
+
+# Equivalence of the final netlists with the RTL
+# The top goes unit by unit: its own final netlist against the whole RTL
+# with the partitions as boxes, compared at their pins, and beside it the
+# final netlist of each partition that it holds against that partition's
+# RTL. Since the boxes' pins are compared and each partition is proved for
+# any inputs, together they prove the whole sampler. A flat run of the top
+# with the partitions' netlists inside (about 65,000 cells and 12,700
+# registers) gave no answer in 13 min on 8 threads, and the synthesis stages
+# that guide the top's own run cannot guide a flat one.
+# As for the ECO bank, scan is held off and scan_out is taken off the
+# reference and off a copy of each netlist. The final netlists are read
+# where the layout leaves them, and no layout target is named, so these
+# never start the layout.
+EQ_FINAL_THREADS := 8
+EQ_FINAL_BUDGET := 600
+EQ_FINAL_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_FINAL_LIBS = $(foreach flavour,RVT LVT SLVT,$(addprefix $(EQ_FINAL_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib SIMPLE_$(flavour)_SS_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeram7_128x64 fakeram_32x46 fakeram_256x128 fakeram7_64x256,$(EQ_FINAL_LIB_DIR)/$(macro).lib)
+EQ_FINAL_BAD_EDIT := tests/cases/equiv_final_bad/and_to_or.sed
+
+# Units: folder, top module, final netlist, design description, and for the
+# top the boxes, the synthesis stages that guide it and what they need
+EQ_FINAL_UNITS := txs_filter txs_bank txs_bank_eco txs_top txs_top_eco
+
+eq_final_dir = $(BUILD)/$(1)/equiv_final
+eq_final_top = $(if $(filter txs_top%,$(1)),txs_top,$(if $(filter txs_bank%,$(1)),txs_bank,$(1)))
+eq_final_netlist_txs_filter = $(BUILD)/txs_filter/pnr/results/asap7/txs_filter/base/6_final.v
+eq_final_netlist_txs_bank = $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/6_final.v
+eq_final_netlist_txs_bank_eco = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco/6_final.v
+eq_final_netlist_txs_top = $(BUILD)/txs_top/pnr/results/asap7/txs_top/base/6_final.v
+# The revision with the late change keeps the top's own layout
+eq_final_netlist_txs_top_eco = $(eq_final_netlist_txs_top)
+eq_final_boxes = $(if $(filter txs_top%,$(1)),--blackbox txs_bank --blackbox txs_filter)
+eq_final_hints = $(if $(filter txs_top%,$(1)),$(BUILD)/txs_top/synth/stages)
+eq_final_needs = $(if $(filter txs_top%,$(1)),$(BUILD)/txs_top/synth/txs_top.v) $(if $(filter %_eco,$(1)),$(ECO_SRC)/applied)
+eq_final_quoted = $(subst $(eq_space),$(eq_comma) ,$(foreach file,$(1),'$(file)'))
+eq_space := $(subst x, ,x)
+eq_comma := ,
+
+# $(call eq_final_run,FOLDER,UNIT) runs a prepared job; only exit 0 with
+# every compare point proved passes
+eq_final_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' run.log; python3 -B $(abspath tools/eqcheck_summary.py) $(2) report.json > summary.txt; \
+  summary=$$?; cat summary.txt; [ $$status -eq 0 ] && [ $$summary -eq 0 ] || { echo "$(2): eqcheck exit $$status, no full proof"; exit 1; }
+
+define EQ_FINAL_UNIT
+$(call eq_final_dir,$(1))/inputs.sha256: $(call eq_final_needs,$(1)) FORCE
+	@$$(call content_stamp,$$@,$(eq_final_netlist_$(1)) $$(call design_files,$(1)) tools/eqcheck.yaml tools/eqcheck.mk \
+	  tools/eqcheck_summary.py flow/drop_port.py,$$(EQCHECK_VERSION) $$(GATESYN_VERSION) $$(EQ_FINAL_BUDGET) $$(EQ_FINAL_THREADS))
+
+$(call eq_final_dir,$(1))/job.yaml: $(call eq_final_dir,$(1))/inputs.sha256
+	rm -rf $(call eq_final_dir,$(1))/in $(call eq_final_dir,$(1))/verdict.txt && mkdir -p $(call eq_final_dir,$(1))/in
+	$$(GATESYN) ref --top $(call eq_final_top,$(1)) $$(addprefix --lib ,$$(EQ_FINAL_LIBS)) $(call eq_final_boxes,$(1)) \
+	  --remove-port scan_out --findings $(call eq_final_dir,$(1))/reference.findings -o $(call eq_final_dir,$(1))/in/reference.v \
+	  $$(call design_files,$(1)) > $(call eq_final_dir,$(1))/reference.log 2>&1 || { tail -n 5 $(call eq_final_dir,$(1))/reference.log; exit 1; }
+	python3 flow/drop_port.py $(call eq_final_top,$(1)) scan_out $(eq_final_netlist_$(1)) \
+	  $(call eq_final_dir,$(1))/in/$(call eq_final_top,$(1)).v
+	$(if $(call eq_final_hints,$(1)),cp -r $(call eq_final_hints,$(1)) $(call eq_final_dir,$(1))/in/stages)
+	@sed -e "s|@TOP@|$(call eq_final_top,$(1))|g" -e "s|@CLOCKS@|$$(call eqcheck_clocks,$(call eq_final_top,$(1)))|" \
+	  -e "s|@CONTROL_RULE@|$$(call eqcheck_control,$(call eq_final_top,$(1)))|" \
+	  -e "s|@LIBRARIES@|$$(call eq_final_quoted,$$(EQ_FINAL_LIBS))|" \
+	  -e "s|^budget_wall_s: .*|budget_wall_s: $$(EQ_FINAL_BUDGET)|" -e "s|^threads: .*|threads: $$(EQ_FINAL_THREADS)|" \
+	  $(if $(call eq_final_hints,$(1)),,-e "/^hints:/d") tools/eqcheck.yaml > $$@
+
+$(call eq_final_dir,$(1))/verdict.txt: $(call eq_final_dir,$(1))/job.yaml
+	@rm -f $$@
+	@$$(call eq_final_run,$(call eq_final_dir,$(1)),$(1))
+	@cp $(call eq_final_dir,$(1))/summary.txt $$@
+
+# The same job on a copy of the netlist with one AND turned into an OR, which
+# must end NOT-EQUIVALENT with exit 1
+.PHONY: equiv-final-unit-$(1)-bad
+equiv-final-unit-$(1)-bad: $(call eq_final_dir,$(1))/job.yaml
+	@rm -rf $(call eq_final_dir,$(1))_bad && mkdir -p $(call eq_final_dir,$(1))_bad/in
+	@cp -r $(call eq_final_dir,$(1))/in/reference.v $(call eq_final_dir,$(1))/in/reference.v.boxes \
+	  $(if $(call eq_final_hints,$(1)),$(call eq_final_dir,$(1))/in/stages) $(call eq_final_dir,$(1))_bad/in/
+	@cp $(call eq_final_dir,$(1))/job.yaml $(call eq_final_dir,$(1))_bad/
+	@sed -f $(EQ_FINAL_BAD_EDIT) $(call eq_final_dir,$(1))/in/$(call eq_final_top,$(1)).v \
+	  > $(call eq_final_dir,$(1))_bad/in/$(call eq_final_top,$(1)).v
+	@! cmp -s $(call eq_final_dir,$(1))/in/$(call eq_final_top,$(1)).v \
+	  $(call eq_final_dir,$(1))_bad/in/$(call eq_final_top,$(1)).v || { echo '$(1): the edit changed nothing'; exit 1; }
+	@cd $$$$(realpath $(call eq_final_dir,$(1))_bad) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	  grep -h 'Verdict' run.log; \
+	  if [ $$$$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log; then echo "$(1): the edited netlist failed the proof, as it should"; \
+	  else echo "$(1): the edited netlist ended with $$$$status, not 1 with NOT-EQUIVALENT"; exit 1; fi
+endef
+
+$(foreach unit,$(EQ_FINAL_UNITS),$(eval $(call EQ_FINAL_UNIT,$(unit))))
+
+# The filter, and each revision's top with the partitions that it holds
+EQ_FINAL_PARTS_txs_filter := txs_filter
+EQ_FINAL_PARTS_txs_top := txs_top txs_bank txs_filter
+EQ_FINAL_PARTS_txs_top_eco := txs_top_eco txs_bank_eco txs_filter
+EQ_FINAL_TARGETS := txs_filter txs_top txs_top_eco
+
+.PHONY: $(foreach level,$(EQ_FINAL_TARGETS),equiv-final-$(level) equiv-final-$(level)-bad)
+HELP_LINES += 'equiv-final-LEVEL' 'equivalence of the final netlists of txs_filter, txs_top or txs_top_eco with the RTL' \
+  'equiv-final-LEVEL-bad' 'the same on netlists with one gate changed, which must fail'
+
+$(foreach level,$(EQ_FINAL_TARGETS),$(eval equiv-final-$(level): \
+  $(foreach unit,$(EQ_FINAL_PARTS_$(level)),$(call eq_final_dir,$(unit))/verdict.txt)))
+$(foreach level,$(EQ_FINAL_TARGETS),$(eval equiv-final-$(level)-bad: \
+  $(foreach unit,$(EQ_FINAL_PARTS_$(level)),equiv-final-unit-$(unit)-bad)))
+
+equiv-final-txs_filter equiv-final-txs_top equiv-final-txs_top_eco:
+	@cat $(foreach unit,$(EQ_FINAL_PARTS_$(patsubst equiv-final-%,%,$@)),$(call eq_final_dir,$(unit))/verdict.txt)
