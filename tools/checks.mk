@@ -43,9 +43,13 @@ HELP_LINES += 'signoff-checks' 'the checks beside the signoff command (CHECK_STA
 
 LAYOUT_CHECKS = check-flat-timing check-scan-shift check-utilization check-channels check-vt-share \
   check-clock-tree check-hold-buffers check-clock-slew
-signoff-checks: $(LAYOUT_CHECKS) sim-xcheck signoff-checks-bad
+
+# Equivalence of the final netlists with the RTL, once the layout has them
+CHECK_EQUIVALENCE = $(if $(filter 6_final,$(CHECK_STAGE)),equiv-final-txs_filter equiv-final-txs_top)
+
+signoff-checks: $(LAYOUT_CHECKS) $(CHECK_EQUIVALENCE) sim-xcheck signoff-checks-bad
 signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-utilization-bad check-channels-bad \
-  check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
+  check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad $(addsuffix -bad,$(CHECK_EQUIVALENCE))
 
 # $(call check_verdict,COMMAND,LOG) runs a check into its log, shows the
 # verdict, which is the last line but for Verilator's closing ones, and keeps
@@ -231,7 +235,8 @@ check-hold-buffers-bad:
 # The revision's levels are the changed bank with the base filter and top,
 # whose layouts the change leaves as they are. A folder of links lays them
 # out as CHECK_ROOT expects, and the checks' logs go to checks/eco/6_final.
-# The bench's four-state and X runs on the patched sources come after them.
+# The bench's four-state and X runs on the patched sources come after them,
+# then the equivalence of the revision's final netlists with the patched RTL.
 ECO_CHECK_ROOT = $(BUILD)/checks/eco/levels
 ECO_CHECK_RESULTS = $(BUILD)/txs_bank_eco/pnr/results/asap7/txs_bank/eco
 
@@ -245,4 +250,5 @@ signoff-checks-eco: eco-layout
 	@ln -s $(abspath $(BUILD)/txs_filter) $(abspath $(BUILD)/txs_top) $(ECO_CHECK_ROOT)/
 	@status=0; $(MAKE) --no-print-directory -k $(LAYOUT_CHECKS) CHECK_STAGE=6_final CHECK_ROOT=$(ECO_CHECK_ROOT) \
 	  CHECK_DIR=$(BUILD)/checks/eco/6_final || status=1; \
-	$(MAKE) --no-print-directory -k eco-xcheck eco-fourstate || status=1; exit $$status
+	$(MAKE) --no-print-directory -k eco-xcheck eco-fourstate || status=1; \
+	$(MAKE) --no-print-directory -k equiv-final-txs_top_eco equiv-final-txs_top_eco-bad || status=1; exit $$status
