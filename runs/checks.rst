@@ -4,11 +4,14 @@ Checks beside sign-off
 The sign-off command judges each level on its own, so some of the
 specification's numbers need checks of our own: timing across the levels,
 the scan chains, the floorplan figures, the SLVT budget, the clock tree
-budgets and the hold buffer count of design review row DR-10. The scripts
-are in ``signoff/scripts`` and ``tools/checks.mk`` runs them. ``make
-signoff`` runs them all on the final layout, after the sign-off command on
-every level. Before routing, ``make -k signoff-checks CHECK_STAGE=3_place``
-runs them on the placed databases.
+budgets and the hold buffer count of design review row DR-10. The sign-off
+command's equivalence check also leaves part of the filter and of the top
+unproved, so we prove the final netlists against the RTL ourselves. The
+scripts are in ``signoff/scripts`` and ``tools/checks.mk`` runs them.
+``make signoff`` runs them all on the final layout, after the sign-off
+command on every level. Before routing, ``make -k signoff-checks
+CHECK_STAGE=3_place`` runs them on the placed databases, without the
+equivalence of the final netlists.
 
 ===========================  ======================  =========================================
 Target                       Script                  Bound
@@ -26,6 +29,13 @@ Target                       Script                  Bound
 ``check-hold-buffers``       ``hold_buffers.py``     none, a figure for DR-10
 ``sim-xcheck``               (``tools/sim.mk``)      no unknown control output after reset
 ``check-clock-slew``         none                    see below
+``equiv-final-txs_filter``   the equivalence check   every compare point of the final netlist
+                                                     proved equal to the RTL
+``equiv-final-txs_top``      the equivalence check   the same for the top's own netlist, the
+                                                     bank and the filter
+``equiv-final-txs_top_eco``  the equivalence check   the same for the revision with the late
+                                                     change, against the patched RTL (run by
+                                                     ``signoff-checks-eco``)
 ===========================  ======================  =========================================
 
 A check exits with 1 on a miss and with 2 when it cannot run, such as on a
@@ -78,6 +88,23 @@ and one of another. All of it is at the slow corner in the functional mode.
 Hold buffers are the cells that timing repair names ``holdN``. Those that
 drive an SRAM input, directly or through other hold buffers, are counted
 apart.
+
+The equivalence check proves each final netlist against a reference written
+from the RTL. The top goes unit by unit. Its own netlist is compared with
+the whole RTL, in which the bank and the filter stand as boxes whose pins
+are compared, and the final netlists of the bank and the filter are each
+proved against their own RTL for any inputs. Together the three proofs
+cover the whole sampler. For the revision with the late change the same top
+netlist is proved against the patched RTL, with the changed bank in place
+of the base one. In every proof scan_en is held at 0 and the scan_out ports
+are taken off both sides, since the RTL ties them low and the chains drive
+them in the netlist. test_mode stays free. Every clock is named (clk, and
+ring_clk at the top). With two clocks at the top, glitches on clocks and
+resets are not looked for, which the sign-off command's crossings check
+covers. Registers need not pair one to one, and the RTL may start in
+whatever state matches the netlist's power-up. Only a full proof passes: a
+difference, no answer, a run that reaches its 600 s budget or any compare
+point left open fails the target.
 
 Runs
 ----
@@ -242,6 +269,68 @@ flag into its entry 3 gate, slow corner), and DR-11's texel crossings
 +129.7 ps of hold at worst (fast corner). The bench's four-state runs pass
 on the patched sources too.
 
+Equivalence of the final netlists
+---------------------------------
+
+The sign-off command's equivalence check at txs_filter leaves 240 of 2,365
+compare points resting on 20,000 random cycles (horizontal_row0[10] and
+237 more), and at txs_top 180 of 18,271 (u_sample.u_chroma.lkp_addr[100]
+and 177 more). Our own proof of the final netlists closes both levels.
+
+We ran it on the final netlists of bank route-13, filter route-10, top
+route-13 (commit 4adacd8) and the ECO bank of eco-2, from a copy of the
+build folder, so the layout did not run again. The netlists' SHA-256 sums
+begin b041c28d (bank), d2cdef50 (filter), c2ccc7a5 (top) and fb469ec7 (ECO
+bank). The equivalence checker was version 0.14.0 (source 38f893b5e77d,
+checker 44eafcd0906e), on 8 threads, with the references written by
+synthesis 0.19.0. ``make -k equiv-final-txs_filter equiv-final-txs_top
+equiv-final-txs_filter-bad equiv-final-txs_top-bad`` took 62 s, and ``make
+-k equiv-final-txs_top_eco equiv-final-txs_top_eco-bad`` 56 s, most of it
+in the bad inputs.
+
+Every compare point was proved, none rests on simulation and none stayed
+open:
+
+====================  ===========  ==========================  ======  ============  =========  ======
+Unit                  Revision     Compare points              Proved  Left open     Registers  Time
+====================  ===========  ==========================  ======  ============  =========  ======
+txs_filter            both         61 (34 outputs, 27          61      none          786        6.4 s
+                                   register words)
+txs_bank              base         731 (163 outputs, 36        731     none          1,590      4.3 s
+                                   register words, 532 SRAM
+                                   pins)
+txs_bank with the     late change  731, the same split         731     none          1,592      4.9 s
+late change
+txs_top, own logic    base         1,684 (85 outputs, 33       1,684   none          5,551      8.8 s
+                                   register words, 1,566
+                                   partition pins)
+txs_top, own logic    late change  1,684, the same split       1,684   none          5,551      9.0 s
+====================  ===========  ==========================  ======  ============  =========  ======
+
+The checker counts a register word of the RTL as one compare point, and the
+partitions' and SRAMs' input pins as points of their own, so its counts do
+not compare with the sign-off command's. Registers are bits, the same
+number on both sides. The filter's proof serves both revisions, since the
+late change leaves the filter's RTL and layout as they are.
+
+A flat proof of the top, with the four banks and the filter inside its
+netlist (about 65,000 cells and 12,700 registers), gave no answer: it used
+up a budget of 900 s on 8 threads (13 min in all) without finding how the
+registers relate. The stages of synthesis that guide the top's own proof
+cannot guide the flat one, since they describe each level apart. Hence the
+proof unit by unit. Without those stages, the top's own proof gave no
+answer within 600 s either.
+
+Each unit was then given a copy of its final netlist with the first
+``AND2x2_ASAP7_75t_R`` turned into an ``OR2x2_ASAP7_75t_R``
+(``tests/cases/equiv_final_bad``). All five copies were found not
+equivalent, as they must be: the filter in 4 s, the bank and the ECO bank
+in 3 s, and the top's own logic in 31 and 32 s, each with a trace of 2 to
+14 cycles to a port or SRAM pin that differs (res_data[16] of the filter,
+the luma data SRAM's write enable in both banks, req_ready of the top). A budget of 3 s on the top (``make
+equiv-final-txs_top EQ_FINAL_BUDGET=3``) ended with no answer, and the
+target failed as it should.
+
 Bad inputs
 ----------
 
@@ -263,6 +352,12 @@ check-hold-buffers-bad     placed bank                           no clock tree, 
 
 Open points
 -----------
+
+* The equivalence of the final netlists was run on its own, not yet within
+  a whole ``make signoff``, and on the layouts named above. The rest of
+  ``signoff-checks`` and ``signoff-checks-eco`` did not run with it.
+* The whole sampler is proved in three parts whose boxes' pins are
+  compared, not in one flat run, which gave no answer.
 
 * The first routed run missed on scan_en by 184 ps in the functional mode,
   into the clock gates' SE pins and the far scan flops of every level; the

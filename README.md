@@ -94,6 +94,11 @@ Closed since the last release candidate:
 * The late change is built as a second revision, signed off at the bank and
   the top, and handed off with the base (make handoff, runs/handoff.rst,
   doc/integration.rst).
+* The sign-off command's equivalence check leaves 240 compare points of the
+  filter and 180 of the top on random cycles. Our own proof of the final
+  netlists, the filter alone and each revision's top unit by unit with its
+  partitions, proves every compare point of both levels in both revisions
+  (runs/checks.rst, Equivalence of the final netlists).
 
 Open, and what is known about it:
 
@@ -150,6 +155,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv (runs one at a time)
     make signoff SIGNOFF_ARGS="-j 5 --release"  # the same under the release bars
     make signoff-checks signoff-checks-eco      # the own checks alone, on each revision
+    make equiv-final-txs_filter equiv-final-txs_top equiv-final-txs_top_eco   # the final netlists proved against the RTL, part of those checks
     make report-hold-classes report-input-arrivals report-cells   # figures for the run records
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
