@@ -1,4 +1,4 @@
-# Equivalence of each synthesized netlist with its RTL, by eqcheck
+# Equivalence of the synthesized, placed and final netlists with the RTL, by eqcheck
 
 EQCHECK := eqcheck
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
@@ -114,7 +114,7 @@ eqcheck-txs_bank_eco-bad: $(ECO_EQ)/verdict.txt
 	  else echo "the unchanged bank ended with $$status, not 1 with NOT-EQUIVALENT"; exit 1; fi
 
 # Equivalence of the final netlists with the RTL
-# The top goes unit by unit: its own final netlist against the whole RTL
+# The filter is proved alone. The top goes unit by unit: its own final netlist against the whole RTL
 # with the partitions as boxes, compared at their pins, and beside it the
 # final netlist of each partition that it holds against that partition's
 # RTL. Since the boxes' pins are compared and each partition is proved for
