@@ -215,14 +215,9 @@ scan shift on all 28 chains, clock tree, utilization 49.4%, Vt share).
 
 The equivalence flow proves the ECO bank's final netlist equal to the
 patched RTL, with scan held off and scan_out taken off both sides (run at
-commit 4b2ecd9 on eco-2):
-
-::
-
-  Verdict: EQUIVALENT (exit 0)
-
-The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
-it must (the bad-input target beside it in tools/).
+commit 4b2ecd9 on eco-2): every compare point is proved, exit 0. The same
+job on the base bank's netlist finds them different and ends with exit 1,
+as it must (the bad-input target beside it in tools/).
 
 Sign-off of eco-1 (bank route-9)
 --------------------------------
@@ -272,14 +267,10 @@ data_stale registers as new sinks of the tree. The 16 figures went into
 runs/signoff.csv.
 
 The equivalence flow proves the ECO bank's final netlist equal to the
-patched RTL, with scan held off and scan_out taken off both sides:
-
-::
-
-  Verdict: EQUIVALENT (exit 0)
-
-The same job on the base bank's netlist ends NOT-EQUIVALENT with exit 1, as
-it must (the bad-input target beside it in tools/).
+patched RTL, with scan held off and scan_out taken off both sides: every
+compare point is proved, exit 0. The same job on the base bank's netlist
+finds them different and ends with exit 1, as it must (the bad-input target
+beside it in tools/).
 
 Run times
 ---------

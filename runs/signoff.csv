@@ -2,49 +2,49 @@ name,figure,value
 txs_bank,bench_cycles,10254
 txs_bank,bench_hit_latency_cycles,11
 txs_bank,bench_hit_throughput_pct,100
-txs_bank,cell_area_um2,1644.89
+txs_bank,cell_area_um2,1712.13
 txs_bank,core_area_um2,10281.8
 txs_bank,die_area_um2,10502.8
-txs_bank,excepted_endpoints,0
-txs_bank,exceptions,2
-txs_bank,hold_slack_ns,0.004927
+txs_bank,excepted_endpoints,1578
+txs_bank,exceptions,3
+txs_bank,hold_slack_ns,0.013383
 txs_bank,period_ns,1
-txs_bank,power_mw,28.2865
-txs_bank,setup_slack_ns,0.013047
+txs_bank,power_mw,28.2989
+txs_bank,setup_slack_ns,0.021059
 txs_bank,synth_cells,10264
-txs_bank,timed_endpoints,7726
-txs_bank,wire_length_um,103968
+txs_bank,timed_endpoints,6148
+txs_bank,wire_length_um,105766
 txs_bank_eco,bench_cycles,10254
 txs_bank_eco,bench_hit_latency_cycles,11
 txs_bank_eco,bench_hit_throughput_pct,100
-txs_bank_eco,cell_area_um2,1650.66
+txs_bank_eco,cell_area_um2,1717.9
 txs_bank_eco,core_area_um2,10281.8
 txs_bank_eco,die_area_um2,10502.8
 txs_bank_eco,eco_cells_changed,48
-txs_bank_eco,excepted_endpoints,0
-txs_bank_eco,exceptions,2
-txs_bank_eco,hold_slack_ns,0.00498
+txs_bank_eco,excepted_endpoints,1580
+txs_bank_eco,exceptions,3
+txs_bank_eco,hold_slack_ns,0.013383
 txs_bank_eco,period_ns,1
-txs_bank_eco,power_mw,28.2925
-txs_bank_eco,setup_slack_ns,0.012949
+txs_bank_eco,power_mw,28.3051
+txs_bank_eco,setup_slack_ns,0.020736
 txs_bank_eco,synth_cells,10300
-txs_bank_eco,timed_endpoints,7734
-txs_bank_eco,wire_length_um,104588
+txs_bank_eco,timed_endpoints,6154
+txs_bank_eco,wire_length_um,106364
 txs_filter,bench_cycles,10254
 txs_filter,bench_hit_latency_cycles,11
 txs_filter,bench_hit_throughput_pct,100
-txs_filter,cell_area_um2,965.254
+txs_filter,cell_area_um2,962.193
 txs_filter,core_area_um2,1684.28
 txs_filter,die_area_um2,1774.09
-txs_filter,excepted_endpoints,0
-txs_filter,exceptions,2
-txs_filter,hold_slack_ns,0.007608
+txs_filter,excepted_endpoints,777
+txs_filter,exceptions,3
+txs_filter,hold_slack_ns,0.010452
 txs_filter,period_ns,1
-txs_filter,power_mw,1.34982
-txs_filter,setup_slack_ns,0.028525
+txs_filter,power_mw,1.34823
+txs_filter,setup_slack_ns,0.029113
 txs_filter,synth_cells,6089
-txs_filter,timed_endpoints,3202
-txs_filter,wire_length_um,26677.5
+txs_filter,timed_endpoints,2425
+txs_filter,wire_length_um,26986.6
 txs_top,bench_cycles,10254
 txs_top,bench_hit_latency_cycles,11
 txs_top,bench_hit_throughput_pct,100
