@@ -95,7 +95,7 @@ $(ECO_EQ)/verdict.txt: $(ECO_EQ)/inputs.sha256
 eqcheck-txs_bank_eco: $(ECO_EQ)/verdict.txt
 
 # The base bank's final netlist against the patched RTL must be found
-# different, with the same reference and job (tests/cases/eqcheck_eco_bad)
+# different, with the same reference and job (tests/cases/equiv_eco_bad)
 ECO_EQ_BAD := $(BUILD)/txs_bank_eco/eqcheck_bad
 ECO_EQ_BASE_NETLIST := $(BUILD)/txs_bank/pnr/results/asap7/txs_bank/base/6_final.v
 
