@@ -48,32 +48,32 @@ txs_filter,wire_length_um,26986.6
 txs_top,bench_cycles,10254
 txs_top,bench_hit_latency_cycles,11
 txs_top,bench_hit_throughput_pct,100
-txs_top,cell_area_um2,3879.11
+txs_top,cell_area_um2,3941.02
 txs_top,core_area_um2,100124
 txs_top,die_area_um2,100882
-txs_top,excepted_endpoints,6582
-txs_top,exceptions,15
-txs_top,hold_slack_ns,0.004505
+txs_top,excepted_endpoints,12122
+txs_top,exceptions,16
+txs_top,hold_slack_ns,0.009208
 txs_top,max_delays_ns,17
 txs_top,period_ns,1
-txs_top,power_mw,117.417
-txs_top,setup_slack_ns,0.12134
+txs_top,power_mw,117.48
+txs_top,setup_slack_ns,0.045002
 txs_top,synth_cells,16456
-txs_top,timed_endpoints,25520
-txs_top,wire_length_um,443896
+txs_top,timed_endpoints,19980
+txs_top,wire_length_um,442746
 txs_top_eco,bench_cycles,10254
 txs_top_eco,bench_hit_latency_cycles,11
 txs_top_eco,bench_hit_throughput_pct,100
-txs_top_eco,cell_area_um2,3879.11
+txs_top_eco,cell_area_um2,3941.02
 txs_top_eco,core_area_um2,100124
 txs_top_eco,die_area_um2,100882
-txs_top_eco,excepted_endpoints,6582
-txs_top_eco,exceptions,15
-txs_top_eco,hold_slack_ns,0.004505
+txs_top_eco,excepted_endpoints,12122
+txs_top_eco,exceptions,16
+txs_top_eco,hold_slack_ns,0.009208
 txs_top_eco,max_delays_ns,17
 txs_top_eco,period_ns,1
-txs_top_eco,power_mw,117.441
-txs_top_eco,setup_slack_ns,0.12134
+txs_top_eco,power_mw,117.505
+txs_top_eco,setup_slack_ns,0.045002
 txs_top_eco,synth_cells,16456
-txs_top_eco,timed_endpoints,25520
-txs_top_eco,wire_length_um,443896
+txs_top_eco,timed_endpoints,19980
+txs_top_eco,wire_length_um,442746
