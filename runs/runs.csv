@@ -47,3 +47,7 @@ route-14,2026-12-24,none,txs_bank,6_final,0.004,0.000,0.008,,0,,
 route-11,2026-12-24,none,txs_filter,6_final,0.023,0.000,0.008,,0,,
 route-14,2026-12-24,none,txs_top,6_final,0.106,0.000,0.006,,0,,
 eco-2,2026-12-24,4adacd8,txs_bank_eco,6_final,0.013,0.000,0.005,,0,1650.7,12048
+route-15,2026-12-24,cb47e6d,txs_bank,6_final,0.015,0.000,0.014,49,0,1712.1,12685
+route-12,2026-12-24,cb47e6d,txs_filter,6_final,0.021,0.000,0.011,0,0,962.2,6838
+route-15,2026-12-24,cb47e6d,txs_top,6_final,0.033,0.000,0.007,34,0,3941.0,23631
+eco-3,2026-12-24,cb47e6d,txs_bank_eco,6_final,0.015,0.000,0.014,,0,1717.9,12733
