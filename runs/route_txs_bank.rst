@@ -265,12 +265,29 @@ was not routed. The figures of route-2, route-5, route-6 and route-8 were
 written when those runs ended. Their logs are gone too, so it is not known
 at which point of the stage they were counted.
 
+Route-15: scan data in shift mode
+---------------------------------
+
+Route-15 (279c8f2, rebuilt unchanged at cb47e6d) takes the constraints that
+cut setup at the SI pins in the functional mode, and drops the bank's 12 ps
+hold margin and the 2 ps setup margin of the last repair after the tree
+(the scan timing record). Nothing else changed. The repair after the tree
+now ends at +18.6 ps of setup and inserts 17 hold buffers; the final report
+reads setup +15.2 ps and hold +13.6 ps, and the scan inputs hold +25.9 ps at
+FF (was +3.4 ps). The global route ended with 49 edges over by 55 tracks,
+all with free tracks, and detailed routing with no violation.
+
+Sign-off (make signoff --record started at cb47e6d)::
+
+  PASS  slack        setup +21.1 ps, hold +13.4 ps
+  SIGNOFF PASS txs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR drop 0.40%, power 28.30 mW, cell area 1,712.1 um2, 34 hold buffers
+(none in front of an SRAM input).
+
 Open points
 -----------
 
-* Setup and hold at the scan inputs end a few ps above zero (route-13:
-  +6.7 ps of setup in the flow's report on the first flop of chain 0),
-  since the scan input budgets leave a window of about 15 ps.
 * The SRAMs are clocked about 51 ps ahead of the registers' mean at the
   slow corner (route-13, clock tree check).
 * The density limit of the compare region steers global placement only. The

@@ -222,12 +222,28 @@ been removed. The figures of route-1, route-2 and route-4 were written when
 those runs ended. Their logs are gone too, so it is not known at which
 point of the stage they were counted.
 
+Route-12: scan data in shift mode
+---------------------------------
+
+Route-12 (279c8f2, rebuilt unchanged at cb47e6d) takes the constraints that
+cut setup at the SI pins in the functional mode and loses the 2 ps setup
+margin of the last repair after the tree (the scan timing record). The
+final report reads setup +21.2 ps and hold +10.6 ps; the scan inputs hold
++11.3 ps at FF (was +8.3 ps), and the filter needs 40 hold buffers where
+route-10 took 75. The global route left 5 tracks over on 5 edges after its
+first pass and none at the end of the stage; detailed routing was clean.
+
+Sign-off (make signoff --record started at cb47e6d)::
+
+  PASS  slack        setup +29.1 ps, hold +10.5 ps
+  SIGNOFF PASS txs_filter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+IR drop 0.15%, power 1.35 mW, cell area 962.2 um2, utilization 58%.
+
 Open points
 -----------
 
 * Utilization at placement was 53.7% against 58% up to route-5; the
   outline of route-7 holds 58% within 2 points at both stages.
-* Setup and hold on the first flops of the scan chains end within a few ps
-  of zero, in a window that the scan input budgets leave narrow.
 
 .. image:: route_txs_filter.png

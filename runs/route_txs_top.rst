@@ -278,6 +278,32 @@ route-6 had passed the same way on the earlier floorplan (+43.9 ps and
 +4.1 ps). The record check is not applicable in a run that writes the
 figures.
 
+Route-15: scan data in shift mode
+---------------------------------
+
+Route-15 (279c8f2, rebuilt unchanged at cb47e6d) lays the top out over bank
+route-15 and filter route-12, with its functional constraints cutting setup
+at the SI pins (the scan timing record). The repair after the tree sized
+13,282 cells, 6,608 of them down, and the final report reads setup
++32.9 ps, where route-13 read +108 ps, and hold +6.7 ps; we have not traced
+the drop further. The top holds 172 hold buffers (171 in route-13), 36 of
+them between scan flops (46). The global route ended with 34 edges over by
+34 tracks, all with free tracks (165 in route-13); detailed routing was
+clean.
+
+Sign-off (make signoff --record started at cb47e6d)::
+
+  PASS  slack        setup +45.0 ps, hold +9.2 ps
+  SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS txs_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop 1.93%, power 117.48 mW (117.50 mW with the late change). Own checks
+on the same layouts: flat setup +21.2 ps at SS, flat hold +9.4 ps at FF,
+clk insertion 278.1 ps at the top's registers and 279.5 to 285.7 ps in the
+banks, skew 16.7 ps at most in a level and 28.4 ps across levels, ring_clk
+210.4 ps; the final netlists of the filter and the top proved equal to the
+RTL at every compare point.
+
 Open points
 -----------
 
