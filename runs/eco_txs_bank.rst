@@ -8,12 +8,46 @@ as an ECO, not as a new layout. The patch is derived by hand from the base
 netlist: 48 cells are added, none moved, resized or removed, and 113 nets
 are routed again. The result is proved equal to the patched RTL.
 
-The figures below are from run eco-2, on the base bank of route-13 (commit
-4adacd8, with the ECO stage of 4b2ecd9). The first run, eco-1 (commit
-fcadfb3), was on bank route-9; its figures stand at the end. ``make
+The current run is eco-3, the same ECO stage on the base bank of route-15
+(cb47e6d), whose figures come first below. The sections after it give eco-2,
+on bank route-13 (commit 4adacd8, with the ECO stage of 4b2ecd9), and the
+first run, eco-1 (commit fcadfb3), on bank route-9 stands at the end. ``make
 eco-layout`` builds everything; the ECO bank's equivalence target (in
 tools/), ``make signoff-checks-eco`` and ``make eco-compare-paths`` check
 it.
+
+Run eco-3 on bank route-15
+--------------------------
+
+The base bank changed only in its repair margins and scan timing (the scan
+timing record). The ECO stage ran unchanged on it: 48 cells added, none
+moved or resized, 113 nets routed again. The tag compare paths keep
+180.6 ps of setup at SS at worst (miss logic; 256.0 ps on the base bank),
+``make eco-compare-paths``.
+
+Sign-off (make signoff --record started at cb47e6d)::
+
+  PASS  slack        setup +20.7 ps, hold +13.4 ps
+  SIGNOFF PASS txs_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS txs_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================  ================  ================
+Figure                  Base (route-15)   ECO (eco-3)
+======================  ================  ================
+setup slack, SS         +21.1 ps          +20.7 ps
+hold slack, FF          +13.4 ps          +13.4 ps
+cell area               1,712.1 um2       1,717.9 um2
+wire length             105,766 um        106,364 um
+power (sign-off)        28.299 mW         28.305 mW
+static IR drop          0.40%             0.40%
+clock skew              11.0 ps           11.0 ps
+changed cells (goal)    -                 48 of at most 200
+======================  ================  ================
+
+The own checks of the revision (``make signoff-checks-eco``) passed in the
+same run, with the top's final netlist over the ECO bank proved equal to
+the patched RTL at every compare point.
+
 
 The patch
 ---------
