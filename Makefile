@@ -23,6 +23,17 @@ $(shell [ -e $(BUILD) ] || { mkdir -p $(BUILD_STORE) && ln -s $(BUILD_STORE) $(B
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
+# Decoder lanes
+# rtl/txs_lanes.svh holds the lane count of every bank. Synthesis, the bench
+# and the layout's outline check all take it from there, unless a trial
+# build names another count (DECODER_LANES=8).
+DECODER_LANE_COUNTS := 2 4 8
+DECODER_LANES ?= $(shell sed -n 's/^`define TXS_DECODER_LANES \([0-9][0-9]*\)$$/\1/p' rtl/txs_lanes.svh)
+ifeq ($(filter $(DECODER_LANE_COUNTS),$(DECODER_LANES)),)
+$(error DECODER_LANES is '$(DECODER_LANES)', not one of $(DECODER_LANE_COUNTS))
+endif
+export DECODER_LANES
+
 # RTL of a level, as its design description lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 

@@ -4,8 +4,10 @@
 // selected into tex_ one edge later. A miss allocates its way in the tag
 // SRAM, raises the plane's fill request and holds the pipeline until the
 // decoder has stored the block, which then reaches tex_ from a bypass register.
+`include "txs_lanes.svh"
+
 module txs_bank #(
-  parameter int DECODER_LANES = 4
+  parameter int DECODER_LANES = `TXS_DECODER_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

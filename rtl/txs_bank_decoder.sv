@@ -4,8 +4,10 @@
 // LANES four-point lanes (Cb before Cr in a pair), and flat blocks are simply
 // replicated. We load each lane's operand registers one edge ahead, so the
 // path into the data SRAM write pins starts right at the lanes.
+`include "txs_lanes.svh"
+
 module txs_bank_decoder #(
-  parameter int LANES = 4
+  parameter int LANES = `TXS_DECODER_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

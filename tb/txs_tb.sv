@@ -1,11 +1,12 @@
 // Self-checking testbench of txs_top; the run is chosen by +test=NAME
 `timescale 1ns/1ps
+`include "txs_lanes.svh"
 
 module txs_tb;
   import txs_ref_pkg::*;
 
   localparam int HIT_LATENCY = 11;
-  localparam int DECODER_LANES = 4;
+  localparam int DECODER_LANES = `TXS_DECODER_LANES;
   localparam int SWEEP_CYCLES = 128;
   localparam int CORE_RESET_MIN = 8;
   localparam int RING_RESET_MIN = 4;
