@@ -16,6 +16,8 @@ export ASAP7_USE_VT = RVT LVT
 # is the luma data macro's and its margins.
 export DIE_AREA = 0 0 111.78 93.96
 export CORE_AREA = 0.54 0.54 111.24 93.42
+OUTLINE_LANES = 4
+include $(FLOW_COMMON)/lanes.mk
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl

@@ -22,6 +22,8 @@ export TYPICAL_LIB_FILES += $(foreach part,txs_bank txs_filter,$(call PARTITION_
 # (runs/place_txs_top.rst)
 export DIE_AREA = 0 0 502.2 200.88
 export CORE_AREA = 0.54 0.54 501.66 200.34
+OUTLINE_LANES = 4
+include $(FLOW_COMMON)/lanes.mk
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
