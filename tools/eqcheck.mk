@@ -53,7 +53,7 @@ HELP_LINES += 'equiv-placed-txs_bank' 'equivalence of the placed bank with its R
 $(PLACED_EQ)/verdict.txt: $(BUILD)/txs_bank/pnr/place.done
 	rm -rf $(PLACED_EQ) && mkdir -p $(PLACED_EQ)/in
 	gatesyn ref --top txs_bank $$(sed 's/^/--lib /' $(BUILD)/txs_bank/synth/libraries.txt) --remove-port scan_out \
-	  -o $(PLACED_EQ)/in/reference.v $(call design_files,txs_bank) > $(PLACED_EQ)/reference.log 2>&1
+	  -D TXS_DECODER_LANES=$(DECODER_LANES) -o $(PLACED_EQ)/in/reference.v $(call design_files,txs_bank) > $(PLACED_EQ)/reference.log 2>&1
 	python3 flow/drop_port.py txs_bank scan_out $(PLACED_NETLIST) $(PLACED_EQ)/in/txs_bank.v
 	sed -e "s|in/@TOP@.v|in/txs_bank.v|" -e "s|@TOP@|txs_bank|g" -e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" \
 	  -e "s|@LIBRARIES@|$$({ cat $(BUILD)/txs_bank/synth/libraries.txt; grep '_RVT_' $(BUILD)/txs_bank/synth/libraries.txt | sed 's/_RVT_/_SLVT_/'; } | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \
@@ -78,12 +78,12 @@ HELP_LINES += 'eqcheck-txs_bank_eco' 'equivalence of the bank with the late chan
 
 $(ECO_EQ)/inputs.sha256: $(BUILD)/txs_bank_eco/pnr/layout.done $(ECO_SRC)/applied FORCE
 	@$(call content_stamp,$@,$(ECO_EQ_NETLIST) $(call design_files,txs_bank_eco) $(ECO_EQ_LIBRARIES) \
-	  tools/eqcheck.yaml tools/eqcheck.mk flow/drop_port.py,$(EQCHECK_VERSION) $(GATESYN_VERSION))
+	  tools/eqcheck.yaml tools/eqcheck.mk flow/drop_port.py,$(EQCHECK_VERSION) $(GATESYN_VERSION) lanes $(DECODER_LANES))
 
 $(ECO_EQ)/verdict.txt: $(ECO_EQ)/inputs.sha256
 	rm -rf $(ECO_EQ)/in $(ECO_EQ)/verdict.txt && mkdir -p $(ECO_EQ)/in
 	gatesyn ref --top txs_bank $$(sed 's/^/--lib /' $(ECO_EQ_LIBRARIES)) --remove-port scan_out \
-	  -o $(ECO_EQ)/in/reference.v $(call design_files,txs_bank_eco) > $(ECO_EQ)/reference.log 2>&1
+	  -D TXS_DECODER_LANES=$(DECODER_LANES) -o $(ECO_EQ)/in/reference.v $(call design_files,txs_bank_eco) > $(ECO_EQ)/reference.log 2>&1
 	python3 flow/drop_port.py txs_bank scan_out $(ECO_EQ_NETLIST) $(ECO_EQ)/in/txs_bank.v
 	sed -e "s|in/@TOP@.v|in/txs_bank.v|" -e "s|@TOP@|txs_bank|g" -e "s|@CLOCKS@|'clk'|" -e "s|@CONTROL_RULE@|on|" \
 	  -e "s|@LIBRARIES@|$$({ cat $(ECO_EQ_LIBRARIES); grep '_RVT_' $(ECO_EQ_LIBRARIES) | sed 's/_RVT_/_SLVT_/'; } | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')|" \

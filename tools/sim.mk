@@ -7,6 +7,8 @@ SIM_PERIOD ?= 1
 SIM_SEED   ?= 1
 SIM_XINIT  ?= 2
 SIM_RUNS   ?= workload vectors misses timing powerup reset handshake commits window
+SIM_LANES  ?= $(DECODER_LANES)
+SIM_DEFINES = -DTXS_DECODER_LANES=$(SIM_LANES)
 
 # The package first; the clock-gate model is the project's own, which sign-off replaces by the kit's
 SIM_RTL    := $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
@@ -31,12 +33,16 @@ endef
 SIM_VL_DIR := $(SIM_BUILD)/verilator
 SIM_VL_BIN := $(SIM_VL_DIR)/txs_tb
 
-$(SIM_VL_BIN): $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS)
+# The lane count is part of the build, so a change of it rebuilds
+$(SIM_VL_DIR)/lanes.txt: FORCE
+	@mkdir -p $(SIM_VL_DIR) && echo '$(SIM_DEFINES)' > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(SIM_VL_BIN): $(SIM_BENCH) $(SIM_RTL) $(wildcard $(SIM_ROOT)/rtl/*.svh) $(SIM_MODELS) $(SIM_VL_DIR)/lanes.txt
 	mkdir -p $(SIM_VL_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module txs_tb -I$(SIM_ROOT)/rtl \
+	verilator --binary --timing -Wno-fatal -j 4 --top-module txs_tb -I$(SIM_ROOT)/rtl $(SIM_DEFINES) \
 	  --Mdir $(SIM_VL_DIR) -o txs_tb $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS)
 
-.PHONY: sim-verilator-build sim-verilator sim-fourstate sim-xcheck sim-all
+.PHONY: sim-verilator-build sim-verilator sim-fourstate sim-xcheck sim-all sim-lanes
 
 sim-verilator-build: $(SIM_VL_BIN)
 
@@ -62,7 +68,7 @@ sim-fourstate:
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_4S_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  poppy sim --top txs_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl \
+	  poppy sim --top txs_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) \
 	    $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
 	  secs=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  $(call sim_verdict,$$log); \
@@ -75,10 +81,18 @@ sim-fourstate:
 sim-xcheck:
 	@mkdir -p $(SIM_4S_DIR); cd $(SIM_ROOT) && status=0; \
 	log=$(SIM_4S_DIR)/xcheck.log; \
-	poppy sim --top txs_xcheck_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl \
+	poppy sim --top txs_xcheck_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) \
 	  $(SIM_XBENCH) $(SIM_RTL) $(SIM_MODELS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
 	$(call sim_verdict,$$log); \
 	printf '%-10s %-4s %s\n' xcheck $$verdict $$log; \
 	exit $$status
 
 sim-all: sim-verilator sim-xcheck sim-fourstate
+
+# Every run at each lane count, each count in a folder of its own
+sim-lanes:
+	@mkdir -p $(SIM_BUILD); status=0; for lanes in $(DECODER_LANE_COUNTS); do \
+	  echo "DECODER_LANES = $$lanes"; \
+	  $(MAKE) --no-print-directory sim-verilator SIM_LANES=$$lanes SIM_BUILD=$(SIM_BUILD)/lanes-$$lanes > $(SIM_BUILD)/lanes-$$lanes.log 2>&1 || status=1; \
+	  grep -E '^[a-z_]+ +(pass|FAIL) |^all runs' $(SIM_BUILD)/lanes-$$lanes.log || { echo "no verdicts in $(SIM_BUILD)/lanes-$$lanes.log"; status=1; }; \
+	done; exit $$status

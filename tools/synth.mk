@@ -2,7 +2,8 @@
 
 GATESYN := gatesyn
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
-LANE_COUNTS := 2 4 8
+LANE_COUNTS := $(DECODER_LANE_COUNTS)
+SYNTH_DEFINES = TXS_DECODER_LANES=$(DECODER_LANES)
 
 .PHONY: synth lanes $(addprefix synth-,$(LEVELS))
 ALL_TARGETS += synth
@@ -11,9 +12,9 @@ HELP_LINES += 'synth' 'synthesis of every level' 'synth-LEVEL' 'synthesis of one
 
 synth: $(addprefix synth-,$(LEVELS))
 
-# $(call synthesis,LEVEL,FOLDER,OVERRIDES[,DESIGN,NEEDS])
+# $(call synthesis,LEVEL,FOLDER,DEFINES[,DESIGN,NEEDS])
 # The stamp holds the sources, the constraints, the script, the tool's
-# version and the overrides, so a change to any of them redoes the run.
+# version and the defines, so a change to any of them redoes the run.
 # DESIGN names another design description of the same top module, whose
 # sources NEEDS makes.
 define synthesis
@@ -27,18 +28,18 @@ $(2)/$(1).v: $(2)/inputs.sha256
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(2)/synth.log || true
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level),$(BUILD)/$(level)/synth,)))
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level),$(BUILD)/$(level)/synth,$(SYNTH_DEFINES))))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/$(level).v))
 
 # The bank with the late change
-$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank_eco/synth,,txs_bank_eco,$(ECO_SRC)/applied))
+$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank_eco/synth,$(SYNTH_DEFINES),txs_bank_eco,$(ECO_SRC)/applied))
 .PHONY: synth-txs_bank_eco
 synth-txs_bank_eco: $(BUILD)/txs_bank_eco/synth/txs_bank.v
 HELP_LINES += 'synth-txs_bank_eco' 'synthesis of the bank with the late change'
 
 # Decoder lane trial
-# txs_bank with each lane count given at read time; the RTL keeps its own value.
-$(foreach count,$(LANE_COUNTS),$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank/lanes/$(count),DECODER_LANES=$(count))))
+# txs_bank with each lane count defined at read time, whatever the build's own
+$(foreach count,$(LANE_COUNTS),$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank/lanes/$(count),TXS_DECODER_LANES=$(count))))
 
 lanes: $(foreach count,$(LANE_COUNTS),$(BUILD)/txs_bank/lanes/$(count)/txs_bank.v)
 	@printf '%-14s %7s %10s %10s  %s\n' DECODER_LANES cells area_um2 wns_ps 'estimate of the layout'

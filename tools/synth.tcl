@@ -1,10 +1,10 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT SOURCES [NAME=VALUE ..]
 
 # Arguments
-# SOURCES lists one RTL file a line; NAME=VALUE overrides a parameter of the
-# level's top module, for trials only.
+# SOURCES lists one RTL file a line; NAME=VALUE defines a macro for all of
+# them, such as the decoder lane count TXS_DECODER_LANES.
 lassign $argv level out sources
-set overrides [lrange $argv 3 end]
+set defines [lrange $argv 3 end]
 file mkdir $out
 set_thread_count 4
 
@@ -52,8 +52,8 @@ set channel [open $sources]
 set files [split [string trim [read $channel]] \n]
 close $channel
 set options [list -top $level]
-foreach override $overrides {
-  lappend options -parameter $override
+foreach define $defines {
+  lappend options -define $define
 }
 
 # The partitions are hardened apart and stand as black boxes at the top
@@ -87,7 +87,7 @@ report_checks -path_count 200 -format end > $out/endpoints.txt
 # Summary for the run table
 set summary [open $out/summary.txt w]
 puts $summary "level $level"
-puts $summary "parameters [expr {[llength $overrides] ? [join $overrides] : "as written"}]"
+puts $summary "defines [expr {[llength $defines] ? [join $defines] : "none"}]"
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "flops [llength [get_cells -filter "ref_name =~ DFF*" *]]"
 puts $summary "clock_gates [llength [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *]]"
