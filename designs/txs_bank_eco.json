@@ -51,6 +51,7 @@
       "+test=vectors +vectors=build/eco/src/tests/cases/ref_vectors.hex",
       "+test=misses",
       "+test=timing",
+      "+test=decode",
       "+test=powerup",
       "+test=reset",
       "+test=handshake",

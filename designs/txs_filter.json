@@ -51,6 +51,7 @@
       "+test=vectors",
       "+test=misses",
       "+test=timing",
+      "+test=decode",
       "+test=powerup",
       "+test=reset",
       "+test=handshake",

@@ -387,6 +387,10 @@ module txs_tb;
   int     rsp_kind = 0;
   bit     spurious_request = 1'b0;
   bit     garbage_beat_in_reset = 1'b0;
+  longint rst_plan_edge = 0;
+  bit     late_beat = 1'b0;
+  bit     late_due;
+  longint res_release_edge = NEVER;
   bit     partner_on = 1'b0;
   longint last_beat_edge = 0;
   longint beats = 0;
@@ -686,9 +690,16 @@ module txs_tb;
     trace_line($sformatf("fill request %s %010h", r[39] ? "chroma" : "luma", r[38:0]));
   endfunction
 
+  // Decode time of a luma block (kind 1 full) or a chroma pair (kind {Cr
+  // full, Cb full}), from the beat register's load to the store
+  function automatic int decode_time(bit chroma, int kind);
+    if (!chroma) return kind != 0 ? 8 / DECODER_LANES : 1;
+    return kind != 0 ? 16 / DECODER_LANES : 1;
+  endfunction
+
   function automatic int decode_cycles(logic [39:0] request, logic [127:0] data);
-    if (!request[39]) return data[63] ? 8 / DECODER_LANES : 1;
-    return (data[63] || data[127]) ? 16 / DECODER_LANES : 1;
+    if (!request[39]) return decode_time(1'b0, int'(data[63]));
+    return decode_time(1'b1, int'({data[127], data[63]}));
   endfunction
 
   function automatic void log_beat(fill_job_t job, longint e);
@@ -880,7 +891,7 @@ module txs_tb;
         rst_n = 1'b1;
         rst_rise = cycle + 1;
       end
-    end else if (rst_request > 0) begin
+    end else if (rst_request > 0 && cycle + 1 >= rst_plan_edge) begin
       rst_n = 1'b0;
       rst_fall = cycle + 1;
       rst_rise = NEVER;
@@ -891,18 +902,29 @@ module txs_tb;
     end
     partner_on = core_judged && rst_n;
 
-    // the memory side is reset with the core
+    // The memory side is reset with the core. A beat planned with late_beat
+    // still arrives in the cycles before the core's own reset, as the
+    // interface allows; the core then loses it.
     if (!rst_n) begin
-      fill_jobs.delete();
-      if (rsp_kind == 1) begin
-        rsp_kind = 0;
-        fill_rsp_valid = 1'b0;
-      end
-      if (garbage_beat_in_reset && core_judged && rsp_kind == 0) begin
-        rsp_kind = 2;
+      late_due = late_beat && fill_jobs.size() > 0 && fill_jobs[0].due <= rst_fall + 3;
+      if (late_due && rsp_kind == 0 && fill_jobs[0].due == cycle + 1) begin
+        rsp_kind = 1;
         fill_rsp_valid = 1'b1;
-        fill_rsp_data = {rand64(), rand64()};
-        garbage_beat_in_reset = 1'b0;
+        fill_rsp_data = fill_jobs[0].data;
+        late_beat = 1'b0;
+      end else if (!late_due || fill_jobs[0].due <= cycle + 1) begin
+        late_beat = 1'b0;
+        fill_jobs.delete();
+        if (rsp_kind == 1) begin
+          rsp_kind = 0;
+          fill_rsp_valid = 1'b0;
+        end
+        if (garbage_beat_in_reset && core_judged && rsp_kind == 0) begin
+          rsp_kind = 2;
+          fill_rsp_valid = 1'b1;
+          fill_rsp_data = {rand64(), rand64()};
+          garbage_beat_in_reset = 1'b0;
+        end
       end
     end
 
@@ -926,6 +948,10 @@ module txs_tb;
     if (!req_valid) req_data = rand64();
 
     // results and fill requests
+    if (cycle + 1 >= res_release_edge) begin
+      res_force_low = 1'b0;
+      res_release_edge = NEVER;
+    end
     res_ready = !core_judged || (!res_force_low && (res_ready_pct >= 100 || chance(res_ready_pct)));
     rr_hist.push_back(res_ready);
     fill_req_ready = core_judged && (fill_ready_pct >= 100 || chance(fill_ready_pct));
@@ -1940,36 +1966,68 @@ module txs_tb;
                      kind, lat, last_beat_edge, t));
   endtask
 
-  // Result time of a sample that missed alone. Each bank's decoder takes its
-  // beats in arrival order, a beat starting at the edge after it is accepted
-  // or at the edge that stores the block before it, whichever is later, and
-  // the result shows 7 edges after the last store.
-  task automatic check_fill_timing(string kind, longint beats_before);
+  // Result times of samples that missed, accepted on consecutive edges into
+  // an empty pipeline, with res_ready high. Each bank's decoder takes its
+  // beats in arrival order, a beat starting at the edge after it is
+  // accepted or at the edge that stores the block before it, whichever is
+  // later. The first sample compares at edge 4 and each later one at the
+  // restart after the one ahead of it. A sample holds the pipeline until its
+  // last store, and for at least the three edges of its allocation. The
+  // last sample shows 7 edges after its hold ends, each one ahead of it an
+  // edge earlier. Every sample here makes the same number of fill requests.
+  task automatic check_burst_timing(string kind, longint beats_before, int samples);
     longint free_edge [4];
     longint start;
+    longint compare;
     longint last_store;
-    longint seen;
+    longint expected;
     int     n;
+    int     per;
+    int     first;
+    beat_t  b;
     string  schedule;
     n = int'(beats - beats_before);
-    if (n < 1 || n > beat_log.size()) begin
-      fail($sformatf("%s: %0d fill beats for a sample that missed", kind, n));
+    if (samples < 1 || samples > seg.size() || n < samples || n > beat_log.size() || n % samples != 0) begin
+      fail($sformatf("%s: %0d fill beats for %0d samples that missed", kind, n, samples));
       return;
     end
+    per = n / samples;
+    first = seg.size() - samples;
+    for (int i = 1; i < samples; i++)
+      if (seg[first + i].acc_edge != seg[first].acc_edge + i)
+        fail($sformatf("testbench: %s: sample %0d accepted at edge %0d, not right behind edge %0d",
+                       kind, i, seg[first + i].acc_edge, seg[first + i - 1].acc_edge));
+
     free_edge = '{0, 0, 0, 0};
-    last_store = 0;
+    compare = seg[first].acc_edge + 4;
     schedule = "";
-    for (int i = beat_log.size() - n; i < beat_log.size(); i++) begin
-      start = beat_log[i].accepted + 1;
-      if (free_edge[beat_log[i].bank] > start) start = free_edge[beat_log[i].bank];
-      free_edge[beat_log[i].bank] = start + beat_log[i].cycles;
-      if (free_edge[beat_log[i].bank] > last_store) last_store = free_edge[beat_log[i].bank];
-      schedule = {schedule, $sformatf(" %s%0d beat %0d store %0d", beat_log[i].chroma ? "C" : "L",
-                                      beat_log[i].bank, beat_log[i].accepted, free_edge[beat_log[i].bank])};
+    for (int i = 0; i < samples; i++) begin
+      last_store = compare + 3;
+      for (int j = 0; j < per; j++) begin
+        b = beat_log[beat_log.size() - n + i * per + j];
+        if (b.accepted <= compare)
+          fail($sformatf("%s: fill beat at edge %0d, before its sample compared at edge %0d", kind, b.accepted, compare));
+        start = b.accepted + 1;
+        if (free_edge[b.bank] > start) start = free_edge[b.bank];
+        free_edge[b.bank] = start + b.cycles;
+        if (free_edge[b.bank] > last_store) last_store = free_edge[b.bank];
+        schedule = {schedule, $sformatf(" %s%0d beat %0d store %0d", b.chroma ? "C" : "L", b.bank, b.accepted,
+                                        free_edge[b.bank])};
+      end
+      compare = last_store + 1;
     end
-    seen = seg[seg.size() - 1].first_edge;
-    if (seen != last_store + 7)
-      fail($sformatf("%s: result shown after edge %0d, expected %0d (%s)", kind, seen, last_store + 7, schedule));
+
+    for (int i = 0; i < samples; i++) begin
+      expected = last_store + 7 - (samples - 1 - i);
+      if (seg[first + i].first_edge != expected)
+        fail($sformatf("%s: result %0d of %0d shown after edge %0d, expected %0d (accepted at edge %0d;%s)", kind,
+                       i + 1, samples, seg[first + i].first_edge, expected, seg[first + i].acc_edge, schedule));
+    end
+  endtask
+
+  // Result time of a sample that missed alone
+  task automatic check_fill_timing(string kind, longint beats_before);
+    check_burst_timing(kind, beats_before, 1);
   endtask
 
   // Requests before any commit; the configuration must read 0
@@ -2090,6 +2148,476 @@ module txs_tb;
       end
     end
     fill_lat_plan.delete();
+  endtask
+
+  // Decoder runs
+
+  // Kinds of the blocks that a footprint of descriptor k looks up in memory
+  // mem: per bank, whether its luma block is full, and {Cr full, Cb full}
+  // for its chroma pair
+  typedef struct {
+    bit       luma [4];
+    bit       chroma [4];
+    bit       luma_full [4];
+    bit [1:0] pair_full [4];
+  } kinds_t;
+
+  function automatic kinds_t footprint_kinds(logic [2047:0] img, mem_t mem, int k, logic [23:0] u, logic [23:0] v); /*verilator no_inline_task*/
+    cfg_t        cfg;
+    desc_t       d;
+    lookups_t    lk;
+    logic [38:0] addr;
+    logic [63:0] luma;
+    logic [63:0] cb;
+    logic [63:0] cr;
+    kinds_t      found;
+    cfg = cfg_from_image(img);
+    d = cfg.desc[k];
+    lk = bank_steering(d, footprint(d, u, v));
+    for (int b = 0; b < 4; b++) begin
+      luma = mem_block(luma_address(lk[b].luma_tile, 2'(b)), mem);
+      addr = chroma_address(cfg.window, lk[b].chroma_tile, 2'(b));
+      cb = mem_block(addr, mem);
+      cr = mem_block(addr | 39'd1, mem);
+      found.luma[b] = lk[b].luma_valid;
+      found.chroma[b] = lk[b].chroma_valid;
+      found.luma_full[b] = luma[63];
+      found.pair_full[b] = {cr[63], cb[63]};
+    end
+    return found;
+  endfunction
+
+  function automatic string kind_name(bit chroma, int kind);
+    if (!chroma) return kind != 0 ? "full luma block" : "flat luma block";
+    case (kind)
+      0: return "flat chroma pair";
+      1: return "chroma pair of a full Cb and a flat Cr block";
+      2: return "chroma pair of a flat Cb and a full Cr block";
+      default: return "chroma pair of two full blocks";
+    endcase
+  endfunction
+
+  // The layout of the timing run on a 256 x 64 surface. Descriptor 1 has
+  // its own luma blocks and the chroma of descriptor 0, descriptor 2 the
+  // luma of descriptor 0 and its own chroma. A site (i, r) is one luma
+  // block in bank 0 at texel (16i + 1, 8r + 1), or in banks 0 and 1 at
+  // (16i + 3, 8r + 1), and one chroma pair in bank 0 for even r, else 2.
+  logic [2047:0] decode_img;
+
+  function automatic logic [2047:0] decode_scene();
+    logic [2047:0] img;
+    logic [63:0] r;
+    r = rand64();
+    img = junk_image();
+    img = with_desc(img, 0, make_desc({r[36:16], 16'h0000}, 64, 256, 64, {r[61:46], 10'h000}, 32, 1'b0, 1'b1, r[0]));
+    img = with_desc(img, 1, make_desc({r[36:16], 16'h8000}, 64, 256, 64, {r[61:46], 10'h000}, 32, 1'b1, 1'b0, r[0]));
+    img = with_desc(img, 2, make_desc({r[36:16], 16'h0000}, 64, 256, 64, {r[61:46], 10'h200}, 32, 1'b0, 1'b0, r[0]));
+    img = with_matrix(img, random_coefs(1'b0), random_offsets());
+    img = with_window(img, 10'(rand64()));
+    return img;
+  endfunction
+
+  function automatic logic [23:0] site_u(int i, bit two_banks);
+    return coord(16 * i + (two_banks ? 3 : 1), urange(0, 255));
+  endfunction
+
+  function automatic logic [23:0] site_v(int r);
+    return coord(8 * r + 1, urange(0, 255));
+  endfunction
+
+  // Each case is planned as a list of actions that one task carries out,
+  // so that the code that waits has one copy (see run_plan of the qsel run)
+  localparam int DA_NOTE = 0;
+  localparam int DA_SCENE = 1;
+  localparam int DA_SAMPLE = 2;
+  localparam int DA_BURST = 3;
+  localparam int DA_BURST_END = 4;
+  localparam int DA_RESET = 5;
+  localparam int DA_STALL = 6;
+
+  typedef struct {
+    int          action;
+    string       what;
+    int          k;
+    logic [23:0] u;
+    logic [23:0] v;
+    int          lat;
+    int          gap;
+    int          t;
+    int          offset;
+    int          kind;
+    mem_t        mem;
+  } decode_action_t;
+
+  decode_action_t decode_plan[$];
+  int reset_inside [2][4];
+  int release_inside [2][4];
+
+  function automatic void decode_step(int action, string what, int k = 0, logic [23:0] u = '0, logic [23:0] v = '0,
+                                      int lat = 1, int gap = 1, int t = 0, int offset = 0, int kind = 0,
+                                      mem_t mem = '0);
+    decode_action_t a;
+    a.action = action;
+    a.what = what;
+    a.k = k;
+    a.u = u;
+    a.v = v;
+    a.lat = lat;
+    a.gap = gap;
+    a.t = t;
+    a.offset = offset;
+    a.kind = kind;
+    a.mem = mem;
+    decode_plan.push_back(a);
+  endfunction
+
+  // Every kind of fill from a beat alone, each at least twice: the result
+  // leaves exactly 8 + t cycles after the beat
+  function automatic void plan_kinds();
+    mem_t        mem;
+    kinds_t      luma_site;
+    kinds_t      chroma_site;
+    int          needed [2][4];
+    int          luma_kind;
+    int          pair_kind;
+    logic [23:0] u;
+    logic [23:0] v;
+    mem = new_mem(50, 30);
+    needed = '{'{2, 2, 0, 0}, '{2, 2, 2, 2}};
+    decode_step(DA_NOTE, "decode time of every kind of fill, from a beat alone");
+    decode_step(DA_SCENE, "", .mem(mem));
+    for (int i = 0; i < 16; i++)
+      for (int r = 0; r < 8; r++) begin
+        u = site_u(i, 1'b0);
+        v = site_v(r);
+        luma_site = footprint_kinds(decode_img, mem, 1, u, v);
+        chroma_site = footprint_kinds(decode_img, mem, 2, u, v);
+        luma_kind = int'(luma_site.luma_full[0]);
+        pair_kind = int'(chroma_site.pair_full[2 * (r % 2)]);
+        if (needed[0][luma_kind] == 0 && needed[1][pair_kind] == 0) continue;
+        decode_step(DA_SAMPLE, "both planes of a new footprint", 0, u, v, urange(1, 12));
+        if (needed[0][luma_kind] > 0) begin
+          decode_step(DA_SAMPLE, kind_name(1'b0, luma_kind), 1, u, v, urange(1, 12), 1, decode_time(1'b0, luma_kind));
+          needed[0][luma_kind]--;
+        end
+        if (needed[1][pair_kind] > 0) begin
+          decode_step(DA_SAMPLE, kind_name(1'b1, pair_kind), 2, u, v, urange(1, 12), 1, decode_time(1'b1, pair_kind));
+          needed[1][pair_kind]--;
+        end
+      end
+    for (int chroma = 0; chroma < 2; chroma++)
+      for (int kind = 0; kind < 4; kind++)
+        if (needed[chroma][kind] > 0) fail($sformatf("testbench: the memory holds too few of %s", kind_name(chroma, kind)));
+  endfunction
+
+  // Luma and chroma beats into bank 0 one to three cycles apart, for every
+  // pair of kinds; then bursts of three samples in a row, each missing both
+  // planes of bank 0, with every beat one cycle after its request
+  function automatic void plan_back_to_back();
+    mem_t        mem;
+    kinds_t      site;
+    int          needed [2][4];
+    int          luma_kind;
+    int          pair_kind;
+    int          left;
+    int          bursts;
+    logic [23:0] u;
+    logic [23:0] v;
+    needed = '{'{3, 3, 3, 3}, '{3, 3, 3, 3}};
+    decode_step(DA_NOTE, "luma and chroma beats into one bank, no idle cycle or one or two between");
+    for (int pass = 0; pass < 6; pass++) begin
+      left = 0;
+      foreach (needed[a, b]) left += needed[a][b];
+      if (left == 0) break;
+      mem = new_mem(50, 30);
+      decode_step(DA_SCENE, "", .mem(mem));
+      for (int i = 0; i < 16; i++)
+        for (int r = 0; r < 8; r += 2) begin
+          u = site_u(i, 1'b0);
+          v = site_v(r);
+          site = footprint_kinds(decode_img, mem, 0, u, v);
+          luma_kind = int'(site.luma_full[0]);
+          pair_kind = int'(site.pair_full[0]);
+          if (needed[luma_kind][pair_kind] == 0) continue;
+          decode_step(DA_SAMPLE, $sformatf("%s, then %s, %0d cycles apart", kind_name(1'b0, luma_kind),
+                                           kind_name(1'b1, pair_kind), 4 - needed[luma_kind][pair_kind]),
+                      0, u, v, urange(1, 8), 4 - needed[luma_kind][pair_kind]);
+          needed[luma_kind][pair_kind]--;
+        end
+    end
+    foreach (needed[a, b])
+      if (needed[a][b] > 0)
+        fail($sformatf("testbench: no site with a %s and a %s", kind_name(1'b0, a), kind_name(1'b1, b)));
+
+    decode_step(DA_NOTE, "three samples in a row, each missing both planes of bank 0");
+    mem = new_mem(50, 30);
+    decode_step(DA_SCENE, "", .mem(mem));
+    bursts = 0;
+    for (int i = 0; i < 16 && bursts < 5; i += 3) begin
+      for (int j = 0; j < 3; j++)
+        decode_step(j < 2 ? DA_BURST : DA_BURST_END, "three samples in a row into bank 0", 0, site_u(i + j, 1'b0),
+                    site_v(2 * (bursts % 4)), 1, 1, 0, 0, 3);
+      bursts++;
+    end
+  endfunction
+
+  // One sample missing luma in banks 0 and 1, the second beat one to four
+  // cycles after the first, so that the other bank's hold ends before, at
+  // or after bank 0's store
+  function automatic void plan_two_banks();
+    mem_t        mem;
+    kinds_t      site;
+    int          needed [2][2];
+    int          first_kind;
+    int          second_kind;
+    logic [23:0] u;
+    logic [23:0] v;
+    needed = '{'{4, 4}, '{4, 4}};
+    decode_step(DA_NOTE, "luma misses of one sample in banks 0 and 1, the hold of one ending around the other's store");
+    mem = new_mem(50, 30);
+    decode_step(DA_SCENE, "", .mem(mem));
+    for (int i = 0; i < 16; i++)
+      for (int r = 0; r < 8; r++) begin
+        u = site_u(i, 1'b1);
+        v = site_v(r);
+        site = footprint_kinds(decode_img, mem, 1, u, v);
+        first_kind = int'(site.luma_full[0]);
+        second_kind = int'(site.luma_full[1]);
+        if (needed[first_kind][second_kind] == 0) continue;
+        decode_step(DA_SAMPLE, "luma of banks 0 and 1 and a chroma pair, new", 0, u, v, urange(1, 8));
+        decode_step(DA_SAMPLE, $sformatf("%s in bank 0, %s in bank 1, %0d cycles apart", kind_name(1'b0, first_kind),
+                                         kind_name(1'b0, second_kind), 5 - needed[first_kind][second_kind]),
+                    1, u, v, urange(1, 8), 5 - needed[first_kind][second_kind]);
+        needed[first_kind][second_kind]--;
+      end
+    foreach (needed[a, b])
+      if (needed[a][b] > 0)
+        fail($sformatf("testbench: no site with a %s in bank 0 and a %s in bank 1", kind_name(1'b0, a), kind_name(1'b0, b)));
+  endfunction
+
+  // A core reset that reaches the bank from the edge where the beat register
+  // loads to two edges after the store, for flat and full blocks and pairs.
+  // Each reset sweeps the tags, and each case takes a site of its own.
+  function automatic void plan_resets();
+    logic [23:0] u;
+    logic [23:0] v;
+    int          t;
+    int          site;
+    decode_step(DA_NOTE, "core reset around a decode");
+    for (int full = 0; full < 2; full++) begin
+      decode_step(DA_SCENE, "", .mem(new_mem(full != 0 ? 100 : 0, 30)));
+      site = 0;
+      for (int chroma = 0; chroma < 2; chroma++) begin
+        t = decode_time(chroma != 0, full != 0 ? 3 : 0);
+        for (int offset = 0; offset <= t + 2; offset++) begin
+          u = site_u(site % 16, 1'b0);
+          v = site_v(2 * (site / 16));
+          site++;
+          decode_step(DA_SAMPLE, "both planes of a new footprint", 0, u, v, urange(1, 4));
+          decode_step(DA_RESET, kind_name(chroma != 0, full != 0 ? 3 : 0), chroma != 0 ? 2 : 1, u, v, 8, 1, t, offset,
+                      full != 0 ? 3 : 0, new_mem(full != 0 ? 100 : 0, 30));
+        end
+      end
+    end
+  endfunction
+
+  // The result buffer fills at the very edge where a sample misses, so the
+  // stall and the miss hold rise together, and res_ready returns from two
+  // edges before the beat register loads to three after the store
+  function automatic void plan_stalls();
+    logic [23:0] u;
+    logic [23:0] v;
+    int          t;
+    int          site;
+    decode_step(DA_NOTE, "result buffer full at the miss, drained around the decode");
+    site = 0;
+    for (int full = 0; full < 2; full++) begin
+      decode_step(DA_SCENE, "", .mem(new_mem(full != 0 ? 100 : 0, 30)));
+      for (int chroma = 0; chroma < 2; chroma++) begin
+        t = decode_time(chroma != 0, full != 0 ? 3 : 0);
+        for (int offset = -2; offset <= t + 3; offset++) begin
+          u = site_u(site / 4, 1'b0);
+          v = site_v(2 * (site % 4));
+          site++;
+          decode_step(DA_SAMPLE, "both planes of a new footprint", 0, u, v, urange(1, 4));
+          decode_step(DA_STALL, kind_name(chroma != 0, full != 0 ? 3 : 0), chroma != 0 ? 2 : 1, u, v, 6, 1, t, offset,
+                      full != 0 ? 3 : 0);
+        end
+      end
+    end
+  endfunction
+
+  // Carries the plan out
+  task automatic run_decode_plan();
+    decode_action_t a;
+    longint         b0;
+    longint         f0;
+    longint         due;
+    longint         compare;
+    longint         store;
+    longint         release_edge;
+    longint         expected;
+    longint         waited;
+    int             samples;
+    int             last;
+    bit             chroma;
+    decode_action_t follow;
+    samples = 0;
+    while (decode_plan.size() > 0) begin
+      a = decode_plan.pop_front();
+      chroma = (a.k == 2);
+      case (a.action)
+        DA_NOTE: note(a.what);
+        DA_SCENE: apply_scene(decode_img, a.mem, 1'b1);
+
+        DA_SAMPLE, DA_BURST, DA_BURST_END: begin
+          if (samples == 0) begin
+            b0 = beats;
+            fill_lat_plan.delete();
+          end
+          samples++;
+          fill_lat_plan.push_back(a.lat);
+          fill_lat_plan.push_back(a.lat + a.gap - 1);
+          send(a.k, a.u, a.v);
+          if (a.action != DA_BURST) begin
+            wait_requests_done();
+            fill_lat_plan.delete();
+            last = beat_log.size() - 1;
+            if (samples == 1 && beats == b0 + 2 && beat_log[last].accepted - beat_log[last - 1].accepted != a.gap)
+              fail($sformatf("testbench: %s: fill beats %0d cycles apart, planned %0d", a.what,
+                             beat_log[last].accepted - beat_log[last - 1].accepted, a.gap));
+            if (a.t > 0 && beats == b0 + 1 && beat_log[last].cycles != a.t)
+              fail($sformatf("testbench: %s: the beat decodes in %0d cycles, planned %0d", a.what, beat_log[last].cycles, a.t));
+            if (a.t > 0) check_decode_time(a.what, a.t, b0);
+            else check_burst_timing(a.what, b0, samples);
+            samples = 0;
+          end
+        end
+
+        // The site is resident but for the plane of a.k, whose beat comes
+        // a.lat cycles after its request. For a reset, rst_n falls so that
+        // the core's reset (from the fourth edge on) comes a.offset edges
+        // after the beat register loads; the beat then comes 3 - a.offset
+        // edges after the fall, while rst_n is low for offsets up to 3. The
+        // memory is rewritten during the reset. For a stall, ten hits go
+        // ahead, so the fourth result enters the full buffer at the edge
+        // where the sample misses, and res_ready returns a.offset edges
+        // after the load.
+        DA_RESET, DA_STALL: begin
+          f0 = fill_requests;
+          b0 = beats;
+          fill_lat_plan = '{a.lat};
+          if (a.action == DA_STALL) begin
+            res_force_low = 1'b1;
+            for (int i = 0; i < 10; i++) send(0, {a.u[23:8], 8'(rand64())}, {a.v[23:8], 8'(rand64())});
+          end
+          send(a.k, a.u, a.v);
+          waited = 0;
+          while (fill_requests == f0 && waited < 400) begin
+            @(posedge clk);
+            waited++;
+          end
+          fill_lat_plan.delete();
+          if (fill_requests != f0 + 1 || fill_jobs.size() != 1) begin
+            fail($sformatf("%s: %0d fill requests within %0d cycles of the sample, where it misses once", a.what,
+                           fill_requests - f0, waited));
+            res_force_low = 1'b0;
+            wait_requests_done();
+            continue;
+          end
+          due = fill_jobs[0].due;
+
+          if (a.action == DA_RESET) begin
+            rst_plan_edge = due - 3 + a.offset;
+            late_beat = (a.offset <= 3);
+            rst_request = CORE_RESET_MIN;
+            while (rst_n) @(posedge clk);
+            mem_now = a.mem;
+            wait_core_reset_done();
+            rst_plan_edge = 0;
+            if (rst_fall != due - 3 + a.offset)
+              fail($sformatf("testbench: %s: rst_n fell for edge %0d, planned %0d", a.what, rst_fall, due - 3 + a.offset));
+            if (beats != b0 + 1 || last_beat_edge != due)
+              fail($sformatf("%s: fill beat offered for edge %0d, %0d edges after rst_n was first sampled low, was not taken",
+                             a.what, due, due - rst_fall));
+            else if (beat_log[beat_log.size() - 1].cycles != a.t)
+              fail($sformatf("testbench: %s: the beat decodes in %0d cycles, planned %0d", a.what,
+                             beat_log[beat_log.size() - 1].cycles, a.t));
+            if (rst_fall + 4 > due + 1 && rst_fall + 4 <= due + 1 + a.t) reset_inside[chroma][a.kind]++;
+
+            // configuration again, then the same site from the new memory
+            wait_until_ready();
+            ring_commit(1'b0);
+            settle();
+            follow = a;
+            follow.action = DA_SAMPLE;
+            follow.what = $sformatf("%s after a core reset %0d edges from its load", a.what, a.offset);
+            follow.lat = urange(1, 8);
+            decode_plan.push_front(follow);
+            follow.k = 0;
+            follow.t = 0;
+            follow.what = $sformatf("both planes of the site after a core reset %0d edges from a load", a.offset);
+            decode_plan.push_front(follow);
+          end else begin
+            // res_ready high from edge load + a.offset
+            release_edge = due + 1 + a.offset;
+            res_release_edge = release_edge;
+            wait_requests_done();
+            res_release_edge = NEVER;
+            res_force_low = 1'b0;
+            last = seg.size() - 1;
+            if (beats != b0 + 1 || last_beat_edge != due) begin
+              fail($sformatf("%s: %0d fill beats, the last at edge %0d, for one planned at edge %0d", a.what, beats - b0,
+                             last_beat_edge, due));
+              continue;
+            end
+            if (beat_log[beat_log.size() - 1].cycles != a.t)
+              fail($sformatf("testbench: %s: the beat decodes in %0d cycles, planned %0d", a.what,
+                             beat_log[beat_log.size() - 1].cycles, a.t));
+            for (int i = 1; i <= 10; i++)
+              if (seg[last - i].acc_edge != seg[last].acc_edge - i)
+                fail($sformatf("testbench: %s: samples not accepted on consecutive edges", a.what));
+            compare = seg[last].acc_edge + 4;
+            store = due + 1 + a.t;
+            if (store < compare + 3) store = compare + 3;
+            expected = ((store > release_edge) ? store : release_edge) + 7;
+            if (release_edge + 9 > expected) expected = release_edge + 9;
+            if (seg[last].first_edge != expected)
+              fail($sformatf("%s: with the result buffer full from edge %0d and res_ready high from edge %0d, result shown after edge %0d, expected %0d (beat at edge %0d, store at %0d)",
+                             a.what, compare, release_edge, seg[last].first_edge, expected, due, due + 1 + a.t));
+            if (release_edge > due + 1 && release_edge <= due + 1 + a.t) release_inside[chroma][a.kind]++;
+          end
+        end
+        default: fail("testbench: unknown decoder action");
+      endcase
+    end
+  endtask
+
+  task automatic test_decode();
+    decode_img = decode_scene();
+    start_config(decode_img, new_mem(50, 30));
+    res_ready_pct = 100;
+    fill_ready_pct = 100;
+    foreach (reset_inside[c, k]) begin
+      reset_inside[c][k] = 0;
+      release_inside[c][k] = 0;
+    end
+    plan_kinds();
+    plan_back_to_back();
+    plan_two_banks();
+    plan_resets();
+    plan_stalls();
+    run_decode_plan();
+
+    for (int chroma = 0; chroma < 2; chroma++)
+      for (int kind = 0; kind < 4; kind += 3) begin
+        note($sformatf("%s: %0d core resets inside its decode, res_ready back inside it %0d times",
+                       kind_name(chroma != 0, kind), reset_inside[chroma][kind], release_inside[chroma][kind]));
+        if (reset_inside[chroma][kind] == 0)
+          fail($sformatf("testbench: no core reset fell inside the decode of a %s", kind_name(chroma != 0, kind)));
+        if (release_inside[chroma][kind] == 0)
+          fail($sformatf("testbench: res_ready never returned inside the decode of a %s", kind_name(chroma != 0, kind)));
+      end
   endtask
 
   // Resets alone and together under traffic
@@ -2660,6 +3188,7 @@ module txs_tb;
       "vectors": test_vectors();
       "misses": test_misses();
       "timing": test_timing();
+      "decode": test_decode();
       "powerup": test_powerup();
       "reset": test_reset();
       "handshake": test_handshake();
