@@ -107,6 +107,34 @@ eco-qsel-bad: eco-src
 	done; \
 	exit $$status
 
+# Decoder run on faulty RTL
+# Each tests/cases/decode_*.sed makes a copy of the RTL with one fault, on
+# which the decoder run in four states must fail, first in the section of
+# its 'section' line, at the lane count of its 'lanes' line. 'start: zero'
+# starts the registers at zero, for a fault that power-up would show first.
+DECODE_BAD := $(BUILD)/decode_bad
+DECODE_FAULTS := $(sort $(wildcard tests/cases/decode_*.sed))
+
+.PHONY: decode-bad
+decode-bad:
+	@status=0; for fault in $(DECODE_FAULTS); do \
+	  name=$$(basename $$fault .sed); \
+	  field() { sed -n "s/^# $$1: //p" $$fault; }; \
+	  file=$$(field file); lanes=$$(field lanes); section=$$(field section); \
+	  zero=$$([ "$$(field start)" = zero ] && echo 1); \
+	  rm -rf $(DECODE_BAD)/$$name && mkdir -p $(DECODE_BAD)/$$name/src && cp -r rtl tb tests $(DECODE_BAD)/$$name/src/ && \
+	  tb/proofs/mutate.sh $$fault rtl/$$file $(DECODE_BAD)/$$name/src/rtl/$$file || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory sim-fourstate SIM_ROOT=$(abspath $(DECODE_BAD))/$$name/src \
+	    SIM_BUILD=$(abspath $(DECODE_BAD))/$$name/tb SIM_RUNS=decode SIM_LANES=$$lanes SIM_ZERO_START=$$zero \
+	    > $(DECODE_BAD)/$$name.log 2>&1; \
+	  log=$(DECODE_BAD)/$$name/tb/fourstate/decode.log; \
+	  first=$$(grep -m 1 -n 'BENCH FAIL: decode:' $$log | cut -d: -f1); \
+	  if [ -n "$$first" ] && head -n $$first $$log | grep '^\[decode\] cycle' | tail -n 1 | grep -qF "$$section"; then \
+	    verdict="fails in: $$section"; else verdict="does not fail first in: $$section"; status=1; fi; \
+	  printf '%-24s %s lanes  %s\n' $$name $$lanes "$$verdict"; \
+	  grep -m 1 'BENCH FAIL: decode:' $$log | cut -c 1-160 | sed 's/^/    /'; \
+	done; exit $$status
+
 # Tool steps
 # Each include adds its entry targets to ALL_TARGETS and its lines to HELP_LINES.
 ALL_TARGETS :=
@@ -135,6 +163,7 @@ help:
 	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
+	@echo '  decode-bad             the decoder run on RTL with the faults of tests/cases/decode_*.sed'
 	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
