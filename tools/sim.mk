@@ -6,9 +6,13 @@ SIM_BUILD  ?= $(SIM_ROOT)/build/tb
 SIM_PERIOD ?= 1
 SIM_SEED   ?= 1
 SIM_XINIT  ?= 2
-SIM_RUNS   ?= workload vectors misses timing powerup reset handshake commits window
+SIM_RUNS   ?= workload vectors misses timing decode powerup reset handshake commits window
 SIM_LANES  ?= $(DECODER_LANES)
 SIM_DEFINES = -DTXS_DECODER_LANES=$(SIM_LANES)
+# SIM_ZERO_START=1 starts the four-state runs with every register at zero
+SIM_ZERO_START ?=
+SIM_4S_START = $(if $(SIM_ZERO_START),--x-initial 0)
+SIM_4S_THREADS ?= 1
 
 # The package first; the clock-gate model is the project's own, which sign-off replaces by the kit's
 SIM_RTL    := $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
@@ -37,9 +41,13 @@ SIM_VL_BIN := $(SIM_VL_DIR)/txs_tb
 $(SIM_VL_DIR)/lanes.txt: FORCE
 	@mkdir -p $(SIM_VL_DIR) && echo '$(SIM_DEFINES)' > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
+# The bench's coroutines come to about 25 MB of C++. In one file at the
+# default -Os that took over 9 minutes to compile, so the build splits it
+# and compiles at -O1, as sign-off's own build of the bench does.
 $(SIM_VL_BIN): $(SIM_BENCH) $(SIM_RTL) $(wildcard $(SIM_ROOT)/rtl/*.svh) $(SIM_MODELS) $(SIM_VL_DIR)/lanes.txt
 	mkdir -p $(SIM_VL_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module txs_tb -I$(SIM_ROOT)/rtl $(SIM_DEFINES) \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  --Mdir $(SIM_VL_DIR) -o txs_tb $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS)
 
 .PHONY: sim-verilator-build sim-verilator sim-fourstate sim-xcheck sim-all sim-lanes
@@ -68,7 +76,7 @@ sim-fourstate:
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_4S_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  poppy sim --top txs_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) \
+	  poppy sim --threads $(SIM_4S_THREADS) --top txs_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) $(SIM_4S_START) \
 	    $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
 	  secs=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  $(call sim_verdict,$$log); \
@@ -81,7 +89,7 @@ sim-fourstate:
 sim-xcheck:
 	@mkdir -p $(SIM_4S_DIR); cd $(SIM_ROOT) && status=0; \
 	log=$(SIM_4S_DIR)/xcheck.log; \
-	poppy sim --top txs_xcheck_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) \
+	poppy sim --threads $(SIM_4S_THREADS) --top txs_xcheck_tb --seed $(SIM_SEED) --cache $(SIM_4S_DIR)/cache -I $(SIM_ROOT)/rtl $(SIM_DEFINES) \
 	  $(SIM_XBENCH) $(SIM_RTL) $(SIM_MODELS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
 	$(call sim_verdict,$$log); \
 	printf '%-10s %-4s %s\n' xcheck $$verdict $$log; \
