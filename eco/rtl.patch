@@ -1,8 +1,8 @@
 diff --git a/rtl/txs_bank.sv b/rtl/txs_bank.sv
-index 179644a..c98c44e 100644
+index 909355f..79bb8b0 100644
 --- a/rtl/txs_bank.sv
 +++ b/rtl/txs_bank.sv
-@@ -220,6 +220,8 @@ module txs_bank #(
+@@ -222,6 +222,8 @@ module txs_bank #(
      .advance          (advance),
      .lookup_valid     (lkp_luma_valid),
      .lookup_addr      (lkp_luma_addr),
@@ -11,7 +11,7 @@ index 179644a..c98c44e 100644
      .sweep_write      (miss_sweep),
      .sweep_set        (sweep_count),
      .sweep_start      (lkp_sweep),
-@@ -271,6 +273,8 @@ module txs_bank #(
+@@ -273,6 +275,8 @@ module txs_bank #(
      .advance          (advance),
      .lookup_valid     (lkp_chroma_valid),
      .lookup_addr      (lkp_chroma_addr),

@@ -1,6 +1,6 @@
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
    // Run selection
  
    string  test_name = "workload";
@@ -8,7 +8,7 @@
    longint seed = 1;
    real    period_ns = 1.0;
    longint max_cycles = 400000;
-@@ -261,8 +262,8 @@
+@@ -262,8 +263,8 @@
          v1 = !sweep && luma_valid[b][lset][1];
          nru = !sweep && luma_nru[b][lset];
          way = -1;
@@ -19,7 +19,7 @@
          if (way >= 0) begin
            data = decode_block(mem_block(addr, luma_mem[b][lset][way]), luma_qsel[b][lset][way]);
            if (update) luma_nru[b][lset] = (way == 0);
-@@ -270,7 +271,10 @@
+@@ -271,7 +272,10 @@
            miss = 1'b1;
            fills[nfills] = {1'b0, addr};
            nfills++;
@@ -31,7 +31,7 @@
            data = decode_block(mem_block(addr, mem), d.qsel);
            if (update) begin
              luma_valid[b][lset][victim] = 1'b1;
-@@ -292,8 +296,8 @@
+@@ -293,8 +297,8 @@
          v1 = !sweep && chroma_valid[b][cset][1];
          nru = !sweep && chroma_nru[b][cset];
          way = -1;
@@ -42,7 +42,7 @@
          if (way >= 0) begin
            src_addr = chroma_address(chroma_window[b][cset][way], lk[b].chroma_tile, 2'(b));
            data = decode_block(mem_block(src_addr, chroma_mem[b][cset][way]), chroma_qsel[b][cset][way]);
-@@ -304,7 +308,9 @@
+@@ -305,7 +309,9 @@
            miss = 1'b1;
            fills[nfills] = {1'b1, addr};
            nfills++;
@@ -53,7 +53,7 @@
            data = decode_block(mem_block(addr, mem), d.qsel);
            cr_data = decode_block(mem_block(addr | 39'd1, mem), d.qsel);
            if (update) begin
-@@ -369,6 +375,7 @@
+@@ -373,6 +379,7 @@
    seg_t      seg[$];
    longint    head_first_edge = 0;
    longint    results = 0;
@@ -61,15 +61,15 @@
    longint    accepted = 0;
    longint    last_progress = 0;
  
-@@ -388,6 +395,7 @@
+@@ -396,6 +403,7 @@
    longint beats = 0;
    longint spurious_beats = 0;
    longint fill_requests = 0;
 +  longint plane_fills [2] = '{0, 0};
    mem_t   mem_now = '{salt: 32'h5eed_0001, full_pct: 8'd50, extreme_pct: 8'd10};
+   logic [31:0] eval_texels [3];
  
-   bit     rr_hist[$];
-@@ -635,6 +643,7 @@
+@@ -644,6 +652,7 @@
      sr.sustained = rec.sustained;
      seg.push_back(sr);
      results++;
@@ -77,7 +77,7 @@
      last_progress = cycle;
    endfunction
  
-@@ -657,6 +666,7 @@
+@@ -666,6 +675,7 @@
        return;
      end
      fill_requests++;
@@ -85,7 +85,7 @@
      bank = r[39] ? r[2:1] : r[1:0];
      if (r[39]) begin
        if (r[0] !== 1'b0) fail($sformatf("chroma fill address %010h is not the first block of a pair", r[38:0]));
-@@ -1520,9 +1530,9 @@
+@@ -1551,9 +1561,9 @@
      logic [7:0] mask;
  
      for (int k = 0; k < 4096; k++) vectors[k] = '0;
@@ -97,7 +97,7 @@
        return;
      end
      n = int'(vectors[0][31:0]);
-@@ -2521,6 +2531,331 @@
+@@ -3125,6 +3135,331 @@
      ring_noise_pct = 0;
    endtask
  
@@ -429,7 +429,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -2556,6 +2891,7 @@
+@@ -3160,6 +3495,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -437,7 +437,7 @@
      trace = $test$plusargs("trace");
      rng_state = mix64(64'(seed) ^ 64'h7478_735f_7462_0000);
      for (int a = 0; a < 256; a++) begin
-@@ -2589,6 +2925,7 @@
+@@ -3194,6 +3530,7 @@
        "handshake": test_handshake();
        "commits": test_commits();
        "window": test_window();
