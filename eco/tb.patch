@@ -97,7 +97,7 @@
        return;
      end
      n = int'(vectors[0][31:0]);
-@@ -3125,6 +3135,331 @@
+@@ -3123,6 +3133,331 @@
      ring_noise_pct = 0;
    endtask
  
@@ -429,7 +429,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3160,6 +3495,7 @@
+@@ -3159,6 +3494,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -437,7 +437,7 @@
      trace = $test$plusargs("trace");
      rng_state = mix64(64'(seed) ^ 64'h7478_735f_7462_0000);
      for (int a = 0; a < 256; a++) begin
-@@ -3194,6 +3530,7 @@
+@@ -3193,6 +3529,7 @@
        "handshake": test_handshake();
        "commits": test_commits();
        "window": test_window();

@@ -2154,10 +2154,9 @@ module txs_tb;
 
   // Kinds of the blocks that a footprint of descriptor k looks up in memory
   // mem: per bank, whether its luma block is full, and {Cr full, Cb full}
-  // for its chroma pair
+  // for its chroma pair. Verilator keeps this function apart, since its
+  // calls inlined made the bench's C++ a third larger.
   typedef struct {
-    bit       luma [4];
-    bit       chroma [4];
     bit       luma_full [4];
     bit [1:0] pair_full [4];
   } kinds_t;
@@ -2179,8 +2178,6 @@ module txs_tb;
       addr = chroma_address(cfg.window, lk[b].chroma_tile, 2'(b));
       cb = mem_block(addr, mem);
       cr = mem_block(addr | 39'd1, mem);
-      found.luma[b] = lk[b].luma_valid;
-      found.chroma[b] = lk[b].chroma_valid;
       found.luma_full[b] = luma[63];
       found.pair_full[b] = {cr[63], cb[63]};
     end
@@ -2225,8 +2222,9 @@ module txs_tb;
     return coord(8 * r + 1, urange(0, 255));
   endfunction
 
-  // Each case is planned as a list of actions that one task carries out,
-  // so that the code that waits has one copy (see run_plan of the qsel run)
+  // Each case is planned as a list of actions that one task carries out.
+  // Verilator copies a task that waits into every place that calls it, so
+  // the code that waits is written once.
   localparam int DA_NOTE = 0;
   localparam int DA_SCENE = 1;
   localparam int DA_SAMPLE = 2;
@@ -3150,6 +3148,7 @@ module txs_tb;
         $display("FIGURE hit_latency_cycles %0d", sus_worst);
       end
     end
+    $display("[%s] %0d decoder lanes", test_name, DECODER_LANES);
     $display("FIGURE cycles %0d", cycle);
     if (results == 0) fail("no results");
     if (errors == 0) $display("BENCH PASS");
