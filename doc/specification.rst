@@ -322,7 +322,8 @@ shift and an add), which keeps the multiply off the path into the data SRAM.
 A lane does one four-point inverse transform a cycle; the rows of a block
 must finish before its columns, so DECODER_LANES is 2, 4 or 8. The design
 uses 4 (runs/, bank routing record); a full luma block then takes two cycles
-and a full pair four. A beat that
+and a full pair four. The count is defined once for the RTL, the bench,
+synthesis and the layout (TXS_DECODER_LANES in rtl/txs_lanes.svh). A beat that
 waits for the decoder starts at the edge that stores the previous block,
 and its decode time counts from there.
 

@@ -50,8 +50,11 @@ run, which catches a mutant survivor of the filter's draw, and formal proofs
 of other survivors came in (runs/bench.rst); no RTL, constraint, flow
 or layout changed. The release run repeated every check on them.
 
-The RTL is frozen at commit fb61c9d (four decoder lanes). The late change
-is kept as patches in eco/, applied to a copy of the sources under build/.
+The RTL is frozen at commit fb61c9d (four decoder lanes). The lane count
+has one source, rtl/txs_lanes.svh, which the RTL, the bench, synthesis and
+the layout's outline check all read; the outlines are sized for four lanes.
+The late change is kept as patches in eco/, applied to a copy of the
+sources under build/.
 
 ## Targets and results
 
@@ -154,6 +157,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
+    make sim-lanes   # every bench run at 2, 4 and 8 decoder lanes (record: Decoder lane counts)
+    make sim-verilator DECODER_LANES=8            # one run set at another lane count; synthesis takes the same variable
+    make decode-bad  # the decoder run on RTL with the faults of tests/cases/decode_*.sed
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
     make mutant-proofs   # formal proofs of the mutant survivors, about 6 min (runs/bench.rst)
 
