@@ -2223,8 +2223,8 @@ module txs_tb;
   endfunction
 
   // Each case is planned as a list of actions that one task carries out.
-  // Verilator copies a task that waits into every place that calls it, so
-  // the code that waits is written once.
+  // In Verilator a task that waits is copied into every place that calls
+  // it, so the code that waits is written once.
   localparam int DA_NOTE = 0;
   localparam int DA_SCENE = 1;
   localparam int DA_SAMPLE = 2;
