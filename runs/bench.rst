@@ -377,3 +377,205 @@ items. Survivor 8 is now caught by the vectors run, and survivor 105 stays
 in the draw's report, answered by the proof above. The bank's draws, on
 both revisions, were not repeated, and their four survivors are unchanged
 by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
+
+
+Decoder lane counts
+===================
+
+The bank's lane count (DECODER_LANES, 2, 4 or 8) now has one source, the
+define TXS_DECODER_LANES in rtl/txs_lanes.svh, which sets it to 4 unless a
+build defines it. The bank and the decoder take their parameter defaults
+from it, and the bench its expected decode times. The Makefile reads the
+header into DECODER_LANES, which synthesis, the equivalence references and
+both simulators pass on as the define, so ``make sim-verilator
+DECODER_LANES=8`` builds and runs the same bench files at eight lanes. The
+layout configurations of the bank and the top state the count their
+outlines were sized for (four) and stop with a message when the build's
+count differs. The lane trial (``make lanes``) now defines the count instead
+of overriding the parameter. Sign-off reads the designs as before and gets
+the header's 4.
+
+The decoder run
+---------------
+
+A tenth run, ``+test=decode``, checks the decoder against the
+specification at whatever count the build has. Every case sends its
+samples alone into an empty pipeline with res_ready high, on a surface
+whose descriptors share planes so that a sample misses exactly the blocks we
+choose. The kinds of block (flat or full, and for a pair which of Cb and Cr
+are full) are read from the bench's memory model before the case is
+planned. The expected result edge comes from the specification's rules:
+
+* a beat loads its bank's beat register one edge after the port accepts it
+  and is stored t edges later, t from the table in section Fills; a beat
+  that finds the decoder busy starts at the edge of the previous store;
+* a sample compares at its edge 4, holds the pipeline until its last store
+  and for at least the three edges of its allocation, and leaves 7 edges
+  after the hold ends;
+* the result buffer takes a result only at an edge that is not held, and
+  stall_full holds from the edge after the buffer reaches four entries.
+
+================================  ==============================================  ===================
+Section                           Cases                                           Result edge
+================================  ==============================================  ===================
+decode time of every kind         each of flat and full luma, and flat, Cb full,  exactly 8 + t after
+                                  Cr full and both full pairs, twice, from a      the beat
+                                  beat alone
+luma and chroma into one bank     every luma kind with every pair kind, the       schedule above
+                                  chroma beat 1, 2 and 3 cycles after the luma
+                                  beat (1 is no idle cycle)
+three samples in a row            five bursts of three samples accepted on        the last 7 after its
+                                  consecutive edges, each missing both planes of  hold, each other one
+                                  bank 0, every beat one cycle after its request  edge earlier
+luma misses in banks 0 and 1      every pair of luma kinds, second beat 1 to 4    schedule above
+                                  cycles after the first, so the other bank's
+                                  hold ends before, at or after the store
+core reset around a decode        flat and full luma and pairs, the core's reset  after the reset, the
+                                  reaching the bank from the load edge to two     same site refetched
+                                  edges after the store; beats up to three edges  and decoded in
+                                  after rst_n falls, as the interface allows      exactly 8 + t
+result buffer full at the miss    ten hits ahead, so the fourth result enters     max(hold end,
+                                  the buffer at the edge where the sample         release) + 7, and at
+                                  misses; res_ready back from two edges before    least release + 9
+                                  the load to three after the store
+================================  ==============================================  ===================
+
+Every result is also checked by the reference, so a block decoded at the
+right edge but wrong fails too. The run notes how many resets and releases
+fell inside a decode (between the load and the store edge) and fails if a
+kind had none, so each lane count meets its own window. At two lanes 8 of
+the 26 resets fall inside a full pair's decode, at eight lanes 2 of 17.
+
+A hold cannot rise inside a decode: a bank decodes only under its own miss
+hold, and the other sources rise only at an edge that is not held (a new
+miss, or a result entering the buffer). The run therefore raises the stall
+at the miss itself and releases the holds at every edge around the store;
+the case of a hold that rises during a decode is not reachable and not
+tested.
+
+Runs at 2, 4 and 8 lanes
+------------------------
+
+``make sim-lanes`` builds and runs every run of SIM_RUNS at each count, in
+Verilator, on commit 4c1d063 (17 min 14 s for the three builds and runs,
+on a machine shared with other jobs). All pass. The four-state runs and the
+reset check ran with ``make sim-fourstate sim-xcheck SIM_LANES=N
+SIM_BUILD=build/tb/lanes-N`` and pass at every count as well.
+
+=========  ==========  ==========  ==========  =============  =============  =============
+Run        Verilator   Verilator   Verilator   Four states    Four states    Four states
+           2 lanes     4 lanes     8 lanes     2 lanes        4 lanes        8 lanes
+=========  ==========  ==========  ==========  =============  =============  =============
+workload   pass 0.06   pass 0.06   pass 0.07   pass 0.62      pass 0.42      pass 0.36
+vectors    pass 0.17   pass 0.14   pass 0.08   pass 0.37      pass 0.34      pass 0.39
+misses     pass 0.18   pass 0.11   pass 0.10   pass 0.37      pass 0.48      pass 0.48
+timing     pass 0.05   pass 0.03   pass 0.05   pass 0.20      pass 0.18      pass 0.19
+decode     pass 0.18   pass 0.14   pass 0.07   pass 0.44      pass 0.35      pass 0.33
+powerup    pass 0.03   pass 0.02   pass 0.03   pass 0.15      pass 0.11      pass 0.12
+reset      pass 0.12   pass 0.10   pass 0.06   pass 0.33      pass 0.27      pass 0.25
+handshake  pass 0.73   pass 0.56   pass 0.41   pass 0.71      pass 0.57      pass 0.55
+commits    pass 0.10   pass 0.22   pass 0.09   pass 0.42      pass 0.33      pass 0.40
+window     pass 0.17   pass 0.20   pass 0.12   pass 0.41      pass 0.28      pass 0.25
+xcheck     --          --          --          pass           pass           pass
+all runs   1.90 s      1.68 s      1.18 s      4.4 s          3.6 s          3.7 s
+=========  ==========  ==========  ==========  =============  =============  =============
+
+Times are seconds of each run; the four-state totals include compiling.
+The RTL at eight lanes meets every check of the decoder run, including the
+two-cycle pair and the one-cycle full block with a chroma beat loading at
+the luma's store edge, so there is no miss to list at any count. Note that
+this is the RTL as frozen, whose eight-lane branch (two chained transforms)
+was last laid out before the change to four lanes; what the next job
+changes in the decoder will have to pass the same run.
+
+Each bench build (Verilator's C++ of the whole top and bench) took 5 to 6
+minutes here under a load of 13 to 20 on 15 cores. Nearly all of it is one
+function, the bench's main coroutine. With the search for block kinds
+inlined at its four calls that function had 360,000 lines (227,000 before
+this change), and its default -Os build had not finished after 9 minutes.
+The search is now kept apart, which leaves 241,000 lines, and the build
+compiles at -O1, as sign-off's own bench build does.
+
+Bad inputs
+----------
+
+Each new section was seen to fail on RTL with one fault, made by a sed
+script in tests/cases from a copy of rtl/ under build/decode_bad
+(``make decode-bad``, four states, 3 s for all five on commit 4c1d063). The
+target fails unless the first failure of the decoder run falls in the
+section named in the script. The same faults ran through the nine runs of
+the bench before this change (commit 8f974d5, its lane count replaced by the
+define), at the same count:
+
+======================  =====  =========================================  ==========================
+Fault                   Lanes  Decoder run, first failure                 Bench before the change
+======================  =====  =========================================  ==========================
+pair taken as flat      2      decode time of every kind: both planes of  8 of 9 runs fail on
+when Cb is flat                a new footprint shown after edge 3057,     results; timing passes
+                               expected 3062
+allocation count        4      three samples in a row: watchdog, no       8 of 9 fail (watchdog);
+restarted on held                result for 30,000 cycles                   timing passes
+edges
+bank 1's hold left out  8      luma misses in banks 0 and 1: result       9 of 9 fail
+of the banks' hold             3d000000, expected 3d05006a
+stall_full at three     8      result buffer full at the miss: no fill    all 9 pass
+entries                        request within 400 cycles of the sample
+step count kept         4      core reset around a decode: result         all 9 pass
+through reset                  86000000, expected 86ff0000, and the
+(from zeros)                   refetch shown one edge early
+======================  =====  =========================================  ==========================
+
+The step count fault is run with every register starting at zero
+(``start: zero`` in its script, SIM_ZERO_START in the bench targets),
+because from an unknown count it fails every run at power-up, the old ones
+included. Two of the five faults are caught only by the new run; the other
+three show that the new sections fail where they should, though the old
+runs caught them too, on results rather than on timing.
+
+Late change and sign-off's runs
+-------------------------------
+
+The late change's patches were regenerated, because the header's include
+moved the bank's lines and the bench grew: eco/rtl.patch and eco/tb.patch
+make the same changes as before and now apply without offsets or fuzz.
+The patched bench has the decoder run beside its own table select run.
+
+========================================================  ===========================================  ========
+Command (commit 4c1d063)                                  Result                                       Time
+========================================================  ===========================================  ========
+``make eco-sim``                                          all 11 runs pass, decoder and qsel           7 min 8 s
+                                                          included (1.74 s of runs)                    with build
+``make eco-qsel-bad``                                     as before: base RTL fails every case but     14 min 52 s
+                                                          same; without the victim rule only ways and
+                                                          same pass
+``signoff run signoff/txs_bank.toml --only                PASS, bench 13 of 13 items                   57 s
+lock,design,bench -j 4`` (also txs_filter)                (one more run than before)
+``signoff run signoff/txs_top.toml --only                 PASS, bench 14 of 14 items                   58 s
+lock,design,bench -j 4``
+``signoff run signoff/txs_top.toml --only coverage``      PASS, 3 of 3 items                           60 s
+``signoff run signoff/txs_top.toml --only mutants -j 4``  PASS: 29 of 30 caught, 19 of 20 in control;  220 s
+                                                          survivors 25 and 92 as before
+the same three on txs_top_eco                             PASS: bench 15 of 15, mutants 2 of 2 items,  63, 217,
+                                                          coverage 3 of 3                              61 s
+========================================================  ===========================================  ========
+
+The landing check itself was not run here, since its mutant draw of the
+base revision takes 8 threads. The parts above that it repeats took 13 min
+15 s at 4 threads together, against 48 s for the top's bench before this
+change (bench of 9 runs) and 253 s for the draw at 4 threads. The bench
+item of each configuration grew by about 10 s, which adds about a minute
+to the 15 min 13 s of the last landing check, so it should stay under its
+20 minutes; this is an estimate, not a measured landing check.
+
+Synthesis by lane count
+-----------------------
+
+``make lanes`` on commit 4c1d063 synthesized the bank with the count
+defined at read time (13 s for all three): 9,353 cells at two lanes,
+10,268 at four and 14,000 at eight, each summary naming its define.
+``make synth-txs_bank eqcheck-txs_bank`` then built the bank at the
+header's count and the equivalence check proved it equal to the RTL.
+A layout at another count stops in the flow's configuration, for example
+with DECODER_LANES=8::
+
+   the outline of txs_bank is sized for banks of 4 decoder lanes, not 8; size it anew before a layout at that count
