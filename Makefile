@@ -163,6 +163,7 @@ help:
 	@echo '  eco-src                the sources with the late change, under $(ECO_SRC)'
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
+	@echo '  sim-lanes              every bench run at each decoder lane count ($(DECODER_LANE_COUNTS))'
 	@echo '  decode-bad             the decoder run on RTL with the faults of tests/cases/decode_*.sed'
 	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'

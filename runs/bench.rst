@@ -380,7 +380,7 @@ by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
 
 
 Decoder lane counts
-===================
+-------------------
 
 The bank's lane count (DECODER_LANES, 2, 4 or 8) now has one source, the
 define TXS_DECODER_LANES in rtl/txs_lanes.svh, which sets it to 4 unless a
@@ -396,7 +396,7 @@ of overriding the parameter. Sign-off reads the designs as before and gets
 the header's 4.
 
 The decoder run
----------------
+~~~~~~~~~~~~~~~
 
 A tenth run, ``+test=decode``, checks the decoder against the
 specification at whatever count the build has. Every case sends its
@@ -454,7 +454,7 @@ the case of a hold that rises during a decode is not reachable and not
 tested.
 
 Runs at 2, 4 and 8 lanes
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make sim-lanes`` builds and runs every run of SIM_RUNS at each count, in
 Verilator, on commit 4c1d063 (17 min 14 s for the three builds and runs,
@@ -476,7 +476,7 @@ reset      pass 0.12   pass 0.10   pass 0.06   pass 0.33      pass 0.27      pas
 handshake  pass 0.73   pass 0.56   pass 0.41   pass 0.71      pass 0.57      pass 0.55
 commits    pass 0.10   pass 0.22   pass 0.09   pass 0.42      pass 0.33      pass 0.40
 window     pass 0.17   pass 0.20   pass 0.12   pass 0.41      pass 0.28      pass 0.25
-xcheck     --          --          --          pass           pass           pass
+xcheck     not run     not run     not run     pass           pass           pass
 all runs   1.90 s      1.68 s      1.18 s      4.4 s          3.6 s          3.7 s
 =========  ==========  ==========  ==========  =============  =============  =============
 
@@ -497,7 +497,7 @@ The search is now kept apart, which leaves 241,000 lines, and the build
 compiles at -O1, as sign-off's own bench build does.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each new section was seen to fail on RTL with one fault, made by a sed
 script in tests/cases from a copy of rtl/ under build/decode_bad
@@ -507,24 +507,25 @@ section named in the script. The same faults ran through the nine runs of
 the bench before this change (commit 8f974d5, its lane count replaced by the
 define), at the same count:
 
-======================  =====  =========================================  ==========================
-Fault                   Lanes  Decoder run, first failure                 Bench before the change
-======================  =====  =========================================  ==========================
-pair taken as flat      2      decode time of every kind: both planes of  8 of 9 runs fail on
-when Cb is flat                a new footprint shown after edge 3057,     results; timing passes
-                               expected 3062
-allocation count        4      three samples in a row: watchdog, no       8 of 9 fail (watchdog);
-restarted on held                result for 30,000 cycles                   timing passes
-edges
-bank 1's hold left out  8      luma misses in banks 0 and 1: result       9 of 9 fail
-of the banks' hold             3d000000, expected 3d05006a
-stall_full at three     8      result buffer full at the miss: no fill    all 9 pass
-entries                        request within 400 cycles of the sample
-step count kept         4      core reset around a decode: result         all 9 pass
-through reset                  86000000, expected 86ff0000, and the
-(from zeros)                   refetch shown one edge early
-======================  =====  =========================================  ==========================
+=======================  =====  =========================================  ==========================
+Fault                    Lanes  Decoder run, first failure                 Bench before the change
+=======================  =====  =========================================  ==========================
+pair flat with Cb flat   2      decode time of every kind: both planes of  8 of 9 runs fail on
+                                a new footprint shown after edge 3057,     results; timing passes
+                                expected 3062
+allocation restarted     4      three samples in a row: watchdog, no       8 of 9 fail (watchdog);
+                                result for 30,000 cycles                   timing passes
+bank 1's hold left out   8      luma misses in banks 0 and 1: result       9 of 9 fail
+                                3d000000, expected 3d05006a
+stall at three entries   8      result buffer full at the miss: no fill    all 9 pass
+                                request within 400 cycles of the sample
+step kept through reset  4      core reset around a decode: result         all 9 pass
+                                86000000, expected 86ff0000, and the
+                                refetch shown one edge early
+=======================  =====  =========================================  ==========================
 
+The allocation fault restarts the count on held edges too, and the pair
+fault takes a pair as flat whenever its Cb block is flat.
 The step count fault is run with every register starting at zero
 (``start: zero`` in its script, SIM_ZERO_START in the bench targets),
 because from an unknown count it fails every run at power-up, the old ones
@@ -533,42 +534,43 @@ three show that the new sections fail where they should, though the old
 runs caught them too, on results rather than on timing.
 
 Late change and sign-off's runs
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The late change's patches were regenerated, because the header's include
 moved the bank's lines and the bench grew: eco/rtl.patch and eco/tb.patch
 make the same changes as before and now apply without offsets or fuzz.
 The patched bench has the decoder run beside its own table select run.
 
-========================================================  ===========================================  ========
-Command (commit 4c1d063)                                  Result                                       Time
-========================================================  ===========================================  ========
-``make eco-sim``                                          all 11 runs pass, decoder and qsel           7 min 8 s
-                                                          included (1.74 s of runs)                    with build
-``make eco-qsel-bad``                                     as before: base RTL fails every case but     14 min 52 s
-                                                          same; without the victim rule only ways and
-                                                          same pass
-``signoff run signoff/txs_bank.toml --only                PASS, bench 13 of 13 items                   57 s
-lock,design,bench -j 4`` (also txs_filter)                (one more run than before)
-``signoff run signoff/txs_top.toml --only                 PASS, bench 14 of 14 items                   58 s
-lock,design,bench -j 4``
-``signoff run signoff/txs_top.toml --only coverage``      PASS, 3 of 3 items                           60 s
-``signoff run signoff/txs_top.toml --only mutants -j 4``  PASS: 29 of 30 caught, 19 of 20 in control;  220 s
-                                                          survivors 25 and 92 as before
-the same three on txs_top_eco                             PASS: bench 15 of 15, mutants 2 of 2 items,  63, 217,
-                                                          coverage 3 of 3                              61 s
-========================================================  ===========================================  ========
+The sign-off items were run as ``signoff run signoff/NAME.toml --only
+lock,design,bench -j 4``, and likewise with ``--only coverage`` and
+``--only mutants -j 4``, all on commit 4c1d063.
+
+=====================================  ===========================================  ===========
+Run                                    Result                                       Time
+=====================================  ===========================================  ===========
+``make eco-sim``                       all 11 runs pass, decoder and qsel           7 min 8 s,
+                                       included (1.74 s of runs)                    with build
+``make eco-qsel-bad``                  as before: the base RTL fails every case     14 min 52 s
+                                       but same; without the victim rule only
+                                       ways and same pass
+bench, txs_bank and txs_filter         PASS, 13 of 13 items each (one run more)     57 s each
+bench, txs_top                         PASS, 14 of 14 items                         58 s
+coverage, txs_top                      PASS, 3 of 3 items                           60 s
+mutants, txs_top                       PASS, 29 of 30 caught, 19 of 20 in control,  220 s
+                                       survivors 25 and 92 as before
+bench, mutants, coverage, txs_top_eco  PASS: 15 of 15, 2 of 2 and 3 of 3 items      63, 217, 61 s
+=====================================  ===========================================  ===========
 
 The landing check itself was not run here, since its mutant draw of the
-base revision takes 8 threads. The parts above that it repeats took 13 min
-15 s at 4 threads together, against 48 s for the top's bench before this
+base revision takes 8 threads. The parts above that it repeats took about
+13 minutes at 4 threads together, against 48 s for the top's bench before this
 change (bench of 9 runs) and 253 s for the draw at 4 threads. The bench
 item of each configuration grew by about 10 s, which adds about a minute
 to the 15 min 13 s of the last landing check, so it should stay under its
 20 minutes; this is an estimate, not a measured landing check.
 
 Synthesis by lane count
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make lanes`` on commit 4c1d063 synthesized the bank with the count
 defined at read time (13 s for all three): 9,353 cells at two lanes,
