@@ -94,3 +94,9 @@ reason = "the two data_stale registers of the late change are new sinks of the c
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved + cells_resized"
 max = 200
+
+# Power over the workload's sustained hits, whose bounds the bench prints
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -83,3 +83,9 @@ output_ns = [0.0, 0.7]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power over the workload's sustained hits, whose bounds the bench prints
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -83,3 +83,9 @@ reason = "test_mode is held for a whole test and only selects the reset bypass"
 what = "unread_input"
 names = ["req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]"]
 reason = "bits 55:51 of a sample request are reserved and ignored"
+
+# Power over the workload's sustained hits, whose bounds the bench prints
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -1695,6 +1695,10 @@ module txs_tb;
   endtask
 
   // Workload: warm-up, then sustained hits
+  // The sustained part's bounds go out as figures, for the power window.
+  longint sustained_from_ns = 0;
+  longint sustained_to_ns = 0;
+
   task automatic test_workload();
     desc_t d;
     int w;
@@ -1714,6 +1718,7 @@ module txs_tb;
     wait_requests_done();
     note($sformatf("warm-up done after %0d fills", fill_requests));
 
+    sustained_from_ns = longint'($realtime);
     for (int i = 0; i < 2000; i++) begin
       int k;
       k = urange(0, 7);
@@ -1724,6 +1729,7 @@ module txs_tb;
            chance(10) ? 24'(rand64()) : 24'(urange(0, (h + 1) * 256)), 0, 1'b1);
     end
     wait_requests_done();
+    sustained_to_ns = longint'($realtime);
   endtask
 
   int cover_edge [2][2][4];
@@ -3146,6 +3152,8 @@ module txs_tb;
       else begin
         $display("FIGURE hit_throughput_pct %0d", 100 * sus_results / (sus_last - sus_first + 1));
         $display("FIGURE hit_latency_cycles %0d", sus_worst);
+        $display("FIGURE sustained_from_ns %0d", sustained_from_ns);
+        $display("FIGURE sustained_to_ns %0d", sustained_to_ns);
       end
     end
     $display("[%s] %0d decoder lanes", test_name, DECODER_LANES);
