@@ -2,6 +2,8 @@ name,figure,value
 txs_bank,bench_cycles,10254
 txs_bank,bench_hit_latency_cycles,11
 txs_bank,bench_hit_throughput_pct,100
+txs_bank,bench_sustained_from_ns,8152
+txs_bank,bench_sustained_to_ns,10165
 txs_bank,cell_area_um2,1712.13
 txs_bank,core_area_um2,10281.8
 txs_bank,die_area_um2,10502.8
@@ -9,7 +11,7 @@ txs_bank,excepted_endpoints,1578
 txs_bank,exceptions,3
 txs_bank,hold_slack_ns,0.013383
 txs_bank,period_ns,1
-txs_bank,power_mw,28.2989
+txs_bank,power_mw,29.3863
 txs_bank,setup_slack_ns,0.021059
 txs_bank,synth_cells,10264
 txs_bank,timed_endpoints,6148
@@ -17,6 +19,8 @@ txs_bank,wire_length_um,105766
 txs_bank_eco,bench_cycles,10254
 txs_bank_eco,bench_hit_latency_cycles,11
 txs_bank_eco,bench_hit_throughput_pct,100
+txs_bank_eco,bench_sustained_from_ns,8152
+txs_bank_eco,bench_sustained_to_ns,10165
 txs_bank_eco,cell_area_um2,1717.9
 txs_bank_eco,core_area_um2,10281.8
 txs_bank_eco,die_area_um2,10502.8
@@ -25,7 +29,7 @@ txs_bank_eco,excepted_endpoints,1580
 txs_bank_eco,exceptions,3
 txs_bank_eco,hold_slack_ns,0.013383
 txs_bank_eco,period_ns,1
-txs_bank_eco,power_mw,28.3051
+txs_bank_eco,power_mw,29.4071
 txs_bank_eco,setup_slack_ns,0.020736
 txs_bank_eco,synth_cells,10300
 txs_bank_eco,timed_endpoints,6154
@@ -33,6 +37,8 @@ txs_bank_eco,wire_length_um,106364
 txs_filter,bench_cycles,10254
 txs_filter,bench_hit_latency_cycles,11
 txs_filter,bench_hit_throughput_pct,100
+txs_filter,bench_sustained_from_ns,8152
+txs_filter,bench_sustained_to_ns,10165
 txs_filter,cell_area_um2,962.193
 txs_filter,core_area_um2,1684.28
 txs_filter,die_area_um2,1774.09
@@ -40,7 +46,7 @@ txs_filter,excepted_endpoints,777
 txs_filter,exceptions,3
 txs_filter,hold_slack_ns,0.010452
 txs_filter,period_ns,1
-txs_filter,power_mw,1.34823
+txs_filter,power_mw,3.85615
 txs_filter,setup_slack_ns,0.029113
 txs_filter,synth_cells,6089
 txs_filter,timed_endpoints,2425
@@ -48,6 +54,8 @@ txs_filter,wire_length_um,26986.6
 txs_top,bench_cycles,10254
 txs_top,bench_hit_latency_cycles,11
 txs_top,bench_hit_throughput_pct,100
+txs_top,bench_sustained_from_ns,8152
+txs_top,bench_sustained_to_ns,10165
 txs_top,cell_area_um2,3941.02
 txs_top,core_area_um2,100124
 txs_top,die_area_um2,100882
@@ -56,7 +64,7 @@ txs_top,exceptions,16
 txs_top,hold_slack_ns,0.009208
 txs_top,max_delays_ns,17
 txs_top,period_ns,1
-txs_top,power_mw,117.48
+txs_top,power_mw,122.58
 txs_top,setup_slack_ns,0.045002
 txs_top,synth_cells,16456
 txs_top,timed_endpoints,19980
@@ -64,6 +72,8 @@ txs_top,wire_length_um,442746
 txs_top_eco,bench_cycles,10254
 txs_top_eco,bench_hit_latency_cycles,11
 txs_top_eco,bench_hit_throughput_pct,100
+txs_top_eco,bench_sustained_from_ns,8152
+txs_top_eco,bench_sustained_to_ns,10165
 txs_top_eco,cell_area_um2,3941.02
 txs_top_eco,core_area_um2,100124
 txs_top_eco,die_area_um2,100882
@@ -72,7 +82,7 @@ txs_top_eco,exceptions,16
 txs_top_eco,hold_slack_ns,0.009208
 txs_top_eco,max_delays_ns,17
 txs_top_eco,period_ns,1
-txs_top_eco,power_mw,117.505
+txs_top_eco,power_mw,122.604
 txs_top_eco,setup_slack_ns,0.045002
 txs_top_eco,synth_cells,16456
 txs_top_eco,timed_endpoints,19980
