@@ -53,7 +53,7 @@
            data = decode_block(mem_block(addr, mem), d.qsel);
            cr_data = decode_block(mem_block(addr | 39'd1, mem), d.qsel);
            if (update) begin
-@@ -369,6 +375,7 @@
+@@ -372,6 +378,7 @@
    seg_t      seg[$];
    longint    head_first_edge = 0;
    longint    results = 0;
@@ -61,15 +61,15 @@
    longint    accepted = 0;
    longint    last_progress = 0;
  
-@@ -388,6 +395,7 @@
+@@ -391,6 +398,7 @@
    longint beats = 0;
    longint spurious_beats = 0;
    longint fill_requests = 0;
 +  longint plane_fills [2] = '{0, 0};
    mem_t   mem_now = '{salt: 32'h5eed_0001, full_pct: 8'd50, extreme_pct: 8'd10};
+   logic [31:0] eval_texels [3];
  
-   bit     rr_hist[$];
-@@ -635,6 +643,7 @@
+@@ -639,6 +647,7 @@
      sr.sustained = rec.sustained;
      seg.push_back(sr);
      results++;
@@ -77,7 +77,7 @@
      last_progress = cycle;
    endfunction
  
-@@ -657,6 +666,7 @@
+@@ -661,6 +670,7 @@
        return;
      end
      fill_requests++;
@@ -85,7 +85,7 @@
      bank = r[39] ? r[2:1] : r[1:0];
      if (r[39]) begin
        if (r[0] !== 1'b0) fail($sformatf("chroma fill address %010h is not the first block of a pair", r[38:0]));
-@@ -1520,9 +1530,9 @@
+@@ -1524,9 +1534,9 @@
      logic [7:0] mask;
  
      for (int k = 0; k < 4096; k++) vectors[k] = '0;
@@ -97,7 +97,7 @@
        return;
      end
      n = int'(vectors[0][31:0]);
-@@ -2521,6 +2531,331 @@
+@@ -2596,6 +2606,341 @@
      ring_noise_pct = 0;
    endtask
  
@@ -273,7 +273,8 @@
 +  endfunction
 +
 +  // P and Q share a set and hit in both ways under both selects; then a
-+  // third block Z takes the way that the bit names
++  // third block Z takes the way that the bit names, and Q under its first
++  // table again replaces its own way rather than the one the bit names
 +  function automatic void plan_ways();
 +    int bx [4] = '{0, 3, 0, 3};
 +    int by [4] = '{0, 0, 3, 3};
@@ -307,6 +308,15 @@
 +      plan_sample("Z takes way 1", QS_Z, bx[k], by[k], 1, 1);
 +      plan_sample("P kept in way 0", QS_P, bx[k], by[k], 0, 0);
 +      plan_sample("Q evicted", QS_Q, bx[k], by[k], 1, 1);
++    end
++    // Q's last allocation left the bit naming P's way, and its old way now
++    // matches with the other select. Without the victim rule Q takes P's way
++    // and keeps its stale copy, so P misses.
++    plan_select(QS_Q, 1'b1);
++    plan_commit(1'b0);
++    for (int k = 0; k < 4; k++) begin
++      plan_sample("Q back under table 1, into its own way", QS_Q, bx[k], by[k], 1, 1);
++      plan_sample("P kept", QS_P, bx[k], by[k], 0, 0);
 +    end
 +  endfunction
 +
@@ -429,7 +439,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -2556,6 +2891,7 @@
+@@ -2631,6 +2976,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -437,7 +447,7 @@
      trace = $test$plusargs("trace");
      rng_state = mix64(64'(seed) ^ 64'h7478_735f_7462_0000);
      for (int a = 0; a < 256; a++) begin
-@@ -2589,6 +2925,7 @@
+@@ -2664,6 +3010,7 @@
        "handshake": test_handshake();
        "commits": test_commits();
        "window": test_window();
