@@ -68,7 +68,7 @@ eco-xcheck: eco-src
 ECO_BAD := $(BUILD)/eco/bad
 ECO_QSEL_CASES := qsel_other qsel_r25 qsel_same qsel_ways qsel_alternate
 ECO_CAUGHT_base := qsel_other qsel_r25 qsel_ways qsel_alternate
-ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_alternate
+ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_ways qsel_alternate
 eco_bad_sim = SIM_ROOT=$(abspath $(ECO_BAD))/$(1)/src SIM_BUILD=$(abspath $(ECO_BAD))/$(1)/tb SIM_RUNS="$(ECO_QSEL_CASES)"
 
 .PHONY: eco-qsel-bad
