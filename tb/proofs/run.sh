@@ -5,12 +5,15 @@
 set -uo pipefail
 cd "$(dirname "$0")"
 
-out=../../build/proofs
+# The proof scripts read the mutated copies and the register list from
+# build/proofs beside the sources; logs and the summary may go elsewhere
+made=../../build/proofs
+out=${PROOF_OUT:-$made}
 limit=${PROOF_TIMEOUT:-1800}
-mkdir -p "$out"
+mkdir -p "$made" "$out"
 
 # Mutated copies, made from rtl/ on every run
-mutants=$out/mutants
+mutants=$made/mutants
 ./mutate.sh mutant28.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant28/txs_bank_decoder_mutant.sv" &&
 ./mutate.sh ../../tests/cases/mutant28_bad.sed ../../rtl/txs_bank_decoder.sv "$mutants/mutant28_bad/txs_bank_decoder_mutant.sv" &&
 ./mutate.sh mutant92.sed ../../rtl/txs_bank_plane.sv "$mutants/mutant92/txs_bank_plane_mutant.sv" &&
@@ -24,14 +27,41 @@ mutants=$out/mutants
 ./mutate.sh mutant91.sed ../../rtl/txs_bank.sv "$mutants/mutant91/txs_bank_mutant.sv" &&
 ./mutate.sh ../../tests/cases/mutant91_bad.sed ../../rtl/txs_bank.sv "$mutants/mutant91_bad/txs_bank_mutant.sv" &&
 ./mutate.sh ../../tests/cases/fill_order_bad.sed ../../rtl/txs_top_fill.sv "$mutants/fill_order_bad/txs_top_fill.sv" &&
-./mutate.sh ../../tests/cases/sweep_lookup_bad.sed ../../rtl/txs_top_sample.sv "$mutants/sweep_lookup_bad/txs_top_sample.sv" || exit 1
+./mutate.sh ../../tests/cases/sweep_lookup_bad.sed ../../rtl/txs_top_sample.sv "$mutants/sweep_lookup_bad/txs_top_sample.sv" &&
+./mutate.sh mutant99.sed ../../rtl/txs_bank.sv "$mutants/mutant99/txs_bank_mutant.sv" &&
+./mutate.sh top_mutant.sed ../../rtl/txs_top.sv "$mutants/mutant99/txs_top_mutant.sv" &&
+./mutate.sh ../../tests/cases/mutant99_bad.sed ../../rtl/txs_bank.sv "$mutants/mutant99_bad/txs_bank_mutant.sv" &&
+./mutate.sh top_mutant.sed ../../rtl/txs_top.sv "$mutants/mutant99_bad/txs_top_mutant.sv" || exit 1
 
-passed=0
-failed=0
+# Registers and register arrays of the top, as the reset miter sees them:
+# ring node and SRAM read ports cut, the commands into the SRAMs kept
+kept=
+for sram in luma_tag chroma_tag luma_data chroma_data; do
+  for port in ce we addr wdata; do
+    kept+=" w:u_bank?.u_$sram.$port"
+  done
+done
+top_files=$(sed -n 's/^\(\.\.\/\.\.\/rtl\/.*\.sv\)$/\1/p; s/^\(\.\.\/models\/.*\.sv\)$/\1/p' reset_miter.sby | tr '\n' ' ')
+yosys -q -l "$made/reset_registers.log" -p "read_slang --top txs_top $top_files; hierarchy -top txs_top;
+  cutpoint -noscopeinfo w:commit_request w:commit_select w:commit_invalidate w:snapshot0 w:snapshot1 w:ring_out_data w:ring_out_frame;
+  cutpoint -noscopeinfo w:u_bank?.u_luma_tag.rdata w:u_bank?.u_chroma_tag.rdata w:u_bank?.u_luma_data.rdata w:u_bank?.u_chroma_data.rdata;
+  setattr -set keep 1 $kept; proc; flatten; opt_clean; opt_mem; memory -nomap -nordff; opt_clean; formalff -declockgate; opt_clean;
+  select -assert-none w:*.u_macro.rd_out;
+  tee -q -o $made/reset_arrays.txt select -list t:\$mem_v2;
+  tee -q -o $made/reset_registers.txt select -list t:\$*dff* %x:+[Q] t:\$*dff* %d" &&
+python3 -B state_pairs.py "$made/reset_registers.txt" "$made/reset_arrays.txt" "$made/reset_state.svh" || exit 1
+
+# Up to PROOF_JOBS runs side by side; each leaves its verdict line in a file
+# of its own, and the summary lists them in the order below
+jobs=${PROOF_JOBS:-4}
 summary=$out/summary.txt
-: > "$summary"
+verdicts=$out/verdicts
+rm -rf "$verdicts"
+mkdir -p "$verdicts"
+order=()
+started=$SECONDS
 
-run() {
+prove() {
   local job=$1 task=$2 expect=$3
   local dir=$out/${job}_$task
   local start=$SECONDS
@@ -42,13 +72,30 @@ run() {
   local line
   line=$(printf '%-14s %-10s %-8s expected %-4s %4d s' "$job" "$task" "$status" "$expect" $((SECONDS - start)))
   if [ "$status" = "$expect" ]; then
-    passed=$((passed + 1))
-    echo "ok    $line" | tee -a "$summary"
+    echo "ok    $line" > "$verdicts/${job}_$task"
   else
-    failed=$((failed + 1))
-    echo "MISS  $line" | tee -a "$summary"
+    echo "MISS  $line" > "$verdicts/${job}_$task"
   fi
+  cat "$verdicts/${job}_$task"
 }
+
+# PROOF_ONLY, a regular expression on "job task", picks some of the runs
+only=${PROOF_ONLY:-.}
+
+run() {
+  [[ "$1 $2" =~ $only ]] || return 0
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  order+=("$1_$2")
+  prove "$@" &
+}
+
+# Bank survivor 99: alloc_count reset to 2, one held edge after each
+# reset. These take longest, so they start first.
+run reset_miter window PASS
+run reset_miter edge PASS
+run reset_miter bad FAIL
 
 # Facts at the top ports under the interface's rules
 run top_env sweep PASS
@@ -81,5 +128,18 @@ run result_miter bad FAIL
 run sweep_miter mutant PASS
 run sweep_miter bad FAIL
 
-echo "proofs: $passed passed, $failed failed" | tee -a "$summary"
+wait
+
+: > "$summary"
+passed=0
+failed=0
+for name in "${order[@]}"; do
+  if [ -s "$verdicts/$name" ] && grep -q '^ok ' "$verdicts/$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  cat "$verdicts/$name" >> "$summary" 2>/dev/null || echo "MISS  $name left no verdict" >> "$summary"
+done
+echo "proofs: $passed passed, $failed failed, $((SECONDS - started)) s with $jobs side by side" | tee -a "$summary"
 [ "$failed" -eq 0 ]
