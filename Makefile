@@ -125,6 +125,7 @@ help:
 	@echo '  eco-sim eco-fourstate eco-xcheck   the bench runs on them'
 	@echo '  eco-qsel-bad           the table select cases on designs without the late change'
 	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
+	@echo '  mutant-proofs-eco      the same on the sources with the late change'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Mutant proofs
@@ -132,9 +133,13 @@ help:
 # interface's rules, and each proof run on bad inputs that it must reject.
 # Results and times go to $(BUILD)/proofs/summary.txt. This takes longer than
 # a minute, so the landing check leaves it out.
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-eco
 mutant-proofs:
 	tb/proofs/run.sh
+
+# The same proofs on the patched copy, with their results in build/proofs/eco
+mutant-proofs-eco: eco-src
+	PROOF_OUT=$(abspath $(BUILD))/proofs/eco $(ECO_SRC)/tb/proofs/run.sh
 
 # Placed-design check: legal macros and connected supplies
 PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
