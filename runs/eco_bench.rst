@@ -143,9 +143,11 @@ was due::
 
 The same-table case passes on both. Its behaviour is the one that the late
 change keeps, since the select bit cannot tell two reallocations with the
-same table apart. The ways case does not catch the missing victim rule.
-There, the misplaced copy evicts Q, which misses anyway under its own new
-select, so no port shows the difference.
+same table apart. The ways case did not catch the missing victim rule at
+this commit. There, the misplaced copy evicts Q, which misses anyway under
+its own new select, so no port shows the difference. The case was later
+extended so that it does (Late change on the routed bank, section Table
+select case qsel_ways).
 
 Sign-off's bench, mutants and coverage
 --------------------------------------

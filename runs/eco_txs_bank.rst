@@ -300,6 +300,45 @@ What failed on the way
   routed again, and the merge picked up a GDS newer than the top's. The top's
   GDS now keeps everything but the bank cell.
 
+Table select case qsel_ways
+---------------------------
+
+The ways case put P under table 0 in way 0 and Q under table 1 in way 1,
+swapped their tables and had a third block Z evict Q. Without the victim
+rule each swapped block takes the way that the bit names instead of its own
+stale way, but the two blocks then only trade ways, and every later sample
+hits or misses as before, so the case passed on the design without the rule.
+
+The case now ends with Q back under table 1, after Q's last allocation
+left the bit naming P's way. With the rule Q replaces its own stale way and
+P still hits. Without it Q evicts P and keeps its stale copy, so P misses
+and its result differs. The change is in eco/tb.patch; the bench of the
+base revision is unchanged.
+
+``make eco-qsel-bad`` (11 min 17 s, two bench builds) now expects qsel_ways
+to fail on the design without the victim rule, and passed:
+
+==========  =================  =======================
+Case        Base RTL           Without the victim rule
+==========  =================  =======================
+other       fails              fails
+r25         fails              fails
+same        passes (expected)  passes (expected)
+ways        fails              fails (was: passes)
+alternate   fails              fails
+==========  =================  =======================
+
+Without the rule the ways case fails in the new samples::
+
+   BENCH FAIL: qsel_ways: cycle 4857 (ring cycle 485): result 85ff1fff for request 8528000ed0000d42 (accepted at edge 4831), expected one of gen4=8500dbff
+
+The trace shows a luma and a chroma fill request for that sample of P,
+which should have hit. The same bench built with the earlier eco/tb.patch
+still passes qsel_ways on that design, so the new samples are what catch
+it. On the patched RTL ``make eco-sim`` passed all ten runs (3.69 s of
+runs), and qsel_ways alone passed (140 requests, 56 fills, 112 hits at 11
+cycles, 5056 cycles). Sign-off's bench was not run again on this revision.
+
 Open
 ----
 
@@ -309,7 +348,6 @@ Open
   gate-level runs of the synthesized and the final netlist pass with the
   patched reference.
 - The partition draw on this revision leaves the same four survivors as on
-  the base bank (91, 93, 99 and 107, in control logic outside the change);
-  runs/bench.rst gives what is known about them.
-- The ECO case qsel_ways does not catch a missing victim rule
-  (runs/eco_bench.rst).
+  the base bank (91, 93, 99 and 107, in control logic outside the change).
+  The bench record (section Proofs on the revision with the late change)
+  gives their proofs on the patched RTL.
