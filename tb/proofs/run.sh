@@ -96,6 +96,7 @@ run() {
 run reset_miter window PASS
 run reset_miter edge PASS
 run reset_miter bad FAIL
+run reset_miter edge_bad FAIL
 
 # Facts at the top ports under the interface's rules
 run top_env sweep PASS
