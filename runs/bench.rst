@@ -181,8 +181,7 @@ unchanged on the revision with the late change::
    filter survivor 8 (all): rtl/txs_filter.sv:64: bit 1 of a constant inverted in 'signed'({upper, 8'h00}) + step * signed'({1'b0, weight}) + 24'sd32768', in the logic of vertical_value (Yosys's $add, pin B, bit 1 of 17)
    filter survivor 105 (control): rtl/txs_filter_result.sv:50: '!entry_valid[i]' stuck at 1, in the logic of u_result.g_entry[3].u_gate.enable
 
-The RTL and the draws were left as they were. Five survivors are answered
-and one stays open:
+The RTL and the draws were left as they were. All six are answered:
 
 ==========  ==========================================  =======================
 Survivor    Outcome                                     Where
@@ -192,7 +191,7 @@ bank 107    proved harmless under the fill rules        decoder_miter mutant107
 filter 105  proved harmless with hold_stall returned    result_miter mutant
 filter 8    caught by a new check in the vectors run    check_rounding
 bank 91     proved harmless under the commit rules      sweep_miter mutant
-bank 99     open, no proof or bench case yet            --
+bank 99     proved harmless under the reset rule        reset_miter edge, window
 ==========  ==========================================  =======================
 
 Bank survivors 93 and 107
@@ -301,39 +300,80 @@ chroma data SRAM addresses.
 
 The miter keeps each SRAM model's read flop apart from the memory
 (``memory -nordff``), so its read port really is unknown after an edge that
-does not read. When the flop is merged into the memory's read port, the
-port holds or reads the addressed word instead. This is what happens in the
-plane miter of survivor 92 (``memory -nomap`` alone): its model on commit
-e3decb0 has no free value for the tag SRAM read ports, so that proof treats
-them as holding or reading the addressed word, which is weaker than its
-script's comment states. It is listed here and was not changed.
+does not read. The plane miter of survivor 92 first merged the flop into
+the memory's read port (``memory -nomap`` alone), so that its tag SRAM
+ports held or read the addressed word, which is less than the macro model
+allows. It now keeps the flops apart as well, and still closes by
+induction at depth 4 with its invariants unchanged. Its unswept and bad
+runs still end in counterexamples (figures under Proof runs below).
 
 Bank survivor 99
 ~~~~~~~~~~~~~~~~
 
-Survivor 99 stays open. It resets alloc_count to 2 instead of 0. alloc_read
-and alloc_write act only while the data stage holds a miss, which reset
-clears, so the planes see nothing. miss_hold, however, is high for one cycle
-after every core reset, so the bank's own ports do show the mutant, and the
-whole top is held for the first edge after the reset.
+Survivor 99 resets alloc_count to 2 instead of 0. alloc_read and
+alloc_write act only while the data stage holds a miss, which reset clears,
+so the planes see nothing. miss_hold, however, rises at the first edge out
+of every core reset, so the bank's own ports show the mutant and every
+partition is held at the second edge.
 
-We expect no top port to show that edge. req_ready is low and the request
-buffer and the valid bits are empty, because the tag sweep that follows
-every reset has started. The fill unit and the configuration logic do not
-take the hold, and the filter writes a result only with its sums stage
-valid, which reset clears. The stage registers without reset in the banks
-and the filter load on every edge of the reset from inputs that stay
-constant until the first sample, so after a reset of at least eight cycles
-(interface, section Reset) the held edge reloads values they already hold.
-The data SRAMs read once more in the mutated top, and that port is read
-again before any lookup uses it.
+A bench case cannot see that edge, because the specification fixes nothing
+that it could move. req_ready stays low for the 128 cycles of the tag sweep
+that follows every core reset (interface, section Sample request), and the
+sweep counts on the free clock, so no lookup, sample or result is in the
+pipeline when the held edge comes and the sweep still ends on time. A
+lookup in the first cycle after a reset is not allowed at the ports. We
+therefore proved instead that no top port shows the mutant.
 
-This is an argument, not a proof. A proof needs two whole tops, original
-against mutant, and the filter's stage registers of the two copies agree
-only because the reset is long enough, which an induction would have to
-carry as an invariant through the filter's datapath. That miter was not
-written, and no bench case was added, since no case was found in which a
-top port shows the mutant.
+The miter (tb/proofs/reset_miter.sv) holds two whole tops on the same
+ports, the original and one with the mutated bank at u_bank0, where the
+partition draw puts it. The ring node of each is cut out, and the mutant is
+wired to the original's node outputs, since both nodes see the same ring
+bytes and the same commit_ack, which is compared. The SRAM read ports of
+the original are free and the mutant's are wired to them. That is sound
+because the miter checks that both copies write the same words and that the
+mutant reads the same address wherever the original reads; where the
+original's port is unknown it may show any word, including the mutant's.
+Every register and register array of the top is compared. The list is
+made from the flattened top on every run (state_pairs.py), 269 names on
+the base RTL and 277 with the late change, so a register added later is
+compared too. The script starts the mutant's registers from the
+original's, all but alloc_count of bank 0, which is how "the same power-up
+state" is stated, and which lets the prover share both copies' logic.
+
+The proof has two runs, and every reset of a trace is covered by them:
+
+=================  ============================================================
+Run                What it shows
+=================  ============================================================
+reset_miter edge   From any two states that agree, or that differ only in
+                   alloc_count with bank 0's data stages empty, the ports and
+                   the SRAM commands agree, and one edge later the states
+                   agree again, or, after a reset edge, differ only in that
+                   way. A bounded run of one edge from any such state.
+reset_miter        From four cycles before the release of a reset, with the
+window             reset pipeline low and states as above, rst_n low for
+                   those four cycles and then free under the interface's rule
+                   (8 cycles low whenever it falls): ports and SRAM commands
+                   agree in every cycle, every reset edge leaves the states
+                   as above, and two edges after release every register
+                   agrees. A bounded run of 12 cycles.
+=================  ============================================================
+
+Any trace is a run of edges that the edge run covers, except the two edges
+after each release. Every release follows at least eight low cycles, so
+four cycles before it the reset pipeline is low, and the states agree or
+differ only as a reset edge leaves them. The window run starts there and
+covers both edges, and a reset that falls again right after the release
+is inside the same window. At power-up both copies start from the same
+state and the edge run applies. The window needs the reset's length: its
+first eight edges are reset edges, and the stage registers without reset
+load on every one of them, so the held edge reloads what they hold. The
+miter holds rst_n low for the window's first four cycles itself instead of
+assuming it, so that the prover sees the same reset edges in both copies.
+
+The bad input (tests/cases/mutant99_bad.sed) makes reset set the luma
+flag, so that the bank asks for a block after every reset. The window
+checks only the ports there, and the run must end in a counterexample.
 
 Proof runs
 ~~~~~~~~~~
@@ -377,3 +417,91 @@ items. Survivor 8 is now caught by the vectors run, and survivor 105 stays
 in the draw's report, answered by the proof above. The bank's draws, on
 both revisions, were not repeated, and their four survivors are unchanged
 by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
+
+The runs of survivor 99 and the plane miter with its tag SRAM read flops
+came next. run.sh now runs up to PROOF_JOBS proofs side by side (default 4)
+and lists the verdicts in a fixed order. With PROOF_JOBS=2 and
+PROOF_TIMEOUT=3000 on commit 8dd6999, each run on a machine that another
+run shared:
+
+========================  ===============================================  =======  ======
+Run                       Unit, input                                      Result   Time
+========================  ===============================================  =======  ======
+reset_miter edge          two tops, one edge from agreeing states,         PASS     239 s
+                          survivor 99
+reset_miter window        two tops, end of a reset and release, survivor   PASS     1262 s
+                          99
+reset_miter bad           window, ports only, reset sets the luma flag     FAIL     81 s
+reset_miter edge_bad      edge run on the same bad input (run alone,       FAIL     98 s
+                          added after the run above)
+plane_miter mutant        tag SRAM read flops apart from the memory,       PASS     16 s
+                          survivor 92
+plane_miter unswept       the same, lookups during the sweep               FAIL     8 s
+plane_miter bad           the same, hit record names the way that was hit  FAIL     3 s
+========================  ===============================================  =======  ======
+
+The other 16 runs passed as before (all ``ok``, 1 to 134 s each), in
+1265 s in all. That run's summary line was lost, because run.sh was
+edited while it ran, so ``make mutant-proofs`` was run once more on commit
+cdf8c96 with PROOF_JOBS=4, the edge run's bad input included: ``proofs:
+23 passed, 0 failed, 1455 s with 4 side by side`` (window 1455 s, edge
+272 s, bad 105 s, edge_bad 114 s). The bad input of survivor 99 ended in a
+counterexample at step 2 of the window, on fill_req_data: the mutated
+bank raises its luma flag in reset, and the fill unit shows its address.
+The edge run on the same input ended at step 1, where the register
+comparison after a reset edge found miss_luma apart. It was run on the
+base RTL only.
+
+The register comparisons first missed two kinds of state, which the runs
+found as false counterexamples and which were mended in the script: the
+filter's product array, which yosys had mapped to one wide register while
+the comparison named its first word only, so arrays are now compared
+whole; and a copy of a register that yosys had merged into a ROM read
+port, so no flop is merged into a read port now. A selection pattern
+``u_*.commit_request`` also cut the synchronised commit request inside the
+configuration logic, and the cuts now name each wire in full.
+
+The first versions of the reset proof ran both copies from independent
+start states tied by assumptions; the solver then spent over 10 minutes on
+a single edge, because it had to prove two copies of every multiplier
+equal. Starting the mutant's registers from the original's lets the
+prover share the logic of both copies: the edge run then passes in about
+4 minutes with ABC's bmc3 on CaDiCaL. The window run takes about 21
+minutes, about half of it in its first three cycles.
+
+Proofs on the revision with the late change
+-------------------------------------------
+
+``make mutant-proofs-eco`` applies the patches in eco/ to a copy of the
+sources (make eco-src) and runs the same script there, with its results in
+build/proofs/eco. Every mutant's sed applies unchanged to the patched RTL,
+since none of the lines it edits is touched by the change. The plane miter
+needed the two qsel ports that the change adds to the plane; eco/proofs.patch
+wires the mutated planes to the original plane's qsel signals, and with
+them the plane miter proves at depth 4 with its invariants unchanged. The
+reset miter's register list grows by the data_stale registers of the
+change (277 names).
+
+With the same settings, on the same commit and at the same time as the
+base run:
+
+========================  =======  ======  =========================================
+Run                       Result   Time    Note
+========================  =======  ======  =========================================
+reset_miter edge          PASS     241 s
+reset_miter window        PASS     1225 s
+reset_miter bad           FAIL     84 s    fill_req_data at step 2
+plane_miter mutant        PASS     35 s    with eco/proofs.patch
+plane_miter unswept       FAIL     10 s
+plane_miter bad           FAIL     2 s
+sweep_miter mutant        PASS     23 s
+sweep_miter bad           FAIL     150 s
+decoder, result, top      as base  1 to    the decoder, the filter and the top's
+runs (14)                          45 s    own logic are unchanged by the patch
+========================  =======  ======  =========================================
+
+The run ended with ``proofs: 22 passed, 0 failed, 1225 s with 2 side by
+side``. All seven survivors that the proofs answer (28, 92, 93, 105, 107,
+91 and 99) are therefore proved harmless on the patched RTL as on the base.
+The edge run's own bad input was added after this run and was not run on
+the patched copy.

@@ -94,6 +94,19 @@ Closed since the last release candidate:
 * The late change is built as a second revision, signed off at the bank and
   the top, and handed off with the base (make handoff, runs/handoff.rst,
   doc/integration.rst).
+* Mutant survivors: those of the top's draw (28 or 25, 92) and of the
+  partitions' draws (93, 107, 105, 91) are proved to change no port under
+  the interface's rules, on the base RTL and on the patched copy (make
+  mutant-proofs, make mutant-proofs-eco), and filter survivor 8 is caught by
+  the vectors run. The plane miter of 92 now keeps the tag SRAMs' read flops
+  apart from the memory, as the macro model has them. Bank survivor 99
+  (alloc_count's reset value) holds every partition one edge after each
+  reset. The specification fixes no timing that this edge could move, so it
+  is answered by a proof of two whole tops instead of a bench case, which
+  passes on both revisions (bench record, section Bank survivor 99). Every
+  survivor of the draws is now answered.
+* The ECO case qsel_ways now catches a missing victim rule (Late change on
+  the routed bank, section Table select case qsel_ways).
 
 Open, and what is known about it:
 
@@ -105,18 +118,6 @@ Open, and what is known about it:
   insertion (trial route-14), so they were not taken.
 * The scan inputs of the partitions keep a window of about 15 ps between
   hold and setup; bank setup in sign-off is +13.0 ps.
-* The ECO case qsel_ways does not catch a missing victim rule, which
-  qsel_r25 and qsel_alternate do (runs/eco_bench.rst).
-* Mutant survivors: those of the top's draw (28 or 25, 92) and of the
-  partitions' draws (93, 107, 105) are proved to change no port under the
-  interface's rules (make mutant-proofs, 19 proofs), and filter survivor 8
-  is caught by the vectors run. Bank survivor 91 (the chroma sweep's write
-  window) is proved harmless too. Bank survivor 99 (alloc_count's reset
-  value) holds the bank's miss_hold one cycle longer after reset; it stays
-  open, with an argument but no proof that no top port shows it
-  (runs/bench.rst). The proofs ran on the base RTL, not on the patched
-  copy, and the proof of survivor 92 merges the tag SRAM's read register
-  into the memory, which makes it weaker than its comment says.
 * The platform has one set of RC rules, so one SPEF serves every corner.
 
 ## Layout of the repository
@@ -155,7 +156,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
     make sim-verilator sim-fourstate sim-xcheck   # the bench on the RTL
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
-    make mutant-proofs   # formal proofs of the mutant survivors, about 6 min (runs/bench.rst)
+    make mutant-proofs       # formal proofs of the mutant survivors, and their bad inputs (runs/bench.rst)
+    make mutant-proofs-eco   # the same on the copy with the late change, into build/proofs/eco
 
 The test command, which CI runs from a clean checkout:
 
