@@ -79,7 +79,7 @@ eco-xcheck: eco-src
 ECO_BAD := $(BUILD)/eco/bad
 ECO_QSEL_CASES := qsel_other qsel_r25 qsel_same qsel_ways qsel_alternate
 ECO_CAUGHT_base := qsel_other qsel_r25 qsel_ways qsel_alternate
-ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_alternate
+ECO_CAUGHT_novictim := qsel_other qsel_r25 qsel_ways qsel_alternate
 eco_bad_sim = SIM_ROOT=$(abspath $(ECO_BAD))/$(1)/src SIM_BUILD=$(abspath $(ECO_BAD))/$(1)/tb SIM_RUNS="$(ECO_QSEL_CASES)"
 
 .PHONY: eco-qsel-bad
@@ -167,6 +167,7 @@ help:
 	@echo '  sim-lanes              every bench run at each decoder lane count ($(DECODER_LANE_COUNTS))'
 	@echo '  decode-bad             the decoder run on RTL with the faults of tests/cases/decode_*.sed'
 	@echo '  mutant-proofs          formal proofs of the mutant survivors, and their bad inputs'
+	@echo '  mutant-proofs-eco      the same on the sources with the late change'
 	@echo 'Levels: $(LEVELS). Results go to $(BUILD)/LEVEL/ and $(BUILD)/signoff/.'
 
 # Mutant proofs
@@ -174,9 +175,13 @@ help:
 # interface's rules, and each proof run on bad inputs that it must reject.
 # Results and times go to $(BUILD)/proofs/summary.txt. This takes longer than
 # a minute, so the landing check leaves it out.
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-eco
 mutant-proofs:
 	tb/proofs/run.sh
+
+# The same proofs on the patched copy, with their results in build/proofs/eco
+mutant-proofs-eco: eco-src
+	PROOF_OUT=$(abspath $(BUILD))/proofs/eco $(ECO_SRC)/tb/proofs/run.sh
 
 # Placed-design check: legal macros and connected supplies
 PLACED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

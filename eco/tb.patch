@@ -97,7 +97,7 @@
        return;
      end
      n = int'(vectors[0][31:0]);
-@@ -3123,6 +3133,331 @@
+@@ -3129,6 +3139,341 @@
      ring_noise_pct = 0;
    endtask
  
@@ -273,7 +273,8 @@
 +  endfunction
 +
 +  // P and Q share a set and hit in both ways under both selects; then a
-+  // third block Z takes the way that the bit names
++  // third block Z takes the way that the bit names, and Q under its first
++  // table again replaces its own way rather than the one the bit names
 +  function automatic void plan_ways();
 +    int bx [4] = '{0, 3, 0, 3};
 +    int by [4] = '{0, 0, 3, 3};
@@ -307,6 +308,15 @@
 +      plan_sample("Z takes way 1", QS_Z, bx[k], by[k], 1, 1);
 +      plan_sample("P kept in way 0", QS_P, bx[k], by[k], 0, 0);
 +      plan_sample("Q evicted", QS_Q, bx[k], by[k], 1, 1);
++    end
++    // Q's last allocation left the bit naming P's way, and its old way now
++    // matches with the other select. Without the victim rule Q takes P's way
++    // and keeps its stale copy, so P misses.
++    plan_select(QS_Q, 1'b1);
++    plan_commit(1'b0);
++    for (int k = 0; k < 4; k++) begin
++      plan_sample("Q back under table 1, into its own way", QS_Q, bx[k], by[k], 1, 1);
++      plan_sample("P kept", QS_P, bx[k], by[k], 0, 0);
 +    end
 +  endfunction
 +
@@ -429,7 +439,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3159,6 +3494,7 @@
+@@ -3167,6 +3512,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -437,7 +447,7 @@
      trace = $test$plusargs("trace");
      rng_state = mix64(64'(seed) ^ 64'h7478_735f_7462_0000);
      for (int a = 0; a < 256; a++) begin
-@@ -3193,6 +3529,7 @@
+@@ -3201,6 +3547,7 @@
        "handshake": test_handshake();
        "commits": test_commits();
        "window": test_window();
