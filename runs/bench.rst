@@ -418,6 +418,131 @@ in the draw's report, answered by the proof above. The bank's draws, on
 both revisions, were not repeated, and their four survivors are unchanged
 by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
 
+The runs of survivor 99 and the plane miter with its tag SRAM read flops
+came next. run.sh now runs up to PROOF_JOBS proofs side by side (default 4)
+and lists the verdicts in a fixed order. With PROOF_JOBS=2 and
+PROOF_TIMEOUT=3000 on commit 8dd6999, each run on a machine that another
+run shared:
+
+========================  ===============================================  =======  ======
+Run                       Unit, input                                      Result   Time
+========================  ===============================================  =======  ======
+reset_miter edge          two tops, one edge from agreeing states,         PASS     239 s
+                          survivor 99
+reset_miter window        two tops, end of a reset and release, survivor   PASS     1262 s
+                          99
+reset_miter bad           window, ports only, reset sets the luma flag     FAIL     81 s
+reset_miter edge_bad      edge run on the same bad input (run alone,       FAIL     98 s
+                          added after the run above)
+plane_miter mutant        tag SRAM read flops apart from the memory,       PASS     16 s
+                          survivor 92
+plane_miter unswept       the same, lookups during the sweep               FAIL     8 s
+plane_miter bad           the same, hit record names the way that was hit  FAIL     3 s
+========================  ===============================================  =======  ======
+
+The other 16 runs passed as before (all ``ok``, 1 to 134 s each), in
+1265 s in all. That run's summary line was lost, because run.sh was
+edited while it ran, so ``make mutant-proofs`` was run once more on commit
+cdf8c96 with PROOF_JOBS=4, the edge run's bad input included: ``proofs:
+23 passed, 0 failed, 1455 s with 4 side by side`` (window 1455 s, edge
+272 s, bad 105 s, edge_bad 114 s). The bad input of survivor 99 ended in a
+counterexample at step 2 of the window, on fill_req_data: the mutated
+bank raises its luma flag in reset, and the fill unit shows its address.
+The edge run on the same input ended at step 1, where the register
+comparison after a reset edge found miss_luma apart. It was run on the
+base RTL only.
+
+The register comparisons first missed two kinds of state, which the runs
+found as false counterexamples and which were mended in the script: the
+filter's product array, which yosys had mapped to one wide register while
+the comparison named its first word only, so arrays are now compared
+whole; and a copy of a register that yosys had merged into a ROM read
+port, so no flop is merged into a read port now. A selection pattern
+``u_*.commit_request`` also cut the synchronised commit request inside the
+configuration logic, and the cuts now name each wire in full.
+
+The first versions of the reset proof ran both copies from independent
+start states tied by assumptions; the solver then spent over 10 minutes on
+a single edge, because it had to prove two copies of every multiplier
+equal. Starting the mutant's registers from the original's lets the
+prover share the logic of both copies: the edge run then passes in about
+4 minutes with ABC's bmc3 on CaDiCaL. The window run takes about 21
+minutes, about half of it in its first three cycles.
+
+Proofs on the revision with the late change
+-------------------------------------------
+
+``make mutant-proofs-eco`` applies the patches in eco/ to a copy of the
+sources (make eco-src) and runs the same script there, with its results in
+build/proofs/eco. Every mutant's sed applies unchanged to the patched RTL,
+since none of the lines it edits is touched by the change. The plane miter
+needed the two qsel ports that the change adds to the plane; eco/proofs.patch
+wires the mutated planes to the original plane's qsel signals, and with
+them the plane miter proves at depth 4 with its invariants unchanged. The
+reset miter's register list grows by the data_stale registers of the
+change (277 names).
+
+With the same settings, on the same commit and at the same time as the
+base run:
+
+========================  =======  ======  =========================================
+Run                       Result   Time    Note
+========================  =======  ======  =========================================
+reset_miter edge          PASS     241 s
+reset_miter window        PASS     1225 s
+reset_miter bad           FAIL     84 s    fill_req_data at step 2
+plane_miter mutant        PASS     35 s    with eco/proofs.patch
+plane_miter unswept       FAIL     10 s
+plane_miter bad           FAIL     2 s
+sweep_miter mutant        PASS     23 s
+sweep_miter bad           FAIL     150 s
+decoder, result, top      as base  1 to    the decoder, the filter and the top's
+runs (14)                          45 s    own logic are unchanged by the patch
+========================  =======  ======  =========================================
+
+The run ended with ``proofs: 22 passed, 0 failed, 1225 s with 2 side by
+side``. All seven survivors that the proofs answer (28, 92, 93, 105, 107,
+91 and 99) are therefore proved harmless on the patched RTL as on the base.
+The edge run's own bad input was added after this run and was not run on
+the patched copy.
+
+Decoder lane counts
+-------------------
+
+The bank's lane count (DECODER_LANES, 2, 4 or 8) now has one source, the
+define TXS_DECODER_LANES in rtl/txs_lanes.svh, which sets it to 4 unless a
+build defines it. The bank and the decoder take their parameter defaults
+from it, and the bench its expected decode times. The Makefile reads the
+header into DECODER_LANES, which synthesis, the equivalence references and
+both simulators pass on as the define, so ``make sim-verilator
+DECODER_LANES=8`` builds and runs the same bench files at eight lanes. The
+layout configurations of the bank and the top state the count their
+outlines were sized for (four) and stop with a message when the build's
+count differs. The lane trial (``make lanes``) now defines the count instead
+of overriding the parameter. Sign-off reads the designs as before and gets
+the header's 4.
+
+The decoder run
+~~~~~~~~~~~~~~~
+
+A tenth run, ``+test=decode``, checks the decoder against the
+specification at whatever count the build has. Every case sends its
+samples alone into an empty pipeline with res_ready high, on a surface
+whose descriptors share planes so that a sample misses exactly the blocks we
+choose. The kinds of block (flat or full, and for a pair which of Cb and Cr
+are full) are read from the bench's memory model before the case is
+planned. The expected result edge comes from the specification's rules:
+
+* a beat loads its bank's beat register one edge after the port accepts it
+  and is stored t edges later, t from the table in section Fills; a beat
+  that finds the decoder busy starts at the edge of the previous store;
+* a sample compares at its edge 4, holds the pipeline until its last store
+  and for at least the three edges of its allocation, and leaves 7 edges
+  after the hold ends;
+* the result buffer takes a result only at an edge that is not held, and
+  stall_full holds from the edge after the buffer reaches four entries.
+
+================================  ==============================================  ===================
 Section                           Cases                                           Result edge
 ================================  ==============================================  ===================
 decode time of every kind         each of flat and full luma, and flat, Cb full,  exactly 8 + t after
@@ -585,129 +710,3 @@ failed``). A layout at another count stops in the flow's configuration,
 for example with DECODER_LANES=8::
 
    the outline of txs_bank is sized for banks of 4 decoder lanes, not 8; size it anew before a layout at that count
-=======
-The runs of survivor 99 and the plane miter with its tag SRAM read flops
-came next. run.sh now runs up to PROOF_JOBS proofs side by side (default 4)
-and lists the verdicts in a fixed order. With PROOF_JOBS=2 and
-PROOF_TIMEOUT=3000 on commit 8dd6999, each run on a machine that another
-run shared:
-
-========================  ===============================================  =======  ======
-Run                       Unit, input                                      Result   Time
-========================  ===============================================  =======  ======
-reset_miter edge          two tops, one edge from agreeing states,         PASS     239 s
-                          survivor 99
-reset_miter window        two tops, end of a reset and release, survivor   PASS     1262 s
-                          99
-reset_miter bad           window, ports only, reset sets the luma flag     FAIL     81 s
-reset_miter edge_bad      edge run on the same bad input (run alone,       FAIL     98 s
-                          added after the run above)
-plane_miter mutant        tag SRAM read flops apart from the memory,       PASS     16 s
-                          survivor 92
-plane_miter unswept       the same, lookups during the sweep               FAIL     8 s
-plane_miter bad           the same, hit record names the way that was hit  FAIL     3 s
-========================  ===============================================  =======  ======
-
-The other 16 runs passed as before (all ``ok``, 1 to 134 s each), in
-1265 s in all. That run's summary line was lost, because run.sh was
-edited while it ran, so ``make mutant-proofs`` was run once more on commit
-cdf8c96 with PROOF_JOBS=4, the edge run's bad input included: ``proofs:
-23 passed, 0 failed, 1455 s with 4 side by side`` (window 1455 s, edge
-272 s, bad 105 s, edge_bad 114 s). The bad input of survivor 99 ended in a
-counterexample at step 2 of the window, on fill_req_data: the mutated
-bank raises its luma flag in reset, and the fill unit shows its address.
-The edge run on the same input ended at step 1, where the register
-comparison after a reset edge found miss_luma apart. It was run on the
-base RTL only.
-
-The register comparisons first missed two kinds of state, which the runs
-found as false counterexamples and which were mended in the script: the
-filter's product array, which yosys had mapped to one wide register while
-the comparison named its first word only, so arrays are now compared
-whole; and a copy of a register that yosys had merged into a ROM read
-port, so no flop is merged into a read port now. A selection pattern
-``u_*.commit_request`` also cut the synchronised commit request inside the
-configuration logic, and the cuts now name each wire in full.
-
-The first versions of the reset proof ran both copies from independent
-start states tied by assumptions; the solver then spent over 10 minutes on
-a single edge, because it had to prove two copies of every multiplier
-equal. Starting the mutant's registers from the original's lets the
-prover share the logic of both copies: the edge run then passes in about
-4 minutes with ABC's bmc3 on CaDiCaL. The window run takes about 21
-minutes, about half of it in its first three cycles.
-
-Proofs on the revision with the late change
--------------------------------------------
-
-``make mutant-proofs-eco`` applies the patches in eco/ to a copy of the
-sources (make eco-src) and runs the same script there, with its results in
-build/proofs/eco. Every mutant's sed applies unchanged to the patched RTL,
-since none of the lines it edits is touched by the change. The plane miter
-needed the two qsel ports that the change adds to the plane; eco/proofs.patch
-wires the mutated planes to the original plane's qsel signals, and with
-them the plane miter proves at depth 4 with its invariants unchanged. The
-reset miter's register list grows by the data_stale registers of the
-change (277 names).
-
-With the same settings, on the same commit and at the same time as the
-base run:
-
-========================  =======  ======  =========================================
-Run                       Result   Time    Note
-========================  =======  ======  =========================================
-reset_miter edge          PASS     241 s
-reset_miter window        PASS     1225 s
-reset_miter bad           FAIL     84 s    fill_req_data at step 2
-plane_miter mutant        PASS     35 s    with eco/proofs.patch
-plane_miter unswept       FAIL     10 s
-plane_miter bad           FAIL     2 s
-sweep_miter mutant        PASS     23 s
-sweep_miter bad           FAIL     150 s
-decoder, result, top      as base  1 to    the decoder, the filter and the top's
-runs (14)                          45 s    own logic are unchanged by the patch
-========================  =======  ======  =========================================
-
-The run ended with ``proofs: 22 passed, 0 failed, 1225 s with 2 side by
-side``. All seven survivors that the proofs answer (28, 92, 93, 105, 107,
-91 and 99) are therefore proved harmless on the patched RTL as on the base.
-The edge run's own bad input was added after this run and was not run on
-the patched copy.
-
-Decoder lane counts
--------------------
-
-The bank's lane count (DECODER_LANES, 2, 4 or 8) now has one source, the
-define TXS_DECODER_LANES in rtl/txs_lanes.svh, which sets it to 4 unless a
-build defines it. The bank and the decoder take their parameter defaults
-from it, and the bench its expected decode times. The Makefile reads the
-header into DECODER_LANES, which synthesis, the equivalence references and
-both simulators pass on as the define, so ``make sim-verilator
-DECODER_LANES=8`` builds and runs the same bench files at eight lanes. The
-layout configurations of the bank and the top state the count their
-outlines were sized for (four) and stop with a message when the build's
-count differs. The lane trial (``make lanes``) now defines the count instead
-of overriding the parameter. Sign-off reads the designs as before and gets
-the header's 4.
-
-The decoder run
-~~~~~~~~~~~~~~~
-
-A tenth run, ``+test=decode``, checks the decoder against the
-specification at whatever count the build has. Every case sends its
-samples alone into an empty pipeline with res_ready high, on a surface
-whose descriptors share planes so that a sample misses exactly the blocks we
-choose. The kinds of block (flat or full, and for a pair which of Cb and Cr
-are full) are read from the bench's memory model before the case is
-planned. The expected result edge comes from the specification's rules:
-
-* a beat loads its bank's beat register one edge after the port accepts it
-  and is stored t edges later, t from the table in section Fills; a beat
-  that finds the decoder busy starts at the edge of the previous store;
-* a sample compares at its edge 4, holds the pipeline until its last store
-  and for at least the three edges of its allocation, and leaves 7 edges
-  after the hold ends;
-* the result buffer takes a result only at an edge that is not held, and
-  stall_full holds from the edge after the buffer reaches four entries.
-
-================================  ==============================================  ============
