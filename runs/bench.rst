@@ -416,7 +416,7 @@ signoff/txs_filter.toml --only mutants -j 4``, 62 s) and passed, 2 of 2
 items. Survivor 8 is now caught by the vectors run, and survivor 105 stays
 in the draw's report, answered by the proof above. The bank's draws, on
 both revisions, were not repeated, and their four survivors are unchanged
-by this work: 91, 93 and 107 are answered by proofs, and 99 remains open.
+by this work: 91, 93 and 107 are answered by proofs, and 99 remained open until the reset proof below.
 
 The runs of survivor 99 and the plane miter with its tag SRAM read flops
 came next. run.sh now runs up to PROOF_JOBS proofs side by side (default 4)
