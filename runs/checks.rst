@@ -20,6 +20,9 @@ Target                       Script                  Bound
                                                      shift, slow and fast corner
 ``check-scan-shift``         ``scan_chains.py``      every chain shifts out after exactly its
                                                      length, with its inversions, on its clock
+``check-scan-data``          ``scan_data.tcl``       SE held low under the functional
+                                                     constraints at every SI pin whose setup
+                                                     they cut, in each partition and flat
 ``check-utilization``        ``utilization.py``      bank 50%, filter 58%, within 2 points
 ``check-channels``           ``channels.py``         at most 12 um between partitions
 ``check-vt-share``           ``vt_share.py``         at most 25% SLVT cells, per level and in
@@ -342,6 +345,7 @@ Target                     Case                                  Failure
 =========================  ====================================  =================================================
 check-flat-timing-bad      functional clock at 500 ps            worst setup -565.4 ps: FAIL
 check-scan-shift-bad       one flop's SE tied low in the filter  chain 1, 130 of 256 bits wrong: SCAN FAIL
+check-scan-data-bad        bank constraints with scan_en free    1,578 of 1,578 pins without SE low: FAIL
 check-utilization-bad      hand-made filter, 17% with 42% fill   utilization 17.0%: FAIL
 check-channels-bad         column B 20 um out, column A          19.99 um twice and -1.00 um: FAIL
                            overlapping
@@ -350,12 +354,34 @@ check-clock-tree-bad       placed filter                         no clock tree, 
 check-hold-buffers-bad     placed bank                           no clock tree, exit 2
 =========================  ====================================  =================================================
 
+Run on the layouts of release 1.0.1
+-----------------------------------
+
+The make signoff --record started at cb47e6d ran every check above after
+the sign-off command, on bank route-15, filter route-12 and top route-15
+(``make signoff-checks``) and on the revision with eco-3 (``make
+signoff-checks-eco``). Every check passed and every bad input failed:
+
+=======================  ==============================================  ==============================
+Check                    Base revision                                   Late change
+=======================  ==============================================  ==============================
+flat timing              setup +21.2 ps at SS, hold +9.4 ps at FF        the same
+scan shift               4, 4 and 28 chains                              the same
+scan data                1,578, 777 and 12,629 pins, SE low at each      1,580, 777 and 12,637
+utilization              bank 50.0%, filter 57.8%                        bank 50.0%
+channels                 11.54 um at most                                the same layout
+SLVT                     bank 0.0%, filter 9.2%, top 2.4%, total 1.5%    total 1.5%
+clock tree, flat         insertion 273.4 to 285.7 ps, skew 16.7 ps in a  the same within 0.1 ps
+                         level, 28.4 ps across levels, ring_clk
+                         210.4 ps
+hold buffers             34 in the bank, none before an SRAM input       -
+equivalence, final       filter 61 of 61, top 1,684 of 1,684 compare     top 1,684 of 1,684
+                         points proved
+=======================  ==============================================  ==============================
+
 Open points
 -----------
 
-* The equivalence of the final netlists was run on its own, not yet within
-  a whole ``make signoff``, and on the layouts named above. The rest of
-  ``signoff-checks`` and ``signoff-checks-eco`` did not run with it.
 * The whole sampler is proved in three parts whose boxes' pins are
   compared, not in one flat run, which gave no answer.
 
