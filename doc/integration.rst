@@ -5,8 +5,8 @@ These notes are for the team that places txs_top in the texture unit. The
 ports and their timing are in the interface document, the function in the
 specification. The sampler is delivered in two revisions:
 
-* **base**, the frozen RTL as routed: bank route-13 and filter route-10
-  under top route-13 (commit 4adacd8).
+* **base**, the frozen RTL as routed: bank route-15 and filter route-12
+  under top route-15 (commit cb47e6d).
 * **eco**, the late change of the specification (section Late change),
   applied as a script to the routed bank database. The bank changes inside
   and keeps every port and pin. The filter and the top's own layout are
@@ -104,7 +104,7 @@ is written from the routed DEF and compared with the abstract: a signal pin
 that reaches no edge or sits in a corner, a pin that only one of the two
 files has, or a layer on which they disagree stops the build.
 
-The top's signal pins by edge, the same in both revisions (run handoff-2):
+The top's signal pins by edge, the same in both revisions (run handoff-3):
 
 =====  =====  =====  ====================  ==============================================
 Edge   Pins   Layer  Span along the edge   Ports
@@ -147,8 +147,8 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
 clock pins should be balanced to that arrival. The arrivals below were
-measured by ``make handoff`` (run handoff-2, commit 4adacd8, on top route-13
-with bank route-13 and filter route-10): all three levels' final netlists and
+measured by ``make handoff`` (run handoff-3, on top route-15 with bank
+route-15 and filter route-12): all three levels' final netlists and
 parasitics read flat, the functional constraints, propagated clocks, slow
 corner. Mean is the mean over the registers of the middle of early and late
 arrival; latest is the latest late arrival, which is the insertion delay.
@@ -156,22 +156,22 @@ arrival; latest is the latest late arrival, which is the insertion delay.
 ========  ============  =========  ========  ========  ========
 Clock     Registers of  Registers  Earliest  Mean      Latest
 ========  ============  =========  ========  ========  ========
-clk       top           2,268      229.8 ps  254.7 ps  282.2 ps
-clk       each bank     1,578      227.1 to  253.5 to  281.2 to
-                                   233.0 ps  259.9 ps  288.1 ps
-clk       filter        777        217.7 ps  246.6 ps  273.7 ps
-clk       all           9,357      217.7 ps  255.5 ps  288.1 ps
-ring_clk  top           3,272      168.5 ps  185.8 ps  203.8 ps
+clk       top           2,268      228.8 ps  253.0 ps  278.1 ps
+clk       each bank     1,578      227.2 to  254.0 to  279.5 to
+                                   232.4 ps  259.6 ps  285.6 ps
+clk       filter        777        217.2 ps  246.4 ps  273.4 ps
+clk       all           9,357      217.2 ps  255.1 ps  285.6 ps
+ring_clk  top           3,272      173.4 ps  190.9 ps  210.4 ps
 ========  ============  =========  ========  ========  ========
 
 The 16 SRAM clock pins are clocked on purpose ahead of the registers, at
-205.8 ps on average. The insertion delay of clk is 288.1 ps, within the
+205.7 ps on average. The insertion delay of clk is 285.6 ps, within the
 specification's 300 ps; for the chip's clock budget, the block's clk pin
 should be taken as about 255 ps ahead of its registers' mean arrival. In the
 ECO revision each bank has 1,580 registers and the same figures within
 0.1 ps. ``reports/clock_arrival.rpt`` of each revision holds these figures
-for that revision. The clock tree check on route-13 gives 12.5 ps of skew
-among the top's registers and 12.2 to 16.4 ps in the partitions.
+for that revision. The clock tree check on route-15 gives 10.0 ps of skew
+among the top's registers and 11.9 to 16.7 ps in the partitions.
 
 Both resets are asynchronous and active low, and are synchronised inside.
 Their minimum lengths are in the interface document. At power-up both are

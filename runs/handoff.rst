@@ -183,6 +183,46 @@ east 34, south 58). The flat clock arrival report gives clk 288.1 ps of
 insertion and 255.5 ps of mean arrival in both revisions, ring_clk 203.8 ps
 (doc/integration.rst has the table).
 
+Run handoff-3
+-------------
+
+``make handoff`` on bank route-15, filter route-12, top route-15 and the ECO
+bank of eco-3 (the layouts of release 1.0.1, commit cb47e6d and later)
+built both revisions in 3 min 22 s (wall clock), with the ECO layout built
+again on the way, 31 files each:
+
+============  ==============  ==============
+Folder        base (bytes)    eco (bytes)
+============  ==============  ==============
+gds           115,658,976     113,796,446
+lef           223,018         223,018
+lib           10,675,483      10,677,048
+netlist       5,136,373       5,145,227
+spef          67,788,778      67,914,820
+sdc           6,671,237       6,671,353
+pins          66,242          66,242
+reports       744             744
+============  ==============  ==============
+
+Every SDC had no ``source`` line and read back with the same slacks:
+
+==========  =====  ======================  =====================
+Level       Mode   base setup / hold       eco setup / hold
+==========  =====  ======================  =====================
+txs_bank    func   +18.733 / +13.649 ps    +19.127 / +13.648 ps
+txs_bank    shift  +5,377.204 / +13.649    +5,377.558 / +13.648
+txs_filter  func   +21.154 / +10.611 ps    the same
+txs_filter  shift  +5,406.917 / +10.611    the same
+txs_top     func   +32.929 / +9.390 ps     the same
+txs_top     shift  +783.866 / +9.390 ps    the same
+==========  =====  ======================  =====================
+
+The shift slacks of the partitions are smaller than in handoff-2, since the
+scan ports now take the top's shift budget (4250 ps). The pin orders are
+those of handoff-2 at every level, and the ECO's pin comparison passed. The
+flat clock arrival report gives clk 285.6 ps of insertion and 255.1 ps of
+mean arrival in both revisions, ring_clk 210.4 ps.
+
 Not done
 --------
 
