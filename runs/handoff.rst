@@ -218,8 +218,8 @@ txs_top     shift  +783.866 / +9.390 ps    the same
 ==========  =====  ======================  =====================
 
 The shift slacks of the partitions are smaller than in handoff-2, since the
-scan ports now take the top's shift budget (4250 ps). The pin orders are
-those of handoff-2 at every level, and the ECO's pin comparison passed. The
+scan ports now take the top's shift budget (4250 ps). The pin counts by edge,
+and the top's spans, are those of handoff-2; the ECO's pin comparison passed. The
 flat clock arrival report gives clk 285.6 ps of insertion and 255.1 ps of
 mean arrival in both revisions, ring_clk 210.4 ps.
 
