@@ -64,7 +64,7 @@ txs_top,exceptions,16
 txs_top,hold_slack_ns,0.009208
 txs_top,max_delays_ns,17
 txs_top,period_ns,1
-txs_top,power_mw,122.58
+txs_top,power_mw,129.437
 txs_top,setup_slack_ns,0.045002
 txs_top,synth_cells,16456
 txs_top,timed_endpoints,19980
@@ -82,7 +82,7 @@ txs_top_eco,exceptions,16
 txs_top_eco,hold_slack_ns,0.009208
 txs_top_eco,max_delays_ns,17
 txs_top_eco,period_ns,1
-txs_top_eco,power_mw,122.604
+txs_top_eco,power_mw,129.52
 txs_top_eco,setup_slack_ns,0.045002
 txs_top_eco,synth_cells,16456
 txs_top_eco,timed_endpoints,19980
