@@ -88,8 +88,9 @@ nothing was run.
      - medium
      - Wide M8 and M9 straps, feeds along the straps under 16 um pads, the
        3% shared as 2.5% for the top and 0.5% for each partition.
-     - Sign-off ir check at each level: bank 0.40%, filter 0.15%, top
-       1.93% (bank route-15, filter route-12, top route-15).
+     - Sign-off ir check at each level: bank 0.40%, filter 0.24%, top
+       2.02% at the power of the sustained hits (bank route-15, filter
+       route-12, top route-15, release run).
    * - DR-10
      - Each of a bank's 528 macro inputs needs 55 ps of hold at the fast
        corner, which would crowd 1,000 to 2,600 hold buffers in front of the

@@ -192,46 +192,45 @@ must lie inside the one chroma window; changing the window sweeps the tags.
 Power
 -----
 
-The block draws 117.4 mW at the typical corner (TT, 0.70 V, 25 C) with clk
-at 1.0 GHz and ring_clk at about 100 MHz, in the functional mode. The figure is
-the sign-off power check of the release run at commit bc266b0 (bank
-route-13, filter route-10, top route-13), split by part with ``make
-report-power``. The record run at 5cefc82 gave the same totals.
+The block draws 129.4 mW at the typical corner (TT, 0.70 V, 25 C) over the
+workload's sustained hits, with clk at 1.0 GHz and ring_clk at about
+100 MHz, in the functional mode. The figure is the sign-off power check of
+the release run at commit 4cdb33f (bank route-15, filter route-12, top
+route-15), split by part with ``make report-power``.
 
 ==========================  ==========  ==========  ==========  ============
 Part, mW                    Top's own   Each bank   Filter      Whole block
 ==========================  ==========  ==========  ==========  ============
-SRAMs, Liberty (assumed)    -           11.33       -           45.30
+SRAMs, Liberty (assumed)    -           11.40       -           45.60
 SRAMs, added (assumed)      -           16.00       -           64.00
-Logic                       2.37        0.59        1.10        5.83
-Clock tree                  0.55        0.37        0.25        2.28
-Total                       2.92        28.29       1.35        117.42
-Leakage, in the above       0.04        0.52        0.01        2.13
+Logic                       7.17        1.47        3.44        16.47
+Clock tree                  0.87        0.52        0.42        3.36
+Total                       8.04        29.39       3.86        129.44
+Leakage, in the above       0.02        0.52        0.01        2.12
 Leakage of the SRAMs        -           0.52        -           2.06
 ==========================  ==========  ==========  ==========  ============
 
-The two SRAM rows, 109.3 mW or 93% of the total, rest on assumed figures:
+The two SRAM rows, 109.6 mW or 85% of the total, rest on assumed figures:
 the memories' Liberty power (the placeholder macros of the kit, typical view
 only) and the 6 mW for each data macro and 2 mW for each tag macro that the
 specification adds on top of it (section Power grid). Only the logic and the
-clock tree, 8.1 mW, come from characterized cells. Leakage is part of the
+clock tree, 19.8 mW, come from characterized cells. Leakage is part of the
 rows above, and nearly all of it is the SRAMs' Liberty figure.
 
 The activity is that of the bench's workload run, simulated on the final
 netlists without cell delays, so glitch power is left out. Power is
-averaged over the whole run of 10,254 cycles: the configuration and a
-warm-up of 512 requests with 640 fills up to cycle 8,151, then 2,000
-samples taken at one a cycle, all hits. No window picks out the sustained
-hits, so the figure is not that of sustained hits alone. Each bank counts
-with the activity of u_bank0, which its own sign-off run simulates. Loads
-and drivers are those of the functional constraints, and the parasitics
-those of the single RC set. The ECO revision draws 117.44 mW, 0.02 mW more,
-nearly all in the banks' logic.
+averaged over the sustained part of the run only, from 8,152 to 10,165 ns:
+2,000 samples taken at one a cycle, all hits, after the configuration and
+a warm-up of 512 requests with 640 fills, which the bench marks with two
+figures. Each bank counts with the activity of u_bank0, which its own
+sign-off run simulates. Loads and drivers are those of the functional
+constraints, and the parasitics those of the single RC set. The ECO
+revision draws 129.52 mW, 0.08 mW more, nearly all in the banks' logic.
 
 At this power the static drop is budgeted as 2.5% for the top's grid and
 0.5% for each partition's, with the top fed along its M9 straps under 16 um
-bump pads on a 50 um grid for each rail. Sign-off read 1.93% at the top,
-0.40% in the bank and 0.15% in the filter.
+bump pads on a 50 um grid for each rail. Sign-off read 2.02% at the top,
+0.40% in the bank and 0.24% in the filter (release run).
 
 Test
 ----

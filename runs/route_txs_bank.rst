@@ -282,8 +282,9 @@ Sign-off (make signoff --record started at cb47e6d)::
   PASS  slack        setup +21.1 ps, hold +13.4 ps
   SIGNOFF PASS txs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-IR drop 0.40%, power 28.30 mW, cell area 1,712.1 um2, 34 hold buffers
-(none in front of an SRAM input).
+IR drop 0.40%, power 28.30 mW over the whole workload run, cell area
+1,712.1 um2, 34 hold buffers (none in front of an SRAM input). The release
+run, with power over the sustained hits, read 29.39 mW and 0.40%.
 
 Open points
 -----------

@@ -238,7 +238,9 @@ Sign-off (make signoff --record started at cb47e6d)::
   PASS  slack        setup +29.1 ps, hold +10.5 ps
   SIGNOFF PASS txs_filter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-IR drop 0.15%, power 1.35 mW, cell area 962.2 um2, utilization 58%.
+IR drop 0.15%, power 1.35 mW over the whole workload run, cell area
+962.2 um2, utilization 58%. The release run, with power over the sustained
+hits, read 3.86 mW and 0.24%.
 
 Open points
 -----------

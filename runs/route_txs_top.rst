@@ -297,7 +297,9 @@ Sign-off (make signoff --record started at cb47e6d)::
   SIGNOFF PASS txs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS txs_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-IR drop 1.93%, power 117.48 mW (117.50 mW with the late change). Own checks
+IR drop 1.93%, power 117.48 mW over the whole workload run (117.50 mW with
+the late change); the release run, with power over the sustained hits, read
+2.02% and 129.44 mW (129.52 mW). Own checks
 on the same layouts: flat setup +21.2 ps at SS, flat hold +9.4 ps at FF,
 clk insertion 278.1 ps at the top's registers and 279.5 to 285.7 ps in the
 banks, skew 16.7 ps at most in a level and 28.4 ps across levels, ring_clk

@@ -11,120 +11,149 @@ txs_filter) under txs_top.
 
 ![txs_top after routing](runs/route_txs_top.png)
 
-The top after routing (run route-13): the four banks in two columns, the
+The top after routing (run route-15): the four banks in two columns, the
 filter east of the second column, the top's own logic in its region by the
 first column, clk entering on the north edge above the channel between the
 columns. The partitions' pictures are runs/route_txs_bank.png and
 runs/route_txs_filter.png.
 
-## Release 1.0
+## Release 1.0.1
 
-**Release 1.0 is declared at commit bc266b0.** Both revisions are signed
-off there:
+**Release 1.0.1 is declared at commit 4cdb33f.** Both revisions are
+signed off there. `make signoff SIGNOFF_ARGS="-j 5 --release"` on a clean
+clone of that commit, with an empty build folder, synthesized, laid out and
+routed every level of both revisions from the committed files and ran the
+sign-off command under the release bars and every own check, in
+74 min 38 s. The verdicts:
 
-* `make signoff SIGNOFF_ARGS="-j 5 --record" SIGNOFF_PARALLEL=3` on a clean
-  clone of commit 5cefc82 took 70 min. The layouts were up to date, so only
-  the ECO bank's synthesis ran again. It gave SIGNOFF PASS at txs_bank,
-  txs_bank_eco, txs_filter, txs_top and txs_top_eco, and every own check
-  passed on both revisions. Its figures are in runs/signoff.csv (commit
-  46ad459).
-* `make signoff SIGNOFF_ARGS="-j 5 --release"` on a clean clone of commit
-  bc266b0 applied the release bars and compared every figure with the
-  record, in 69 min. The verdicts:
+    SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-      SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-      SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-      SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-      SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-      SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+The lock and record checks passed in each, and every own check passed on
+both revisions in the same run. The layouts are bank route-15, filter
+route-12 and top route-15, and for the revision with the late change the
+ECO run eco-3 on bank route-15 (48 cells added, none moved or resized; goal:
+at most 200).
 
-  The lock and record checks passed in each, and every own check passed on
-  both revisions in the same run.
-* The layouts are bank route-13, filter route-10 and top route-13 (commit
-  4adacd8), and for the revision with the late change the ECO run eco-2 on
-  bank route-13, which adds 48 cells and moves or resizes none (goal: at
-  most 200).
+What changed from release 1.0 (bc266b0):
 
-Between the two commits the bench gained a rounding check in its vectors
-run, which catches a mutant survivor of the filter's draw, and formal proofs
-of other survivors came in (runs/bench.rst); no RTL, constraint, flow
-or layout changed. The release run repeated every check on them.
+* build/ is the checkout's own folder (Build folder, below). Release 1.0
+  linked it to one folder under /var/cache that every checkout shared.
+* Scan data is timed in shift mode. The kit's SI checks include one with no
+  condition on SE, which case analysis on scan_en left in place, so the
+  functional constraints now cut setup at every SI pin and keep hold; the
+  scan ports take the top's shift budget in shift mode, and the bank's
+  12 ps hold margin and the last repair's 2 ps setup margin went. A new own
+  check proves SE low at every cut pin. This gave new layouts of every level
+  (runs/scan_timing.rst).
+* The decoder lane count has one source, rtl/txs_lanes.svh, which the RTL,
+  the bench, synthesis and the layout's outline check read; the outlines
+  are sized for four lanes and the layout stops at another count. The bench
+  gained a decoder run (decode timing of every fill kind at the build's
+  lane count, back-to-back fills into one bank, resets and holds around a
+  decode) and passes unedited at 2, 4 and 8 lanes (runs/bench.rst, Decoder
+  lane counts). The RTL is otherwise as frozen at fb61c9d.
+* Every mutant survivor of the draws is answered on both revisions. Bank
+  survivor 99 (alloc_count's reset value, one more held edge after each
+  reset) is proved harmless by a proof over two whole tops, since the
+  specification fixes no timing that this edge could move; the survivor
+  proofs run on the patched copy too (make mutant-proofs-eco), and the
+  plane miter of survivor 92 keeps the tag SRAMs' read flops apart from the
+  memory, as the macro model has them (runs/bench.rst).
+* The ECO case qsel_ways catches a missing victim rule (make eco-qsel-bad,
+  runs/eco_txs_bank.rst).
+* The final netlists of the filter and of both tops are proved equal to the
+  RTL at every compare point by our own equivalence runs, part of the own
+  checks of both revisions (runs/checks.rst).
+* Power is reported over the workload's sustained hits, which the bench now
+  marks, and the integration notes split it by part.
+* The run table's overflow column is filled where a global route log
+  remains, and each record says why a run has none.
 
-The RTL is frozen at commit fb61c9d (four decoder lanes). The lane count
-has one source, rtl/txs_lanes.svh, which the RTL, the bench, synthesis and
-the layout's outline check all read; the outlines are sized for four lanes.
-The late change is kept as patches in eco/, applied to a copy of the
-sources under build/.
+Release 1.0 stays buildable from its commit, in a work tree of its own
+beside this checkout. Its Makefile links a missing build/ to
+/var/cache/roseroot-build, shared by every checkout, so make the folder
+first:
+
+    git worktree add ../roseroot-1.0 bc266b0 && cd ../roseroot-1.0
+    mkdir build && make signoff SIGNOFF_ARGS="-j 5 --release"
+
+## Build folder
+
+Every result goes to build/ in the checkout, which make creates on first
+use. A stage is redone when the content of its inputs changes, not when the
+commit does, so one build folder serves one checkout. To share results
+between checkouts of one commit, for example a second clone for a long
+sign-off run, replace build/ by a link to a folder of your own before the
+first make (`ln -s /var/cache/NAME build`). Checkouts at different commits
+must never share one, since each overwrites the other's databases. A
+rebuild from a clean checkout, such as the release run above, starts with
+an empty build/.
 
 ## Targets and results
 
 Runs are named as in runs/runs.csv, which gives each run's commit; their
-records are in runs/. Sign-off figures are from the make signoff at 5cefc82
-(runs/signoff.csv); own checks are from the same run.
+records are in runs/. Sign-off figures are from the make signoff --record
+started at cb47e6d (runs/signoff.csv) and its bench and power passes with the
+window on the sustained hits (commits 9217e67 to 4cdb33f);
+the release run gave the same within the record's 2%. Own checks are from
+the same runs.
 
 | Target | Specified | Base revision | Revision with the late change | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +13.0 ps, filter +28.5 ps, top +121.3 ps; flat across the hierarchy +23.0 ps | bank +12.9 ps, top +121.3 ps; flat +23.1 ps | bank route-13, filter route-10, top route-13 (4adacd8); eco-2 |
-| Hold, SS and FF | no negative slack | bank +4.9 ps, filter +7.6 ps, top +4.5 ps; flat +3.6 ps at FF | bank +5.0 ps, top +4.5 ps; flat +3.6 ps | same runs |
-| Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level, make signoff at 5cefc82 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +21.1 ps, filter +29.1 ps, top +45.0 ps; flat across the hierarchy +21.2 ps | bank +20.7 ps, top +45.0 ps; flat +21.2 ps | bank route-15, filter route-12, top route-15 (cb47e6d); eco-3 |
+| Hold, SS and FF | no negative slack | bank +13.4 ps, filter +10.5 ps, top +9.2 ps; flat +9.4 ps at FF | bank +13.4 ps, top +9.2 ps; flat +9.4 ps | same runs |
+| Hit latency | at most 13 cycles | 11 cycles | 11 cycles | sign-off bench at every level |
 | Hit throughput | one sample a cycle | 100% | 100% | same |
 | Uncertainty | 30 ps setup, 10 ps hold | in every SDC; sign-off's sdc check passes | the same SDC | same |
 | Port budgets | 400/500 ps in, 450 ps out, 40% on ring ports | sign-off's sdc and clocks checks pass | same | same |
-| SLVT share | at most 25% | bank 0.0%, filter 8.7%, top 8.8%, sampler 3.4% | sampler 3.4% | Vt share check on route-13, route-10, route-13 (4adacd8) and eco-2 |
-| Utilization | bank 50%, filter 58% | final 49.3% and 58.0%; at placement 48.9% and 57.7% | bank 49.4% | utilization and floorplan checks on bank route-13, filter route-10 (4adacd8) and eco-2 |
-| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check on top route-13 (4adacd8) |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.15%, top 1.93% | bank 0.40% | sign-off ir check, make signoff at 5cefc82 |
-| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | top 12.5 ps, banks 12.2 to 12.3 ps, filter 16.4 ps; 28.9 ps at most across levels; ring_clk 6.4 ps | the same within 0.1 ps | clock tree check, top route-13 |
-| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 282.2 ps (top's registers), 281.3 to 288.2 ps (banks), 273.7 ps (filter); ring_clk 203.8 ps | 288.1 ps at most | clock tree check; runs/handoff.rst |
-| Sign-off | SIGNOFF PASS at every level | PASS at txs_bank, txs_filter, txs_top | PASS at txs_bank_eco, txs_top_eco | make signoff at 5cefc82 |
-| Late change | at most 200 cells added, moved or resized | - | 48 added, 0 moved, 0 resized; proved equal to the patched RTL | eco-2, runs/eco_txs_bank.rst |
-| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | bank 10,300 | sign-off size check, make signoff at 5cefc82 |
-| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 92,090 cells with taps, tree and hold buffers (77,140 without them) and 16 macros on the final layouts; 90,054 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | 92,282 (four banks of 48 more) | make report-cells on route-13, route-10, route-13 |
-| Hold buffers | no target | bank 30 (was 2,502), filter 75 (was 956), top 171 (was 5,712 on route-11); 366 in the whole sampler | the same | runs/hold_budgets.rst |
+| SLVT share | at most 25% | bank 0.0%, filter 9.2%, top 2.4%, sampler 1.5% | sampler 1.5% | Vt share check on route-15, route-12, route-15 and eco-3 |
+| Utilization | bank 50%, filter 58% | final 50.0% and 57.8%; at placement 48.9% and 57.7% | bank 50.0% | utilization and floorplan checks on bank route-15, filter route-12 and eco-3 |
+| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check on top route-15 |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.24%, top 2.02% at the power of the sustained hits | bank 0.40%, top 2.02% | sign-off ir check, release run |
+| Clock skew in a level, across levels | clk 30 ps, 50 ps; ring_clk 300 ps | top 10.0 ps, banks 11.9 ps, filter 16.7 ps; 28.4 ps at most across levels; ring_clk 9.0 ps | the same within 0.1 ps | clock tree check, top route-15 |
+| Clock insertion, flat | clk 300 ps, ring_clk 3 ns | clk 278.1 ps (top's registers), 279.5 to 285.7 ps (banks), 273.4 ps (filter); ring_clk 210.4 ps | 285.7 ps at most | clock tree check |
+| Sign-off | SIGNOFF PASS at every level | PASS at txs_bank, txs_filter, txs_top | PASS at txs_bank_eco, txs_top_eco | record run at cb47e6d, release run at 4cdb33f |
+| Late change | at most 200 cells added, moved or resized | - | 48 added, 0 moved, 0 resized; proved equal to the patched RTL | eco-3, runs/eco_txs_bank.rst |
+| Cells | bank 10,100, filter 6,000, top 15,500 (planned after the first synthesis) | 10,264, 6,089, 16,456 at synthesis | bank 10,300 | sign-off size check |
+| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 95,145 cells with taps, tree and hold buffers (80,155 without them) and 16 macros on the final layouts; 89,834 at placement. Fewer than estimated because the planned sizes were corrected at the first synthesis (bank 10,100 and filter 6,000 cells, not 20,000 each) and the bank has four decoder lanes | 95,337 (four banks of 48 more) | make report-cells on route-15, route-12, route-15 |
+| Hold buffers | no target | bank 34, filter 40, top 172; 348 in the whole sampler (366 in release 1.0) | the same | runs/scan_timing.rst |
+| Power at TT, sustained hits | no target | 129.44 mW over the sustained hits, 109 mW of it assumed SRAM power | 129.52 mW | sign-off power check; doc/integration.rst |
 
 ## Status
 
-Closed since the last release candidate:
-
-* Every partition input takes its minimum delay from its sender on the
-  routed top (route-12), so hold repair inside the partitions no longer pads
-  inputs; scan chains are stitched by clock group; the top's hold margin is
-  back to 10 ps. Hold buffers in the whole sampler fell from about 13,900 to
-  366 (runs/hold_budgets.rst).
-* The filter holds 58% at placement and final; the top's clock meets 300 ps
-  of insertion and 30 ps of skew; the locked limits with their die area
-  goals hold (bank 10,502.8, filter 1,774.1, top 100,881.9 um2).
-* The late change is built as a second revision, signed off at the bank and
-  the top, and handed off with the base (make handoff, runs/handoff.rst,
-  doc/integration.rst).
-* The sign-off command's equivalence check leaves 240 compare points of the
-  filter and 180 of the top on random cycles. Our own proof of the final
-  netlists, the filter alone and each revision's top unit by unit with its
-  partitions, proves every compare point of both levels in both revisions
-  (runs/checks.rst, Equivalence of the final netlists).
-
 Open, and what is known about it:
 
-* The budgets rest on top route-12. The final top (route-13) read lkp\_ at
-  85.9 ps and the texels at 133.7 ps, which leaves 61 and 54 ps of the
-  71 ps allowance for skew and OCV; flat hold at FF passes (+3.6 ps overall,
-  +129.7 ps on the texel crossings). Budgets from the least of both tops
-  made the bank's clock tree one level deeper and missed the 300 ps
-  insertion (trial route-14), so they were not taken.
-* The scan inputs of the partitions keep a window of about 15 ps between
-  hold and setup; bank setup in sign-off is +13.0 ps.
-* The ECO case qsel_ways does not catch a missing victim rule, which
-  qsel_r25 and qsel_alternate do (runs/eco_bench.rst).
-* Mutant survivors: those of the top's draw (28 or 25, 92) and of the
-  partitions' draws (93, 107, 105) are proved to change no port under the
-  interface's rules (make mutant-proofs, 19 proofs), and filter survivor 8
-  is caught by the vectors run. Bank survivor 91 (the chroma sweep's write
-  window) is proved harmless too. Bank survivor 99 (alloc_count's reset
-  value) holds the bank's miss_hold one cycle longer after reset; it stays
-  open, with an argument but no proof that no top port shows it
-  (runs/bench.rst). The proofs ran on the base RTL, not on the patched
-  copy, and the proof of survivor 92 merges the tag SRAM's read register
-  into the memory, which makes it weaker than its comment says.
+* The sign-off command's equivalence check is not a full proof at two
+  levels. At txs_filter it notes that 240 of 2,365 compare points rest on
+  20,000 random cycles (horizontal_row0[10] and others), and at txs_top
+  that 180 of 18,271 do (u_sample.u_chroma.lkp_addr[100] and others). Our
+  own equivalence runs on the final netlists prove every compare point of
+  the filter (61 of 61) and of each revision's top, taken unit by unit: the
+  top's own netlist against the whole RTL with the partitions as boxes
+  (1,684 of 1,684), and each partition against its own RTL. A flat proof of
+  the whole top gave no answer in 13 minutes (runs/checks.rst).
+* The hold budgets rest on top route-12. Top route-15 reads lkp\_ at
+  81.4 ps and the texels at 124.3 ps, which leaves 56 and 44 ps of the 71 ps
+  allowance for skew and OCV; flat hold at FF passes (+9.4 ps overall,
+  +124.1 ps on the texel crossings).
+* The top's setup slack fell from +121.3 ps (route-13) to +45.0 ps
+  (route-15) in sign-off. Its repair after the tree now sizes many cells
+  down and recovers area (3,941 against 4,123 um2 of cells); the cause in
+  the repair was not traced.
+* The reset proof of survivor 99 splits every reset into an edge run and a
+  window run; that the two cover every case is argued in the bench record,
+  not checked by a tool, and the mutant copy shares the original's SRAM
+  read ports and ring node outputs under assertions that both write and
+  read alike. The edge run's own bad input was not run on the patched copy.
+* The decoder run drives bank 0, and bank 1 for the case of two banks; its
+  reset check fails on its bad input only from a zero start (runs/bench.rst).
+* Most of the power at the typical corner rests on assumed SRAM figures
+  (the kit's placeholder macros and the specification's addition), as the
+  integration notes split it.
 * The platform has one set of RC rules, so one SPEF serves every corner.
 
 ## Layout of the repository
@@ -157,9 +186,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make signoff     # both revisions to GDS, the sign-off command on all five configurations, the own checks of both
     make signoff SIGNOFF_ARGS="-j 8 --record"   # the same, renewing runs/signoff.csv (runs one at a time)
     make signoff SIGNOFF_ARGS="-j 5 --release"  # the same under the release bars
-    make signoff-checks signoff-checks-eco      # the own checks alone, on each revision
+    make signoff-checks signoff-checks-eco      # the own checks alone, on each revision (check-scan-data among them)
     make equiv-final-txs_filter equiv-final-txs_top equiv-final-txs_top_eco   # the final netlists proved against the RTL, part of those checks
-    make report-hold-classes report-input-arrivals report-cells   # figures for the run records
+    make report-hold-classes report-input-arrivals report-cells report-scan-ports   # figures for the run records
     make report-power   # power of the whole sampler by part, from the last sign-off runs (integration notes)
     make handoff     # views of both revisions for integration in build/handoff/, as the integration notes describe
     make handoff-base   # those of the base revision alone, while the ECO layout is not built
@@ -168,7 +197,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
     make sim-verilator DECODER_LANES=8            # one run set at another lane count; synthesis takes the same variable
     make decode-bad  # the decoder run on RTL with the faults of tests/cases/decode_*.sed
     make eco-sim eco-fourstate eco-xcheck         # the same with the late change (record: Bench of the late change)
-    make mutant-proofs   # formal proofs of the mutant survivors, about 6 min (runs/bench.rst)
+    make mutant-proofs       # formal proofs of the mutant survivors, and their bad inputs, about 25 min (runs/bench.rst)
+    make mutant-proofs-eco   # the same on the copy with the late change, into build/proofs/eco
 
 The test command, which CI runs from a clean checkout:
 
@@ -177,4 +207,5 @@ The test command, which CI runs from a clean checkout:
 It runs the bench, mutants and coverage on both revisions, the bank through
 global placement with its equivalence proof, early sign-off of every level
 and the floorplan checks, in its own build folder. On a clean clone of
-commit d003c03 with an empty HOME it passed in 15 min 13 s.
+commit 722047d with an empty HOME and an empty build folder it passed in
+15 min 27 s.
