@@ -702,8 +702,8 @@ Synthesis by lane count
 ``make lanes`` on commit 4c1d063 synthesized the bank with the count
 defined at read time (13 s for all three): 9,353 cells at two lanes,
 10,268 at four and 14,000 at eight, each summary naming its define.
-``make synth-txs_bank eqcheck-txs_bank`` then built the bank at the
-header's count and the equivalence check proved it equal to the RTL.
+``make synth-txs_bank`` and the bank's equivalence target (in tools/) then
+built the bank at the header's count and proved it equal to the RTL.
 ``make mutant-proofs``, whose scripts now copy the header beside the RTL,
 ran all 19 runs on commit 4bc485d in 5 min 37 s (``proofs: 19 passed, 0
 failed``). A layout at another count stops in the flow's configuration,
