@@ -207,5 +207,5 @@ The test command, which CI runs from a clean checkout:
 It runs the bench, mutants and coverage on both revisions, the bank through
 global placement with its equivalence proof, early sign-off of every level
 and the floorplan checks, in its own build folder. On a clean clone of
-commit 722047d with an empty HOME and an empty build folder it passed in
-15 min 27 s.
+commit 26193d8 with an empty HOME and an empty build folder it passed in
+13 min 47 s.
