@@ -8,17 +8,7 @@ set limits [dict create \
   clk {30.0 50.0 300.0} \
   ring_clk {300.0 500.0 3000.0}]
 
-foreach library $::env(CHECK_LIBS) {
-  read_liberty $library
-}
-if { [info exists ::env(CHECK_ODB)] } {
-  read_db $::env(CHECK_ODB)
-  read_spef $::env(CHECK_SPEF)
-  set design [current_design]
-} else {
-  read_flat_design $::env(CHECK_NETLISTS) $::env(CHECK_PARASITICS)
-  set design "[current_design], flat"
-}
+set design [read_check_design]
 
 if { ![clock_tree_built] } {
   puts "clock_tree: cannot run: $design has no clock tree, its registers still hang on a clock port's net"

@@ -6,16 +6,7 @@
 
 source [file join [file dirname [info script]] timing_common.tcl]
 
-foreach library $::env(CHECK_LIBS) {
-  read_liberty $library
-}
-if { [info exists ::env(CHECK_ODB)] } {
-  read_db $::env(CHECK_ODB)
-  set design [current_design]
-} else {
-  read_flat_design $::env(CHECK_NETLISTS) $::env(CHECK_PARASITICS)
-  set design "[current_design], flat"
-}
+set design [read_check_design]
 set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc

@@ -44,3 +44,20 @@ proc level_of { pin own } {
   }
   return $own
 }
+
+# The libraries of CHECK_LIBS, then one level (CHECK_ODB, with CHECK_SPEF if
+# given) or the flat sampler; returns the design's name for the reports
+proc read_check_design {} {
+  foreach library $::env(CHECK_LIBS) {
+    read_liberty $library
+  }
+  if { [info exists ::env(CHECK_ODB)] } {
+    read_db $::env(CHECK_ODB)
+    if { [info exists ::env(CHECK_SPEF)] } {
+      read_spef $::env(CHECK_SPEF)
+    }
+    return [current_design]
+  }
+  read_flat_design $::env(CHECK_NETLISTS) $::env(CHECK_PARASITICS)
+  return "[current_design], flat"
+}
