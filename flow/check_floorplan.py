@@ -29,6 +29,7 @@ TARGETS = {
         "pins_above": "fakeram7_64x256",
         "chains": {"clk": 4},
         "density_region": True,
+        "spares": {"compare": ("luma", "chroma")},
     },
     "txs_filter": {
         "utilization": (58.0, 2.0),
@@ -39,6 +40,7 @@ TARGETS = {
                  ("mat_*", "north"), ("hold_*", "north"), ("res_*", "east"),
                  ("scan_*", "south")],
         "chains": {"clk": 4},
+        "spares": {},
     },
     "txs_top": {
         "utilization": None,
@@ -53,8 +55,29 @@ TARGETS = {
         "pins": [("req_*", "west"), ("fill_*", "west"), ("res_*", "east"),
                  ("ring_*", "north"), ("scan_*", "south")],
         "chains": {"clk": 4, "ring_clk": 4},
+        "spares": {"ring": "ring_clk"},
     },
 }
+
+# Spare cells, as the specification's section on them gives: a cluster holds
+# one of each general type (two inverters and two scan flops) and a tie cell.
+# The compare region holds the late change's types twice over, a cluster's
+# general types and six flops, two on each plane's data stage clock.
+SPARE_CLUSTER = {"INVx1": 2, "BUFx4f": 1, "HB1xp67": 1, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1,
+                 "AOI21x1": 1, "OAI21x1": 1, "AO21x1": 1, "OA21x2": 1, "AO22x1": 1, "XOR2x1": 1,
+                 "XNOR2x1": 1, "SDFHx1": 2}
+SPARE_LATE_CHANGE = {"AND2x2": 8, "AO21x1": 7, "XOR2x1": 4, "XNOR2x1": 4, "AND5x1": 4, "INVx1": 3,
+                     "AND3x1": 3, "AND4x1": 3, "OA21x2": 2, "NOR2x1": 2, "AOI21x1": 2, "AO33x2": 2,
+                     "AO32x1": 2, "AO21x2": 2, "BUFx4f": 1}
+SPARE_COMPARE = defaultdict(int)
+for kind, count in SPARE_LATE_CHANGE.items():
+    SPARE_COMPARE[kind] += 2 * count
+for kind, count in SPARE_CLUSTER.items():
+    if kind != "SDFHx1":
+        SPARE_COMPARE[kind] += 1
+SPARE_COMPARE["SDFHx1"] = 6
+SPARE_PLANE_FLOPS = 2
+SPARE_SHARE = (0.5, 2.0)
 
 MAX_CHAIN = 1000
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -206,11 +229,16 @@ def read_def(path):
             "partial": float(partial.group(1)) if partial else None,
         })
 
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ ([-\d]+) ([-\d]+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+
     special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHIELD|NEW)?\s*(M\d)\b",
                                     section(text, "SPECIALNETS")))
     signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)\b", section(text, "NETS")))
     return {"die": die, "components": components, "pins": pins, "nets": nets,
-            "blockages": blockages, "special_layers": special_layers,
+            "blockages": blockages, "rows": rows, "special_layers": special_layers,
             "signal_layers": signal_layers}
 
 
@@ -418,11 +446,14 @@ def main():
         near = [r for r in regions if any(abs(r["box"][3] - t[3]) < 2.0 and
                                           (abs(r["box"][0] - t[2]) < 5 or abs(r["box"][2] - t[0]) < 5)
                                           for t in tags)]
-        average = 100.0 * cells / (core_size - macros)
+        # The spares for the late change stand in the region by design, so
+        # the logic's density is compared without them, and given with them
+        spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                         for n, c in components.items() if n.startswith("spare_"))
         for region in near:
             x0, y0, x1, y1 = region["box"]
-            inside = 0.0
-            for comp in components.values():
+            inside = {False: 0.0, True: 0.0}
+            for name, comp in components.items():
                 master = masters[comp["master"]]
                 if master["class"] == "BLOCK":
                     continue
@@ -430,11 +461,14 @@ def main():
                 overlap_x = min(comp["x"] + width, x1) - max(comp["x"], x0)
                 overlap_y = min(comp["y"] + height, y1) - max(comp["y"], y0)
                 if overlap_x > 0 and overlap_y > 0:
-                    inside += overlap_x * overlap_y
-            density = 100.0 * inside / ((x1 - x0) * (y1 - y0))
+                    inside[name.startswith("spare_")] += overlap_x * overlap_y
+            area = (x1 - x0) * (y1 - y0)
+            density = 100.0 * inside[False] / area
+            average = 100.0 * (cells - spare_area - inside[False]) / (core_size - macros - area)
             check.expect(density <= region["partial"] and density < average,
-                         "region beside the tags at %.0f%% cell density, limit %.0f%%, rest of the core %.0f%%"
-                         % (density, region["partial"], average))
+                         "region beside the tags at %.0f%% cell density without spares (%.0f%% with them), "
+                         "limit %.0f%%, rest of the core %.0f%%"
+                         % (density, 100.0 * (inside[False] + inside[True]) / area, region["partial"], average))
         check.expect(bool(near), "lower-density region beside the tag macros")
 
     # Partitions at the top
@@ -484,6 +518,148 @@ def main():
     print("Scan")
     failures = check_scan(design, masters, config, targets, check)
     return 1 if check.failures or failures else 0
+
+
+def spare_kind(master):
+    return master.rsplit("_ASAP7", 1)[0]
+
+
+def check_spares(design, masters, targets, check, net_of, drivers, clock_root):
+    """Counts, types, ties and clocks of the spare cells in each region."""
+    print("Spares")
+    components = design["components"]
+    spares = {n: c for n, c in components.items() if n.startswith("spare_")}
+    groups = defaultdict(list)
+    for name in spares:
+        match = re.match(r"spare_(c\d+|ring|cmp)_", name)
+        groups[match.group(1) if match else "unnamed"].append(name)
+    check.expect("unnamed" not in groups, "every spare in a cluster or region (%d not)" % len(groups.get("unnamed", [])))
+    grid = sorted(g for g in groups if re.match(r"c\d+$", g))
+    wanted = {g: SPARE_CLUSTER for g in grid}
+    if targets["spares"].get("ring"):
+        wanted["ring"] = SPARE_CLUSTER
+    if targets["spares"].get("compare"):
+        wanted["cmp"] = SPARE_COMPARE
+    check.expect(len(grid) > 0, "%d spare clusters on the grid" % len(grid))
+
+    own = [n for n, c in components.items() if masters[c["master"]]["class"] == "CORE"
+           and not n.startswith("spare_") and masters[c["master"]]["pins"]
+           and any(p["use"] == "SIGNAL" for p in masters[c["master"]]["pins"].values())]
+    spread = sum(len(groups[g]) for g in grid + (["ring"] if "ring" in wanted else []))
+    share = 100.0 * spread / max(len(own), 1)
+    low, high = SPARE_SHARE
+    check.expect(low <= share <= high, "spares on the grid%s are %.2f%% of %d cells, target about 1%% (%.1f to %.1f)"
+                 % (" and at the ring node" if "ring" in wanted else "", share, len(own), low, high))
+
+    compare_box = None
+    if "cmp" in wanted:
+        tags = {c["master"]: (n, c) for n, c in components.items() if c["master"] in ("fakeram7_128x64", "fakeram_32x46")}
+        if check.expect(len(tags) == 2, "both tag macros placed, for the compare region"):
+            boxes = {}
+            for master, (name, comp) in tags.items():
+                width, height = masters[master]["size"]
+                boxes[master] = transform((0, 0, width, height), comp, masters[master]["size"])
+            west, east = sorted(boxes.values(), key=lambda b: b[0])
+            x0, x1 = west[2], east[0]
+            for blockage in design["blockages"]:
+                owner = components.get(blockage["owner"] or "")
+                if owner is None or owner["master"] not in boxes:
+                    continue
+                if boxes[owner["master"]] is west:
+                    x0 = max(x0, blockage["box"][2])
+                else:
+                    x1 = min(x1, blockage["box"][0])
+            compare_box = (x0, min(west[1], east[1]), x1, max(west[3], east[3]))
+
+    for group in sorted(wanted):
+        names = groups.get(group, [])
+        counts = defaultdict(int)
+        for name in names:
+            counts[spare_kind(spares[name]["master"])] += 1
+        missing = ["%s %d of %d" % (kind, counts.get(kind, 0), count)
+                   for kind, count in sorted(wanted[group].items()) if counts.get(kind, 0) < count]
+        ties = [n for n in names if spare_kind(spares[n]["master"]).startswith("TIE")]
+        untied = []
+        driven = []
+        for name in names:
+            kind = spare_kind(spares[name]["master"])
+            if kind.startswith("TIE"):
+                continue
+            for pin, info in masters[spares[name]["master"]]["pins"].items():
+                if info["use"] != "SIGNAL" and info["use"] != "CLOCK":
+                    continue
+                net = net_of.get((name, pin))
+                if info["direction"] == "OUTPUT":
+                    if kind != "SDFHx1" and net is not None:
+                        driven.append("%s/%s" % (name, pin))
+                    continue
+                if kind == "SDFHx1" and pin != "D":
+                    continue
+                source = drivers.get(net)
+                if source is None or source[0] not in ties:
+                    untied.append("%s/%s" % (name, pin))
+        outside = []
+        if group == "cmp" and compare_box:
+            x0, y0, x1, y1 = compare_box
+            for name in names:
+                comp = spares[name]
+                width, height = masters[comp["master"]]["size"]
+                if comp["x"] < x0 or comp["x"] + width > x1 or comp["y"] < y0 or comp["y"] + height > y1:
+                    outside.append(name)
+        loose = [n for n in names if spares[n]["status"] != "FIXED"]
+        problems = []
+        if missing:
+            problems.append("missing " + ", ".join(missing))
+        if not ties:
+            problems.append("no tie cell")
+        if untied:
+            problems.append("%d inputs not tied, such as %s" % (len(untied), untied[0]))
+        if driven:
+            problems.append("%d outputs connected, such as %s" % (len(driven), driven[0]))
+        if outside:
+            problems.append("%d outside the region, such as %s" % (len(outside), outside[0]))
+        if loose:
+            problems.append("%d not fixed, such as %s" % (len(loose), loose[0]))
+        label = {"cmp": "compare region", "ring": "ring node"}.get(group, "cluster " + group)
+        check.expect(not problems, "%s: %d spares, %d ties%s" % (
+            label, len(names) - len(ties), len(ties), ("; " + "; ".join(problems)) if problems else ""))
+
+        flops = [n for n in names if spare_kind(spares[n]["master"]) == "SDFHx1"]
+        clock = targets["spares"]["ring"] if group == "ring" else "clk"
+        if group == "cmp":
+            for plane in targets["spares"]["compare"]:
+                ways = [n for n in components if n.startswith("u_%s.data_way" % plane)
+                        and "CLK" in masters[components[n]["master"]]["pins"]]
+                gated = {net_of.get((n, "CLK")) for n in ways}
+                on_gate = [f for f in flops if net_of.get((f, "CLK")) in gated]
+                check.expect(len(ways) == 1 and len(on_gate) >= SPARE_PLANE_FLOPS,
+                             "compare region: %d spare flops on the clock of u_%s.data_way, target %d"
+                             % (len(on_gate), plane, SPARE_PLANE_FLOPS))
+                flops = [f for f in flops if f not in on_gate]
+        wrong = [f for f in flops if clock_root(f) != clock]
+        check.expect(flops and not wrong, "%s: %d spare flops on %s%s" % (
+            label, len(flops) - len(wrong), clock, (" (%d not, such as %s)" % (len(wrong), wrong[0])) if wrong else ""))
+
+    # Distance from the standard-cell rows to the nearest spare of each type
+    rows = design.get("rows", [])
+    points = []
+    for x0, y0, x1 in rows:
+        x = x0 + 1.0
+        while x < x1:
+            points.append((x, y0))
+            x += 2.0
+    by_kind = defaultdict(list)
+    for name, comp in spares.items():
+        by_kind[spare_kind(comp["master"])].append((comp["x"], comp["y"]))
+    if points:
+        farthest = []
+        for kind in sorted(SPARE_CLUSTER):
+            places = by_kind.get(kind, [])
+            if not places:
+                continue
+            worst = max(min(abs(px - x) + abs(py - y) for x, y in places) for px, py in points)
+            farthest.append("%s %.0f" % (kind, worst))
+        print("  info  farthest standard-cell site from a spare of each type (um): " + ", ".join(farthest))
 
 
 def check_scan(design, masters, config, targets, check):
@@ -656,6 +832,9 @@ def check_scan(design, masters, config, targets, check):
                      "%d chains in clock %s, target %d" % (counted.get(domain, 0), domain, count))
     left = [f for f in flops if f not in in_chains]
     check.expect(not left, "every scan flop on a chain (%d not)" % len(left))
+
+    if "spares" in targets:
+        check_spares(design, masters, targets, check, net_of, drivers, clock_root)
     return check.failures
 
 

@@ -37,6 +37,11 @@ export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/detail_place_post.tcl
 
+# Spare cells, about 1% of the level's cells in clusters on a grid, on the
+# core clock
+export SPARE_SHARE = 0.01
+export SPARE_CLOCK = clk
+
 # SRAM clocks
 # Their pins are clocked ahead of the registers (early_clock.tcl), and
 # placement repair already times them so.

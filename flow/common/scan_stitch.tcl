@@ -185,6 +185,11 @@ proc clock_group_order { band bin_width } {
   return $order
 }
 
+# Spare cells join the chains like every flop
+if { [info exists ::env(SPARE_SHARE)] } {
+  source $::env(FLOW_COMMON)/spare_cells.tcl
+}
+
 # Flops by domain, as {inst u v} with u the distance from the anchor edge
 set micron [expr { double([$block getDbUnitsPerMicron]) }]
 set die [$block getDieArea]
@@ -347,3 +352,10 @@ foreach line $report {
   puts "Scan: $line"
 }
 close $file
+
+# Constraints read again on the netlist with the spares, so that their scan
+# data pins get the setup cut of every scan flop. The later placement steps
+# read 2_floorplan.sdc, and the flow copies it to 3_place.sdc, so that is
+# where they are written.
+source $::env(LEVEL_SDC)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/2_floorplan.sdc

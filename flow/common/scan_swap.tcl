@@ -67,3 +67,9 @@ if { [llength $unscannable] > 0 } {
   }
   error "sequential cells without a scan twin"
 }
+
+# Each flop is made anew, and every exception that names a flop or one of its
+# pins went with the old one: the setup cut at the scan data pins, and at the
+# top the bounds and hold cuts of the crossings and the resets' exceptions.
+# Read again, they name the scan flops.
+source $::env(LEVEL_SDC)

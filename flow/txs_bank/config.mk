@@ -60,3 +60,7 @@ export SCAN_ANCHOR_EDGE = right
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Spares for the late change in the compare region, on each plane's data
+# stage clock as well
+export SPARE_COMPARE_PLANES = luma chroma
+

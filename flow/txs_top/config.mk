@@ -45,11 +45,13 @@ export IO_PLACER_V = M5
 export MAX_ROUTING_LAYER = M7
 
 # Scan: four chains in each clock domain, with their ports on the south edge.
-# The swap of the scan flops reads the constraints again (scan_swap.tcl).
-export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 # The chains must not end on a crossing, such as a synchroniser's first stage.
 export SCAN_CHAINS = clk:20:4 ring_clk:24:4
 export SCAN_ANCHOR_EDGE = bottom
+
+# Spare clusters over the own logic region, and one at the ring node
+export SPARE_GRID_REGION = own_logic
+export SPARE_RING_CLOCK = ring_clk
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 
 # Placement
