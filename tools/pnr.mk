@@ -85,10 +85,13 @@ pnr_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(PNR_VERSION)'; }
 # Every SDC that a stage writes must hold each clock, case analysis and path
 # exception that the level's constraints give on that stage's netlist: the
 # router reads them onto the stage's database and writes them as the stage
-# does (flow/stage_sdc.tcl), and flow/sdc_kept.tcl compares. A top's stage
-# fails where one is lost; check-sdc-kept-LEVEL checks any level's stages.
-PNR_SDC_CHECKED := txs_top
-PNR_SDC_STAGES_place := 1_synth 2_1_floorplan 2_floorplan 3_place
+# does (flow/stage_sdc.tcl), and flow/sdc_kept.tcl compares. Every stage
+# fails where one is lost; check-sdc-kept-LEVEL checks them again.
+# The first global placement writes 2_floorplan.sdc again once the spares and
+# chains are in (flow/common/scan_stitch.tcl), so that file is checked as its
+# copy 3_place.sdc, on the placed netlist.
+PNR_SDC_CHECKED := $(PNR_LEVELS)
+PNR_SDC_STAGES_place := 1_synth 2_1_floorplan 3_place
 PNR_SDC_STAGES_cts := 4_cts
 PNR_SDC_STAGES_grt := 5_1_grt
 PNR_SDC_STAGES_route := 5_route
