@@ -258,6 +258,7 @@ help:
 	@echo '  all *                  every result from the committed files'
 	@echo '  place route views *    layout of every level (place-LEVEL, route-LEVEL for one)'
 	@echo '  signoff *              every revision, partitions first, then the own checks (SIGNOFF_ARGS, SIGNOFF_PARALLEL)'
+	@echo '  peak-memory-bad        the peak sampler on a process left behind and on a killed command'
 	@echo '  ci *                   the landing check, CI_PARALLEL jobs of CI_JOBS threads side by side'
 	@printf '  %-22s %s\n' $(HELP_LINES)
 	@echo '  signoff-early-LEVEL    sign-off of constraints on the placed DEF, or on the netlist before layout'
@@ -484,11 +485,33 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(check) CHECK_STAGE=$(SIGNOFF_STAGE) || \
 	  echo $(check) >> $(SIGNOFF_FAILED)$(newline))@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 
-# One configuration, into its own folder and log; its summary is shown when
-# it ends, so that runs side by side don't mix their lines
+# One configuration, into its own folder and log, with the peak memory of
+# its processes in NAME.memory; its summary is shown when it ends, so that
+# runs side by side don't mix their lines
 signoff-run-%:
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1 || \
+	@python3 -B flow/peak_memory.py --out $(BUILD)/signoff/$*.memory -- \
+	  signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1 || \
 	  echo $* >> $(SIGNOFF_FAILED); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(BUILD)/signoff/$*.log || \
-	  { echo "$*: no verdict in $(BUILD)/signoff/$*.log"; echo $* >> $(SIGNOFF_FAILED); }
+	  { echo "$*: no verdict in $(BUILD)/signoff/$*.log"; echo $* >> $(SIGNOFF_FAILED); }; \
+	memory=$$(head -n 1 $(BUILD)/signoff/$*.memory 2> /dev/null) && [ -n "$$memory" ] && echo "$*: memory $$memory" || \
+	  { echo "$*: no memory record"; echo $* >> $(SIGNOFF_FAILED); }
+
+# The peak sampler must count a process that its command leaves behind,
+# and report a command killed as the kernel kills for memory
+.PHONY: peak-memory-bad
+PEAK_MEMORY_BAD := $(BUILD)/checks/peak_memory_bad
+peak-memory-bad:
+	@mkdir -p $(PEAK_MEMORY_BAD)
+	@python3 -B flow/peak_memory.py --interval 0.2 --out $(PEAK_MEMORY_BAD)/left.memory -- sh -c \
+	  '(python3 -c "b = bytearray(300 << 20); import time; time.sleep(4)" &); python3 -c "b = bytearray(200 << 20); import time; time.sleep(3)"'; \
+	head -n 1 $(PEAK_MEMORY_BAD)/left.memory; \
+	if awk '$$1 == "peak_gb" && $$2 >= 0.45 { found = 1 } END { exit !found }' $(PEAK_MEMORY_BAD)/left.memory; then \
+	  echo "the sampler counted the process left behind, as it should"; \
+	else echo "the sampler missed the process left behind"; exit 1; fi
+	@python3 -B flow/peak_memory.py --out $(PEAK_MEMORY_BAD)/killed.memory -- sh -c 'kill -KILL $$$$'; status=$$?; \
+	head -n 1 $(PEAK_MEMORY_BAD)/killed.memory; \
+	if [ $$status -eq 137 ] && grep -qx 'exit 137' $(PEAK_MEMORY_BAD)/killed.memory; then \
+	  echo "the sampler failed the killed command, as it should"; \
+	else echo "the sampler ended with $$status on the killed command"; exit 1; fi
