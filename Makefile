@@ -258,6 +258,9 @@ help:
 	@echo '  all *                  every result from the committed files'
 	@echo '  place route views *    layout of every level (place-LEVEL, route-LEVEL for one)'
 	@echo '  signoff *              every revision, partitions first, then the own checks (SIGNOFF_ARGS, SIGNOFF_PARALLEL)'
+	@echo '  signoff-schedule *     the plan of signoff runs side by side within the memory available now'
+	@echo '  signoff-memory-table * the peaks measured by the last signoff into $(SIGNOFF_MEMORY) (SIGNOFF_MEMORY_RUN)'
+	@echo '  signoff-schedule-bad   the scheduler on a made-up table, a bad one and stand-in runs, one failing'
 	@echo '  peak-memory-bad        the peak sampler on a process left behind and on a killed command'
 	@echo '  ci *                   the landing check, CI_PARALLEL jobs of CI_JOBS threads side by side'
 	@printf '  %-22s %s\n' $(HELP_LINES)
@@ -410,7 +413,8 @@ report-power-bad:
 # For each product: bench, coverage and mutants on the RTL and on the
 # revision with the late change, the bank (and the filter) through placement
 # with the floorplan, placement and equivalence checks, and the constraints
-# of every level by early sign-off. The pieces are independent and run side
+# of every level by early sign-off, and the sign-off scheduler and memory
+# sampler on their bad inputs. The pieces are independent and run side
 # by side, CI_PARALLEL at a time with CI_JOBS threads each: 3 x 5 keeps to the
 # 15 cores of the machine, and a layout job's PNR_CORES to 4 of its 5.
 # Mutants take longest, so they start first.
@@ -426,7 +430,8 @@ CI_XCHECK := $(foreach product,$(PRODUCTS),ci-xcheck$(PRODUCT_TAG_$(product)))
 CI_LAYOUT := $(addprefix check-floorplan-,$(CI_PARTITIONS)) $(addprefix check-placed-,$(CI_PARTITIONS)) \
   $(foreach product,$(PRODUCTS),equiv-placed-$(BANK_$(product))) check-floorplan-bad check-placed-bad check-sdc-kept-bad
 CI_EARLY := $(addprefix ci-early-,$(PRODUCT_LEVELS))
-CI_TARGETS = $(CI_MUTANTS) ci-write $(CI_LAYOUT) $(CI_COVERAGE) $(CI_BENCH) $(CI_XCHECK) $(CI_EARLY)
+CI_TARGETS = $(CI_MUTANTS) ci-write $(CI_LAYOUT) $(CI_COVERAGE) $(CI_BENCH) $(CI_XCHECK) $(CI_EARLY) \
+  signoff-schedule-bad peak-memory-bad
 
 .PHONY: ci $(CI_BENCH) $(CI_MUTANTS) $(CI_COVERAGE) $(CI_XCHECK) $(CI_EARLY)
 ci: tools-present
@@ -461,9 +466,13 @@ $(filter-out $(addprefix ci-early-,$(CI_PARTITIONS)),$(CI_EARLY)): ci-early-%: s
 # every top, whose levels check reads the partitions' runs; then the own
 # checks on each revision of each product. All run, and the target fails if
 # any did. A run that records (SIGNOFF_ARGS=--record) rewrites
-# runs/signoff.csv at its end, so such runs go one at a time; otherwise
-# SIGNOFF_PARALLEL run side by side. The sub-makes have lines of their own,
-# since make -n runs such lines.
+# runs/signoff.csv at its end, so such runs go one at a time; otherwise up
+# to SIGNOFF_PARALLEL run side by side, as far as their peaks in
+# runs/signoff_memory.csv fit in the memory available at the start less
+# SIGNOFF_RESERVE. Four tops side by side once ran out of 47 GB, and the
+# kernel killed one of them. The sub-makes have lines of their own, since
+# make -n runs such lines. The scheduler's line is marked to run under
+# make -n too, where it prints its plan and starts nothing.
 SIGNOFF_FINAL := $(if $(PNR_STAGES_finish),yes)
 SIGNOFF_LAYOUT := $(if $(SIGNOFF_FINAL),route views eco-src \
   $(foreach product,$(PRODUCTS),eco-layout$(PRODUCT_TAG_$(product)) synth-$(ECO_BANK_$(product))),place views)
@@ -477,13 +486,23 @@ SIGNOFF_FAILED = $(BUILD)/signoff/failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= $(if $(filter --record,$(SIGNOFF_ARGS)),1,3)
-.PHONY: signoff
+SIGNOFF_RESERVE ?= 0.10
+SIGNOFF_MEMORY := runs/signoff_memory.csv
+SIGNOFF_RUN_COMMAND = '$(MAKE) --no-print-directory signoff-run-{}'
+signoff_schedule = python3 -B flow/signoff_schedule.py --table $(SIGNOFF_MEMORY) --parallel $(SIGNOFF_PARALLEL) \
+  --reserve $(SIGNOFF_RESERVE) --stage $(SIGNOFF_PARTITIONS) --stage $(SIGNOFF_TOPS) --command $(SIGNOFF_RUN_COMMAND)
+make_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff signoff-schedule
 signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_PARTITIONS)) || true
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_TOPS)) || true
+	+$(signoff_schedule) $(if $(make_dry_run),--dry-run) || echo signoff-schedule >> $(SIGNOFF_FAILED)
 	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(check) CHECK_STAGE=$(SIGNOFF_STAGE) || \
 	  echo $(check) >> $(SIGNOFF_FAILED)$(newline))@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+
+# The plan of make signoff on this machine now, without running it
+signoff-schedule:
+	@$(signoff_schedule) --dry-run
 
 # One configuration, into its own folder and log, with the peak memory of
 # its processes in NAME.memory; its summary is shown when it ends, so that
@@ -497,6 +516,44 @@ signoff-run-%:
 	  { echo "$*: no verdict in $(BUILD)/signoff/$*.log"; echo $* >> $(SIGNOFF_FAILED); }; \
 	memory=$$(head -n 1 $(BUILD)/signoff/$*.memory 2> /dev/null) && [ -n "$$memory" ] && echo "$*: memory $$memory" || \
 	  { echo "$*: no memory record"; echo $* >> $(SIGNOFF_FAILED); }
+
+# The measured peaks of the last make signoff into runs/signoff_memory.csv,
+# with SIGNOFF_MEMORY_RUN naming that run. A run killed, or beside an OOM
+# kill, is refused, since it may have ended below its real peak.
+.PHONY: signoff-memory-table
+signoff-memory-table:
+	@test -n "$(SIGNOFF_MEMORY_RUN)" || { echo "SIGNOFF_MEMORY_RUN must name the run that measured the peaks"; exit 1; }
+	python3 -B flow/signoff_schedule.py --table $(SIGNOFF_MEMORY) --record $(SIGNOFF_MEMORY_RUN) \
+	  $(foreach name,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS),$(BUILD)/signoff/$(name).memory)
+
+# The scheduler on a made-up table at 40 GB: a table with a bad figure must
+# be refused, the plan must match the one in the case, the log check must
+# fail a log of runs beyond the budget, and a run of stand-in commands, one
+# of them failing, must keep to the budget and fail
+SCHEDULE_CASE := tests/cases/signoff_schedule
+SCHEDULE_BAD := $(BUILD)/checks/signoff_schedule_bad
+SCHEDULE_STAGES := --stage txs_bank txs_bank_eco txs_filter txs_bank_l8 txs_bank_l8_eco --stage txs_top txs_top_eco txs_top_l8 txs_top_l8_eco
+schedule_case = python3 -B flow/signoff_schedule.py --table $(SCHEDULE_CASE)/$(1) --available-gb 40 --reserve 0.1 --parallel 5 $(SCHEDULE_STAGES)
+
+.PHONY: signoff-schedule-bad
+signoff-schedule-bad:
+	@rm -rf $(SCHEDULE_BAD) && mkdir -p $(SCHEDULE_BAD)
+	@$(call schedule_case,bad_table.csv) --dry-run > $(SCHEDULE_BAD)/bad_table.log 2>&1; status=$$?; cat $(SCHEDULE_BAD)/bad_table.log; \
+	if [ $$status -eq 2 ] && grep -q "bad_table.csv:4: peak '24 GB'" $(SCHEDULE_BAD)/bad_table.log; then \
+	  echo "the scheduler refused the bad table, as it should"; \
+	else echo "the scheduler ended with $$status on the bad table"; exit 1; fi
+	@$(call schedule_case,table.csv) --dry-run > $(SCHEDULE_BAD)/plan.txt; \
+	grep -v '^#' $(SCHEDULE_CASE)/expected_plan.txt | diff - $(SCHEDULE_BAD)/plan.txt && cat $(SCHEDULE_BAD)/plan.txt
+	@python3 -B $(SCHEDULE_CASE)/check_runs.py $(SCHEDULE_CASE)/table.csv $(SCHEDULE_CASE)/overlap.log 36 5 \
+	  "$(wordlist 2,6,$(SCHEDULE_STAGES))" "$(wordlist 8,11,$(SCHEDULE_STAGES))"; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the log check failed the log of overlapping runs, as it should"; \
+	else echo "the log check ended with $$status on the log of overlapping runs"; exit 1; fi
+	@$(call schedule_case,table.csv) --command 'sh $(SCHEDULE_CASE)/fake_run.sh {} $(SCHEDULE_BAD)/runs.log' \
+	  | tee $(SCHEDULE_BAD)/schedule.log; status=$$?; \
+	python3 -B $(SCHEDULE_CASE)/check_runs.py $(SCHEDULE_CASE)/table.csv $(SCHEDULE_BAD)/runs.log 36 5 \
+	  "$(wordlist 2,6,$(SCHEDULE_STAGES))" "$(wordlist 8,11,$(SCHEDULE_STAGES))" --starts $(SCHEDULE_BAD)/schedule.log || exit 1; \
+	if [ $$status -eq 1 ]; then echo "the scheduler ran every stand-in and failed for txs_bank_eco, as it should"; \
+	else echo "the scheduler ended with $$status where a run failed"; exit 1; fi
 
 # The peak sampler must count a process that its command leaves behind,
 # and report a command killed as the kernel kills for memory
