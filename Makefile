@@ -12,7 +12,8 @@ SHELL := bash
 
 # Build folder
 # The checkout's own, made on first use. A link made by hand in its place
-# lets checkouts share results, as the Build folder section of the read-me says.
+# lets checkouts of one commit share results, as the read-me's section Build
+# and test says.
 $(shell mkdir -p $(BUILD))
 
 # Stamps by content

@@ -1,0 +1,286 @@
+Release notes
+=============
+
+A release of the sampler is a commit at which the release run passed:
+``make signoff`` with ``--release`` on a clean clone and an empty build
+folder, which synthesizes, lays out and routes every level from the
+committed files and then runs the sign-off command under the release bars
+and every own check. Only its SIGNOFF PASS counts as signed off. Each
+release below gives that run, the layouts it signed off, what changed from
+the release before and how to build that one again.
+
+Since release 1.1
+-----------------
+
+A sign-off run with four tops side by side, on a machine of 15 cores and
+47 GB, ran out of memory. The kernel killed one routing-check process of
+txs_top_l8_eco (``openroad exited with -9`` at 8.8 GB resident), and that
+configuration failed. ``make signoff`` now measures and schedules memory:
+
+* Every sign-off run records the peak of the summed resident memory of its
+  processes, its time and any OOM kill on the machine in
+  ``build/signoff/NAME.memory``, and prints that line with its summary.
+* A run is started only when the peaks of the runs going on plus its own
+  fit in the memory that was available at the start, less 10%
+  (``SIGNOFF_RESERVE``). The peaks come from ``runs/signoff_memory.csv``,
+  and a configuration missing there takes its largest figure. Partitions
+  still go before tops, ``SIGNOFF_PARALLEL`` still caps the runs side by
+  side, and it still defaults to one at a time for a record run. A run that
+  fits in no budget runs alone, so every configuration runs, and any failed
+  run fails the target. A run killed for memory stays failed and is not
+  started again.
+* The table holds estimates for now, 12 GB a partition and 24 GB a top.
+  With 46.0 GB available at the start, ``make signoff-schedule`` plans
+  three partitions and then one top at a time. After the next release run,
+  ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes its measured
+  peaks into the table. It refuses a run that was cut short by a signal,
+  ran beside an OOM kill or ran with ``--only`` or ``--early``.
+* ``make signoff-schedule`` prints the plan for the memory available now,
+  and ``make -n signoff`` prints it too. ``make signoff-schedule-bad`` and
+  ``make peak-memory-bad`` are part of the landing check.
+
+No whole sign-off run has gone through the scheduler yet, only short runs of
+the lock and size checks on partitions, so no peak in the table is measured.
+
+Release 1.1
+-----------
+
+**Release 1.1 is declared at commit 4d1348c.** Both products are signed
+off there in both revisions. ``make signoff SIGNOFF_PARALLEL=5
+SIGNOFF_ARGS="-j 3 --release"`` on a clean clone of that commit, with an
+empty build folder, synthesized, laid out and routed every level of both
+products and both revisions from the committed files, ran the sign-off
+command under the release bars on all nine configurations and every own
+check of the four revisions, in 131 min 3 s. The verdicts::
+
+    SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_bank_l8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_l8_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_top_l8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_l8_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock and record checks passed in each, and the own checks of all four
+revisions passed in the same run. Its final DEFs equal those of the build
+from which the record was taken. The layouts are, for the four-lane
+product, bank route-15, filter route-12 and top route-17, with the ECO run
+eco-3 (48 cells added). For the derivative they are bank route-6 and top
+route-6 of the eight-lane levels with the shared filter, and the ECO run
+eco-l8-1 (50 cells added, none moved or resized, against a goal of at most
+200).
+
+What changed from release 1.0.1 (4cdb33f):
+
+* The eight-lane derivative: txs_bank_l8, txs_top_l8 and their revisions
+  with the late change, each taking its lane count from its design
+  description (rtl/txs_lanes.svh keeps 4). With eight lanes the decoded
+  word ends at the plane's bypass register, and the data SRAM is written
+  from it at a later held edge on which the plane's data stage holds no
+  hit, with forwarding to lookups of the waiting {set, way}
+  (rtl/txs_bank_write.sv, specification section Registered write with
+  eight lanes). The four-lane netlist does not change. The write path was
+  reviewed before its RTL (design review rows DW-1 to DW-3). A write miter
+  (registered against direct write on random ports, both revisions), a
+  rules proof and eight faults cover what the locked bench does not show
+  (record Bench, coverage and mutants on the RTL, section Registered write
+  at eight lanes). The bank closes in RVT and LVT alone on a core
+  117.18 um wide. The top keeps its outline, and the banks' hold delays
+  come from its own placement (records Bank clock tree and routing, eight
+  decoder lanes, and Top of the eight-lane derivative).
+* One Makefile builds both products, the derivative into build/l8 and the
+  shared filter once. The four-lane bank's and filter's synthesized
+  netlists and final DEFs, and the ECO bank's DEF, are byte-identical to
+  release 1.0.1's (record Two products in one build).
+* The late change's script follows victim_next through the buffers and
+  inverters that synthesis puts after it, which the eight-lane bank has.
+  The four-lane ECO result is unchanged (record Late change on the routed
+  bank). The ECO stages follow the RTL patch, the scripts and the base
+  database alone, so a bench or proof change no longer rebuilds the ECO
+  bank.
+* The top's constraints are read again after the scan swap, so floorplan
+  and placement keep every crossing bound and exception, and every stage
+  of the top fails if its SDC lost one (``make check-sdc-kept-LEVEL``). The
+  scan_en delays are added per clock, and every constraint warning in the
+  logs is explained at its constraint (record Constraint warnings).
+* The top's repairs keep 30 ps of setup margin. The release 1.0.1 top fell
+  to +45.0 ps because the repair after the tree sized the paths that met
+  down to 20 to 30 ps once one output failed. The four-lane top now reads
+  +128.0 ps of setup and +5.9 ps of hold (route-17, record Top clock tree
+  and routing).
+  Both tops take the fixes, so the four-lane top's layout and its ECO GDS
+  are new. The banks and the filter are not.
+* The landing check runs both products side by side.
+
+Release 1.0.1 stays buildable from its commit, in a work tree of its own
+beside this checkout::
+
+    git worktree add ../roseroot-1.0.1 4cdb33f && cd ../roseroot-1.0.1
+    make signoff SIGNOFF_ARGS="-j 5 --release"
+
+Its lock check compares the checkout with today's locked files, which now
+also hold the derivative's limits, so that one check fails there. Every
+other check runs as it did for the release.
+
+Release 1.0.1
+-------------
+
+**Release 1.0.1 is declared at commit 4cdb33f.** Both revisions are
+signed off there. ``make signoff SIGNOFF_ARGS="-j 5 --release"`` on a clean
+clone of that commit, with an empty build folder, synthesized, laid out and
+routed every level of both revisions from the committed files and ran the
+sign-off command under the release bars and every own check, in
+74 min 38 s. The verdicts::
+
+    SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock and record checks passed in each, and every own check passed on
+both revisions in the same run. The layouts are bank route-15, filter
+route-12 and top route-15, and for the revision with the late change the
+ECO run eco-3 on bank route-15 (48 cells added, none moved or resized,
+against a goal of at most 200).
+
+What changed from release 1.0 (bc266b0):
+
+* build/ is the checkout's own folder. Release 1.0 linked it to one folder
+  under /var/cache that every checkout shared.
+* Scan data is timed in shift mode. The kit's SI checks include one with no
+  condition on SE, which case analysis on scan_en left in place, so the
+  functional constraints now cut setup at every SI pin and keep hold. The
+  scan ports take the top's shift budget in shift mode, and the bank's
+  12 ps hold margin and the last repair's 2 ps setup margin went. A new own
+  check proves SE low at every cut pin. This gave new layouts of every level
+  (record Scan data in shift mode).
+* The decoder lane count has one source, rtl/txs_lanes.svh, which the RTL,
+  the bench, synthesis and the layout's outline check read. The outlines
+  are sized for four lanes and the layout stops at another count. The bench
+  gained a decoder run (decode timing of every fill kind at the build's
+  lane count, back-to-back fills into one bank, resets and holds around a
+  decode) and passes unedited at 2, 4 and 8 lanes (record Bench, coverage
+  and mutants on the RTL, section Decoder lane counts). The RTL is
+  otherwise as frozen at fb61c9d.
+* Every mutant survivor of the draws is answered on both revisions. Bank
+  survivor 99 (alloc_count's reset value, one more held edge after each
+  reset) is proved harmless by a proof over two whole tops, since the
+  specification fixes no timing that this edge could move. The survivor
+  proofs run on the patched copy too (``make mutant-proofs-eco``), and the
+  plane miter of survivor 92 keeps the tag SRAMs' read flops apart from the
+  memory, as the macro model has them (record Bench, coverage and mutants
+  on the RTL).
+* The ECO case qsel_ways catches a missing victim rule (``make
+  eco-qsel-bad``, record Late change on the routed bank).
+* The final netlists of the filter and of both tops are proved equal to the
+  RTL at every compare point by our own equivalence runs, part of the own
+  checks of both revisions (record Checks beside sign-off).
+* Power is reported over the workload's sustained hits, which the bench now
+  marks, and the integration notes split it by part.
+* The run table's overflow column is filled where a global route log
+  remains, and each record says why a run has none.
+
+Release 1.0 stays buildable from its commit, in a work tree of its own
+beside this checkout. Its Makefile links a missing build/ to
+/var/cache/roseroot-build, shared by every checkout, so make the folder
+first::
+
+    git worktree add ../roseroot-1.0 bc266b0 && cd ../roseroot-1.0
+    mkdir build && make signoff SIGNOFF_ARGS="-j 5 --release"
+
+Release 1.0
+-----------
+
+**Release 1.0 is declared at commit bc266b0.** Both revisions are signed
+off there, by two runs:
+
+* ``make signoff SIGNOFF_ARGS="-j 5 --record" SIGNOFF_PARALLEL=3`` on a
+  clean clone of commit 5cefc82 took 70 min. The layouts were up to date,
+  so only the ECO bank's synthesis ran again. It gave SIGNOFF PASS at
+  txs_bank, txs_bank_eco, txs_filter, txs_top and txs_top_eco, and every
+  own check passed on both revisions. Its figures are in runs/signoff.csv
+  (commit 46ad459).
+* ``make signoff SIGNOFF_ARGS="-j 5 --release"`` on a clean clone of commit
+  bc266b0 applied the release bars and compared every figure with the
+  record, in 69 min. The lock and record checks passed in each
+  configuration, and every own check passed on both revisions in the same
+  run. The verdicts::
+
+      SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The layouts are bank route-13, filter route-10 and top route-13 (commit
+4adacd8), and for the revision with the late change the ECO run eco-2 on
+bank route-13, which adds 48 cells and moves or resizes none (goal: at most
+200). Between the two commits the bench gained a rounding check in its
+vectors run, which catches a mutant survivor of the filter's draw, and
+formal proofs of other survivors came in (record Bench, coverage and
+mutants on the RTL). No RTL, constraint, flow or layout changed, and the
+release run repeated every check on them. The RTL is frozen at commit
+fb61c9d (four decoder lanes). The late change is kept as patches in eco/,
+applied to a copy of the sources under build/.
+
+Open items
+----------
+
+These are open at release 1.1, with what is known about each.
+
+* The sign-off command's equivalence check is not a full proof at the
+  filter and the tops. Its comparison of the final netlist with the RTL
+  notes in the release run that 240 of 2,365 compare points of txs_filter
+  rest on 20,000 random cycles (horizontal_row0[10] and others), and 184 of
+  18,271 of the four-lane top and 179 of 18,271 of the derivative's top
+  (u_sample.u_chroma.lkp_addr[100] and others), in both revisions. Our own
+  equivalence runs on the final netlists prove every compare point of the
+  filter and of each revision's top of both products, taken unit by unit
+  (the top's own netlist against the whole RTL with the partitions as
+  boxes, each partition against its own RTL). A flat proof of the whole
+  top gave no answer in 13 minutes (record Checks beside sign-off).
+* The four-lane partitions' hold delays rest on the arrivals of top
+  route-12, and the derivative's banks' on those of its top route-3. The
+  later tops moved some arrivals (the derivative's rst_n keeps 48 of its
+  65 ps allowance on route-5). Flat hold at FF passes on the released
+  layouts of both products, which is the proof.
+* The four-lane top's hold buffers rose from 172 (route-15) to 537
+  (route-17) with the constraints kept through the stages and the setup
+  margin. Trials of the margin gave 267 to 537. The cause was not traced.
+* The partitions' floorplan and placement stages go without the setup cut
+  at the scan data pins, which their constraints can name only once the
+  scan flops exist, and only the top's stages fail on a lost exception.
+  Reading the partitions' constraints again would change the four-lane
+  layouts, which stay as released (record Constraint warnings).
+* In the derivative's bank the SRAM clock pins lead the registers by 32 to
+  34 ps, not the planned 50 ps, which leaves 59 hold buffers at the luma
+  macros' pins. The compare region ends at 24% density against 27% in the
+  rest of the bank (record Bank clock tree and routing, eight decoder
+  lanes). The derivative's top
+  overflow after the first global route rose to 242 edges on route-6, all
+  with free tracks and no router violation at the end. This was not traced.
+* Three faults of the registered write (a pending bit kept, the sweep not
+  clearing it, the read address kept at held edges) change no port in any
+  run. They break the write's proved rules, but no proof shows that they
+  never change a port. The earlier mutant survivors' proofs ran at four
+  lanes only, and the derivative's revision with the late change got no
+  mutant draw of its own (record Bench, coverage and mutants on the RTL).
+* The late change's stale-way rule takes precedence over an invalid way
+  (design review DW-2). That was read in the patched RTL, and no bench case
+  or proof allocates under a stale match with the other way invalid.
+* The reset proof of survivor 99 splits every reset into an edge run and a
+  window run. That the two cover every case is argued in the record Bench,
+  coverage and mutants on the RTL, not checked by a tool. The edge run's
+  own bad input was not run on the patched copy.
+* The decoder run drives bank 0, and bank 1 for the case of two banks. Its
+  reset check fails on its bad input only from a zero start (record Bench,
+  coverage and mutants on the RTL).
+* Most of the power at the typical corner rests on assumed SRAM figures
+  (the kit's placeholder macros and the specification's addition), as the
+  integration notes split it.
+* The platform has one set of RC rules, so one SPEF serves every corner.
+* The memory figures that ``make signoff`` schedules by are estimates until
+  a release run measures them (Since release 1.1, above).
