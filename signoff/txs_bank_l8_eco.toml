@@ -82,12 +82,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Unchanged from the base routed bank but for the patch
+# The late change in metal and via layers alone: the base routed bank's
+# cells in their places, spares and fill included, with new wiring only
 [frozen]
 start = "build/l8/txs_bank/pnr/results/asap7/txs_bank/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_luma.data_stale$_SDFF_PP0_", "u_chroma.data_stale$_SDFF_PP0_"]
-reason = "the two data_stale registers of the late change are new sinks of the clock tree, on the leaf nets of their planes' data_way registers"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # Size of the patch
 [[goal]]

@@ -1,8 +1,9 @@
-# Late change as an ECO on the base bank's routed database
+# Late change in metal and via layers alone, on the base bank's routed
+# database: every new gate and register of the patch is a spare cell of the
+# base layout, and only wires change
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_COMMON)/density_regions.tcl
 source [file join [file dirname [info script]] compare_paths.tcl]
 
 # Base database with the sign-off parasitics
@@ -22,7 +23,6 @@ puts $before_fast
 
 set block [ord::get_db_block]
 set new_insts {}
-set cone_copies {}
 set touched_nets {}
 
 # Netlist queries
@@ -157,36 +157,6 @@ proc split_inputs { register cone } {
   return [list $driver $inside $outside]
 }
 
-# The scan input or scan_out port that a register's output reaches through
-# buffers and inverters, as {pin ITERM} or {port BTERM}
-proc scan_successor { net } {
-  set found {}
-  set nets [list $net]
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } {
-        lappend found [list port $bterm]
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential] } {
-        lappend found [list pin $iterm]
-      } elseif { [is_logic $inst] && [llength [signal_inputs $inst]] == 1 } {
-        lappend nets [output_net $inst]
-      }
-    }
-  }
-  if { [llength $found] != 1 } {
-    error "[$net getName] reaches [llength $found] scan inputs, not one"
-  }
-  return [lindex $found 0]
-}
-
 # Edits
 
 proc new_net { name } {
@@ -204,15 +174,140 @@ proc touch { net } {
   }
 }
 
-# A new cell: add_cell NAME MASTER OUTPUT_PIN {PIN NET ...}; returns the
-# output net
-proc add_cell { name master_name output inputs } {
-  set master [[ord::get_db] findMaster $master_name]
-  if { $master == "NULL" } {
-    error "no master $master_name"
+# Spares
+# A spare's function is its master's name without the drive, so that a gate
+# that the layout's repair resized still finds its kind (AND5x2 takes AND5x1).
+proc family { master_name } {
+  if { ![regexp {^([A-Z]+[0-9]*)x} $master_name -> name] } {
+    error "no function in master name $master_name"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  return $name
+}
+
+set free_spares [dict create]
+set spare_ties [dict create]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [[$inst getMaster] isSequential] } {
+    lappend spare_flops $inst
+    continue
+  }
+  set tie ""
+  foreach iterm [signal_inputs $inst] {
+    set tie [$iterm getNet]
+  }
+  if { $tie eq "" || ![string match *_tie_lo [$tie getName]] } {
+    error "spare [$inst getName] has no tied input"
+  }
+  dict set spare_ties [$inst getName] $tie
+  dict lappend free_spares [family [[$inst getMaster] getName]] $inst
+}
+puts "ECO: [tcl::mathop::+ {*}[lmap {kind insts} $free_spares { llength $insts }]] spare gates and\
+  [llength $spare_flops] spare flops in the base"
+
+proc inst_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Centre of the placed pins on some nets, other than those of skip
+proc nets_centre { nets { skip "" } } {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    if { [llength [$net getITerms]] > 40 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { $inst == $skip || ![$inst isPlaced] } {
+        continue
+      }
+      lassign [inst_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    return {}
+  }
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+proc distance { inst point } {
+  lassign [inst_centre $inst] x y
+  return [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+}
+
+# Free spare of a function nearest to a point
+proc nearest_spare { kind point } {
+  if { ![dict exists $::free_spares $kind] || [llength [dict get $::free_spares $kind]] == 0 } {
+    error "no free spare $kind left"
+  }
+  set best ""
+  foreach inst [dict get $::free_spares $kind] {
+    set d [distance $inst $point]
+    if { $best eq "" || $d < $best_distance } {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# A spare's inputs leave its tie net, and it leaves the free list
+proc claim_spare { inst } {
+  set kind [family [[$inst getMaster] getName]]
+  dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $inst]
+  $inst setDoNotTouch 0
+  set tie [dict get $::spare_ties [$inst getName]]
+  $tie setDoNotTouch 0
+  foreach iterm [signal_inputs $inst] {
+    $iterm disconnect
+  }
+  touch $tie
   lappend ::new_insts $inst
+}
+
+# A used spare goes back on its tie net
+proc release_spare { inst } {
+  set tie [dict get $::spare_ties [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $tie
+    }
+  }
+  touch $tie
+  set ::new_insts [lsearch -all -inline -not -exact $::new_insts $inst]
+  dict lappend ::free_spares [family [[$inst getMaster] getName]] $inst
+}
+
+# The gate of the patch named name, as a spare of its master's function near
+# a point; the patch's name is kept for the log
+proc take_spare { name master_name point } {
+  if { $point eq {} } {
+    set point $::region_centre
+  }
+  set inst [nearest_spare [family $master_name] $point]
+  claim_spare $inst
+  dict set ::patch_names $inst $name
+  return $inst
+}
+set patch_names [dict create]
+
+# A gate of the patch: add_cell NAME MASTER OUTPUT_PIN {PIN NET ...}; returns
+# its output net
+proc add_cell { name master_name output inputs } {
+  set inst [take_spare $name $master_name [nets_centre [dict values $inputs]]]
   foreach { pin net } $inputs {
     [$inst findITerm $pin] connect $net
     touch $net
@@ -220,6 +315,26 @@ proc add_cell { name master_name output inputs } {
   set net [new_net ${name}_out]
   [$inst findITerm $output] connect $net
   return $net
+}
+
+# The clock gate above a clock pin, through the tree's buffers and inverters
+proc clock_gate_of { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    set driver [driver_inst $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set inputs [signal_inputs $driver]
+    if { [llength $inputs] != 1 } {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
 }
 
 proc reconnect { iterm net } {
@@ -252,8 +367,32 @@ set cell_aoi21 AOI21x1_ASAP7_75t_R
 set cell_oa21 OA21x2_ASAP7_75t_R
 set cell_scan_flop SDFHx1_ASAP7_75t_R
 
-# Routing of the touched nets only, from here on
-remove_fillers
+# Compare region between the tag macros' keep-outs, where the spares for
+# the patch stand
+set micron [$block getDbUnitsPerMicron]
+set margin $micron
+set luma_tag [inst_named u_luma_tag.u_macro]
+set chroma_tag [inst_named u_chroma_tag.u_macro]
+set region_x0 [[$luma_tag getBBox] xMax]
+set region_x1 [[$chroma_tag getBBox] xMin]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$blockage getInstance] == $luma_tag } {
+    set region_x0 [expr { max($region_x0, [$box xMax]) }]
+  } elseif { [$blockage getInstance] == $chroma_tag } {
+    set region_x1 [expr { min($region_x1, [$box xMin]) }]
+  }
+}
+set region_x0 [expr { $region_x0 + $margin }]
+set region_x1 [expr { $region_x1 - $margin }]
+set region_y0 [expr { min([[$luma_tag getBBox] yMin], [[$chroma_tag getBBox] yMin]) }]
+set region_y1 [expr { [[$block getCoreArea] yMax] - $margin }]
+set region_centre [list [expr { ($region_x0 + $region_x1) / 2 }] [expr { ($region_y0 + $region_y1) / 2 }]]
+puts [format "ECO region %.3f %.3f %.3f %.3f" {*}[lmap value \
+  [list $region_x0 $region_y0 $region_x1 $region_y1] { expr { double($value) / $micron } }]]
+
+# Routing of the touched nets only, from here on. Every cell, fill
+# included, stays where the base has it.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -354,9 +493,7 @@ foreach plane { luma chroma } {
   set copies [dict create]
   set index 0
   dict for { name gate } $cone {
-    set inst [odb::dbInst_create $block [$gate getMaster] eco_${plane}_stale_cone$index]
-    lappend new_insts $inst
-    lappend cone_copies $inst
+    set inst [take_spare eco_${plane}_stale_cone$index [[$gate getMaster] getName] [inst_centre $gate]]
     dict set copies $name $inst
     foreach iterm [$gate getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -402,29 +539,36 @@ foreach plane { luma chroma } {
   reconnect [lindex $way_inputs 0] $way_next
   set stale_next [add_cell eco_${plane}_stale_next $cell_and3 Y [list A $reset B $miss C $stale]]
 
-  set stale_name [string map {data_way data_stale} [$data_way getName]]
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $cell_scan_flop] $stale_name]
+  # The new register is a spare flop of the compare region under the same
+  # clock gate as data_way, nearest to it. It keeps its place in its chain,
+  # so its output is already the scan data of the next flop there.
+  set gate [clock_gate_of [$data_way findITerm CLK]]
+  if { $gate eq "" } {
+    error "$plane: data_way has no clock gate above it"
+  }
+  set flop ""
+  foreach candidate $spare_flops {
+    if { [clock_gate_of [$candidate findITerm CLK]] == $gate &&
+         ($flop eq "" || [distance $candidate [inst_centre $data_way]] < [distance $flop [inst_centre $data_way]]) } {
+      set flop $candidate
+    }
+  }
+  if { $flop eq "" } {
+    error "$plane: no spare flop under the clock gate [$gate getName] of data_way"
+  }
+  set spare_flops [lsearch -all -inline -not -exact $spare_flops $flop]
+  set flop_tie [pin_net $flop D]
+  $flop setDoNotTouch 0
+  $flop_tie setDoNotTouch 0
+  [$flop findITerm D] disconnect
+  touch $flop_tie
+  [$flop findITerm D] connect $stale_next
+  touch $stale_next
   lappend new_insts $flop
-  foreach { pin net } [list D $stale_next CLK [pin_net $data_way CLK] SE [pin_net $data_way SE]] {
-    [$flop findITerm $pin] connect $net
-    touch $net
-  }
-  set data_stale_n [new_net eco_${plane}_data_stale_n]
-  [$flop findITerm QN] connect $data_stale_n
-
-  # Scan: the new register follows data_way in its chain, after any buffers
-  # that the flow put on the way to the next scan input
+  dict set patch_names $flop [string map {data_way data_stale} [$data_way getName]]
+  set data_stale_n [pin_net $flop QN]
+  touch $data_stale_n
   set data_way_n [pin_net $data_way QN]
-  lassign [scan_successor $data_way_n] kind successor
-  set chain_net [$successor getNet]
-  if { $kind eq "port" } {
-    $successor disconnect
-    $successor connect $data_stale_n
-    touch $chain_net
-  } else {
-    reconnect $successor $data_stale_n
-  }
-  [$flop findITerm SI] connect $chain_net
 
   # Victim: the stale way when there is one
   lassign [split_inputs $victim $from_valid0] victim_gate victim_inputs
@@ -516,96 +660,88 @@ foreach plane { luma chroma } {
   }
 }
 
-# Placement of the new cells in the compare region, which the floorplan
-# leaves between the keep-outs of the two tag SRAMs' pin edges, from the
-# lower tag's bottom edge to the top of the core. The copies of the compare
-# cone load its inner nets, so they go beside the gates they copy instead;
-# in the region their wires cost the chroma way bit about 10 ps more.
+# Choice of spares
+# Each gate was given the free spare nearest to the pins known when it was
+# taken. With the whole patch connected, a gate whose pins' centre lies
+# nearer another free spare of its function moves there, three rounds at
+# most. The flops stay under their clock gate.
 set micron [$block getDbUnitsPerMicron]
-set margin $micron
-set luma_tag [inst_named u_luma_tag.u_macro]
-set chroma_tag [inst_named u_chroma_tag.u_macro]
-set region_x0 [[$luma_tag getBBox] xMax]
-set region_x1 [[$chroma_tag getBBox] xMin]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if { [$blockage getInstance] == $luma_tag } {
-    set region_x0 [expr { max($region_x0, [$box xMax]) }]
-  } elseif { [$blockage getInstance] == $chroma_tag } {
-    set region_x1 [expr { min($region_x1, [$box xMin]) }]
-  }
-}
-set region_x0 [expr { $region_x0 + $margin }]
-set region_x1 [expr { $region_x1 - $margin }]
-set region_y0 [expr { min([[$luma_tag getBBox] yMin], [[$chroma_tag getBBox] yMin]) }]
-set region_y1 [expr { [[$block getCoreArea] yMax] - $margin }]
-puts [format "ECO region %.3f %.3f %.3f %.3f" {*}[lmap value \
-  [list $region_x0 $region_y0 $region_x1 $region_y1] { expr { double($value) / $micron } }]]
-
-proc placed_neighbours { inst } {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
+for { set round 0 } { $round < 3 } { incr round } {
+  set moved 0
+  foreach inst $new_insts {
+    if { [[$inst getMaster] isSequential] } {
       continue
     }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if { $neighbour != $inst && [$neighbour isPlaced] } {
-        set box [$other getBBox]
-        lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-          [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        lappend nets [$iterm getNet]
       }
     }
-  }
-  return $points
-}
-
-for { set round 0 } { $round < 3 } { incr round } {
-  foreach inst $new_insts {
-    set points [placed_neighbours $inst]
-    if { [llength $points] == 0 } {
+    set centre [nets_centre $nets $inst]
+    if { $centre eq {} } {
       continue
     }
-    set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
-    set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
-    set master [$inst getMaster]
-    if { [lsearch -exact $cone_copies $inst] < 0 } {
-      set x [expr { min(max($x, $region_x0), $region_x1 - [$master getWidth]) }]
-      set y [expr { min(max($y, $region_y0), $region_y1 - [$master getHeight]) }]
+    set kind [family [[$inst getMaster] getName]]
+    if { [llength [dict get $free_spares $kind]] == 0 } {
+      continue
     }
-    set x [expr { int($x) }]
-    set y [expr { int($y) }]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    set other [nearest_spare $kind $centre]
+    if { [distance $other $centre] + $micron >= [distance $inst $centre] } {
+      continue
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set name [dict get $patch_names $inst]
+    release_spare $inst
+    claim_spare $other
+    dict set patch_names $other $name
+    foreach { pin net } $connections {
+      [$other findITerm $pin] connect $net
+      touch $net
+    }
+    incr moved
+  }
+  puts "ECO: round $round of the spare choice moved $moved gates"
+  if { $moved == 0 } {
+    break
   }
 }
 
-# Legalize the new cells alone
-lift_density_regions
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Unused spares and every tie net stay dont_touch
+dict for { kind insts } $free_spares {
+  foreach inst $insts {
+    $inst setDoNotTouch 1
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach tie [lsort -unique [dict values $spare_ties]] {
+  $tie setDoNotTouch 1
 }
-restore_density_regions
-check_placement -verbose
-global_connect
 
+set used [dict create]
 foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  puts [format "ECO cell %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+  dict incr used [[$inst getMaster] getName]
+  lassign [inst_centre $inst] x y
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set centre [nets_centre $nets $inst]
+  puts [format "ECO spare %-40s %-22s %-28s at %.3f %.3f, %.2f um from its pins' centre" \
+    [dict get $patch_names $inst] [$inst getName] [[$inst getMaster] getName] \
+    [expr { double($x) / $micron }] [expr { double($y) / $micron }] \
+    [expr { $centre eq {} ? 0.0 : [distance $inst $centre] / double($micron) }]]
 }
-puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touched"
+dict for { master count } $used {
+  puts [format "ECO used %-22s %d" $master $count]
+}
+puts "ECO: [llength $new_insts] spares used, 0 cells added, [llength $touched_nets] nets touched"
 
 # Routing of the touched nets
 foreach net $touched_nets {
@@ -619,10 +755,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Fill as the base flow leaves it
-filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
