@@ -410,6 +410,46 @@ report-power-bad:
 	if [ $$status -eq 1 ]; then echo "power_split refused the mixed runs, as it should"; \
 	else echo "power_split ended with $$status on the mixed runs, not 1"; exit 1; fi
 
+# Masks of the two revisions
+# The revision with the late change must share every mask below the first
+# metal with the base revision, in the bank's GDS and in the top's GDS that
+# holds it (flow/mask_diff.py). mask-diff-bad moves one AND2x2 of the base
+# bank by one site, which must fail.
+MASK_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+mask_diff = klayout -b -r flow/mask_diff.py -rd base=$(1) -rd revised=$(2) -rd layers=$(MASK_LAYERS) -rd report=$(3) > $(3).log 2>&1
+mask_bank_base = $(call level_dir,$(BANK_$(1)))/pnr/results/asap7/txs_bank/base/6_final.gds
+mask_bank_eco = $(PRODUCT_DIR_$(1))/txs_bank_eco/pnr/results/asap7/txs_bank/eco/6_final.gds
+mask_top_base = $(call level_dir,$(TOP_$(1)))/pnr/results/asap7/txs_top/base/6_final.gds
+mask_top_eco = $(PRODUCT_DIR_$(1))/txs_top_eco/6_final.gds
+HELP_LINES += 'mask-diff' 'masks that differ between the two revisions, bank and top (mask-diff-l8 in l8)' \
+  'mask-diff-bad' 'the same on a base bank with one cell moved, which must fail'
+
+define MASK_DIFF
+.PHONY: mask-diff$(PRODUCT_TAG_$(1))
+mask-diff$(PRODUCT_TAG_$(1)): eco-layout$(PRODUCT_TAG_$(1))
+	@mkdir -p $(PRODUCT_DIR_$(1))/checks/masks
+	@status=0; for part in bank top; do \
+	  if [ $$$$part = bank ]; then base=$(call mask_bank_base,$(1)); revised=$(call mask_bank_eco,$(1)); \
+	  else base=$(call mask_top_base,$(1)); revised=$(call mask_top_eco,$(1)); fi; \
+	  $$(call mask_diff,$$$$base,$$$$revised,$(PRODUCT_DIR_$(1))/checks/masks/$$$$part.txt) || status=1; \
+	  echo "$(1) $$$$part: $$$$(grep '^masks that differ' $(PRODUCT_DIR_$(1))/checks/masks/$$$$part.txt.log)"; \
+	  tail -n 1 $(PRODUCT_DIR_$(1))/checks/masks/$$$$part.txt.log; \
+	done; exit $$$$status
+endef
+
+$(foreach product,$(PRODUCT_NAMES),$(eval $(call MASK_DIFF,$(product))))
+
+.PHONY: mask-diff-bad
+mask-diff-bad:
+	@mkdir -p $(BUILD)/checks/masks_bad
+	@klayout -b -r tests/cases/mask_diff_bad/move_spare.py -rd gds=$(call mask_bank_base,l4) \
+	  -rd out=$(BUILD)/checks/masks_bad/moved.gds > $(BUILD)/checks/masks_bad/move.log 2>&1 || { cat $(BUILD)/checks/masks_bad/move.log; exit 1; }
+	@$(call mask_diff,$(call mask_bank_base,l4),$(BUILD)/checks/masks_bad/moved.gds,$(BUILD)/checks/masks_bad/report.txt); \
+	status=$$?; tail -n 1 $(BUILD)/checks/masks_bad/report.txt.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  masks below M1 differ: .*Gate' $(BUILD)/checks/masks_bad/report.txt.log; then \
+	  echo "mask_diff failed the bank with a moved cell, as it should"; \
+	else echo "mask_diff ended with $$status on the bank with a moved cell"; exit 1; fi
+
 # Landing check
 # For each product: bench, coverage and mutants on the RTL and on the
 # revision with the late change, the bank (and the filter) through placement
@@ -482,7 +522,8 @@ SIGNOFF_PARTITIONS := $(foreach level,$(PRODUCT_LEVELS),$(if $(filter txs_top,$(
   $(level) $(if $(SIGNOFF_FINAL),$(filter $(level)_eco,$(foreach product,$(PRODUCTS),$(ECO_BANK_$(product)))))))
 SIGNOFF_TOPS := $(foreach product,$(PRODUCTS),$(TOP_$(product)) $(if $(SIGNOFF_FINAL),$(ECO_TOP_$(product))))
 SIGNOFF_CHECKS := $(foreach product,$(PRODUCTS),signoff-checks$(PRODUCT_TAG_$(product)) \
-  $(if $(SIGNOFF_FINAL),signoff-checks-eco$(PRODUCT_TAG_$(product))))
+  $(if $(SIGNOFF_FINAL),signoff-checks-eco$(PRODUCT_TAG_$(product)) mask-diff$(PRODUCT_TAG_$(product)))) \
+  $(if $(SIGNOFF_FINAL),mask-diff-bad)
 SIGNOFF_FAILED = $(BUILD)/signoff/failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
