@@ -72,7 +72,7 @@ $(call eco_views,$(1))/inputs.sha: $(call eco_pnr,$(1))/layout.done FORCE
 	@$$(call pnr_stamp,$$@,$(call eco_pnr,$(1))/layout.sha flow/write_views.tcl)
 
 $(call eco_view_files,$(1)) &: $(call eco_views,$(1))/inputs.sha
-	cat $$(PNR_SDC_txs_bank) > $(call eco_pnr,$(1))/func.sdc
+	cat $$(filter constraints/%,$$(PNR_SDC_txs_bank)) > $(call eco_pnr,$(1))/func.sdc
 	$$(foreach corner,slow typical fast,$$(call eco_flow,$(1),run \
 	  RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) \
 	  VIEW_SDC=$(abspath $(call eco_pnr,$(1))/func.sdc) VIEW_DIR=$(abspath $(call eco_views,$(1)))) > /dev/null &&) true

@@ -43,7 +43,7 @@ PNR_OUTPUTS_route := 5_2_* 5_3_* 5_route* 6_*
 PNR_OUTPUTS_finish := 6_*
 
 $(foreach level,$(PNR_LEVELS),$(eval PNR_NETLIST_$(level) ?= $(call level_dir,$(level))/synth/$(call level_module,$(level)).v))
-PNR_SDC_txs_bank ?= constraints/txs_bank.sdc
+PNR_SDC_txs_bank ?= constraints/txs_bank.sdc flow/txs_bank/hold_margins.sdc
 PNR_SDC_txs_filter ?= constraints/txs_filter.sdc
 PNR_SDC_txs_top ?= constraints/txs_top_func.sdc constraints/txs_top.sdc flow/txs_top/hold_margins.sdc
 
@@ -178,14 +178,16 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_LATE_STAGES),$(eval $(call PNR_STAGE,$(level),$(stage)))))
 
-# Views of a routed partition, each corner in a session of its own
+# Views of a routed partition, each corner in a session of its own, from the
+# level's constraints without the flow's own margins
 define PNR_VIEW
 $(call pnr_dir,$(1))/views/inputs.sha: $(call pnr_dir,$(1))/finish.done FORCE
 	@$$(call pnr_stamp,$$@,$(call pnr_dir,$(1))/finish.sha flow/write_views.tcl)
 
 $(call pnr_view_files,$(1)) &: $(call pnr_dir,$(1))/views/inputs.sha
+	cat $(filter constraints/%,$(call pnr_sdc_files,$(1))) > $(call pnr_dir,$(1))/views/func.sdc
 	$(foreach corner,slow typical fast,$(call pnr_flow,$(1),run RUN_SCRIPT=$(abspath flow/write_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(abspath $(call pnr_sdc,$(1))) \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(abspath $(call pnr_dir,$(1))/views/func.sdc) \
 	  VIEW_DIR=$(abspath $(call pnr_dir,$(1))/views)) > /dev/null &&) true
 endef
 
