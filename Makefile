@@ -469,7 +469,7 @@ CI_MUTANTS := $(addprefix ci-mutants-,$(CI_TOPS))
 CI_COVERAGE := $(addprefix ci-coverage-,$(CI_TOPS))
 CI_XCHECK := $(foreach product,$(PRODUCTS),ci-xcheck$(PRODUCT_TAG_$(product)))
 CI_LAYOUT := $(addprefix check-floorplan-,$(CI_PARTITIONS)) $(addprefix check-placed-,$(CI_PARTITIONS)) \
-  $(foreach product,$(PRODUCTS),equiv-placed-$(BANK_$(product))) check-floorplan-bad check-placed-bad check-sdc-kept-bad
+  $(foreach product,$(PRODUCTS),equiv-placed-$(BANK_$(product))) check-floorplan-bad check-floorplan-spares-bad check-placed-bad check-sdc-kept-bad
 CI_EARLY := $(addprefix ci-early-,$(PRODUCT_LEVELS))
 CI_TARGETS = $(CI_MUTANTS) ci-write $(CI_LAYOUT) $(CI_COVERAGE) $(CI_BENCH) $(CI_XCHECK) $(CI_EARLY) \
   signoff-schedule-bad peak-memory-bad

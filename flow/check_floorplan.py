@@ -341,6 +341,10 @@ def main():
                  for c in components.values() if masters[c["master"]]["class"] == "BLOCK")
     core_size = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + macros) / core_size
+    spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                     for n, c in components.items() if n.startswith("spare_"))
+    print("  info  spares %.1f um2, utilization without them %.1f%%"
+          % (spare_area, 100.0 * (cells - spare_area + macros) / core_size))
     if targets["utilization"]:
         goal, tolerance = targets["utilization"]
         check.expect(abs(utilization - goal) <= tolerance,
@@ -640,26 +644,24 @@ def check_spares(design, masters, targets, check, net_of, drivers, clock_root):
         check.expect(flops and not wrong, "%s: %d spare flops on %s%s" % (
             label, len(flops) - len(wrong), clock, (" (%d not, such as %s)" % (len(wrong), wrong[0])) if wrong else ""))
 
-    # Distance from the standard-cell rows to the nearest spare of each type
-    rows = design.get("rows", [])
-    points = []
-    for x0, y0, x1 in rows:
-        x = x0 + 1.0
-        while x < x1:
-            points.append((x, y0))
-            x += 2.0
+    # Distance from the level's logic cells (buffers and inverters aside,
+    # which repair strings along the top's channels) to the nearest spare of
+    # each type, the farthest and the one that 99% of them are within
+    cells = [(c["x"], c["y"]) for n, c in components.items()
+             if n in own and not re.match(r"(BUF|INV|CKINV|HB)", c["master"])]
     by_kind = defaultdict(list)
     for name, comp in spares.items():
         by_kind[spare_kind(comp["master"])].append((comp["x"], comp["y"]))
-    if points:
+    if cells:
         farthest = []
         for kind in sorted(SPARE_CLUSTER):
             places = by_kind.get(kind, [])
             if not places:
                 continue
-            worst = max(min(abs(px - x) + abs(py - y) for x, y in places) for px, py in points)
-            farthest.append("%s %.0f" % (kind, worst))
-        print("  info  farthest standard-cell site from a spare of each type (um): " + ", ".join(farthest))
+            distances = sorted(min(abs(px - x) + abs(py - y) for x, y in places) for px, py in cells)
+            farthest.append("%s %.0f (%.0f)" % (kind, distances[-1], distances[int(0.99 * (len(distances) - 1))]))
+        print("  info  distance from a logic cell to the nearest spare of each type, farthest (99% of cells within), "
+              "um: " + ", ".join(farthest))
 
 
 def check_scan(design, masters, config, targets, check):
