@@ -275,7 +275,7 @@ endef
 
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call PNR_VIOLATIONS,$(level))))
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-lanes-bad pictures route-pictures congestion
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-spares-bad check-floorplan-lanes-bad pictures route-pictures congestion
 check-floorplan: $(foreach level,$(PRODUCT_LEVELS),check-floorplan-$(level))
 pictures: $(foreach level,$(PRODUCT_LEVELS),runs/place_$(level).png)
 route-pictures: $(foreach level,$(PRODUCT_LEVELS),runs/route_$(level).png)
@@ -288,6 +288,20 @@ check-floorplan-bad:
 	  tests/cases/check_floorplan_bad/placed.def $(call pnr_lefs,txs_bank); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check_floorplan failed the bad floorplan, as it should"; \
 	else echo "check_floorplan ended with $$status on the bad floorplan, not 1"; exit 1; fi
+
+# The check must fail on the bank's placed DEF with the spare faults of
+# tests/cases/check_floorplan_spares_bad.sed, naming both
+check-floorplan-spares-bad: check-floorplan-txs_bank
+	@sed -f tests/cases/check_floorplan_spares_bad.sed $(call pnr_results,txs_bank)/3_place.def \
+	  > $(call pnr_dir,txs_bank)/spares_bad.def
+	@! cmp -s $(call pnr_results,txs_bank)/3_place.def $(call pnr_dir,txs_bank)/spares_bad.def
+	@python3 flow/check_floorplan.py txs_bank $(call pnr_dir,txs_bank)/settings.mk $(call pnr_dir,txs_bank)/spares_bad.def \
+	  $(call pnr_lefs,txs_bank) > $(call pnr_dir,txs_bank)/spares_bad.log; status=$$?; \
+	grep 'FAIL  cluster' $(call pnr_dir,txs_bank)/spares_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL  cluster c02: .*missing XOR2x1 0 of 1' $(call pnr_dir,txs_bank)/spares_bad.log && \
+	  grep -q 'FAIL  cluster c01: .*1 inputs not tied, such as spare_c01_nand2x1_0/B' $(call pnr_dir,txs_bank)/spares_bad.log; then \
+	  echo "check_floorplan failed the bank with the spare faults, as it should"; \
+	else echo "check_floorplan ended with $$status without both spare faults"; exit 1; fi
 
 # The check must read the branch of the build's lane count: with eight lanes
 # it takes the M6 of tests/cases/check_floorplan_lanes and fails on it
