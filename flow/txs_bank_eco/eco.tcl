@@ -175,8 +175,10 @@ proc touch { net } {
 }
 
 # Spares
-# A spare's function is its master's name without the drive, so that a gate
-# that the layout's repair resized still finds its kind (AND5x2 takes AND5x1).
+# A gate of the patch takes a spare of its own master, or where none is left
+# (a copy of a compare cone gate that the layout's repair resized) one of the
+# same function, which is the master's name without the drive: AND5x2 takes
+# AND5x1.
 proc family { master_name } {
   if { ![regexp {^([A-Z]+[0-9]*)x} $master_name -> name] } {
     error "no function in master name $master_name"
@@ -242,13 +244,24 @@ proc distance { inst point } {
   return [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
 }
 
-# Free spare of a function nearest to a point
-proc nearest_spare { kind point } {
+# Free spare nearest to a point, of the master given where one is left, else
+# of its function
+proc nearest_spare { master_name point } {
+  set kind [family $master_name]
   if { ![dict exists $::free_spares $kind] || [llength [dict get $::free_spares $kind]] == 0 } {
     error "no free spare $kind left"
   }
-  set best ""
+  set pool {}
   foreach inst [dict get $::free_spares $kind] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend pool $inst
+    }
+  }
+  if { [llength $pool] == 0 } {
+    set pool [dict get $::free_spares $kind]
+  }
+  set best ""
+  foreach inst $pool {
     set d [distance $inst $point]
     if { $best eq "" || $d < $best_distance } {
       set best $inst
@@ -297,7 +310,7 @@ proc take_spare { name master_name point } {
   if { $point eq {} } {
     set point $::region_centre
   }
-  set inst [nearest_spare [family $master_name] $point]
+  set inst [nearest_spare $master_name $point]
   claim_spare $inst
   dict set ::patch_names $inst $name
   return $inst
@@ -686,7 +699,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     if { [llength [dict get $free_spares $kind]] == 0 } {
       continue
     }
-    set other [nearest_spare $kind $centre]
+    set other [nearest_spare [[$inst getMaster] getName] $centre]
     if { [distance $other $centre] + $micron >= [distance $inst $centre] } {
       continue
     }
