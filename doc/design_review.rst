@@ -338,3 +338,75 @@ write at eight lanes), unless another test is named:
   belongs to a miss.
 * The path from the hold\_ pins to the data SRAM's write enable and address
   is timed like every path from those pins, from their 400 ps input budget.
+
+Spare cells and the metal-only late change
+------------------------------------------
+
+The plan for spare cells in every level, and for the late change made from
+them in metal and via layers alone, was read against the requirements and
+the released records before the spare insertion and the ECO script were
+written. The compare region (about 165 um2) holds the compare logic, the
+spare gates with their ties and the spare flops; the new registers on the
+data stage's gated clock are consistent with scan shift, the clock gate's
+test enable and the held fill write; unused spares are outside every compare
+point of the equivalence proofs. Five faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - The plan named no configuration for the four-lane top with the late
+       change, so a metal-only claim for the top would rest on nothing.
+     - medium
+     - txs_top_eco and txs_top_l8_eco keep base_layers in their [frozen]
+       tables against the base tops, as the ECO banks do against the base
+       banks.
+     - Sign-off of txs_top_eco and txs_top_l8_eco with base_layers in
+       [frozen]; make mask-diff on each product's bank and top GDS (every
+       mask below M1 the same, M1 to M5 differ).
+   * - SC-2
+     - Spares inserted after the first global placement would miss the
+       chains, the floorplan check and the landing check's placed design:
+       a chain at 997 flops there goes over 1,000 at sign-off, and the scan
+       shift simulation's chain list no longer matches the layout.
+     - medium
+     - Spares are inserted at the first global placement, before the chains
+       are stitched, and the constraints are read again after them.
+     - The floorplan check in the landing check (spares, ties, types and
+       clocks of every cluster and of the compare region, every flop on a
+       chain of at most 1,000), check-floorplan-spares-bad, and the scan
+       shift simulation on the final layouts.
+   * - SC-3
+     - Spares in the filter and the tops serve no requested change and open
+       the shared filter and both tops again.
+     - low
+     - Not taken. A level without spares needs a full mask set for any fix
+       after the base has gone out, the tops are laid out again over the
+       new banks anyway, and the filter's spares take 8.8 um2.
+     - Utilization check (the filter at 58.2% at placement, 57.7% without
+       its spares) and the filter's sign-off.
+   * - SC-4
+     - A 1% spread cannot keep a spare of every type within 20 um: the top
+       strip would get under two spares a cluster of about twelve types,
+       and no ring_clk spare flop would exist for a fix in the ring domain.
+     - low
+     - A cluster is one full type set with its tie; the grid pitch follows
+       from the number of clusters, and the specification gives the
+       distances that result. The ring node gets a cluster with ring_clk
+       flops.
+     - The floorplan check's count of clusters, types and flop clocks in
+       each level, and its distances from the logic cells to the nearest
+       spare of each type (specification, section Spare cells).
+   * - SC-5
+     - The derivative's plan gave a bank 121 to 127 um wide, which within
+       the fixed 502.2 um outline would push the channels past 12 um.
+     - low
+     - The derivative was built 117.18 um wide with a 194.08 um strip and
+       11.5 um channels, and the plan gives those figures.
+     - Channel check on txs_top_l8.

@@ -702,6 +702,125 @@ against column A, so the gated groups of up to 1,079 registers each span
 tens of microns. The ring clock enters on the north edge above the own
 logic.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layout, so that a fix found
+after the base layers have gone out can be made in metal and via layers
+alone. A spare's inputs are tied low through a tie cell of its own group,
+its output is left open, and it is fixed in place. Gates and ties are
+dont_touch, so that repair and fill leave them. Spare flops are not, since
+the tree builder stops at a dont_touch sink: they are clock sinks like every
+register, with the data input tied, and they sit in the scan chains like
+every flop.
+
+A cluster is one full set of the general types with its tie cell, 17 cells
+in all. The kit has no 2:1 multiplexer cell, so an AO22x1 with one of the
+inverters makes one.
+
+=========  =====  ================================================
+Type       Count  Serves
+=========  =====  ================================================
+INVx1      2      inversion, a multiplexer's select with AO22x1
+BUFx4f     1      a strong buffer (the late change drives eight
+                  compare gates from one tag select, which needed
+                  this drive for slew)
+HB1xp67    1      hold delay
+NAND2x1    1      general logic
+NOR2x1     1
+AND2x2     1
+AOI21x1    1
+OAI21x1    1
+AO21x1     1
+OA21x2     1
+AO22x1     1      with an inverter, a 2:1 multiplexer
+XOR2x1     1      compare and parity
+XNOR2x1    1
+SDFHx1     2      registers, the flow's scan flop type
+TIELOx1    1      the cluster's tie
+=========  =====  ================================================
+
+Every spare is an RVT cell. The spares are inserted after the first global
+placement, before the chains are stitched, so the chains, the placed design
+that the landing check reads, the floorplan check and the scan shift
+simulation all hold them. Each level reads its constraints again after the
+spares, so the spare flops' scan data pins get the setup cut of every scan
+flop.
+
+Grid. A level gets about 1% of its cells in whole clusters: the number of
+clusters is the level's cells at the first global placement times 0.01,
+divided by 17 and rounded up. The grid region (the core, or the top's own
+logic region) is cut into square cells, and every cell that holds free
+standard-cell sites over at least a quarter of its area gets a cluster at
+the free site nearest the centre of its free sites. The pitch is the largest
+at which that gives at least the number of clusters, so the clusters
+surround the macros evenly. Spare flops of the grid are on the level's
+clk, and the top's ring node gets one more cluster at the mean place of the
+ring domain's flops, with its flops on ring_clk.
+
+==========  ======  ========  ======  =========  =======  ============
+Level       Cells   Clusters  Pitch   Spares     Area     Within (99%)
+==========  ======  ========  ======  =========  =======  ============
+txs_bank    10,261  8         31.0    269        32.6     33 (29) um
+bank, 8     13,535  8         31.0    269        32.6     37 (31) um
+lanes
+txs_filter  6,088   4         20.5    68         8.8      23 (20) um
+txs_top     16,455  12 + 1    21.7    221        28.6     147 (25) um
+==========  ======  ========  ======  =========  =======  ============
+
+Cells are the level's own at the first global placement, the pitch in um,
+the area in um2 of placed cells, and the last column the distance from the
+level's logic cells to the nearest spare of each type, the farthest and the
+one that 99% of them are within (Manhattan, taken over the types of a
+cluster). The banks' counts include the compare region below. The top's
+far cells are the few logic cells outside its own logic region, at the
+ports and the partitions' pins; the buffers along its channels are not
+counted. These are the figures of the floorplan check on the layouts of run
+spares-1 (runs/, spare cells record).
+
+Compare region. In both banks the region between the tag macros' keep-outs,
+a micron inside each, from the lower tag's bottom edge to a micron below
+the core's top edge, is 8.0 x 20.6 um, since the macros keep their places.
+It holds what the late change takes once it is mapped into spare types,
+twice over at the larger of the two lane counts, one of each other general
+type, and six flops: two on each plane's data stage clock (the gate output
+that clocks data_way, the register that the late change's new register
+loads with) and two on clk. The region's gates have one tie for every 12,
+and its spares lie on every other row, evenly along each row.
+
+=========  ==========  ===========  ==========
+Type       Late change Late change  In the
+           four lanes  eight lanes  region
+=========  ==========  ===========  ==========
+AND2x2     8           8            17
+AO21x1     6           7            15
+XOR2x1     4           4            9
+XNOR2x1    4           4            9
+AND5x1     4           4            8
+INVx1      3           3            7
+AND3x1     3           3            6
+AND4x1     1           3            6
+OA21x2     2           2            5
+NOR2x1     2           2            5
+AOI21x1    2           2            5
+AO33x2     2           2            4
+AO32x1     2           1            4
+AO21x2     2           2            4
+BUFx4f     1           1            3
+SDFHx1     2           2            6
+=========  ==========  ===========  ==========
+
+The region also holds one NAND2x1, OAI21x1, AO22x1 and HB1xp67. The late
+change's counts are those of the released change at each lane count (the
+copies of the compare cone follow the synthesized cone's cells, which
+differ between the counts). With its spares the region's cells take 30% of
+its area in the four-lane bank and 25% with eight lanes; its logic alone
+takes 23% and 18%, against 25% and 27% over the rest of the core, and the
+region's density limit is 40%.
+
+Utilization. The spares take 32.6 um2 in a bank and 8.8 um2 in the filter,
+0.3 and 0.5 points of utilization, and the outlines stay as released.
+
 Late change
 -----------
 
@@ -719,3 +838,17 @@ miss. It requests the block on the fill port, the block is decoded with the
 lookup's own select, and the allocation sets the bit to name the other way.
 The select is compared in the tag stage together with the tag, so the hit
 latency and the fill timing stay as given above.
+
+The change is made on the routed base bank in metal and via layers alone,
+from the spares of the base layout. Each new gate takes the free spare of
+its own cell nearest the pins that it connects to, or of the same function
+where the base has no spare of that cell (a copy of a compare cone gate that
+repair resized). With the whole change connected, each gate moves to a
+nearer free spare of its cell where there is one, for three rounds at most.
+Each plane's new register is the spare flop of the compare region under the
+clock gate of that plane's data_way nearest to data_way, so it shares the
+gated clock, and its place in its chain gives its scan data. The ties come
+off the used spares' inputs, the changed nets are routed with every cell and
+the fill in place, and no cell is added, moved, resized or removed. Timing
+and slew are mended only by choosing other spares or by spare buffers. The
+two revisions then share every mask below M1.
