@@ -410,6 +410,19 @@ report-power-bad:
 	if [ $$status -eq 1 ]; then echo "power_split refused the mixed runs, as it should"; \
 	else echo "power_split ended with $$status on the mixed runs, not 1"; exit 1; fi
 
+# Pictures of the spare cells on each level's final layout, the banks' with
+# the spares that the late change took
+spare_lefs = $(PLACED_LEFS) $(if $(filter txs_top,$(call level_module,$(1))),$(foreach part,$(PARTITIONS_$(call level_product,$(1))),\
+  $(call level_dir,$(part))/pnr/views/$(call level_module,$(part)).lef))
+spare_final = $(call level_dir,$(1))/pnr/results/asap7/$(call level_module,$(1))/base/6_final.def
+spare_used = $(if $(filter txs_bank,$(call level_module,$(1))),--used $(call mask_bank_eco,$(call level_product,$(1))))
+HELP_LINES += 'spare-pictures' 'the spare cells of every level of PRODUCTS, in runs/spares_LEVEL.png'
+
+.PHONY: spare-pictures
+spare-pictures:
+	@$(foreach level,$(PRODUCT_LEVELS),python3 -B flow/spare_map.py $(call spare_final,$(level)) runs/spares_$(level).png \
+	  $(call spare_lefs,$(level)) $(subst .gds,.def,$(call spare_used,$(level))) &&) true
+
 # Masks of the two revisions
 # The revision with the late change must share every mask below the first
 # metal with the base revision, in the bank's GDS and in the top's GDS that

@@ -218,17 +218,22 @@ proc spare_flop { name clock_net tie_net x y box } {
 }
 
 # One cluster about x, y (database units): the tie first, then the types
-# and the flops outward from it
+# and the flops outward from it, over four rows so that it stays compact
 proc spare_cluster { name x y clock_net { box {} } } {
   set tie_net [spare_tie $name $x $y $box]
+  set row_height [expr { [lindex [lindex $::spare_rows 0] 4] - [lindex [lindex $::spare_rows 0] 2] }]
   set index 0
   foreach { type count } $::spare_cluster_types {
     for { set n 0 } { $n < $count } { incr n } {
-      spare_gate ${name}_[string tolower $type]_$n $type $tie_net $x $y $box
+      set row_y [expr { $y + (($index % 4) - 1) * $row_height }]
+      spare_gate ${name}_[string tolower $type]_$n $type $tie_net $x $row_y $box
+      incr index
     }
   }
   for { set n 0 } { $n < $::spare_cluster_flops } { incr n } {
-    spare_flop ${name}_flop$n $clock_net $tie_net $x $y $box
+    set row_y [expr { $y + (($index % 4) - 1) * $row_height }]
+    spare_flop ${name}_flop$n $clock_net $tie_net $x $row_y $box
+    incr index
   }
 }
 
@@ -390,9 +395,9 @@ if { [info exists ::env(SPARE_COMPARE_PLANES)] && $::env(SPARE_COMPARE_PLANES) n
 # Grid of clusters
 # The grid region is cut into square cells, and every cell that holds free
 # standard-cell sites over at least a quarter of its area gets a cluster, at
-# the free site nearest the centre of the cell's free sites. The pitch is the largest at which
-# that gives spare_clusters clusters, so the clusters cover the area around
-# the macros as evenly as the lattice allows.
+# the free site nearest the centre of the cell's free sites. The pitch is the
+# largest at which that gives at least spare_clusters clusters, so that they
+# cover the area around the macros as evenly as the lattice allows.
 if { [info exists ::env(SPARE_GRID_REGION)] && $::env(SPARE_GRID_REGION) ne "" } {
   set region [$spare_block findRegion $::env(SPARE_GRID_REGION)]
   if { $region == "NULL" } {
