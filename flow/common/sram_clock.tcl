@@ -77,12 +77,49 @@ proc term_center { term } {
     [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-# One buffer from a net of the tree to an SRAM clock pin, placed just in
-# front of the pin; returns the buffer
-proc feed_sram_clock { iterm net cell } {
+proc buffer_at_tap { } {
+  return [info exists ::env(SRAM_CLOCK_TAP_BUFFERS)]
+}
+
+proc sram_clock_prefix { iterm } {
+  return [string map {. _ / _} [[$iterm getInst] getName]]_clock
+}
+
+# A net below an SRAM clock buffer, which goes when that SRAM is hung again
+proc sram_clock_net { net } {
+  foreach term [$net getITerms] {
+    if { ![$term isOutputSignal] } {
+      continue
+    }
+    foreach iterm [sram_clock_iterms] {
+      if { [string match [sram_clock_prefix $iterm]* [[$term getInst] getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pin of a tree net nearest to a point, as the place of that net's tap
+proc tap_point { net x y } {
+  set best {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lassign [term_center $term] term_x term_y
+    set distance [expr { abs($term_x - $x) + abs($term_y - $y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $term_x $term_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Buffers from a net of the tree to an SRAM clock pin. One buffer is placed
+# just in front of the pin. With SRAM_CLOCK_TAP_BUFFERS another one sits at
+# the tap and drives the long wire, so that the tree only sees its input. The
+# cells are given in that order, from the tap.
+proc feed_sram_clock { iterm net cells } {
   set inst [$iterm getInst]
-  set name [string map {. _ / _} [$inst getName]]
-  $iterm connect $net
+  set name [sram_clock_prefix $iterm]
   lassign [term_center $iterm] x y
   switch [pin_side $inst] {
     left { set x [expr { $x - 1.0 }] }
@@ -90,24 +127,59 @@ proc feed_sram_clock { iterm net cell } {
     bottom { set y [expr { $y - 1.0 }] }
     top { set y [expr { $y + 1.0 }] }
   }
-  return [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/clk] \
-    -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock]
+  set places [list [list $x $y]]
+  if { [buffer_at_tap] } {
+    set places [list [tap_point $net $x $y] [list $x $y]]
+  }
+  $iterm connect $net
+  foreach place $places cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/clk] \
+      -location $place -buffer_name $name -net_name $name
+  }
+}
+
+# Buffers and nets between an SRAM clock pin and the tree, from the pin up
+proc sram_clock_chain { iterm } {
+  set buffers {}
+  set nets {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set buffer ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set buffer [$other getInst]
+      }
+    }
+    if { $buffer eq "" || ([llength $buffers] > 0 &&
+         ![string match [sram_clock_prefix $iterm]* [$buffer getName]]) } {
+      break
+    }
+    lappend buffers $buffer
+    lappend nets $net
+    set net [[$buffer findITerm A] getNet]
+  }
+  return [list $buffers $nets]
 }
 
 proc unfeed_sram_clock { iterm } {
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if { [$other isOutputSignal] } {
-      set buffer [$other getInst]
-    }
+  lassign [sram_clock_chain $iterm] buffers nets
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
   }
-  odb::dbInst_destroy $buffer
   $iterm disconnect
-  odb::dbNet_destroy $net
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
 }
 
-# Global routes of the nets that a trial changes, and their parasitics
+# Global routes of the nets that a trial changes, and their parasitics, or
+# placement estimates with SRAM_CLOCK_TAP_BUFFERS
 proc route_trial { script } {
+  if { [buffer_at_tap] } {
+    uplevel 1 $script
+    estimate_parasitics -placement
+    return
+  }
   global_route -start_incremental
   uplevel 1 $script
   global_route -end_incremental
@@ -125,10 +197,14 @@ proc tree_arrivals { } {
 }
 
 # The search for one SRAM: each trial corrects the guess of what the wire
-# and buffer add, and the buffer size is tried last on the best point
+# and buffer add, and the buffer size is tried last on the best point. With
+# tap buffers every net of the tree is tried, and then every pair of sizes.
 proc hang_sram_clock { iterm target tree } {
   set cells $::env(SRAM_CLOCK_BUFFERS)
-  set first_cell [lindex $cells 0]
+  set start [lindex $cells 0]
+  if { [buffer_at_tap] } {
+    set start [list [lindex $::env(SRAM_CLOCK_TAP_BUFFERS) 0] $start]
+  }
   set pin [get_pins [[$iterm getInst] getName]/clk]
   lassign [term_center $iterm] pin_x pin_y
   set added 50.0
@@ -136,11 +212,12 @@ proc hang_sram_clock { iterm target tree } {
   set tried {}
   set best {}
   set lowest [expr { [info exists ::env(SRAM_CLOCK_MIN_LEVEL)] ? $::env(SRAM_CLOCK_MIN_LEVEL) : 0 }]
-  for { set trial 0 } { $trial < 6 } { incr trial } {
+  set trials [expr { [buffer_at_tap] ? [llength $tree] : 6 }]
+  for { set trial 0 } { $trial < $trials } { incr trial } {
     set ranked {}
     foreach entry $tree {
       lassign $entry net arrival place depth
-      if { $net in $tried || $depth < $lowest } {
+      if { $net in $tried || $depth < $lowest || ([buffer_at_tap] && [sram_clock_net $net]) } {
         continue
       }
       lassign $place x y
@@ -153,18 +230,28 @@ proc hang_sram_clock { iterm target tree } {
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net guess depth
     lappend tried $net
-    route_trial { feed_sram_clock $iterm $net $first_cell }
+    route_trial { feed_sram_clock $iterm $net $start }
     set reached [rise_arrival $pin slow]
     route_trial { unfeed_sram_clock $iterm }
     set added [expr { $added + $reached - $guess }]
     set miss [expr { abs($reached - $target) }]
     if { $best eq "" || $miss < [lindex $best 0] } {
-      set best [list $miss $net $first_cell $reached $depth]
+      set best [list $miss $net $start $reached $depth]
     }
   }
 
   lassign $best miss net
-  foreach cell [lrange $cells 1 end] {
+  set sizes [lrange $cells 1 end]
+  if { [buffer_at_tap] } {
+    set sizes {}
+    foreach tap_cell $::env(SRAM_CLOCK_TAP_BUFFERS) {
+      foreach pin_cell $cells {
+        lappend sizes [list $tap_cell $pin_cell]
+      }
+    }
+    set sizes [lrange $sizes 1 end]
+  }
+  foreach cell $sizes {
     route_trial { feed_sram_clock $iterm $net $cell }
     set reached [rise_arrival $pin slow]
     route_trial { unfeed_sram_clock $iterm }
@@ -176,7 +263,7 @@ proc hang_sram_clock { iterm target tree } {
   lassign $best miss net cell reached depth
   route_trial { feed_sram_clock $iterm $net $cell }
   puts [format "SRAM clock: %s from %s (level %d) through %s, at %.1f ps" \
-    [[$iterm getInst] getName] [$net getName] $depth $cell $reached]
+    [[$iterm getInst] getName] [$net getName] $depth [join $cell " and "] $reached]
 }
 
 # Each SRAM whose clock pin was taken off before the tree gets a buffer from
@@ -186,6 +273,11 @@ proc hang_sram_clock { iterm target tree } {
 # 25 ps slower than the routed wires. The new buffers load the tree and move
 # the registers' mean by up to 10 ps, so the SRAM furthest off is hung again
 # while one is more than 5 ps off.
+#
+# With SRAM_CLOCK_TAP_BUFFERS the tree sees only the input of the buffer at
+# the tap. Trials are then timed on placement estimates, because incremental
+# global routes in the placed bank detoured these wires by 40 to 50 um that
+# the router did not take.
 proc hang_sram_clocks { } {
   set loose {}
   foreach iterm [sram_clock_iterms] {
@@ -197,10 +289,14 @@ proc hang_sram_clocks { } {
     return
   }
 
-  set_routing_layers -signal $::env(SRAM_SIGNAL_LAYERS) -clock $::env(SRAM_CLOCK_LAYERS)
-  set_global_routing_layer_adjustment $::env(SRAM_SIGNAL_LAYERS) 0.25
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+  if { [buffer_at_tap] } {
+    estimate_parasitics -placement
+  } else {
+    set_routing_layers -signal $::env(SRAM_SIGNAL_LAYERS) -clock $::env(SRAM_CLOCK_LAYERS)
+    set_global_routing_layer_adjustment $::env(SRAM_SIGNAL_LAYERS) 0.25
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
 
   set clock [get_name [lindex [all_clocks] 0]]
   set lead $::env(SRAM_CLOCK_LEAD)
@@ -233,13 +329,13 @@ proc hang_sram_clocks { } {
 
   # The buffers and their nets stay as hung through every later repair
   foreach iterm [sram_clock_iterms] {
-    set net [$iterm getNet]
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        set_dont_touch [get_cells [[$other getInst] getName]]
-      }
+    lassign [sram_clock_chain $iterm] buffers nets
+    foreach buffer $buffers {
+      set_dont_touch [get_cells [$buffer getName]]
     }
-    set_dont_touch [get_nets [$net getName]]
+    foreach net $nets {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
   report_sram_clocks $::env(REPORTS_DIR)/sram_clocks_hung.rpt
   estimate_parasitics -placement
