@@ -22,11 +22,12 @@ export DIE_AREA = 0 0 118.26 93.96
 export CORE_AREA = 0.54 0.54 117.72 93.42
 OUTLINE_LANES = 8
 
-# The eight-lane tree is one level shallower. Hung on the clock port's own
-# net, the luma data macro loaded the port's driver, the registers' mean
-# moved by tens of ps after its trial, and the search ended 14 ps ahead of
-# the registers with 115 hold buffers in front of that macro's pins.
-export SRAM_CLOCK_MIN_LEVEL = 1
+# The eight-lane tree is one level shallower, and the luma macros lie 80 to
+# 100 um from the clock port. A single buffer in front of an SRAM pin hangs
+# the whole wire on the tree net that it taps, which moved the registers'
+# mean by up to 27 ps after a trial. Each SRAM clock gets a second buffer
+# at its tap, which drives the wire, so the port's own net can be tapped too.
+export SRAM_CLOCK_TAP_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Fan-out bound on the scan enable's tree during placement repair
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
