@@ -155,13 +155,117 @@ SLVT. The static drop is 0.40% (at the chroma tag, as in the four-lane bank)
 and the power 29.46 mW over the sustained hits. The own checks pass on the
 same layout (runs/route_txs_top_l8.rst).
 
+SRAM clocks through a tap buffer (route-7)
+------------------------------------------
+
+Route-7 is route-6's placement with a new SRAM clock search, routed with
+``make route-txs_bank_l8 PNR_CORES=4`` at 34a1e5b.
+
+In route-6 each SRAM clock pin gets one buffer, placed in front of the pin,
+so the whole wire from the tap hangs on the tree net that it taps. To the
+luma macros that wire is 60 to 100 um long. A copy of the hook that printed
+every trial showed what this does to the search. Hung on the root buffer's
+net, the luma data macro pulled the registers' mean from 193.6 to 220.7 ps
+on the global routes, and the luma tag took it to 222.7 ps. Each later try
+then aimed about 23 ps away from the one before, swung between that net and
+clknet_leaf_0_clk, and the last one ended on the leaf, 24.6 ps ahead of the
+mean.
+
+We tried three ways of keeping the wire off the tree, on route-6's
+placement with edits that were not kept:
+
+* One buffer at the tap instead of at the pin. The mean then moved by 6 ps
+  at most and the trials came within 6 ps of the aim, but the buffer drives
+  up to 100 um of M4 and M5 and the 25 fF clock pin, and that wire delay
+  does not shrink at the fast corner. After the tree's repair the
+  luma data macro led by 47 ps at the slow corner and by 5 ps at the fast
+  one, with 128 hold buffers in front of it.
+* Repeaters every 20 to 60 um. A stage took 25 to 37 ps at the slow
+  corner, so no chain reached the luma data pin before 154 ps, against an
+  aim of 134.5 ps.
+* One buffer at the tap and one in front of the pin, which drives the pin
+  through a short stub. This works, but trials on incremental global
+  routes were far off. Those routes detoured around the placed bank's
+  congestion (115 and 162 um for the chroma tag and luma data wires, where
+  the router took 66 and 113 um), and the luma data macro ended 77 ps ahead
+  after routing against 48 ps in its trial.
+
+The flow now takes the third way when ``SRAM_CLOCK_TAP_BUFFERS`` is set,
+which only the eight-lane branch of ``flow/txs_bank/config.mk`` does
+(BUFx16f, BUFx12 or BUFx8 at the tap, the usual list at the pin). Trials
+then run on placement estimates, every net of the tree is tried and then
+every pair of sizes, and the clock port's own net may be tapped again,
+since its driver only sees a buffer input. The tree stage still takes
+about 25 s. Its log:
+
+::
+
+  SRAM clock: u_chroma_data.u_macro from clknet_0_clk (level 1) through BUFx16f_ASAP7_75t_L and BUFx4_ASAP7_75t_L, at 129.7 ps
+  SRAM clock: u_chroma_tag.u_macro from clknet_0_clk (level 1) through BUFx8_ASAP7_75t_L and BUFx8_ASAP7_75t_L, at 127.3 ps
+  SRAM clock: u_luma_data.u_macro from clk (level 0) through BUFx16f_ASAP7_75t_L and BUFx4_ASAP7_75t_L, at 131.1 ps
+  SRAM clock: u_luma_tag.u_macro from clk (level 0) through BUFx8_ASAP7_75t_L and BUFx4_ASAP7_75t_L, at 128.6 ps
+  ...
+  SRAM clock: u_luma_data.u_macro 5.7 ps off, hung again
+  SRAM clock: u_luma_data.u_macro from clk (level 0) through BUFx8_ASAP7_75t_L and BUFx4_ASAP7_75t_L, at 139.6 ps
+
+Route-6 was run again from its placement at 322d18c for the table and gave
+the same final DEF. Leads are the flow's SRAM clock reports, after the
+tree's repair and on the final extraction, slow corner first. A hold
+buffer counts at an SRAM when its output reaches one of the SRAM's inputs
+through hold buffers alone. Setup and hold are the flow's final report.
+
+================================ ============== ==============
+                                 route-6        route-7
+================================ ============== ==============
+Lead after the tree's repair
+  chroma data                    45.7 / 31.2    54.6 / 36.9
+  chroma tag                     51.0 / 27.7    48.3 / 32.2
+  luma data                      29.1 / 15.9    51.8 / 37.4
+  luma tag                       31.6 / 18.2    52.1 / 31.9
+Lead after routing
+  chroma data                    43.5 / 30.2    51.2 / 35.2
+  chroma tag                     52.7 / 30.5    47.1 / 31.9
+  luma data                      32.1 / 19.4    61.8 / 44.7
+  luma tag                       33.9 / 21.4    54.5 / 33.8
+Registers' mean after routing    178.7 / 108.6  181.4 / 113.4
+Hold buffers, tree stage         129            89
+  at an SRAM input               42             3
+Hold buffers, final              161            95
+  at chroma data                 1              2
+  at chroma tag                  3              1
+  at luma data                   53             0
+  at luma tag                    6              0
+Setup WNS, slow                  +19.3 ps       +18.2 ps
+Worst hold                       +12.2 ps       +11.7 ps
+Gcell edges over                 23             19
+Router violations                0              0
+================================ ============== ==============
+
+Leads and arrivals are in ps. ``make report-hold-classes CHECK_ROOT=build/l8
+CHECK_LEVELS=txs_bank`` counts 2 hold buffers on register-to-SRAM paths in
+route-7, against 54 in route-6. The leads grew at the luma macros, yet the
+worst setup slack into their inputs rose (luma data from +50.8 to +88.4 ps
+at the slow corner), since the hold buffers left those paths. On route-7,
+``signoff run signoff/txs_bank_l8.toml --only slack,electrical -j 4`` and
+``--only clocks`` pass, with setup +26.3 ps and hold +12.2 ps (route-6
+signed off with +25.7 and +12.1) and 12.9 ps of skew.
+
+The four-lane bank does not move. ``make route-txs_bank PNR_CORES=4`` from
+placement on gave the final DEF with sha256 2af16434...f830f8a both at
+322d18c and with the change.
+
+The luma data macro leads by 62 ps after routing, 10 ps more than in its
+trial, because placement estimates price these wires at 0.17 fF/um where
+the extraction finds 0.10 to 0.13. Only the slack, electrical and clocks
+checks of sign-off were run on route-7, and the derivative's top and the
+bank's views were not built again, so route-6 stays the bank of record
+until they are.
+
 Open points
 -----------
 
-* The luma macros lead the registers by 32 to 34 ps instead of 50 ps, which
-  leaves 59 hold buffers in front of their pins. A search that does not
-  move the tree it aims at (a tap buffer near its tap point, or one trial
-  for all four macros together) has not been tried.
+* Route-7's SRAM clocks need the whole sign-off and a new top. Its luma
+  data macro leads by 62 ps instead of 50 ps.
 * The compare region's density limit steers global placement only, and its
   density is 24% against 27% in the rest (placement record).
 * Drc and lvs of this bank are the sign-off command's; the kit has no LVS

@@ -60,6 +60,7 @@ route-3,2026-12-25,,txs_bank_l8,6_final,0.011,0.000,0.013,,0,,
 route-4,2026-12-25,5eb50e9,txs_bank_l8,6_final,0.022,0.000,0.011,17,0,2008.7,15476
 route-5,2026-12-25,,txs_bank_l8,6_final,0.022,0.000,0.007,,0,,
 route-6,2026-12-25,8d5570d,txs_bank_l8,6_final,0.026,0.000,0.012,23,0,1987.8,15518
+route-7,2026-12-25,34a1e5b,txs_bank_l8,6_final,0.026,0.000,0.012,19,0,,
 route-1,2026-12-25,,txs_top_l8,6_final,0.087,0.000,0.003,69,0,,
 route-2,2026-12-25,,txs_top_l8,6_final,0.094,0.000,-0.002,,0,,
 route-3,2026-12-25,,txs_top_l8,6_final,0.064,0.000,0.005,,0,,
