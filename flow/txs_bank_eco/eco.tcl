@@ -725,6 +725,50 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
+# Spare buffers
+# A weak gate of the patch (drive x1 or less) whose output reaches a pin more
+# than 15 um away drives a spare BUFx4f beside it, and the buffer drives the
+# loads. In eco-l8-2 the chroma victim_next_n (AOI21x1) in the compare region
+# drove three loads 20 to 30 um south-east at 141 ps of slew, and the tag
+# write data through them missed setup by 5.3 ps at SS.
+set far [expr { 15 * $micron }]
+set near [expr { 5 * $micron }]
+foreach inst $new_insts {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isSequential] || ![regexp {x(1|p[0-9]+)_ASAP7} $master] } {
+    continue
+  }
+  set net [output_net $inst]
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      set farthest [expr { max($farthest, [distance [$iterm getInst] [inst_centre $inst]]) }]
+    }
+  }
+  if { $farthest <= $far } {
+    continue
+  }
+  set buffer [nearest_spare BUFx4f_ASAP7_75t_R [inst_centre $inst]]
+  set name [dict get $patch_names $inst]
+  if { [distance $buffer [inst_centre $inst]] > $near } {
+    puts [format "ECO: %s drives a pin %.1f um away, and no free BUFx4f is within 5 um" $name \
+      [expr { double($farthest) / $micron }]]
+    continue
+  }
+  claim_spare $buffer
+  dict set patch_names $buffer ${name}_buffer
+  set buffered [new_net ${name}_buffered]
+  foreach iterm $loads {
+    reconnect $iterm $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts [format "ECO: %s (%s) drives a pin %.1f um away, buffered by %s" $name $master \
+    [expr { double($farthest) / $micron }] [$buffer getName]]
+}
+
 # Unused spares and every tie net stay dont_touch
 dict for { kind insts } $free_spares {
   foreach inst $insts {
