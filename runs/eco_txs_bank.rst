@@ -3,20 +3,130 @@ Late change on the routed bank
 
 The late change (each tag way keeps the quantizer select of its fill in the
 spare bit, a lookup hits only on an equal select, and a way whose tag
-matches with the other select is the next victim) went into the routed bank
-as an ECO, not as a new layout. The patch is derived by hand from the base
-netlist: 48 cells are added, none moved, resized or removed, and 113 nets
-are routed again. The result is proved equal to the patched RTL.
+matches with the other select is the next victim) goes into the routed bank
+as an ECO, not as a new layout. Since release 1.2 it is made in metal and
+via layers alone, from the spare cells of the base layout: runs eco-4 (four
+lanes) and eco-l8-2 (eight lanes), on the banks of run spares-3, come first
+below. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
+those runs (eco-3 and eco-l8-1, then eco-2 and eco-1) follow, and their
+script is kept at release 1.1's commit. ``make eco-layout`` (``-l8``)
+builds the revision; the ECO bank's equivalence target (in tools/), ``make
+signoff-checks-eco``, ``make eco-compare-paths`` and ``make mask-diff``
+check it.
 
-The current run is eco-3, the same ECO stage on the base bank of route-15
-(cb47e6d), whose figures come first below. The sections after it give eco-2,
-on bank route-13 (commit 4adacd8, with the ECO stage of 4b2ecd9), and the
-first run, eco-1 (commit fcadfb3), on bank route-9 stands at the end. ``make
-eco-layout`` builds everything; the ECO bank's equivalence target (in
-tools/), ``make signoff-checks-eco`` and ``make eco-compare-paths`` check
-it. The eight-lane bank of the derivative takes the same script (run
-eco-l8-1, after eco-3), which needed one mend for the way synthesis builds
-victim_next there.
+Runs eco-4 and eco-l8-2: metal and via layers alone
+---------------------------------------------------
+
+The ECO script (``flow/txs_bank_eco/eco.tcl``) finds the compare cone, the
+victim and merge logic and the tag select as before, and maps every gate of
+the patch into a free spare instead of a new cell:
+
+* Each gate takes the free spare of its own cell nearest the placed pins of
+  its input nets, or one of the same function where none of its cell is
+  left (a copy of a compare cone gate that the repair resized). The spares'
+  inputs leave their tie nets.
+* With the whole patch connected, a gate moves to a free spare of its cell
+  that lies nearer the centre of all its pins, three rounds at most (11, 4
+  and 1 gates moved in eco-4, 8, 3 and 0 in eco-l8-2).
+* A weak gate (drive x1 or less) whose output reaches a pin more than 15 um
+  away drives a free BUFx4f within 5 um of it, which drives the loads.
+* Each plane's new register is the spare flop of the compare region under
+  the clock gate of that plane's data_way, nearest to data_way. Its D pin
+  leaves its tie, and its place in the chain stays, so its output is
+  already the next flop's scan data.
+* The touched nets lose their wires and are routed again incrementally;
+  every cell and the fill stay where the base has them.
+
+The first trial at four lanes (on spares-1) and at eight lanes passed
+equivalence, [frozen] and timing, but mapped by function alone, so the two
+victim_next AO21x2 of four lanes took AO21x1 spares; a gate now keeps its
+own cell where one is free. On spares-3 the eight-lane revision then missed
+setup by 5.3 ps into the chroma tag's write data::
+
+  -0.005341 ns, u_chroma.data_lookup_addr[0]$_SDFF_PP0_/QN to u_chroma_tag.u_macro/wd_in[34]
+      0.0829  0.7509 ^ spare_cmp_aoi21x1_25/Y (AOI21x1_ASAP7_75t_R)   slew 141 ps, 3 loads, 8.5 fF
+
+At eight lanes synthesis drives the merge and NRU gates from an inverted
+victim_next, so those loads move to the patch's AOI21x1, a spare of the
+compare region 20 to 30 um north-west of them. The spare buffers above put
+a BUFx4f beside it (and beside three other gates), and the path met by
+5.6 ps; that is the run of record.
+
+Spares used, by cell (the script's log)::
+
+  cell        four lanes   eight lanes
+  AND2x2      8            8
+  AO21x1      6            7
+  AO21x2      2            2
+  XOR2x1      4            4
+  XNOR2x1     4            4
+  AND5x1      4            4
+  AND4x1      1            3
+  AND3x1      3            3
+  AO32x1      2            1
+  AO33x2      2            2
+  OA21x2      2            2
+  AOI21x1     2            2
+  NOR2x1      2            2
+  INVx1       3            3
+  BUFx4f      3            3
+  SDFHx1      2            2
+  total       50           52
+
+At four lanes 47 of them stand in the compare region and 3 in clusters c06
+and c07, at eight lanes 48 and 4 (cluster c06).
+
+Sign-off (``signoff run signoff/txs_bank_eco.toml --record -j 3`` and the
+same for txs_bank_l8_eco, each SIGNOFF PASS), with [frozen] holding
+base_layers, placement and the clock tree against the base bank:
+
+==============================  ==================  ==================
+Figure                          eco-4               eco-l8-2
+==============================  ==================  ==================
+cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
+removed
+nets routed again               183                 220
+setup, hold (sign-off)          +31.8 / +14.0 ps    +5.6 / +12.4 ps
+base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps
+equivalence with the patched    proved, 731 of 731  proved, 731 of 731
+RTL (ECO bank's target)
+masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
+base (bank and top GDS)
+==============================  ==================  ==================
+
+The router draws the new connections on M1 to M5 and the via layers
+between them, and moves some neighbouring wires; ``make mask-diff``
+compares the two revisions' GDS cell by cell and finds every mask below M1
+the same (well, fin, gate, active, select, local interconnect, V0, the Vt
+layers and the cell boundaries) in the bank's GDS and in the top's::
+
+  l4 bank: masks that differ: M1 V1 M2 V2 M3 V3 M4 V4 M5
+  PASS  every mask below M1 is the same
+
+M1 differs through the V1 via cells that carry its landing pads. ``make
+mask-diff-bad`` moves one AND2x2 of the base bank by a site, and the check
+names the base layers that differ.
+
+Tag compare paths, slack at SS (``make eco-compare-paths``, each bank with
+its own sign-off parasitics):
+
+=================================  =========  =========  =========  =========
+Path group                         base 4     eco-4      base 8     eco-l8-2
+=================================  =========  =========  =========  =========
+data SRAM way bit                  324.6 ps   248.9 ps   205.9 ps   172.1 ps
+way, hit and stale registers       356.5 ps   185.3 ps   325.1 ps   153.3 ps
+miss logic                         230.3 ps   132.6 ps   189.9 ps   138.8 ps
+tag SRAM write data                339.3 ps   264.4 ps   314.6 ps   199.4 ps
+victim and not-recently-used bits  431.8 ps   348.6 ps   482.1 ps   359.7 ps
+=================================  =========  =========  =========  =========
+
+The cell-adding revision of release 1.1 kept 180.6 ps on the worst compare
+path (miss logic, eco-3); the spares cost the miss logic about 50 ps more
+at four lanes, since they stand where the floorplan put them and not beside
+the gates they feed. The bank's worst paths lie elsewhere. At eight lanes
+the worst path of the revision is the merged tag word above, which starts
+at the data stage's lookup address and passes the patch's victim_next_n;
+it is not a compare path as the report groups them.
 
 Run eco-3 on bank route-15
 --------------------------
