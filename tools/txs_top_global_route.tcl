@@ -23,3 +23,18 @@ foreach net [$block getNets] {
 }
 puts "Clock nets on M6 and M7: [llength $long_clock_nets]"
 set_net_routing -layers M6-M7 $long_clock_nets
+
+# The repair on the global routes pads no end that meets the hold margin
+# (-hold_missed_only), which the stock flow's call cannot be given, so the
+# command is wrapped for this stage. By default laypnr also pads ends that
+# meet the margin narrowly, a register's within about 8 ps of it, and the
+# ring clock's 2,156 staging to snapshot ends lie across that line, so their
+# count followed chance in the snapshot gates' lag (Top clock tree and
+# routing, section Hold buffers traced).
+if { [llength [info commands repair_timing_padding]] == 0 } {
+  rename repair_timing repair_timing_padding
+  proc repair_timing { args } {
+    puts "repair_timing [join $args] -hold_missed_only"
+    repair_timing_padding {*}$args -hold_missed_only
+  }
+}
