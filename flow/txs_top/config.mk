@@ -90,6 +90,6 @@ endif
 # size many cells up again. The flow's repairs keep this much on every path.
 export SETUP_SLACK_MARGIN = 30
 
-# Hold repair keeps the common 10 ps margin; the fill response and scan
-# inputs get 20 ps more in the flow's copy of the constraints
+# Hold repair keeps the common 10 ps margin; the fill response, scan and
+# ring inputs get 20 ps more in the flow's copy of the constraints
 # (hold_margins.sdc).

@@ -19,3 +19,8 @@ set_input_delay {*}$core -min -20 [get_ports {fill_rsp_valid fill_rsp_data*}]
 # u_config.config_q[766]), so the scan inputs get 20 ps more too.
 set_input_delay {*}$core -min -20 [get_ports $core_scan_in]
 set_input_delay {*}$ring -min -20 [get_ports $ring_scan_in]
+
+# The ring node's inputs lost 3 to 9 ps of the margin to routing once the
+# repair on the global routes stopped padding ends that meet it (+1.3 ps at
+# sign-off into u_ring.in_data_q[1]), so they get 20 ps more as well.
+set_input_delay {*}$ring -min -20 [get_ports {ring_in_data* ring_in_frame}]
