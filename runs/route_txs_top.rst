@@ -615,3 +615,117 @@ DEF byte-identical) and put it into route-17's GDS.
 Not checked on route-17: the whole sign-off (drc, lvs, the bench and
 netlist checks, the record), any sign-off of the revision with the late
 change, and the hand-off views.
+
+Hold buffers traced
+-------------------
+
+The top's hold buffers went from 172 in route-15 to 537 in route-17, and
+spares-1 (0122949, the first top with spare cells) has 355. We rebuilt
+route-15 at 4cdb33f and route-17 at 4d1348c in work trees of their own, every
+level at 4 threads. Both gave their recorded counts and the flow's final
+setup and hold as recorded (+32.9 / +6.7 ps and +128.3 / -2.4 ps), and our
+rebuild of spares-1 gave the main build's 355 buffers and +70.9 / +1.5 ps.
+``make report-hold-classes`` classed the buffers of each top by the shortest
+path through them at FF, and we split its register to register class by the
+registers at both ends. hold-1 and hold-2 are the trials below, on spares-1.
+
+=================================  ==========  ==========  ==========  ==========  ==========
+Class                              route-15    route-17    spares-1    hold-1      hold-2
+=================================  ==========  ==========  ==========  ==========  ==========
+input fill\_                       1           35          3           1           2
+input ring_in_data                 10          6           7           2           10
+input ring_in_frame                2           1           1           1           2
+input scan_in                      11          17          16          12          11
+into txs_top res\_                 0           17          0           0           0
+register to register               112         432         292         1           0
+of which staging to snapshot       88          431         259         0           0
+scan Q to SI                       36          29          36          15          15
+total                              172         537         355         32          40
+added after the tree               20          25          19          19          30
+added on the global routes         152         512         336         13          10
+=================================  ==========  ==========  ==========  ==========  ==========
+
+The growth is the repair on the global routes, and nearly all of it is one
+crossing of the ring clock. The ring node's staging registers
+(staging_descriptor, staging_coefficient and staging_offset) feed the 2,156
+snapshot registers straight from Q to D. The snapshot registers sit behind
+the two snapshot gates, one gate and three buffers below the root against
+three buffers for the staging registers, so their clock comes about 21 ps
+later and most of these ends have 14 to 26 ps of hold slack at FF on the
+global routes (route-17). The repair there pads not only the ends that miss
+its 10 ps margin but also those that meet it narrowly, a register's end when
+it has under about 18 ps, and that line runs through the middle of the
+2,156. In route-17, 18 ends missed the margin and the repair added 512
+buffers. The fill response inputs and the filter's res_data outputs (36 to
+42 ps before the repair) were padded the same way.
+
+The setup margin does not ask for these buffers. With SETUP_SLACK_MARGIN at
+0 for the global route stage alone, route-17's stage still added 512. The
+margin changes the cells that the repair after the tree sizes and moves, and
+with them the snapshot registers' lag, by chance. We ran the tree and global
+route stages again from route-17's placement with only the margin changed,
+which gives the trials of the section The margin once more, and read the
+hold slack of every end at FF just before the repair on the global routes:
+
+======  ========================  ======================  =========================
+Margin  Lag of the snapshot       Staging to snapshot     Hold buffers, after the
+        clock (median)            ends under 18 ps        tree + on global routes
+======  ========================  ======================  =========================
+0       20.72 ps                  173                     26 + 241 = 267
+10      20.96 ps                  219                     26 + 304 = 330
+20      20.81 ps                  191                     25 + 257 = 282
+30      21.51 ps                  428                     25 + 512 = 537
+40      21.36 ps                  347                     25 + 422 = 447
+50      20.84 ps                  208                     25 + 277 = 302
+======  ========================  ======================  =========================
+
+The count follows the lag and not the margin, and 0.8 ps more lag doubled
+it. Route-15's lag was 19.38 ps, with 103 of those ends under 18 ps. The lag
+is the time from the staging registers' clock pins to the snapshot
+registers' on the same path, read at FF with the global routes' parasitics,
+by a scratch hook around that repair which is not kept.
+
+The padding is now left out at its source. The top's router hook before
+global routing (``tools/txs_top_global_route.tcl``) has that repair keep its
+10 ps margin and pad nothing beyond it. On spares-1 alone (hold-1, not
+committed) that left 13 buffers on the global routes and setup about as it
+was, but routing then took 3 to 9 ps of the margin at the ring node's
+inputs, which the padding had covered, and sign-off read +1.3 ps into
+u_ring.in_data_q[1]. Those inputs therefore get 20 ps more in the flow's
+copy of the constraints, as the fill response and scan inputs do (hold-2, as
+committed, ``flow/txs_top/hold_margins.sdc``). Sign-off figures come from
+``signoff run signoff/txs_top.toml --only slack -j 4`` on each layout:
+
+=====================================  ===================  ===================  ===================
+Figure                                 spares-1             hold-1               hold-2
+=====================================  ===================  ===================  ===================
+Hold buffers                           355                  32                   40
+Sign-off setup, func SS                +85.0 ps             +84.3 ps             +68.5 ps
+Sign-off hold, FF                      +3.3 ps              +1.3 ps              +8.7 ps
+Worst hold end in sign-off             u_ring.in_data_q[2]  u_ring.in_data_q[1]  u_sample.u_luma.
+                                                                                 tile_x[12] (SI)
+Flow's final setup / hold              +70.9 / +1.5 ps      +70.3 / +0.1 ps      +57.4 / -2.6 ps
+Setup after the tree (flow)            +38.4 ps             +38.4 ps             +28.8 ps
+=====================================  ===================  ===================  ===================
+
+Every slack item of the sign-off passed on all three layouts. The flow's
+final hold is in each column at an input that the flow's copy of the
+constraints asks 20 ps more of (fill_rsp_data[29], scan_in[24] and
+fill_rsp_data[60]), as it was in route-17. The lower setup of hold-2 comes
+from its placement, since the changed constraints place the top anew. Setup
+after the tree was already 9.6 ps lower, and on hold-2's placement with the
+padding left on, the repair on the global routes ended at the same +58.4 ps
+with 321 hold buffers. Our flat timing and clock tree checks pass on hold-2
+(``make -k check-flat-timing check-clock-tree``), with flat setup +18.6 ps
+at SS and flat hold +9.6 ps at FF.
+
+The eight-lane top reads the same hook and constraints. Rebuilt at 0122949
+and with hold-2's settings (``PRODUCTS=l8``), it went from 119 hold buffers
+to 43, and ``signoff run signoff/txs_top_l8.toml --only slack -j 4`` from
++78.6 / +9.0 ps to +101.8 / +9.3 ps (flow's final +69.5 / +0.5 ps and
++88.8 / -4.3 ps, the latter at fill_rsp_data[120] against the flow's 20 ps).
+
+Not run on hold-2: the whole sign-off, the other own checks, equivalence of
+the final netlists, the ECO top and the hand-off views. The snapshot lag
+itself was not shortened. The main branch has since changed the spare
+clusters (fc214d1), and that top has not been laid out with these settings.
