@@ -725,14 +725,21 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
-# Spare buffers
-# A weak gate of the patch (drive x1 or less) whose output reaches a pin more
-# than 15 um away drives a spare BUFx4f beside it, and the buffer drives the
-# loads. In eco-l8-2 the chroma victim_next_n (AOI21x1) in the compare region
-# drove three loads 20 to 30 um south-east at 141 ps of slew, and the tag
-# write data through them missed setup by 5.3 ps at SS.
+# Weak gates with far loads
+# A gate of the patch of drive x1 or less whose output reaches a pin more
+# than 15 um away takes a free spare of the same function and a stronger
+# drive instead, where one stands no further from the centre of its pins
+# than 5 um beyond its own. Failing that, with two or more loads, it drives a
+# spare BUFx4f beside it, which drives the loads. The farthest reach goes
+# first. On the eight-lane bank of spares-3 the chroma victim_next_n
+# (AOI21x1, which has no stronger spare) drove three loads 20 to 30 um away
+# at 141 ps of slew, and the tag's write data missed setup by 5.3 ps at SS
+# until a buffer took them. On spares-4 the luma spare bit's AO21x1 drove
+# the tag's write pin 20 um away in 68 ps, buffered or not, and that path
+# missed by 5.6 ps.
 set far [expr { 15 * $micron }]
 set near [expr { 5 * $micron }]
+set weak {}
 foreach inst $new_insts {
   set master [[$inst getMaster] getName]
   if { [[$inst getMaster] isSequential] || ![regexp {x(1|p[0-9]+)_ASAP7} $master] } {
@@ -747,11 +754,57 @@ foreach inst $new_insts {
       set farthest [expr { max($farthest, [distance [$iterm getInst] [inst_centre $inst]]) }]
     }
   }
-  if { $farthest <= $far } {
+  if { $farthest > $far } {
+    lappend weak [list $inst $farthest [llength $loads]]
+  }
+}
+foreach entry [lsort -integer -decreasing -index 1 $weak] {
+  lassign $entry inst farthest load_count
+  set master [[$inst getMaster] getName]
+  set name [dict get $patch_names $inst]
+  set kind [family $master]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set centre [nets_centre $nets $inst]
+  set stronger ""
+  foreach other [dict get $free_spares $kind] {
+    if { [regexp {x(1|p[0-9]+)_ASAP7} [[$other getMaster] getName]] } {
+      continue
+    }
+    if { [distance $other $centre] <= [distance $inst $centre] + $near &&
+         ($stronger eq "" || [distance $other $centre] < [distance $stronger $centre]) } {
+      set stronger $other
+    }
+  }
+  if { $stronger ne "" } {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    release_spare $inst
+    claim_spare $stronger
+    dict set patch_names $stronger $name
+    foreach { pin net } $connections {
+      [$stronger findITerm $pin] connect $net
+      touch $net
+    }
+    puts [format "ECO: %s (%s) drives a pin %.1f um away, moved to %s (%s)" $name $master \
+      [expr { double($farthest) / $micron }] [$stronger getName] [[$stronger getMaster] getName]]
     continue
   }
+  if { $load_count < 2 } {
+    puts [format "ECO: %s (%s) drives one pin %.1f um away, and no stronger spare of its function is free near it" \
+      $name $master [expr { double($farthest) / $micron }]]
+    continue
+  }
+  set net [output_net $inst]
   set buffer [nearest_spare BUFx4f_ASAP7_75t_R [inst_centre $inst]]
-  set name [dict get $patch_names $inst]
   if { [distance $buffer [inst_centre $inst]] > $near } {
     puts [format "ECO: %s drives a pin %.1f um away, and no free BUFx4f is within 5 um" $name \
       [expr { double($farthest) / $micron }]]
@@ -760,8 +813,10 @@ foreach inst $new_insts {
   claim_spare $buffer
   dict set patch_names $buffer ${name}_buffer
   set buffered [new_net ${name}_buffered]
-  foreach iterm $loads {
-    reconnect $iterm $buffered
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      reconnect $iterm $buffered
+    }
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
