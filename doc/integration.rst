@@ -280,6 +280,29 @@ is timed by the ``_shift`` SDC. Chains of this kit's scan flops invert
 along their length, so a chain's scan_out shows each bit true or inverted
 as the netlist's chain order says.
 
+Spare cells
+-----------
+
+Every level carries spare cells for fixes after the base layers have gone
+out: clusters of 17 cells (two INVx1, BUFx4f, HB1xp67, NAND2x1, NOR2x1,
+AND2x2, AOI21x1, OAI21x1, AO21x1, OA21x2, AO22x1, XOR2x1, XNOR2x1, two SDFHx1
+and their TIELOx1) on a grid, about 1% of each level's cells: eight in each
+bank, four in the filter, twelve in the top's own logic and one at the ring
+node. Each bank also holds 111 spare gates and six spare flops in its
+compare region beside the tag macros, two of which the late change leaves
+free in each plane. The specification (section Spare cells) gives the
+types, places and distances.
+
+A spare's inputs are tied low through its cluster's tie cell and its output
+is open. Gates and ties are dont_touch. The spare flops are scan flops in
+the chains like every flop, with the data input tied low, so they shift
+like any other flop and read 0 at capture, and the netlist's chain order
+includes them. The grid's
+spare flops, the ring node's and the compare region's two on clk are hung
+on the nearest leaf of their clock's tree; the compare region's other four
+are on their planes' data stage clocks. None of them affects a function
+port, which the equivalence proofs of the final netlists confirm.
+
 The ECO revision
 ----------------
 
@@ -289,11 +312,21 @@ that bit equals lkp_qsel. A way whose tag matches but whose bit holds the
 other select is taken as the victim, so one block never sits in both ways
 of a set. No port changes, at the bank or at the top.
 
+The change is made in metal and via layers alone, from spare cells of the
+base layout (next section): no cell is added, moved, resized or removed,
+and the two revisions share every mask below M1. Of the bank's GDS and the
+top's, the masks that differ are M1 to M5 and the vias V1 to V4 between
+them (``make mask-diff``); well, fin, gate, active, select, local
+interconnect, V0, the Vt layers and the cell boundaries are the same.
+
 ================  ===========================================================
 Files             Change from the base revision
 ================  ===========================================================
-bank, all         the ECO bank's layout, netlist, parasitics, views and SDC
-top GDS           merged with the ECO bank
+bank GDS          M1 to M5 and V1 to V4 only
+bank netlist,     the ECO bank's: the used spares connected, their ties
+parasitics,       taken off, the changed nets routed again
+views, SDC
+top GDS           merged with the ECO bank; the same masks differ
 top Liberty       written with the ECO bank's views
 clock arrival     measured with the ECO bank's netlist and parasitics
 filter, all       none

@@ -19,7 +19,9 @@ Runs eco-4 and eco-l8-2: metal and via layers alone
 
 The ECO script (``flow/txs_bank_eco/eco.tcl``) finds the compare cone, the
 victim and merge logic and the tag select as before, and maps every gate of
-the patch into a free spare instead of a new cell:
+the patch into a free spare instead of a new cell. Runs eco-4 (four lanes)
+and eco-l8-2 (eight lanes) are the script at 1d8e41a on the banks of run
+spares-4 (spare cells record):
 
 * Each gate takes the free spare of its own cell nearest the placed pins of
   its input nets, or one of the same function where none of its cell is
@@ -28,8 +30,10 @@ the patch into a free spare instead of a new cell:
 * With the whole patch connected, a gate moves to a free spare of its cell
   that lies nearer the centre of all its pins, three rounds at most (11, 4
   and 1 gates moved in eco-4, 8, 3 and 0 in eco-l8-2).
-* A weak gate (drive x1 or less) whose output reaches a pin more than 15 um
-  away drives a free BUFx4f within 5 um of it, which drives the loads.
+* A weak gate (drive x1 or less) with a load more than 15 um away takes a
+  free spare of its function with a stronger drive, if one stands within
+  5 um of its own distance from its pins' centre; failing that, with two or
+  more loads, a free BUFx4f within 5 um of it drives the loads.
 * Each plane's new register is the spare flop of the compare region under
   the clock gate of that plane's data_way, nearest to data_way. Its D pin
   leaves its tie, and its place in the chain stays, so its output is
@@ -37,27 +41,43 @@ the patch into a free spare instead of a new cell:
 * The touched nets lose their wires and are routed again incrementally;
   every cell and the fill stay where the base has them.
 
-The first trial at four lanes (on spares-1) and at eight lanes passed
-equivalence, [frozen] and timing, but mapped by function alone, so the two
-victim_next AO21x2 of four lanes took AO21x1 spares; a gate now keeps its
-own cell where one is free. On spares-3 the eight-lane revision then missed
-setup by 5.3 ps into the chroma tag's write data::
+Three attempts led there, each judged by sign-off's setup at SS:
+
+=========================================  ==============  ==============
+Attempt                                    four lanes      eight lanes
+=========================================  ==============  ==============
+1, nearest spare of the function, on       +24.5 ps        +20.6 ps
+spares-1 (4ff4b9b)
+2, own cell first, and a spare BUFx4f      +31.8 ps        +5.6 ps
+for weak gates with a far load, on         (spares-3)      (spares-3),
+spares-3 and spares-4 (e19a6ce)                            -5.8 ps
+                                                           (spares-4)
+3, a stronger spare of the function        +27.4 ps        +25.4 ps
+first, a buffer only for two or more
+loads, on spares-4 (the runs of record)
+=========================================  ==============  ==============
+
+The first attempt mapped by function alone, so the two victim_next AO21x2
+of four lanes took AO21x1 spares. On spares-3 without buffers the
+eight-lane revision missed by 5.3 ps into the chroma tag's write data: at
+eight lanes synthesis drives the merge and NRU gates from an inverted
+victim_next, and those loads move to the patch's AOI21x1, a compare region
+spare 20 to 30 um north-west of them::
 
   -0.005341 ns, u_chroma.data_lookup_addr[0]$_SDFF_PP0_/QN to u_chroma_tag.u_macro/wd_in[34]
       0.0829  0.7509 ^ spare_cmp_aoi21x1_25/Y (AOI21x1_ASAP7_75t_R)   slew 141 ps, 3 loads, 8.5 fF
 
-At eight lanes synthesis drives the merge and NRU gates from an inverted
-victim_next, so those loads move to the patch's AOI21x1, a spare of the
-compare region 20 to 30 um north-west of them. The spare buffers above put
-a BUFx4f beside it (and beside three other gates), and the path met by
-5.6 ps; that is the run of record.
+A BUFx4f beside it mended that (+5.6 ps). On spares-4 the luma spare bit's
+AO21x1 drove the luma tag's write pin 20 um away in 68 ps, with or without
+a buffer, and the path from the data stage's lookup address missed by
+5.8 ps; an AO21x2 spare of the compare region in its place gave +25.4 ps.
 
 Spares used, by cell (the script's log)::
 
   cell        four lanes   eight lanes
   AND2x2      8            8
-  AO21x1      6            7
-  AO21x2      2            2
+  AO21x1      5            6
+  AO21x2      3            3
   XOR2x1      4            4
   XNOR2x1     4            4
   AND5x1      4            4
@@ -69,12 +89,14 @@ Spares used, by cell (the script's log)::
   AOI21x1     2            2
   NOR2x1      2            2
   INVx1       3            3
-  BUFx4f      3            3
+  BUFx4f      2            2
   SDFHx1      2            2
-  total       50           52
+  total       49           51
 
-At four lanes 47 of them stand in the compare region and 3 in clusters c06
-and c07, at eight lanes 48 and 4 (cluster c06).
+At four lanes 46 of them stand in the compare region and 3 in clusters c06
+and c07, at eight lanes 47 and 4 (cluster c06). Of the compare region's
+111 spare gates and 6 spare flops, 67 gates and 4 flops stay free at four
+lanes, 66 and 4 at eight.
 
 Sign-off (``signoff run signoff/txs_bank_eco.toml --record -j 3`` and the
 same for txs_bank_l8_eco, each SIGNOFF PASS), with [frozen] holding
@@ -85,11 +107,11 @@ Figure                          eco-4               eco-l8-2
 ==============================  ==================  ==================
 cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
 removed
-nets routed again               183                 220
-setup, hold (sign-off)          +31.8 / +14.0 ps    +5.6 / +12.4 ps
-base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps
-equivalence with the patched    proved, 731 of 731  proved, 731 of 731
-RTL (ECO bank's target)
+nets routed again               255                 202
+setup, hold (sign-off)          +27.4 / +11.2 ps    +25.4 / +12.0 ps
+base bank's setup, hold         +27.6 / +11.6 ps    +25.4 / +7.4 ps
+equivalence with the patched    see the checks of   see the checks of
+RTL (ECO bank's target)         the revision        the revision
 masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
 base (bank and top GDS)
 ==============================  ==================  ==================
@@ -113,20 +135,20 @@ its own sign-off parasitics):
 =================================  =========  =========  =========  =========
 Path group                         base 4     eco-4      base 8     eco-l8-2
 =================================  =========  =========  =========  =========
-data SRAM way bit                  324.6 ps   248.9 ps   205.9 ps   172.1 ps
-way, hit and stale registers       356.5 ps   185.3 ps   325.1 ps   153.3 ps
-miss logic                         230.3 ps   132.6 ps   189.9 ps   138.8 ps
-tag SRAM write data                339.3 ps   264.4 ps   314.6 ps   199.4 ps
-victim and not-recently-used bits  431.8 ps   348.6 ps   482.1 ps   359.7 ps
+data SRAM way bit                  325.3 ps   236.1 ps   191.8 ps   158.1 ps
+way, hit and stale registers       364.9 ps   161.8 ps   337.6 ps   171.0 ps
+miss logic                         238.0 ps   124.6 ps   186.9 ps   134.2 ps
+tag SRAM write data                376.5 ps   301.8 ps   339.1 ps   226.9 ps
+victim and not-recently-used bits  450.3 ps   373.1 ps   466.6 ps   393.8 ps
 =================================  =========  =========  =========  =========
 
 The cell-adding revision of release 1.1 kept 180.6 ps on the worst compare
-path (miss logic, eco-3); the spares cost the miss logic about 50 ps more
-at four lanes, since they stand where the floorplan put them and not beside
-the gates they feed. The bank's worst paths lie elsewhere. At eight lanes
-the worst path of the revision is the merged tag word above, which starts
-at the data stage's lookup address and passes the patch's victim_next_n;
-it is not a compare path as the report groups them.
+path (miss logic, eco-3); from the spares the miss logic keeps 124.6 ps,
+since they stand where the floorplan put them and not beside the gates
+they feed. The bank's worst paths lie elsewhere. At eight lanes the
+revision's worst path is the merged tag word above, which starts at the
+data stage's lookup address and is not a compare path as the report groups
+them.
 
 Run eco-3 on bank route-15
 --------------------------

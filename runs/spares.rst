@@ -21,7 +21,7 @@ it failing on a bank whose cluster lacks a type and has an untied input::
 Runs
 ----
 
-Three layouts of all five levels were made in turn, each with ``make route
+Four layouts of all five levels were made in turn, each with ``make route
 views`` and the ECO stages after it:
 
 * spares-1 (7238f5d and 094d582): the spares in one row a cluster, every
@@ -35,92 +35,111 @@ views`` and the ECO stages after it:
   +11.7 ps.
 * spares-3 (4df710c and fc214d1): clusters over four rows (about 3 um
   across instead of 10), and the eight-lane bank's SRAM clocks through a
-  tap buffer (eight-lane bank record, route-7). This is the layout of
-  record.
+  tap buffer (eight-lane bank record, route-7). Every partition signed off,
+  but the flat clock tree check failed: the insertion delay at u_bank1 and
+  u_bank3 came out at 301.0 and 300.8 ps against the 300 ps limit.
+* spares-4 (db03905 and e6b8787): the grid's spare flops leave the clock
+  while the tree is built and hang on the nearest leaf after it (below),
+  and the tops take the hold fix of the top record (section Hold buffers
+  traced). This is the layout of record.
+
+The tree and the spare flops
+----------------------------
+
+On spares-3 the four-lane bank's tree came out deeper than before: the
+flow's final report gave 220.9 ps of latency at SS against 212.1 ps in
+release 1.1's route-15, and sign-off 226.6 ps of insertion in the bank
+alone. The latest registers were not spares but every register, since the
+tree builder balances all sinks to the farthest. Two trials of the bank
+alone, each laid out from its placement with one change, isolate the
+cause (flow's final latency at SS):
+
+===========================================  ===============
+Bank                                         Latency
+===========================================  ===============
+spares-3, grid over the core                 220.9 ps
+no spares at all                             199.2 ps
+the grid without its flops                   203.9 ps
+the grid's flops hung after the tree         199.5 ps
+===========================================  ===============
+
+So the grid's sixteen flops, standing where little logic comes, drew the
+tree out. Since spares-4 the grid's flops, the ring node's and the compare
+region's two on clk leave the clock before the tree is built and are hung
+on the nearest leaf net of their clock's tree after it
+(``flow/common/spare_clock.tcl``); the compare region's four flops on the
+planes' data stage clocks stay on their gated nets, which the late change
+needs. A hung flop is clocked a few ps after its leaf's registers. The
+banks' and tops' clock checks pass on spares-4, and the hold repair after
+the tree times them as any flop.
 
 Figures
 -------
 
-Sign-off of spares-3 (``signoff run signoff/LEVEL.toml --record -j 3``
-for the partitions, SIGNOFF PASS each; the tops' figures are given in the
-top records) against release 1.1's layouts. The other rows come from the
-flow's logs, ``make report-hold-classes`` and the floorplan check at
-placement.
+Sign-off of spares-4 (``signoff run signoff/LEVEL.toml --record -j 3``
+for the partitions, SIGNOFF PASS each; the tops' figures are in the top
+records) against release 1.1's layouts. The other rows come from the
+flow's logs, ``make report-cells REPORT_STAGE=6_final`` and ``make
+report-hold-classes``.
 
 =========================  ======================  ======================
-Four-lane bank             release 1.1 (route-15)  spares-3
+Four-lane bank             release 1.1 (route-15)  spares-4
 =========================  ======================  ======================
-setup, hold (sign-off)     +21.1 / +13.4 ps        +31.8 / +14.0 ps
-cell area (sign-off)       1,712.1 um2             1,699.5 um2
-wire length                105,766 um              104,445 um
-power (sign-off)           29.39 mW                29.44 mW
+setup, hold (sign-off)     +21.1 / +13.4 ps        +27.6 / +11.6 ps
+cell area (sign-off)       1,712.1 um2             1,690.9 um2
+wire length                105,766 um              103,735 um
+power (sign-off)           29.39 mW                29.25 mW
 static IR drop             0.40%                   0.40%
-hold buffers               34                      104
-gcell edges over           49                      45
+clock latency (sign-off)   not recorded            177.6 ps mean
+hold buffers               34                      32
+gcell edges over           49                      40
 router violations          0                       0
-placed cells (sign-off)    12,685                  12,318 (269 spares)
-utilization at placement   49.5%                   49.6% (49.3% without
-                                                   spares)
+placed cells (sign-off)    12,685                  12,390 (269 spares)
+utilization (sign-off)     not recorded            49.8%
 =========================  ======================  ======================
 
 =========================  ======================  ======================
-Filter                     release 1.1 (route-12)  spares-3
+Filter                     release 1.1 (route-12)  spares-4
 =========================  ======================  ======================
-setup, hold (sign-off)     +29.1 / +10.5 ps        +31.9 / +10.6 ps
-cell area (sign-off)       962.2 um2               981.7 um2
-power (sign-off)           3.86 mW                 3.87 mW
-static IR drop             0.24%                   0.26%
-hold buffers               40                      93
+setup, hold (sign-off)     +29.1 / +10.5 ps        +22.0 / +10.9 ps
+cell area (sign-off)       962.2 um2               969.9 um2
+power (sign-off)           3.86 mW                 3.84 mW
+static IR drop             0.24%                   0.29%
+hold buffers               40                      41
 gcell edges over           0                       0
 router violations          0                       0
-placed cells (sign-off)    6,838                   6,970 (68 spares)
-utilization at placement   57.7%                   58.2% (57.6% without
-                                                   spares)
+placed cells (sign-off)    6,838                   6,915 (68 spares)
+utilization (sign-off)     not recorded            58.2%
 =========================  ======================  ======================
 
 =========================  ======================  ======================
-Eight-lane bank            release 1.1 (route-6)   spares-3
+Eight-lane bank            release 1.1 (route-6)   spares-4
 =========================  ======================  ======================
-setup, hold (sign-off)     +25.7 / +12.1 ps        +17.3 / +10.9 ps
-cell area (sign-off)       1,987.8 um2             2,080.2 um2
-wire length                111,238 um              115,838 um
-power (sign-off)           29.46 mW                29.62 mW
+setup, hold (sign-off)     +25.7 / +12.1 ps        +25.4 / +7.4 ps
+cell area (sign-off)       1,987.8 um2             2,029.4 um2
+wire length                111,238 um              115,332 um
+power (sign-off)           29.46 mW                29.54 mW
 static IR drop             0.40%                   0.40%
-hold buffers               161                     134
-gcell edges over           23                      16
+hold buffers               161                     141
+gcell edges over           23                      20
 router violations          0                       0
-placed cells (sign-off)    15,518                  16,239 (269 spares)
-utilization at placement   49.7%                   50.1% (49.8% without
-                                                   spares)
+placed cells (sign-off)    15,518                  15,764 (269 spares)
+utilization (sign-off)     not recorded            50.1%
 =========================  ======================  ======================
 
 What the spares changed
 -----------------------
 
-Hold buffers of the four-lane bank. The hold repair pads the lookup
-inputs: by ``make report-hold-classes``, route-15 (rebuilt from 4d1348c)
-has 19 of its 34 hold buffers on lkp\_ inputs, 11 on scan_in and 4 on scan
-links, and spares-3 has 85, 13 and 6. The lookup address registers stand
-in and around the compare region. With 133 spares fixed there they spread
-further east, up to x = 108.5 um against 103.6 um in route-15, within 3 um
-of their pins at 111.7 um, so the shortest lookup input paths lost the wire
-that held them. Their clocks did not move against the registers' mean
-(106.4 against 107.7 ps at FF in route-15, 114.8 against 114.7 ps in
-spares-3). The eight-lane bank shows the same (114 of 134 on lkp\_), while
-its SRAM inputs lost their hold buffers with the tap buffers (2 against
-54). These buffers cost under 10 um2 and no limit applies to their count.
+The hold buffers of spares-4 are those of release 1.1 within a few. In
+spares-3, with the tree drawn out, the four-lane bank took 104 of them, 85
+on the lookup inputs (``make report-hold-classes``); with the flops hung
+after the tree it takes 32: 13 on lkp\_ inputs, 12 on scan_in and 7 on
+scan links, against 19, 11 and 4 in route-15 (rebuilt from 4d1348c).
 
-Setup of the eight-lane bank fell from +25.7 to +17.3 ps, on the same kind
-of path as before: from fill_data, whose budget leaves 570 ps, into a
-decoder operand register (fill_data[63] to u_decoder.g_chained.operand[1][7]).
-The bank's cell area rose by 92 um2 (4.6%), 33 um2 of it spares, and its
-placed cells by 721, 269 of them spares. The flow's final report read
-+17.3 ps as well. We did not trace the rest of the loss further; the path
-meets its budget with 17 ps to spare.
-
-The filter's hold buffers rose from 40 to 93, 49 of them on the result
-inputs (res\_) and 23 between registers, as the repair's count moves from
-one layout to the next (the top record shows 267 to 537 for one top).
+The filter's setup fell from +29.1 to +22.0 ps and the eight-lane bank's
+hold from +12.1 to +7.4 ps; both meet their goals and were not chased. The
+eight-lane bank's cell area rose by 42 um2, 33 um2 of it spares, and
+its SRAM inputs lost their hold buffers with the tap buffers of route-7.
 
 Utilization moved by the spares' area alone: 32.6 um2 in a bank (0.3
 points) and 8.8 um2 in the filter (0.5 points), all within 2 points of the
@@ -135,10 +154,10 @@ Every level now reads its constraints again after the scan swap, which
 makes every flop anew (``flow/common/scan_swap.tcl``), and again after the
 spares at the first global placement, writing them where the later
 placement steps read them. Every stage SDC of every level is then checked
-against the constraints (``tools/pnr.mk``): at every stage of spares-3
+against the constraints (``tools/pnr.mk``): at every stage of spares-4
 each level keeps all its clocks, case analyses and exceptions, the banks
 and the filter 3 of 3 (the setup cut at the scan data pins among them)
-and the tops 15 of 15. Before, the partitions' floorplan and placement
+and the tops 15 of 15 (spares-4). Before, the partitions' floorplan and placement
 stages ran without the setup cut at the scan data pins.
 
 Pictures
@@ -156,5 +175,6 @@ density in grey and the macros in dark green.
 
 .. image:: spares_txs_top.png
 
-Not run on these layouts: the derivative top's own hold-buffer classes
-against release 1.1, which was not rebuilt.
+Not run: the derivative top's hold-buffer classes against release 1.1,
+which was not rebuilt; a bank or filter without spares on spares-4's flow,
+beyond the one trial in the table above.
