@@ -56,19 +56,19 @@ txs_top,bench_hit_latency_cycles,11
 txs_top,bench_hit_throughput_pct,100
 txs_top,bench_sustained_from_ns,8152
 txs_top,bench_sustained_to_ns,10165
-txs_top,cell_area_um2,3952.59
+txs_top,cell_area_um2,3880.26
 txs_top,core_area_um2,100124
 txs_top,die_area_um2,100882
-txs_top,excepted_endpoints,12122
+txs_top,excepted_endpoints,12148
 txs_top,exceptions,16
-txs_top,hold_slack_ns,0.005871
+txs_top,hold_slack_ns,0.008267
 txs_top,max_delays_ns,17
 txs_top,period_ns,1
-txs_top,power_mw,129.286
-txs_top,setup_slack_ns,0.128001
+txs_top,power_mw,128.698
+txs_top,setup_slack_ns,0.082424
 txs_top,synth_cells,16456
-txs_top,timed_endpoints,19980
-txs_top,wire_length_um,441061
+txs_top,timed_endpoints,20006
+txs_top,wire_length_um,446420
 txs_top_eco,bench_cycles,10254
 txs_top_eco,bench_hit_latency_cycles,11
 txs_top_eco,bench_hit_throughput_pct,100
@@ -127,19 +127,19 @@ txs_top_l8,bench_hit_latency_cycles,11
 txs_top_l8,bench_hit_throughput_pct,100
 txs_top_l8,bench_sustained_from_ns,7744
 txs_top_l8,bench_sustained_to_ns,9757
-txs_top_l8,cell_area_um2,3875.71
+txs_top_l8,cell_area_um2,3896.64
 txs_top_l8,core_area_um2,100124
 txs_top_l8,die_area_um2,100882
-txs_top_l8,excepted_endpoints,12122
+txs_top_l8,excepted_endpoints,12148
 txs_top_l8,exceptions,16
-txs_top_l8,hold_slack_ns,0.009712
+txs_top_l8,hold_slack_ns,0.009261
 txs_top_l8,max_delays_ns,17
 txs_top_l8,period_ns,1
-txs_top_l8,power_mw,129.722
-txs_top_l8,setup_slack_ns,0.075826
+txs_top_l8,power_mw,129.955
+txs_top_l8,setup_slack_ns,0.07491
 txs_top_l8,synth_cells,16456
-txs_top_l8,timed_endpoints,19980
-txs_top_l8,wire_length_um,452713
+txs_top_l8,timed_endpoints,20006
+txs_top_l8,wire_length_um,446834
 txs_top_l8_eco,bench_cycles,9843
 txs_top_l8_eco,bench_hit_latency_cycles,11
 txs_top_l8_eco,bench_hit_throughput_pct,100

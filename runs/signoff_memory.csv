@@ -1,18 +1,21 @@
 # Peak resident memory of each sign-off run, summed over its processes, in
 # GB of 2^30 bytes. make signoff runs configurations side by side only while
 # their peaks fit in the memory available at its start.
-# The rows whose run is "estimate" were set high by hand before any run was
-# measured, after four tops side by side ran out of 47 GB. make
-# signoff-memory-table SIGNOFF_MEMORY_RUN=NAME writes the peaks that the
-# runs of the last make signoff measured, naming that run, and the next
-# release run is meant to replace every estimate this way.
+# The partitions' peaks were measured by their whole sign-off record runs of
+# layout spares-4 (--record -j 3, one partition at a time each, five side by
+# side). The tops were signed off in that record with --only runs, which
+# the table does not take as measured: their rows are estimates, 16 GB, a
+# third over the 12.2 GB that the --only run of txs_top reached with its
+# routing check (one process of 9.05 GB), since four tops side by side once
+# ran out of 47 GB. make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME writes
+# the peaks that the runs of the last make signoff measured, naming that run.
 configuration,peak_gb,run
-txs_bank,12,estimate
-txs_bank_eco,12,estimate
-txs_filter,12,estimate
-txs_bank_l8,12,estimate
-txs_bank_l8_eco,12,estimate
-txs_top,24,estimate
-txs_top_eco,24,estimate
-txs_top_l8,24,estimate
-txs_top_l8_eco,24,estimate
+txs_bank,5.12,spares-4 record
+txs_bank_eco,5.31,spares-4 record
+txs_filter,4.25,spares-4 record
+txs_bank_l8,6.45,spares-4 record
+txs_bank_l8_eco,5.86,spares-4 record
+txs_top,16,estimate
+txs_top_eco,16,estimate
+txs_top_l8,16,estimate
+txs_top_l8_eco,16,estimate
