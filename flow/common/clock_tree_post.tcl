@@ -8,8 +8,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 
-source $::env(FLOW_COMMON)/spare_clock.tcl
-hang_spare_clocks
 hang_sram_clocks
 estimate_parasitics -placement
 

@@ -30,7 +30,3 @@ foreach iterm [sram_clock_iterms] {
   puts "SRAM clock: [[$iterm getInst] getName]/clk off [[$iterm getNet] getName] until the tree stands"
   $iterm disconnect
 }
-
-# Spare flops outside the data stages are hung on the tree after it is built
-source $::env(FLOW_COMMON)/spare_clock.tcl
-lift_spare_clocks
