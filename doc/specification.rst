@@ -765,7 +765,7 @@ txs_bank    10,261  8         31.0    269        32.6     33 (28) um
 bank, 8     13,535  8         31.0    269        32.6     35 (30) um
 lanes
 txs_filter  6,088   4         20.5    68         8.8      21 (18) um
-txs_top     16,455  12 + 1    21.7    221        28.6     140 (23) um
+txs_top     16,455  12 + 1    21.7    221        28.6     255 (23) um
 ==========  ======  ========  ======  =========  =======  ============
 
 Cells are the level's own at the first global placement, the pitch in um,
@@ -774,9 +774,9 @@ level's logic cells to the nearest spare of each type, the farthest and the
 one that 99% of them are within (Manhattan, taken over the types of a
 cluster). The banks' counts include the compare region below. The top's
 far cells are the few logic cells outside its own logic region, at the
-ports and the partitions' pins (148 um with eight lanes); the buffers along
+ports and the partitions' pins (275 um with eight lanes); the buffers along
 its channels are not counted. These are the figures of the floorplan check
-on the placed layouts of run spares-4 (runs/, spare cells record).
+on the placed layouts of run spares-5 (runs/, spare cells record).
 
 Compare region. In both banks the region between the tag macros' keep-outs,
 a micron inside each, from the lower tag's bottom edge to a micron below
@@ -816,7 +816,7 @@ copies of the compare cone follow the synthesized cone's cells, which
 differ between the counts). With its spares the region's cells take 31% of
 its area in the four-lane bank and 26% with eight lanes; its logic alone
 takes 23% and 20%, against 24% and 27% over the rest of the core, and the
-region's density limit is 40% (spares-4, at placement).
+region's density limit is 40% (spares-5, at placement).
 
 Utilization. The spares take 32.6 um2 in a bank and 8.8 um2 in the filter,
 0.3 and 0.5 points of utilization, and the outlines stay as released. At

@@ -21,7 +21,7 @@ it failing on a bank whose cluster lacks a type and has an untied input::
 Runs
 ----
 
-Four layouts of all five levels were made in turn, each with ``make route
+Five layouts of all five levels were made in turn, each with ``make route
 views`` and the ECO stages after it:
 
 * spares-1 (7238f5d and 094d582): the spares in one row a cluster, every
@@ -35,13 +35,17 @@ views`` and the ECO stages after it:
   +11.7 ps.
 * spares-3 (4df710c and fc214d1): clusters over four rows (about 3 um
   across instead of 10), and the eight-lane bank's SRAM clocks through a
-  tap buffer (eight-lane bank record, route-7). Every partition signed off,
-  but the flat clock tree check failed: the insertion delay at u_bank1 and
-  u_bank3 came out at 301.0 and 300.8 ps against the 300 ps limit.
-* spares-4 (db03905 and e6b8787): the grid's spare flops leave the clock
-  while the tree is built and hang on the nearest leaf after it (below),
-  and the tops take the hold fix of the top record (section Hold buffers
-  traced). This is the layout of record.
+  tap buffer (eight-lane bank record, route-7). Every partition signed
+  off, but the flat clock tree check failed on the four-lane product: the
+  insertion delay at u_bank1 and u_bank3 came out at 301.0 and 300.8 ps
+  against the 300 ps limit.
+* spares-4 (db03905 and e6b8787): the grid's spare flops hung on the tree
+  after it was built, and the tops with the hold fix of the top record
+  (section Hold buffers traced). The clock tree check failed on skew.
+* spares-5 (5bae3ef): the spare flops back on the tree as spares-3 had
+  them, and the tops with the hold fix. The partitions' layouts equal
+  spares-3's (the same sign-off figures to the last digit); the tops are
+  new. This is the layout of record.
 
 The tree and the spare flops
 ----------------------------
@@ -49,10 +53,10 @@ The tree and the spare flops
 On spares-3 the four-lane bank's tree came out deeper than before: the
 flow's final report gave 220.9 ps of latency at SS against 212.1 ps in
 release 1.1's route-15, and sign-off 226.6 ps of insertion in the bank
-alone. The latest registers were not spares but every register, since the
-tree builder balances all sinks to the farthest. Two trials of the bank
-alone, each laid out from its placement with one change, isolate the
-cause (flow's final latency at SS):
+alone. The latest registers were not spares, since the tree builder
+balances every sink to the farthest. Trials of the bank alone, each laid
+out from its placement with one change, show the cause (flow's final
+latency at SS):
 
 ===========================================  ===============
 Bank                                         Latency
@@ -63,83 +67,111 @@ the grid without its flops                   203.9 ps
 the grid's flops hung after the tree         199.5 ps
 ===========================================  ===============
 
-So the grid's sixteen flops, standing where little logic comes, drew the
-tree out. Since spares-4 the grid's flops, the ring node's and the compare
-region's two on clk leave the clock before the tree is built and are hung
-on the nearest leaf net of their clock's tree after it
-(``flow/common/spare_clock.tcl``); the compare region's four flops on the
-planes' data stage clocks stay on their gated nets, which the late change
-needs. A hung flop is clocked a few ps after its leaf's registers. The
-banks' and tops' clock checks pass on spares-4, and the hold repair after
-the tree times them as any flop.
+The grid's sixteen flops draw the balanced tree out by about 17 ps, and
+the top's trunk adds 74 ps to the banks, so the flat insertion at the two
+southern banks came to 300.8 and 300.3 ps in spares-5. We tried three
+ways around it:
+
+=============================================  ==============================
+Attempt                                        Result (four-lane bank, SS)
+=============================================  ==============================
+flops balanced on the tree (spares-3, -5)      flat insertion 301.0 / 300.8
+                                               ps, skew in a level 11.3 ps
+grid's flops taken off before the tree and     flat insertion 282.2 ps; skew
+hung on the nearest leaf after it (spares-4)   in a level 77.7 ps (leaves of
+                                               clock gates taken as leaves)
+the same on leaves of flops only, on the one   skew 32.7 ps; 64 ps; too few
+nearest or by estimated arrival, or one        ungated leaves (7 for 9
+cluster to a leaf (bank alone)                 clusters)
+a BUFx24 driving the banks' trunk at the top   flat insertion 303.3 ps
+=============================================  ==============================
+
+Hung on a leaf, a far cluster's flops come late by the wire (16 ps at
+84 um) and load the leaf; a flop hung higher in the tree comes early, and
+the arrival that a tap gives before routing is 20 to 40 ps off the final
+one. The flat insertion of the four-lane product therefore stays 0.8 ps
+over its limit, listed in signoff/pending with its figure and cause. The
+eight-lane product passes (its banks' trees are 3 to 5 ps shorter). What
+we would try next is the SRAM clocks' search by trial for the far
+clusters' flops, a tap and a buffer each timed on global routes.
 
 Figures
 -------
 
-Sign-off of spares-4 (``signoff run signoff/LEVEL.toml --record -j 3``
+Sign-off of spares-5 (``signoff run signoff/LEVEL.toml --record -j 3``
 for the partitions, SIGNOFF PASS each; the tops' figures are in the top
 records) against release 1.1's layouts. The other rows come from the
 flow's logs, ``make report-cells REPORT_STAGE=6_final`` and ``make
 report-hold-classes``.
 
 =========================  ======================  ======================
-Four-lane bank             release 1.1 (route-15)  spares-4
+Four-lane bank             release 1.1 (route-15)  spares-5
 =========================  ======================  ======================
-setup, hold (sign-off)     +21.1 / +13.4 ps        +27.6 / +11.6 ps
-cell area (sign-off)       1,712.1 um2             1,690.9 um2
-wire length                105,766 um              103,735 um
-power (sign-off)           29.39 mW                29.25 mW
+setup, hold (sign-off)     +21.1 / +13.4 ps        +31.8 / +14.0 ps
+cell area (sign-off)       1,712.1 um2             1,699.5 um2
+wire length                105,766 um              104,445 um
+power (sign-off)           29.39 mW                29.44 mW
 static IR drop             0.40%                   0.40%
-clock latency (sign-off)   not recorded            177.6 ps mean
-hold buffers               34                      32
-gcell edges over           49                      40
+hold buffers               34                      104
+gcell edges over           49                      45
 router violations          0                       0
-placed cells (sign-off)    12,685                  12,390 (269 spares)
-utilization (sign-off)     not recorded            49.8%
+placed cells (sign-off)    12,685                  12,318 (269 spares)
+utilization at placement   49.5%                   49.6% (49.3% without
+                                                   spares)
 =========================  ======================  ======================
 
 =========================  ======================  ======================
-Filter                     release 1.1 (route-12)  spares-4
+Filter                     release 1.1 (route-12)  spares-5
 =========================  ======================  ======================
-setup, hold (sign-off)     +29.1 / +10.5 ps        +22.0 / +10.9 ps
-cell area (sign-off)       962.2 um2               969.9 um2
-power (sign-off)           3.86 mW                 3.84 mW
-static IR drop             0.24%                   0.29%
-hold buffers               40                      41
+setup, hold (sign-off)     +29.1 / +10.5 ps        +31.9 / +10.6 ps
+cell area (sign-off)       962.2 um2               981.7 um2
+power (sign-off)           3.86 mW                 3.87 mW
+static IR drop             0.24%                   0.26%
+hold buffers               40                      93
 gcell edges over           0                       0
 router violations          0                       0
-placed cells (sign-off)    6,838                   6,915 (68 spares)
-utilization (sign-off)     not recorded            58.2%
+placed cells (sign-off)    6,838                   6,970 (68 spares)
+utilization at placement   57.7%                   58.2% (57.6% without
+                                                   spares)
 =========================  ======================  ======================
 
 =========================  ======================  ======================
-Eight-lane bank            release 1.1 (route-6)   spares-4
+Eight-lane bank            release 1.1 (route-6)   spares-5
 =========================  ======================  ======================
-setup, hold (sign-off)     +25.7 / +12.1 ps        +25.4 / +7.4 ps
-cell area (sign-off)       1,987.8 um2             2,029.4 um2
-wire length                111,238 um              115,332 um
-power (sign-off)           29.46 mW                29.54 mW
+setup, hold (sign-off)     +25.7 / +12.1 ps        +17.3 / +10.9 ps
+cell area (sign-off)       1,987.8 um2             2,080.2 um2
+wire length                111,238 um              115,838 um
+power (sign-off)           29.46 mW                29.62 mW
 static IR drop             0.40%                   0.40%
-hold buffers               161                     141
-gcell edges over           23                      20
+hold buffers               161                     134
+gcell edges over           23                      16
 router violations          0                       0
-placed cells (sign-off)    15,518                  15,764 (269 spares)
-utilization (sign-off)     not recorded            50.1%
+placed cells (sign-off)    15,518                  16,239 (269 spares)
+utilization at placement   49.7%                   50.1% (49.8% without
+                                                   spares)
 =========================  ======================  ======================
 
 What the spares changed
 -----------------------
 
-The hold buffers of spares-4 are those of release 1.1 within a few. In
-spares-3, with the tree drawn out, the four-lane bank took 104 of them, 85
-on the lookup inputs (``make report-hold-classes``); with the flops hung
-after the tree it takes 32: 13 on lkp\_ inputs, 12 on scan_in and 7 on
-scan links, against 19, 11 and 4 in route-15 (rebuilt from 4d1348c).
+Hold buffers. By ``make report-hold-classes`` the four-lane bank's 104
+are 85 on the lookup inputs (lkp\_), 13 on scan_in and 6 on scan links,
+against 19, 11 and 4 of route-15's 34 (rebuilt from 4d1348c). With the
+grid's flops off the tree (spares-4) the same bank took 32, 13 of them on
+lkp\_, so the deeper tree goes with the lookup inputs' padding; we did not
+trace the mechanism further. The eight-lane bank has 114 of its 134 on
+lkp\_, while its SRAM inputs lost their hold buffers with the tap buffers
+(2 against 54). The filter's 93 are 49 on the result inputs (res\_), 23
+between registers, 12 on scan_in and 9 on scan links, against 20, 5, 10
+and 5 of its 40 in route-12. These buffers cost under 10 um2 a level and
+no limit applies to their count.
 
-The filter's setup fell from +29.1 to +22.0 ps and the eight-lane bank's
-hold from +12.1 to +7.4 ps; both meet their goals and were not chased. The
-eight-lane bank's cell area rose by 42 um2, 33 um2 of it spares, and
-its SRAM inputs lost their hold buffers with the tap buffers of route-7.
+Setup of the eight-lane bank fell from +25.7 to +17.3 ps, on the same kind
+of path as before: from fill_data, whose budget leaves 570 ps, into a
+decoder operand register (fill_data[63] to u_decoder.g_chained.operand[1][7]).
+The bank's cell area rose by 92 um2 (4.6%), 33 um2 of it spares, and its
+placed cells by 721, 269 of them spares. We did not trace the rest of the
+loss; the path meets its budget with 17 ps to spare.
 
 Utilization moved by the spares' area alone: 32.6 um2 in a bank (0.3
 points) and 8.8 um2 in the filter (0.5 points), all within 2 points of the
@@ -154,10 +186,10 @@ Every level now reads its constraints again after the scan swap, which
 makes every flop anew (``flow/common/scan_swap.tcl``), and again after the
 spares at the first global placement, writing them where the later
 placement steps read them. Every stage SDC of every level is then checked
-against the constraints (``tools/pnr.mk``): at every stage of spares-4
+against the constraints (``tools/pnr.mk``): at every stage of spares-5
 each level keeps all its clocks, case analyses and exceptions, the banks
 and the filter 3 of 3 (the setup cut at the scan data pins among them)
-and the tops 15 of 15 (spares-4). Before, the partitions' floorplan and placement
+and the tops 15 of 15 (spares-5). Before, the partitions' floorplan and placement
 stages ran without the setup cut at the scan data pins.
 
 Pictures
@@ -176,5 +208,5 @@ density in grey and the macros in dark green.
 .. image:: spares_txs_top.png
 
 Not run: the derivative top's hold-buffer classes against release 1.1,
-which was not rebuilt; a bank or filter without spares on spares-4's flow,
-beyond the one trial in the table above.
+which was not rebuilt; the trials of the table above on the filter and the
+eight-lane bank.
