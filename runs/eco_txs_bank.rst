@@ -6,7 +6,7 @@ spare bit, a lookup hits only on an equal select, and a way whose tag
 matches with the other select is the next victim) goes into the routed bank
 as an ECO, not as a new layout. Since release 1.2 it is made in metal and
 via layers alone, from the spare cells of the base layout: runs eco-4 (four
-lanes) and eco-l8-2 (eight lanes), on the banks of run spares-3, come first
+lanes) and eco-l8-2 (eight lanes), on the banks of run spares-5, come first
 below. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
 those runs (eco-3 and eco-l8-1, then eco-2 and eco-1) follow, and their
 script is kept at release 1.1's commit. ``make eco-layout`` (``-l8``)
@@ -21,7 +21,7 @@ The ECO script (``flow/txs_bank_eco/eco.tcl``) finds the compare cone, the
 victim and merge logic and the tag select as before, and maps every gate of
 the patch into a free spare instead of a new cell. Runs eco-4 (four lanes)
 and eco-l8-2 (eight lanes) are the script at 1d8e41a on the banks of run
-spares-4 (spare cells record):
+spares-5 (spare cells record):
 
 * Each gate takes the free spare of its own cell nearest the placed pins of
   its input nets, or one of the same function where none of its cell is
@@ -53,8 +53,9 @@ for weak gates with a far load, on         (spares-3)      (spares-3),
 spares-3 and spares-4 (e19a6ce)                            -5.8 ps
                                                            (spares-4)
 3, a stronger spare of the function        +27.4 ps        +25.4 ps
-first, a buffer only for two or more
-loads, on spares-4 (the runs of record)
+first, a buffer only for two or more       (spares-4),     (spares-4),
+loads (1d8e41a)                            +31.7 ps        +9.1 ps
+                                           (spares-5)      (spares-5)
 =========================================  ==============  ==============
 
 The first attempt mapped by function alone, so the two victim_next AO21x2
@@ -71,6 +72,8 @@ A BUFx4f beside it mended that (+5.6 ps). On spares-4 the luma spare bit's
 AO21x1 drove the luma tag's write pin 20 um away in 68 ps, with or without
 a buffer, and the path from the data stage's lookup address missed by
 5.8 ps; an AO21x2 spare of the compare region in its place gave +25.4 ps.
+The same script on the banks of spares-5, which equal spares-3's, gives the
+runs of record.
 
 Spares used, by cell (the script's log)::
 
@@ -107,9 +110,9 @@ Figure                          eco-4               eco-l8-2
 ==============================  ==================  ==================
 cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
 removed
-nets routed again               255                 202
-setup, hold (sign-off)          +27.4 / +11.2 ps    +25.4 / +12.0 ps
-base bank's setup, hold         +27.6 / +11.6 ps    +25.4 / +7.4 ps
+nets routed again               190                 244
+setup, hold (sign-off)          +31.7 / +14.0 ps    +9.1 / +12.4 ps
+base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps
 equivalence with the patched    see the checks of   see the checks of
 RTL (ECO bank's target)         the revision        the revision
 masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
@@ -135,15 +138,15 @@ its own sign-off parasitics):
 =================================  =========  =========  =========  =========
 Path group                         base 4     eco-4      base 8     eco-l8-2
 =================================  =========  =========  =========  =========
-data SRAM way bit                  325.3 ps   236.1 ps   191.8 ps   158.1 ps
-way, hit and stale registers       364.9 ps   161.8 ps   337.6 ps   171.0 ps
-miss logic                         238.0 ps   124.6 ps   186.9 ps   134.2 ps
-tag SRAM write data                376.5 ps   301.8 ps   339.1 ps   226.9 ps
-victim and not-recently-used bits  450.3 ps   373.1 ps   466.6 ps   393.8 ps
+data SRAM way bit                  324.6 ps   249.9 ps   205.9 ps   169.2 ps
+way, hit and stale registers       356.5 ps   186.8 ps   325.1 ps   156.2 ps
+miss logic                         230.3 ps   132.6 ps   189.9 ps   133.6 ps
+tag SRAM write data                339.3 ps   259.3 ps   314.6 ps   202.8 ps
+victim and not-recently-used bits  431.8 ps   346.6 ps   482.1 ps   363.5 ps
 =================================  =========  =========  =========  =========
 
 The cell-adding revision of release 1.1 kept 180.6 ps on the worst compare
-path (miss logic, eco-3); from the spares the miss logic keeps 124.6 ps,
+path (miss logic, eco-3); from the spares the miss logic keeps 132.6 ps,
 since they stand where the floorplan put them and not beside the gates
 they feed. The bank's worst paths lie elsewhere. At eight lanes the
 revision's worst path is the merged tag word above, which starts at the
