@@ -151,3 +151,18 @@ write-cases-bench:
 	    for (i = 1; i <= n; i++) printf "%-48s %8d %8d\n", order[i], luma[order[i]], chroma[order[i]] }' \
 	  $(foreach run,$(SIM_RUNS),$(WRITE_CASES_DIR)/$(run).log); \
 	exit $$status
+
+# Stale way against an invalid way (tb/stale_rank_tb.sv): one bank of the RTL
+# in STALE_RANK_RTL at SIM_LANES, in four states
+STALE_RANK_RTL ?= $(SIM_ROOT)/rtl
+STALE_RANK_LOG ?= $(SIM_BUILD)/stale_rank/lanes$(SIM_LANES).log
+
+.PHONY: stale-rank-run
+stale-rank-run:
+	@mkdir -p $(dir $(STALE_RANK_LOG)); status=0; start=$$(date +%s%N); \
+	poppy sim --threads 1 --top stale_rank_tb --seed $(SIM_SEED) --cache $(dir $(STALE_RANK_LOG))cache -I $(STALE_RANK_RTL) $(SIM_DEFINES) \
+	  $(sort $(wildcard $(STALE_RANK_RTL)/*.sv)) $(SIM_MODELS) $(SIM_ROOT)/tb/stale_rank_tb.sv > $(STALE_RANK_LOG) 2>&1; rc=$$?; \
+	secs=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	$(call sim_verdict,$(STALE_RANK_LOG)); \
+	printf 'stale rank, %s lanes  %-4s %5.2f s  %s\n' $(SIM_LANES) $$verdict $$secs $(STALE_RANK_LOG); \
+	exit $$status
