@@ -328,9 +328,42 @@ write-miter-bad:
 	  grep -m 1 'BENCH FAIL' $$whole | cut -c 1-150 | sed 's/^/    /'; \
 	done; exit $$status
 
-# The landing check runs the write miter on both revisions and its faults
+# Stale way against an invalid way
+# With the late change a way that matches under the other select is the next
+# victim even where the other way is invalid. tb/stale_rank_tb.sv allocates
+# under such a match on the patched RTL at four and eight lanes and checks
+# the tag word, the data SRAM write and the lookups after it. stale-rank-bad
+# runs it with tests/cases/stale_rank_invalid_first.sed, which ranks the
+# invalid way first: both lane counts must fail on the allocation.
+STALE_RANK := $(BUILD)/stale_rank
+STALE_RANK_LANES := 4 8
+HELP_LINES += 'stale-rank' 'allocation under a stale match with the other way invalid, patched RTL, 4 and 8 lanes' \
+  'stale-rank-bad' 'the same with the invalid way ranked first, which must fail'
 
-ci-write: write-miter write-miter-eco write-miter-bad write-proofs write-proofs-eco
+.PHONY: stale-rank stale-rank-bad
+stale-rank: eco-rtl
+	@status=0; for lanes in $(STALE_RANK_LANES); do \
+	  $(MAKE) --no-print-directory stale-rank-run STALE_RANK_RTL=$(abspath $(ECO_SRC))/rtl SIM_LANES=$$lanes \
+	    STALE_RANK_LOG=$(abspath $(STALE_RANK))/patched/lanes$$lanes.log || status=1; \
+	done; exit $$status
+
+stale-rank-bad: eco-rtl
+	@rm -rf $(STALE_RANK)/invalid_first && mkdir -p $(STALE_RANK)/invalid_first && cp -r $(ECO_SRC)/rtl $(STALE_RANK)/invalid_first/ && \
+	tb/proofs/mutate.sh tests/cases/stale_rank_invalid_first.sed $(ECO_SRC)/rtl/txs_bank_plane.sv $(STALE_RANK)/invalid_first/rtl/txs_bank_plane.sv
+	@status=0; for lanes in $(STALE_RANK_LANES); do \
+	  log=$(abspath $(STALE_RANK))/invalid_first/lanes$$lanes.log; \
+	  $(MAKE) --no-print-directory stale-rank-run STALE_RANK_RTL=$(abspath $(STALE_RANK))/invalid_first/rtl SIM_LANES=$$lanes \
+	    STALE_RANK_LOG=$$log > /dev/null 2>&1; \
+	  if grep -q 'BENCH FAIL: .*allocation did not replace the stale way 0' $$log; then verdict=fails; \
+	  else verdict="does not fail on the allocation"; status=1; fi; \
+	  printf 'invalid way first, %s lanes  %s\n' $$lanes "$$verdict"; \
+	  grep -m 1 'BENCH FAIL' $$log | cut -c 1-150 | sed 's/^/    /'; \
+	done; exit $$status
+
+# The landing check runs the write miter on both revisions and its faults,
+# and the stale rank test with its bad input
+
+ci-write: write-miter write-miter-eco write-miter-bad write-proofs write-proofs-eco stale-rank stale-rank-bad
 
 # Mutant proofs
 # The survivors that the bench record calls harmless, proved so under the
