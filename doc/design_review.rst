@@ -293,9 +293,11 @@ reading found safe is listed after the table, with the test that runs it.
      - The specification ranks the stale way above the invalid-way choice
        too, as the late change's RTL already does (its victim is the stale
        way whenever one matched).
-     - Read of the patched plane's victim logic only. No bench case or
-       proof allocates under a stale match with the other way invalid;
-       listed in the bench record.
+     - Stale rank test (make stale-rank): a bank with the late change
+       fills a block under one select and looks it up under the other with
+       way 1 invalid, at four and eight lanes; the allocation replaces the
+       stale way 0 and keeps way 1 invalid. With the invalid way ranked
+       first (stale-rank-bad) it fails at both lane counts.
    * - DW-3
      - After scan shift every register and SRAM word holds shifted data;
        with eight lanes a pending bit and its {set, way} would write scan

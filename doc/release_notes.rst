@@ -12,6 +12,52 @@ the release before and how to build that one again.
 Since release 1.1
 -----------------
 
+Release 1.2 puts spare cells into the base layout of every level of both
+products and makes the late change from them in metal and via layers
+alone, so that the two revisions share every mask below M1.
+
+* Spare cells (specification, section Spare cells; spare cells record):
+  clusters of one full type set with their own tie on a grid over each
+  level, about 1% of its cells; the banks' compare regions hold the late
+  change's types twice over, with two flops on each plane's data stage
+  clock; the top's ring node has a cluster on ring_clk. They go in at the
+  first global placement, before the chains. The floorplan check counts
+  them and fails on a bank with a missing type or an untied input
+  (``make check-floorplan-spares-bad``).
+* The spare flops are clock sinks of the tree like every register. Spread
+  over the four-lane bank's core they draw its balanced tree out by about
+  17 ps, and the flat clk insertion at the two southern banks comes to
+  300.8 and 300.3 ps against the 300 ps limit. Three attempts (flops hung
+  after the tree on leaves, by arrival or a cluster to a leaf; a stronger
+  driver on the banks' trunk) missed, so it stands in signoff/pending with
+  its figure and cause (spare cells record). The eight-lane product passes.
+* The late change maps into free spares (ECO record, runs eco-4 and
+  eco-l8-2): 0 cells added, moved, resized or removed, base_layers kept in
+  [frozen] on both ECO banks and both ECO tops, the final banks proved equal
+  to the patched RTL. A weak gate with a far load takes a stronger spare of
+  its function or a spare buffer; the eight-lane revision needed that on
+  its third attempt (+9.1 ps of setup on spares-5). ``make mask-diff`` finds M1 to M5 and their vias
+  alone different between the revisions' GDS, and fails on a moved cell
+  (``make mask-diff-bad``). The cell-adding ECO script of release 1.1 is not
+  on main; it is built from that release's commit (below).
+* Every level reads its constraints again after the scan swap and after the
+  spares, and every stage of every level fails where its SDC lost a clock,
+  case analysis or exception; the partitions' floorplan and placement now
+  have the setup cut at the scan data pins.
+* The tops' repair on the global routes no longer pads ends that meet the
+  hold margin, and the ring inputs get 20 ps more hold margin in the flow's
+  copy of the constraints: the four-lane top's hold buffers fell from 537
+  in release 1.1 to a few tens (top record, section Hold buffers traced).
+* The eight-lane bank's SRAM clocks go through a tap buffer and a pin
+  buffer; the luma SRAMs lead by 47 to 62 ps instead of 32 to 34, and 3
+  hold buffers stand at SRAM inputs instead of 63 (eight-lane bank record,
+  route-7).
+* The stale rank test allocates under a stale match with the other way
+  invalid on the revision with the late change at both lane counts, and
+  fails on the old ranking (``make stale-rank``, ``stale-rank-bad``).
+* The README was cut to the design, the targets and the commands; these
+  notes keep the releases and the open items.
+
 A sign-off run with four tops side by side, on a machine of 15 cores and
 47 GB, ran out of memory. The kernel killed one routing-check process of
 txs_top_l8_eco (``openroad exited with -9`` at 8.8 GB resident), and that
@@ -29,18 +75,18 @@ configuration failed. ``make signoff`` now measures and schedules memory:
   fits in no budget runs alone, so every configuration runs, and any failed
   run fails the target. A run killed for memory stays failed and is not
   started again.
-* The table holds estimates for now, 12 GB a partition and 24 GB a top.
-  With 46.0 GB available at the start, ``make signoff-schedule`` plans
-  three partitions and then one top at a time. After the next release run,
-  ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes its measured
-  peaks into the table. It refuses a run that was cut short by a signal,
-  ran beside an OOM kill or ran with ``--only`` or ``--early``.
+* The table holds the partitions' peaks from their whole record runs of
+  spares-5, 3.6 to 6.0 GB, and an estimate of 16 GB for each top, a third
+  over the 12.2 GB that an --only run of txs_top with its routing check
+  reached. ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes the
+  peaks of a make signoff into it. It refuses a run that was cut short by a
+  signal, ran beside an OOM kill or ran with ``--only`` or ``--early``.
 * ``make signoff-schedule`` prints the plan for the memory available now,
   and ``make -n signoff`` prints it too. ``make signoff-schedule-bad`` and
   ``make peak-memory-bad`` are part of the landing check.
 
-No whole sign-off run has gone through the scheduler yet, only short runs of
-the lock and size checks on partitions, so no peak in the table is measured.
+No whole sign-off run of a top has gone through the scheduler yet, so the
+tops' peaks are estimates.
 
 Release 1.1
 -----------

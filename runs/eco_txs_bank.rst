@@ -4,7 +4,7 @@ Late change on the routed bank
 The late change (each tag way keeps the quantizer select of its fill in the
 spare bit, a lookup hits only on an equal select, and a way whose tag
 matches with the other select is the next victim) goes into the routed bank
-as an ECO, not as a new layout. Since release 1.2 it is made in metal and
+as an ECO, not as a new layout. Since release 1.1 it is made in metal and
 via layers alone, from the spare cells of the base layout: runs eco-4 (four
 lanes) and eco-l8-2 (eight lanes), on the banks of run spares-5, come first
 below. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
