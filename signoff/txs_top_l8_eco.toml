@@ -84,12 +84,6 @@ what = "unread_input"
 names = ["req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]"]
 reason = "bits 55:51 of a sample request are reserved and ignored"
 
-# The top's own layout is the base revision's, and its banks' GDS differs in
-# metal and via layers alone (the banks' own [frozen] tables)
-[frozen]
-start = "build/l8/txs_top/pnr/results/asap7/txs_top/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
-
 # Power over the workload's sustained hits, whose bounds the bench prints
 [power]
 workload = "test=workload"
