@@ -366,12 +366,14 @@ point of the equivalence proofs. Five faults:
      - The plan named no configuration for the four-lane top with the late
        change, so a metal-only claim for the top would rest on nothing.
      - medium
-     - txs_top_eco and txs_top_l8_eco keep base_layers in their [frozen]
-       tables against the base tops, as the ECO banks do against the base
-       banks.
-     - Sign-off of txs_top_eco and txs_top_l8_eco with base_layers in
-       [frozen]; make mask-diff on each product's bank and top GDS (every
-       mask below M1 the same, M1 to M5 differ).
+     - txs_top_eco and txs_top_l8_eco are signed off as configurations of
+       their own. Their top DEF is the base one, so a [frozen] table there
+       would compare the base layout with itself, which the sign-off
+       command refuses; the ECO banks keep base_layers in theirs.
+     - Sign-off of txs_bank_eco and txs_bank_l8_eco with base_layers in
+       [frozen], and of both ECO tops; make mask-diff on each product's bank
+       and top GDS (every mask below M1 the same, M1 to M5 differ). The
+       tops' [frozen] check is a pending 'tool:' row.
    * - SC-2
      - Spares inserted after the first global placement would miss the
        chains, the floorplan check and the landing check's placed design:

@@ -33,8 +33,10 @@ alone, so that the two revisions share every mask below M1.
   its figure and cause (spare cells record). The eight-lane product passes.
 * The late change maps into free spares (ECO record, runs eco-4 and
   eco-l8-2): 0 cells added, moved, resized or removed, base_layers kept in
-  [frozen] on both ECO banks and both ECO tops, the final banks proved equal
-  to the patched RTL. A weak gate with a far load takes a stronger spare of
+  [frozen] on both ECO banks, the final banks proved equal to the patched
+  RTL. The ECO tops' own layout is the base one, and the sign-off command
+  refuses a [frozen] table whose start is the final layout, so the mask
+  comparison of the top GDS stands in (pending 'tool:' rows). A weak gate with a far load takes a stronger spare of
   its function or a spare buffer; the eight-lane revision needed that on
   its third attempt (+9.1 ps of setup on spares-5). ``make mask-diff`` finds M1 to M5 and their vias
   alone different between the revisions' GDS, and fails on a moved cell
