@@ -729,7 +729,9 @@ for { set round 0 } { $round < 3 } { incr round } {
 # A gate of the patch of drive x1 or less whose output reaches a pin more
 # than 15 um away takes a free spare of the same function and a stronger
 # drive instead, where one stands no further from the centre of its pins
-# than 5 um beyond its own. Failing that, with two or more loads, it drives a
+# than 5 um beyond its own. Failing that, it takes the spare of its own cell
+# that brings its farthest load 5 um nearer or more, if there is one, and
+# if a load is still over 15 um away and it has two or more, it drives a
 # spare BUFx4f beside it, which drives the loads. The farthest reach goes
 # first. On the eight-lane bank of spares-3 the chroma victim_next_n
 # (AOI21x1, which has no stronger spare) drove three loads 20 to 30 um away
@@ -797,6 +799,51 @@ foreach entry [lsort -integer -decreasing -index 1 $weak] {
     puts [format "ECO: %s (%s) drives a pin %.1f um away, moved to %s (%s)" $name $master \
       [expr { double($farthest) / $micron }] [$stronger getName] [[$stronger getMaster] getName]]
     continue
+  }
+  # Then the free spare of its own cell that brings its farthest load nearest,
+  # if by 5 um or more: its late input comes from the logic beside those
+  # loads, and its early ones can take the longer wires
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [inst_centre [$iterm getInst]]
+    }
+  }
+  set nearer ""
+  foreach other [dict get $free_spares $kind] {
+    if { [[$other getMaster] getName] ne $master } {
+      continue
+    }
+    set reach 0
+    foreach load $loads {
+      set reach [expr { max($reach, [distance $other $load]) }]
+    }
+    if { $reach + $near <= $farthest && ($nearer eq "" || $reach < $nearer_reach) } {
+      set nearer $other
+      set nearer_reach $reach
+    }
+  }
+  if { $nearer ne "" } {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    release_spare $inst
+    claim_spare $nearer
+    dict set patch_names $nearer $name
+    foreach { pin net } $connections {
+      [$nearer findITerm $pin] connect $net
+      touch $net
+    }
+    puts [format "ECO: %s (%s) drives a pin %.1f um away, moved to %s with its loads within %.1f um" $name $master \
+      [expr { double($farthest) / $micron }] [$nearer getName] [expr { double($nearer_reach) / $micron }]]
+    set inst $nearer
+    set farthest $nearer_reach
+    if { $farthest <= $far } {
+      continue
+    }
   }
   if { $load_count < 2 } {
     puts [format "ECO: %s (%s) drives one pin %.1f um away, and no stronger spare of its function is free near it" \
