@@ -14,58 +14,70 @@ cycle and writes the data SRAMs from a register at a later edge.
 
 <img src="runs/route_txs_top.png" alt="txs_top after routing" width="640">
 
-The four-lane top after routing (run route-17): four banks in two columns,
+The four-lane top after routing (run spares-5): four banks in two columns,
 the filter east of them and the top's own logic by the first.
 
 ## Status
 
-Release 1.1 is declared at commit 4d1348c, for both products in both
-revisions. Its release run, `make signoff SIGNOFF_PARALLEL=5 SIGNOFF_ARGS="-j 3 --release"`
-on a clean clone of that commit with an empty build folder, gave SIGNOFF
-PASS on all nine configurations and passed every own check, in 131 min 3 s.
-The figures below are the sign-off record of the layouts released there
-(runs/signoff.csv, taken at cb47e6d for the four-lane partitions and on
-25 December for both tops and the derivative), which that release run
-reproduced within the record's 2%. Own checks are from make signoff-checks, -eco, -l8 and -eco-l8 on the
-same layouts, and runs/runs.csv gives the commit of each run named.
+Release 1.1 is the declared release, at commit 4d1348c, for both products
+in both revisions (doc/release_notes.rst gives its run and how to build
+it). Main holds the work toward release 1.2 (spare cells in every level,
+the late change made from them in metal and via layers alone), which is
+not declared: no release run has been made of it.
+
+On main, the layouts of run spares-5 are signed off as follows. The five
+partitions and both revisions of each bank (txs_bank, txs_bank_eco,
+txs_filter, txs_bank_l8, txs_bank_l8_eco) gave SIGNOFF PASS in whole
+record runs. The four tops were recorded with --only runs of the timing,
+layout and levels checks and of the bench, which all passed; their drc,
+lvs, equivalence and netlist checks have not run on these layouts, so they
+are not signed off. Two own checks fail and stand in signoff/pending with
+their cause: the four-lane product's flat clk insertion (300.8 ps against
+300 ps) and the eight-lane revision with the late change's flat setup
+(-3.6 ps, while its bank alone signs off at +15.7 ps). The tops with the
+late change have no [frozen] check, which the sign-off command refuses on
+a top whose own layout is the base one ('tool:' rows); the mask comparison
+of their GDS stands in.
 
 ## Targets and results
 
-Four-lane product (release 1.0.1's partitions, top route-17):
+Four-lane product, run spares-5 (the late change: run eco-4):
 
 | Target | Specified | Base revision | Revision with the late change | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +21.1 ps, filter +29.1 ps, top +128.0 ps; flat across the hierarchy +21.2 ps | bank +20.7 ps, top +128.0 ps | bank route-15, filter route-12, top route-17; eco-3 |
-| Hold, SS and FF | no negative slack | bank +13.4 ps, filter +10.5 ps, top +5.9 ps; flat +6.5 ps at FF | bank +13.4 ps, top +5.9 ps | same runs |
-| Hit latency, throughput | at most 13 cycles, one sample a cycle | 11 cycles, 100% | 11 cycles, 100% | sign-off bench at every level |
-| Uncertainty, port budgets | 30/10 ps; 400/500 ps in, 450 ps out, 40% on ring ports | in every SDC; sign-off's sdc and clocks checks pass | the same | same |
-| SLVT share | at most 25% | bank 0.0%, filter 9.2%, top 9.1%, sampler 3.4% | the same | Vt share check |
-| Utilization | bank 50%, filter 58% | final 50.0% and 57.8% | bank 50.0% | utilization check |
-| Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check on top route-17 |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.24%, top 2.02% | bank 0.40%, top 2.02% | sign-off ir check |
-| Clock skew and insertion, flat | clk 30/50/300 ps; ring_clk 300/500/3000 ps | 16.7 ps in a level, 28.4 ps across levels, 285.6 ps insertion; ring_clk 7.4 ps, 210.0 ps | the same within 0.5 ps | clock tree check |
-| Late change | at most 200 cells added, moved or resized | - | 48 added, 0 moved, 0 resized; proved equal to the patched RTL | eco-3 |
-| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 95,100 with taps, tree and hold buffers (79,757 without them), 16 macros; fewer than estimated because the planned sizes were corrected at the first synthesis and the bank has four lanes | 95,292 | make report-cells REPORT_STAGE=6_final |
-| Hold buffers | no target | bank 34, filter 40, top 537; 713 in the sampler | the same | make report-cells |
-| Power at TT, sustained hits | no target | 129.29 mW, about 109 mW of it assumed SRAM power | 129.37 mW | sign-off power check |
-
-Eight-lane derivative (bank route-6, the shared filter, top route-6):
-
-| Target | Specified | Base revision | Revision with the late change | Run |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +25.7 ps, top +75.8 ps (filter as above); flat +19.7 ps | bank +26.0 ps, top +75.8 ps; flat +19.7 ps | bank and top route-6 of txs_*_l8; eco-l8-1 |
-| Hold, SS and FF | no negative slack | bank +12.1 ps, top +9.7 ps; flat +10.1 ps at FF | bank +12.1 ps, top +9.7 ps; flat +10.1 ps | same runs |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +31.8 ps, filter +31.9 ps, top +75.9 ps; flat +32.4 ps | bank +31.8 ps, top +75.9 ps; flat +14.4 ps | sign-off records; flat timing check |
+| Hold, SS and FF | no negative slack | bank +14.0 ps, filter +10.6 ps, top +8.6 ps; flat +8.3 ps at FF | bank +14.0 ps, top +8.6 ps; flat +8.3 ps | same |
 | Hit latency, throughput | at most 13 cycles, one sample a cycle | 11 cycles, 100% | 11 cycles, 100% | sign-off bench |
-| SLVT share | at most 25% in every level and the sampler | bank 0.0%, filter 9.2%, top 3.1%, sampler 1.5% | bank 0.0%, sampler 1.5% | Vt share check |
-| Utilization | bank 50% | final 49.8% (49.7% at placement) | 49.8% | utilization check |
-| Bank and top outline | die at most 12,400 and 101,000 um2 | 11,112 um2 (118.26 x 93.96 um); 100,882 um2 (502.2 x 200.88 um) | the same | sign-off goals |
+| SLVT share | at most 25% | bank 0.0%, filter 9.1%, top 7.2%, sampler 2.9% | the same | Vt share check |
+| Utilization | bank 50%, filter 58% | final 49.9% and 58.9% (spares 0.3 and 0.5 points) | the same cells | utilization check |
 | Channels between partitions | at most 12 um | 11.54 um at most | the same layout | channel check |
-| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, top 1.93% | bank 0.40% | sign-off ir check |
-| Clock skew and insertion, flat | clk 30/50/300 ps; ring_clk 300/500/3000 ps | 16.7 ps in a level, 31.6 ps across levels, 277.7 ps insertion; ring_clk 7.6 ps, 208.6 ps | the same | clock tree check |
-| Late change | at most 200 cells added, moved or resized | - | 50 added, 0 moved, 0 resized; proved equal to the patched RTL (731 of 731 points) | eco-l8-1, runs/eco_txs_bank.rst |
-| Cells | bank about 14,200 at synthesis; about 111,000 as placed | bank 13,519 at synthesis; sampler 105,821 as placed with taps, tree and hold buffers (90,815 without), 16 macros | bank 13,742; sampler 106,021 | sign-off size check; make report-cells |
-| Hold buffers | no target | bank 161, filter 40, top 79; 763 in the sampler | the same | make report-cells |
-| Power at TT, sustained hits | no target | 129.72 mW | 129.82 mW | sign-off power check |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, filter 0.26%, top 2.01% | bank 0.40%, top 2.01% | sign-off ir check |
+| Clock skew and insertion, flat | clk 30/50/300 ps; ring_clk 300/500/3000 ps | 17.7 ps in a level, 40.5 ps across levels, **300.8 ps insertion (missed, pending)**; ring_clk 5.0 ps, 217.1 ps | the same | clock tree check |
+| Late change | at most 200 cells added, moved or resized | - | 0 added, moved, resized or removed; 48 spares used; every mask below M1 the same; proved equal to the patched RTL | eco-4, make mask-diff |
+| Spare cells | about 1% of each level, full type sets | 269 in each bank, 68 in the filter, 221 in the top | the same cells | floorplan check |
+| Cells of the whole sampler as placed | about 112,000 cells and 16 SRAM macros | 93,162 with taps, tree and hold buffers (77,987 without them), 16 macros | the same cells | make report-cells |
+| Hold buffers | no target | bank 104, filter 93, top 69 | the same | make report-cells |
+| Power at TT, sustained hits | no target | 129.43 mW, about 109 mW of it assumed SRAM power | 129.55 mW | sign-off power check |
+
+Eight-lane derivative, run spares-5 (the late change: run eco-l8-2):
+
+| Target | Specified | Base revision | Revision with the late change | Run |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +17.3 ps, top +96.2 ps; flat +22.4 ps | bank +15.7 ps; **flat -3.6 ps (missed, pending)** | sign-off records; flat timing check |
+| Hold, SS and FF | no negative slack | bank +10.9 ps, top +9.2 ps; flat +9.5 ps at FF | bank +12.4 ps; flat +9.5 ps | same |
+| Hit latency, throughput | at most 13 cycles, one sample a cycle | 11 cycles, 100% | 11 cycles, 100% | sign-off bench |
+| SLVT share | at most 25% in every level and the sampler | bank 0.0%, filter 9.1%, top 5.0%, sampler 1.9% | the same | Vt share check |
+| Utilization | bank 50% | final 50.6% | the same cells | utilization check |
+| Bank and top outline | die at most 12,400 and 101,000 um2 | 11,112 um2; 100,882 um2 | the same | sign-off goals |
+| Static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, top 1.94% | bank 0.40% | sign-off ir check |
+| Clock skew and insertion, flat | clk 30/50/300 ps; ring_clk 300/500/3000 ps | 17.7 ps in a level, 35.2 ps across levels, 285.2 ps insertion; ring_clk 8.6 ps, 209.1 ps | the same | clock tree check |
+| Late change | at most 200 cells added, moved or resized | - | 0 added, moved, resized or removed; 50 spares used; every mask below M1 the same; proved equal to the patched RTL | eco-l8-2, make mask-diff-l8 |
+| Cells | about 111,000 as placed | 109,442 with taps, tree and hold buffers (94,435 without), 16 macros | the same cells | make report-cells |
+| Hold buffers | no target | bank 134, filter 93, top 50 | the same | make report-cells |
+| Power at TT, sustained hits | no target | 130.49 mW | not recorded | sign-off power check |
+
+The figures of release 1.1 are in its release notes. The records in runs/
+(spare cells, late change, routing of each level) give the runs named.
 
 ## Tools
 
@@ -88,10 +100,12 @@ never share one.
     make signoff-schedule  # the plan of the sign-off runs within the memory available now
     make signoff SIGNOFF_PARALLEL=5 SIGNOFF_ARGS="-j 3 --release"   # the release run
 
-The release run needs an estimated 12 GB for each partition's sign-off run
-and 24 GB for each top's, not yet measured (runs/signoff_memory.csv). make
+A partition's sign-off run peaks at 3.6 to 6.0 GB (measured in the record
+runs of spares-5) and a top's at an estimated 16 GB (an --only run with the
+routing check reached 12.2 GB), as runs/signoff_memory.csv holds them. make
 signoff starts a run only while these peaks fit in the memory available at
-its start less 10%, so with 46 GB three partitions and then one top go at once.
+its start less 10%, so on a machine of 47 GB the five partitions go at once
+and then two tops at a time; the release run needs about 33 GB.
 
 The test command, which CI runs from a clean checkout (.ci/run), is `make ci`:
 the bench, mutants and coverage of both products and revisions, the write
