@@ -277,58 +277,48 @@ applied to a copy of the sources under build/.
 Open items
 ----------
 
-These are open at release 1.1, with what is known about each.
+These are open on main after release 1.1, with what is known about each.
 
+* Release 1.2 is not declared: no release run has been made of main's
+  layouts (spares-5). The four tops were recorded with --only runs of the
+  timing, layout and levels checks and of the bench; their drc, lvs,
+  equivalence and netlist checks have not run on these layouts.
+* The four-lane product's flat clk insertion is 300.8 ps at u_bank1 and
+  300.3 ps at u_bank3 against 300 ps (signoff/pending). The grid's spare
+  flops draw the bank's balanced tree out by about 17 ps; three ways of
+  keeping them off the balance or of shortening the banks' trunk missed
+  (spare cells record). Next to try: the SRAM clocks' search by trial for
+  the far clusters' flops.
+* The eight-lane revision with the late change has -3.6 ps of flat setup
+  into the chroma tag's write data (signoff/pending); its bank alone signs
+  off at +15.7 ps. Five mappings of the patch into spares were tried (ECO
+  record). The cell-adding revision of release 1.1 would be the revision
+  of record by the rule for a metal-only change that misses, but its
+  script is only at release 1.1's commit.
+* The sign-off command refuses a [frozen] table on the tops with the late
+  change, whose own layout is the base one ('tool:' rows in
+  signoff/pending); the mask comparison of the top GDS stands in.
+* The tops' sign-off memory is an estimate (16 GB) until a whole run of a
+  top goes through make signoff.
 * The sign-off command's equivalence check is not a full proof at the
-  filter and the tops. Its comparison of the final netlist with the RTL
-  notes in the release run that 240 of 2,365 compare points of txs_filter
-  rest on 20,000 random cycles (horizontal_row0[10] and others), and 184 of
-  18,271 of the four-lane top and 179 of 18,271 of the derivative's top
-  (u_sample.u_chroma.lkp_addr[100] and others), in both revisions. Our own
-  equivalence runs on the final netlists prove every compare point of the
-  filter and of each revision's top of both products, taken unit by unit
-  (the top's own netlist against the whole RTL with the partitions as
-  boxes, each partition against its own RTL). A flat proof of the whole
-  top gave no answer in 13 minutes (record Checks beside sign-off).
-* The four-lane partitions' hold delays rest on the arrivals of top
-  route-12, and the derivative's banks' on those of its top route-3. The
-  later tops moved some arrivals (the derivative's rst_n keeps 48 of its
-  65 ps allowance on route-5). Flat hold at FF passes on the released
-  layouts of both products, which is the proof.
-* The four-lane top's hold buffers rose from 172 (route-15) to 537
-  (route-17) with the constraints kept through the stages and the setup
-  margin. Trials of the margin gave 267 to 537. The cause was not traced.
-* The partitions' floorplan and placement stages go without the setup cut
-  at the scan data pins, which their constraints can name only once the
-  scan flops exist, and only the top's stages fail on a lost exception.
-  Reading the partitions' constraints again would change the four-lane
-  layouts, which stay as released (record Constraint warnings).
-* In the derivative's bank the SRAM clock pins lead the registers by 32 to
-  34 ps, not the planned 50 ps, which leaves 59 hold buffers at the luma
-  macros' pins. The compare region ends at 24% density against 27% in the
-  rest of the bank (record Bank clock tree and routing, eight decoder
-  lanes). The derivative's top
-  overflow after the first global route rose to 242 edges on route-6, all
-  with free tracks and no router violation at the end. This was not traced.
+  filter and the tops: in release 1.1's run 240 of 2,365 compare points of
+  txs_filter, 184 of 18,271 of the four-lane top and 179 of 18,271 of the
+  derivative's top rested on random cycles. Our own equivalence runs prove
+  every compare point unit by unit; a flat proof of the whole top gave no
+  answer in 13 minutes.
+* The partitions' hold delays rest on the arrivals of earlier tops (route-12
+  of the four-lane top, route-3 of the derivative's); flat hold at FF passes
+  on spares-5, which is the proof.
 * Three faults of the registered write (a pending bit kept, the sweep not
   clearing it, the read address kept at held edges) change no port in any
-  run. They break the write's proved rules, but no proof shows that they
-  never change a port. The earlier mutant survivors' proofs ran at four
-  lanes only, and the derivative's revision with the late change got no
-  mutant draw of its own (record Bench, coverage and mutants on the RTL).
-* The late change's stale-way rule takes precedence over an invalid way
-  (design review DW-2). That was read in the patched RTL, and no bench case
-  or proof allocates under a stale match with the other way invalid.
+  run; a proof that they never do is being written and is not on main. The
+  earlier mutant survivors' proofs ran at four lanes only, and the
+  derivative's revision with the late change got no mutant draw of its own.
 * The reset proof of survivor 99 splits every reset into an edge run and a
-  window run. That the two cover every case is argued in the record Bench,
-  coverage and mutants on the RTL, not checked by a tool. The edge run's
-  own bad input was not run on the patched copy.
-* The decoder run drives bank 0, and bank 1 for the case of two banks. Its
-  reset check fails on its bad input only from a zero start (record Bench,
-  coverage and mutants on the RTL).
-* Most of the power at the typical corner rests on assumed SRAM figures
-  (the kit's placeholder macros and the specification's addition), as the
-  integration notes split it.
+  window run; that the two cover every case is argued, not checked by a
+  tool.
+* The decoder run drives bank 0, and bank 1 for the case of two banks.
+* Most of the power at the typical corner rests on assumed SRAM figures.
 * The platform has one set of RC rules, so one SPEF serves every corner.
-* The memory figures that ``make signoff`` schedules by are estimates until
-  a release run measures them (Since release 1.1, above).
+* The derivative top's overflow after the first global route and the
+  eight-lane bank's setup fall from +25.7 to +17.3 ps were not traced.
