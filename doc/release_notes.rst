@@ -311,7 +311,7 @@ These are open on main after release 1.1, with what is known about each.
   on spares-5, which is the proof.
 * Three faults of the registered write (a pending bit kept, the sweep not
   clearing it, the read address kept at held edges) change no port in any
-  run; a proof that they never do is being written and is not on main. The
+  run, and no proof shows that they never do. The
   earlier mutant survivors' proofs ran at four lanes only, and the
   derivative's revision with the late change got no mutant draw of its own.
 * The reset proof of survivor 99 splits every reset into an edge run and a
