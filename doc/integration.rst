@@ -17,6 +17,12 @@ one cycle. Each is delivered in two revisions:
   filter and the top's own layout are those of the base revision, and the
   top's GDS is merged again with the ECO bank.
 
+These notes give release 1.1's layouts and views (hand-off run handoff-4)
+unless a section says otherwise. Main has since laid every level out again
+with spare cells (run spares-5, sections Spare cells and The ECO revision),
+with the same outline, pins and ports; its hand-off views have not been
+built yet.
+
 The two products have the same outline and the same pins on the west edge,
 but the derivative's wider bank columns move some pins of the other edges
 (table below), so a floorplan made for one needs its north, east and south
