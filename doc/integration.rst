@@ -20,8 +20,8 @@ one cycle. Each is delivered in two revisions:
 These notes give release 1.1's layouts and views (hand-off run handoff-4)
 unless a section says otherwise. Main has since laid every level out again
 with spare cells (run spares-5, sections Spare cells and The ECO revision),
-with the same outline, pins and ports; its hand-off views have not been
-built yet.
+with the same outlines and ports and its pins placed by the same scripts;
+its hand-off views have not been built yet.
 
 The two products have the same outline and the same pins on the west edge,
 but the derivative's wider bank columns move some pins of the other edges
