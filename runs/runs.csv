@@ -67,3 +67,10 @@ route-3,2026-12-25,,txs_top_l8,6_final,0.064,0.000,0.005,,0,,
 route-4,2026-12-25,5eb50e9,txs_top_l8,6_final,0.080,0.000,0.008,193,0,3925.1,23591
 route-5,2026-12-25,8d5570d,txs_top_l8,6_final,0.095,0.000,0.010,108,0,3930.1,23192
 route-6,2026-12-25,d8c4684,txs_top_l8,6_final,0.076,0.000,0.010,242,0,3875.7,23189
+spares-5,2026-12-25,5bae3ef,txs_bank,6_final,0.027,0.000,0.014,45,0,1699.5,12318
+spares-5,2026-12-25,5bae3ef,txs_filter,6_final,0.031,0.000,0.011,0,0,981.7,6970
+spares-5,2026-12-25,5bae3ef,txs_bank_l8,6_final,0.017,0.000,0.010,16,0,2080.2,16239
+spares-5,2026-12-25,5bae3ef,txs_top,6_final,0.061,0.000,-0.009,110,0,3880.8,22984
+spares-5,2026-12-25,5bae3ef,txs_top_l8,6_final,0.088,0.000,-0.000,184,0,3943.7,23794
+eco-4,2026-12-25,c701c01,txs_bank_eco,6_final,0.019,0.000,0.014,,0,1699.5,12318
+eco-l8-2,2026-12-25,c701c01,txs_bank_l8_eco,6_final,-0.004,0.000,0.010,,0,2080.2,16239
