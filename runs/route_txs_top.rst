@@ -729,3 +729,29 @@ Not run on hold-2: the whole sign-off, the other own checks, equivalence of
 the final netlists, the ECO top and the hand-off views. The snapshot lag
 itself was not shortened. The main branch has since changed the spare
 clusters (fc214d1), and that top has not been laid out with these settings.
+
+Spares-5
+--------
+
+The tops of run spares-5 take hold-2's hook and constraints over the banks
+and filter of spares-5, whose spare flops are clock sinks of their trees
+(spare cells record). Their figures, from ``signoff run
+signoff/txs_top.toml --record --only`` with the timing, layout and levels
+checks and from the own checks:
+
+=====================================  ===================  ===================
+Figure                                 four lanes           eight lanes
+=====================================  ===================  ===================
+Hold buffers in the top                69                   50
+Sign-off setup / hold                  +75.9 / +8.6 ps      +96.2 / +9.2 ps
+Flat setup at SS / hold at FF          +32.4 / +8.3 ps      +22.4 / +9.5 ps
+Flat clk insertion, worst bank         300.8 ps (u_bank1)   285.2 ps (u_bank3)
+Static drop, power (sustained hits)    2.01%, 129.43 mW     1.94%, 130.49 mW
+Gcell edges over, end of stage         110                  184
+Router violations                      0                    0
+=====================================  ===================  ===================
+
+The four-lane flat insertion misses the 300 ps limit by 0.8 ps, which the
+spare cells record traces to the banks' deeper trees; it stands in
+signoff/pending. Not run on spares-5: the tops' drc, lvs, equivalence and
+netlist checks of the sign-off command, and the hand-off views.
