@@ -38,6 +38,15 @@ for fault in no_forward any_held_edge sweep_kept pending_from_read read_held rea
   ./mutate.sh ../../tests/cases/write_$fault.sed ../../rtl/txs_bank_write.sv "$mutants/write_$fault/txs_bank_write.sv" || exit 1
 done
 
+# The same faults beside the original bank, for the proofs that the faulty
+# bank changes no port, and the bad inputs of those proofs
+for fault in read_held survivor26 sweep_kept no_forward pending_from_read; do
+  dir=$mutants/equivalent_$fault
+  ./mutate.sh ../../tests/cases/write_$fault.sed ../../rtl/txs_bank_write.sv "$dir/faulty/txs_bank_write.sv" &&
+  ./mutate.sh write_fault.sed "$dir/faulty/txs_bank_write.sv" "$dir/txs_bank_write_fault.sv" &&
+  ./mutate.sh bank_fault.sed ../../rtl/txs_bank.sv "$dir/txs_bank_fault.sv" || exit 1
+done
+
 # Registers and register arrays of the top, as the reset miter sees them:
 # ring node and SRAM read ports cut, the commands into the SRAMs kept
 kept=
@@ -75,7 +84,7 @@ prove() {
   status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$dir.log" | tail -n 1)
   status=${status:-TIMEOUT}
   local line
-  line=$(printf '%-14s %-10s %-8s expected %-4s %4d s' "$job" "$task" "$status" "$expect" $((SECONDS - start)))
+  line=$(printf '%-16s %-23s %-8s expected %-4s %4d s' "$job" "$task" "$status" "$expect" $((SECONDS - start)))
   if [ "$status" = "$expect" ]; then
     echo "ok    $line" > "$verdicts/${job}_$task"
   else
@@ -141,6 +150,22 @@ run write_rules reach PASS
 for fault in no_forward any_held_edge sweep_kept pending_from_read read_held read_unheld survivor26 pending_kept; do
   run write_rules $fault FAIL
 done
+
+# Write faults that change no port: each faulty bank at eight lanes equal to
+# the original at its ports, with the words at every address and the two
+# facts that the port proofs take as given, each with a bad input, and the
+# fault's own effect reached under the same rules
+run write_equivalent stored PASS
+run write_equivalent unswept FAIL
+run write_equivalent bypass_store PASS
+run write_equivalent bypass_store_bad FAIL
+for fault in read_held survivor26 sweep_kept; do
+  run write_equivalent ${fault}_words PASS
+  run write_equivalent $fault PASS
+  run write_equivalent ${fault}_reach PASS
+done
+run write_equivalent pending_from_read_words FAIL
+run write_equivalent no_forward FAIL
 
 wait
 
