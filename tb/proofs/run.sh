@@ -154,14 +154,17 @@ done
 # Write faults that change no port: each faulty bank at eight lanes equal to
 # the original at its ports, with the words at every address and the two
 # facts that the port proofs take as given, each with a bad input, and the
-# fault's own effect reached under the same rules
+# fault's own effect reached under the same rules. With the late change the
+# planes hold the stale-way registers as well, which the proofs then compare.
+late=
+grep -q data_stale ../../rtl/txs_bank_plane.sv && late=_late
 run write_equivalent stored PASS
 run write_equivalent unswept FAIL
 run write_equivalent bypass_store PASS
 run write_equivalent bypass_store_bad FAIL
 for fault in read_held survivor26 sweep_kept; do
-  run write_equivalent ${fault}_words PASS
-  run write_equivalent $fault PASS
+  run write_equivalent ${fault}_words$late PASS
+  run write_equivalent $fault$late PASS
   run write_equivalent ${fault}_reach PASS
 done
 run write_equivalent pending_from_read_words FAIL

@@ -385,6 +385,10 @@ module write_equivalent (
     assert (u_fault.u_chroma.data_way == u_original.u_chroma.data_way);
     assert (u_fault.u_chroma.victim == u_original.u_chroma.victim);
     assert (u_fault.u_chroma.nru == u_original.u_chroma.nru);
+`ifdef LATE_CHANGE
+    assert (u_fault.u_luma.data_stale == u_original.u_luma.data_stale);
+    assert (u_fault.u_chroma.data_stale == u_original.u_chroma.data_stale);
+`endif
   end
 
   // Allocation and sweep
