@@ -290,10 +290,11 @@ HELP_LINES += 'write-miter' 'registered against direct write of the data SRAMs, 
   'write-proofs' 'proof of the rules of the registered write at eight lanes, and its bad inputs' \
   'write-proofs-eco' 'the same on the sources with the late change' \
   'write-equivalent' 'proofs that the write faults which change no port are equivalent, and their bad inputs' \
+  'write-equivalent-eco' 'the same on the sources with the late change' \
   'write-cases-bench' 'cases of the registered write that the bench reaches at eight lanes' \
   'write-cases-bench-eco' 'the same on the sources with the late change, table select run included'
 
-.PHONY: write-miter-eco write-cases-bench-eco write-proofs write-proofs-eco write-equivalent write-miter-bad ci-write
+.PHONY: write-miter-eco write-cases-bench-eco write-proofs write-proofs-eco write-equivalent write-equivalent-eco write-miter-bad ci-write
 write-miter-eco: eco-src
 	$(MAKE) --no-print-directory write-miter SIM_ROOT=$(abspath $(ECO_SRC)) SIM_BUILD=$(abspath $(BUILD))/eco/tb WRITE_MITER_ARGS=+late_change
 
@@ -312,6 +313,9 @@ write-proofs-eco: eco-src
 # given; no_forward and pending_from_read are the bad inputs
 write-equivalent:
 	PROOF_ONLY=write_equivalent PROOF_OUT=$(abspath $(BUILD))/proofs/equivalent tb/proofs/run.sh
+
+write-equivalent-eco: eco-src
+	PROOF_ONLY=write_equivalent PROOF_OUT=$(abspath $(BUILD))/proofs/equivalent-eco $(ECO_SRC)/tb/proofs/run.sh
 
 write-miter-bad:
 	@status=0; for fault in $(WRITE_FAULTS); do \
