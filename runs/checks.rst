@@ -379,6 +379,111 @@ equivalence, final       filter 61 of 61, top 1,684 of 1,684 compare     top 1,6
                          points proved
 =======================  ==============================================  ==============================
 
+Write faults that change no port
+--------------------------------
+
+Three faults of the registered write (tests/cases/write_read_held.sed,
+write_survivor26.sed and write_sweep_kept.sed) break the write's rules but
+change no bank port in any run of the write miter (bench record, Registered
+write at eight lanes). We have now proved that they never change one, so
+they are equivalent mutants.
+
+For each fault, tb/proofs/write_equivalent.sv holds the bank at eight lanes
+and a copy of it whose txs_bank_write carries the fault, on the same ports.
+The rules are those of the write rules proof: the bank's own miss_hold
+comes back on hold_miss, no lookup arrives while the bank sweeps, lkp_sweep
+comes only with empty stages, and a plane stores only while its flag is up
+and its allocation is done. Both copies start at power-up with a reset, and
+every port of the two banks is compared at every edge, as are the commands
+of the tag SRAMs. Each copy keeps its own data SRAMs, whose words start
+unknown and independent and whose read port is unknown after an edge that
+does not read. The tag read ports and the decoder's outputs are free and
+shared, which holds while both copies send the tag SRAMs the same commands.
+The proof is therefore made at the bank's ports, with both planes.
+
+One run that held everything (word invariants at all 256 luma and 64 chroma
+addresses of both copies, and the tag words) gave no answer in 30 minutes at
+induction depth 1, so we split the proof into runs that each take seconds:
+
+* The port run of each fault proves by induction that the ports agree. It
+  takes two facts as given: a hit in the data stage reads a word stored
+  since the last reset or sweep, and at the hit's address both copies hold
+  the same word unless the original still waits to write it.
+* The words run of each fault proves the second fact at a watched address,
+  which is free but never changes, so the fact holds at every address. For
+  survivor26 it also proves that a luma word pending only in the faulty copy
+  already holds the bypass register.
+* The stored run proves the first fact on the bank with its tag SRAMs
+  (tb/proofs/hit_stored.sv). With free tag words a hit could name any word.
+* The bypass_store run proves what survivor26 needs besides, since its extra
+  writes repeat the word only while the luma bypass register holds it: at
+  eight lanes that register loads only at a luma store
+  (tb/proofs/bypass_store.sv). It assumes beats in the fill order that the
+  top environment proof shows and one beat a request.
+* A cover run of each fault starts where a reset and its sweep have ended,
+  with every register at zero, and must reach the fault's own effect under
+  the same rules, together with hits read from the SRAM and forwarded hits.
+
+``make write-equivalent`` runs all fifteen (tb/proofs/run.sh with
+PROOF_ONLY=write_equivalent), and ``make write-equivalent-eco`` runs them on
+the patched copy, where the port and words runs also compare the planes'
+stale-way registers. On commit 609b5ac with PROOF_JOBS=1 both passed
+(``proofs: 15 passed, 0 failed``), in 2 min 19 s and 2 min 13 s:
+
+==========================  ==========================================  =========  ===========
+Run                         Proves or reaches                           Base       Late change
+==========================  ==========================================  =========  ===========
+stored                      a hit reads a stored word                   PASS 28 s  PASS 15 s
+bypass_store                luma bypass loaded only at a store          PASS 1 s   PASS 1 s
+read_held_words             words at every address                      PASS 5 s   PASS 5 s
+read_held                   every port at every edge                    PASS 13 s  PASS 15 s
+read_held_reach             last read addresses differ (step 3)         PASS 10 s  PASS 10 s
+survivor26_words            words, and the bypass word kept             PASS 7 s   PASS 6 s
+survivor26                  every port at every edge                    PASS 15 s  PASS 20 s
+survivor26_reach            extra write (step 1), forwarded only by     PASS 9 s   PASS 9 s
+                            the faulty copy (step 8)
+sweep_kept_words            words at every address                      PASS 5 s   PASS 4 s
+sweep_kept                  every port at every edge                    PASS 12 s  PASS 14 s
+sweep_kept_reach            extra write after a sweep (step 8)          PASS 9 s   PASS 17 s
+==========================  ==========================================  =========  ===========
+
+The port and words runs close at induction depth 1. Every cover run also
+reached a hit read from the SRAM (step 8) and a forwarded hit (step 7).
+
+Each part has a bad input, on which it must end in a counterexample. The
+bad inputs of the port and words runs are faults that do change ports, and
+like the cover runs they start where a reset and its sweep have ended, since
+a trace from power-up would first run through the 128 edges of the sweep:
+
+==========================  ==========================================  ====  ====================
+Run                         Input                                       Step  Failed
+==========================  ==========================================  ====  ====================
+no_forward                  the port run on write_no_forward.sed        8     tex_chroma
+pending_from_read_words     the words run on write_pending_from_read    7     chroma word
+unswept                     the stored run with lookups during a sweep  3     chroma hit unstored
+bypass_store_bad            the decoder with beats in any order         6     luma bypass changed
+==========================  ==========================================  ====  ====================
+
+All four failed as they should on both revisions, each within 1 to 14 s. A
+run that ends without an answer counts as a miss. With
+``PROOF_TIMEOUT=5`` the survivor26 port run ended as ``MISS ... TIMEOUT``
+and run.sh exited 1.
+
+Taken together, under the rules above and from power-up, each of the three
+faulty banks drives every port as the original does at every edge, on both
+revisions. No fault of the three stays open. The write miter and the rules
+proof still catch all three through the rules they break, and
+``make write-miter-bad`` keeps their 'ports: pass' lines.
+
+Not checked here:
+
+* Registers start at zero at power-up, as in the other proofs, scan_en is
+  held low, and the proofs are on the RTL only.
+* The data words are free, so the proofs say nothing about decoded values,
+  only that both banks hand on the same words.
+* write-equivalent is not part of the landing check. ``make mutant-proofs``
+  now includes its runs but was not run here.
+
 Open points
 -----------
 
