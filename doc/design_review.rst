@@ -293,9 +293,11 @@ reading found safe is listed after the table, with the test that runs it.
      - The specification ranks the stale way above the invalid-way choice
        too, as the late change's RTL already does (its victim is the stale
        way whenever one matched).
-     - Read of the patched plane's victim logic only. No bench case or
-       proof allocates under a stale match with the other way invalid;
-       listed in the bench record.
+     - Stale rank test on the patched RTL at four and eight lanes: an
+       allocation under a stale match in way 0 with way 1 invalid replaces
+       way 0 in the tag word and the data SRAM, and the test fails with the
+       invalid way ranked first (bench record, Stale way before an invalid
+       way).
    * - DW-3
      - After scan shift every register and SRAM word holds shifted data;
        with eight lanes a pending bit and its {set, way} would write scan
