@@ -192,15 +192,15 @@ Open, and what is known about it:
   rest of the bank (runs/route_txs_bank_l8.rst). The derivative's top
   overflow after the first global route rose to 242 edges on route-6 (all
   with free tracks, and no router violation at the end); not traced.
-* Three faults of the registered write (a pending bit kept, the sweep not
-  clearing it, the read address kept at held edges) change no port in any
-  run; they break the write's proved rules, but no proof shows that they
-  never change a port. The earlier mutant survivors' proofs ran at four
-  lanes only, and the derivative's revision with the late change got no
-  mutant draw of its own (runs/bench.rst).
+* The earlier mutant survivors' proofs ran at four lanes only, and the
+  derivative's revision with the late change got no mutant draw of its own
+  (runs/bench.rst). The three faults of the registered write that change no
+  port (a pending bit kept, the sweep not clearing it, the read address kept
+  at held edges) are now proved equivalent at the bank's ports, with free
+  data words (runs/checks.rst).
 * The late change's stale-way rule takes precedence over an invalid way
-  (design review DW-2); that was read in the patched RTL, and no bench case
-  or proof allocates under a stale match with the other way invalid.
+  (design review DW-2). One directed case in each plane checks it at four
+  and eight lanes (make stale-rank); no proof covers every tag word.
 * The reset proof of survivor 99 splits every reset into an edge run and a
   window run; that the two cover every case is argued in the bench record,
   not checked by a tool. The edge run's own bad input was not run on the
@@ -279,16 +279,19 @@ sized for its lane count, and the layout stops at another count.
     make mutant-proofs-eco   # the same on the copy with the late change, into build/proofs/eco
     make write-miter write-miter-eco write-miter-bad   # registered against direct write of the data SRAMs at eight lanes, and its faults (record: Registered write at eight lanes)
     make write-proofs write-proofs-eco    # the registered write's rules proved, with the same faults as bad inputs
+    make write-equivalent write-equivalent-eco   # the write faults that change no port proved equivalent, about 2 min 20 s each (runs/checks.rst)
+    make stale-rank stale-rank-bad   # allocation under a stale match with the other way invalid, patched RTL at 4 and 8 lanes, and with the invalid way first
 
 The test command, which CI runs from a clean checkout:
 
     make ci
 
 For both products, side by side, it runs the bench, mutants and coverage on
-both revisions, the write miter and the write rules proof, each bank and
-the filter through global placement with the floorplan and placement checks
-and the banks' equivalence proofs, the stage constraints check on its bad
-input, and early sign-off of every level, in its own build folder. On a
+both revisions, the write miter, the write rules proof and the stale rank
+test, each bank and the filter through global placement with the floorplan
+and placement checks and the banks' equivalence proofs, the stage
+constraints check on its bad input, and early sign-off of every level, in
+its own build folder. On a
 clean clone of 4d148f3 with an empty HOME and an empty build folder it
 passed in 11 min 41 s, while the release run's last sign-off runs shared
 the machine (runs/products.rst gives the earlier times).
