@@ -309,8 +309,8 @@ write-proofs-eco: eco-src
 	PROOF_ONLY=write_rules PROOF_OUT=$(abspath $(BUILD))/proofs/write-eco $(ECO_SRC)/tb/proofs/run.sh
 
 # The faults whose 'ports' line says pass, each proved to change no port of
-# the bank at eight lanes, with the two facts that those proofs take as
-# given; no_forward and pending_from_read are the bad inputs
+# the bank at eight lanes, with the facts that those proofs take as given.
+# no_forward and pending_from_read are the bad inputs.
 write-equivalent:
 	PROOF_ONLY=write_equivalent PROOF_OUT=$(abspath $(BUILD))/proofs/equivalent tb/proofs/run.sh
 

@@ -120,9 +120,9 @@ module stale_rank_tb;
   assign data_addr[1] = 8'(u_bank.u_chroma_data.addr);
 
   // Watch of the allocation under the stale match
-  // Armed at the compare of the stale lookup; the plane's next tag write is
-  // its allocation, and its next data SRAM write after the store is the
-  // new block, whenever the registered write does it.
+  // Armed before the stale lookup. The plane's next tag write is its
+  // allocation, and its first data SRAM write after the store is the new
+  // block, whenever the registered write makes it.
   bit watching = 1'b0;
   bit stale_seen [2] = '{1'b0, 1'b0};
   bit tag_written [2] = '{1'b0, 1'b0};
@@ -173,7 +173,7 @@ module stale_rank_tb;
   end
 
   // Stimulus
-  // Inputs change after the falling edge; nothing else holds the bank.
+  // Inputs change after the falling edge, and nothing else holds the bank.
 
   task automatic wait_edges(int count);
     repeat (count) @(negedge clk);
@@ -260,8 +260,8 @@ module stale_rank_tb;
     fill(LUMA_NEW, CB_NEW, CR_NEW);
     expect_lookup("select 1, hit", 1'b1, 1'b0, LUMA_NEW, CB_NEW, CR_NEW);
 
-    // Select 0 again misses, since way 0 now holds select 1; its first held
-    // edge writes a word still pending with eight lanes
+    // Select 0 misses again, since way 0 now holds select 1. With eight
+    // lanes its first held edge writes the word still pending.
     expect_lookup("select 0, miss again", 1'b0, 1'b1, 8'h00, 8'h00, 8'h00);
     fill(LUMA_OLD, CB_OLD, CR_OLD);
     wait_edges(4);

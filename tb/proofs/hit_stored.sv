@@ -1,6 +1,6 @@
 // One bank at eight lanes under the interface's rules: a lookup that hits
-// reads a word stored since the last reset or sweep. Tag SRAMs are real;
-// the data SRAM read ports and the decoder's outputs are free.
+// reads a word stored since the last reset or sweep. The tag SRAMs are
+// real, and the data SRAM read ports and the decoder's outputs are free.
 module hit_stored (
   input logic         clk,
   input logic         rst_n,
@@ -167,7 +167,7 @@ module hit_stored (
 
   // Tag words
   // With the stage's lookup and no allocation under way, the tag read port
-  // holds the word of the lookup's set; at the allocation's write it holds
+  // holds the word of the lookup's set. At the allocation's write it holds
   // the word of the missing set. A valid way was stored since the last reset
   // or sweep, is being allocated, or waits for the sweep.
   logic [63:0] luma_tag_word [128];
