@@ -398,7 +398,8 @@ every port of the two banks is compared at every edge, as are the commands
 of the tag SRAMs. Each copy keeps its own data SRAMs, whose words start
 unknown and independent and whose read port is unknown after an edge that
 does not read. The tag read ports and the decoder's outputs are free and
-shared, which holds while both copies send the tag SRAMs the same commands.
+shared, which holds while both copies send the tag SRAMs the same commands
+and the decoder the same select, as the runs assert.
 The proof is therefore made at the bank's ports, with both planes.
 
 One run that held everything (word invariants at all 256 luma and 64 chroma
