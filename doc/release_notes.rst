@@ -309,11 +309,11 @@ These are open on main after release 1.1, with what is known about each.
 * The partitions' hold delays rest on the arrivals of earlier tops (route-12
   of the four-lane top, route-3 of the derivative's); flat hold at FF passes
   on spares-5, which is the proof.
-* Three faults of the registered write (a pending bit kept, the sweep not
-  clearing it, the read address kept at held edges) change no port in any
-  run, and no proof shows that they never do. The
-  earlier mutant survivors' proofs ran at four lanes only, and the
+* The earlier mutant survivors' proofs ran at four lanes only, and the
   derivative's revision with the late change got no mutant draw of its own.
+  The three faults of the registered write that change no port in any run
+  are now proved to change none (make write-equivalent, runs/checks.rst),
+  with registers starting at zero and scan_en low, on the RTL only.
 * The reset proof of survivor 99 splits every reset into an edge run and a
   window run; that the two cover every case is argued, not checked by a
   tool.
