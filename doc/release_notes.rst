@@ -57,6 +57,10 @@ alone, so that the two revisions share every mask below M1.
 * The stale rank test allocates under a stale match with the other way
   invalid on the revision with the late change at both lane counts, and
   fails on the old ranking (``make stale-rank``, ``stale-rank-bad``).
+* The three faults of the registered write that no run shows at a port are
+  proved equivalent to the correct bank at its ports, on the base and the
+  patched RTL, each proof with a bad input that fails (``make
+  write-equivalent``, ``write-equivalent-eco``, about 2.5 minutes each).
 * The README was cut to the design, the targets and the commands; these
   notes keep the releases and the open items.
 
