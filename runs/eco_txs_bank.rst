@@ -20,7 +20,7 @@ Runs eco-4 and eco-l8-2: metal and via layers alone
 The ECO script (``flow/txs_bank_eco/eco.tcl``) finds the compare cone, the
 victim and merge logic and the tag select as before, and maps every gate of
 the patch into a free spare instead of a new cell. Runs eco-4 (four lanes)
-and eco-l8-2 (eight lanes) are the script at 1d8e41a on the banks of run
+and eco-l8-2 (eight lanes) are the script at c701c01 on the banks of run
 spares-5 (spare cells record):
 
 * Each gate takes the free spare of its own cell nearest the placed pins of
@@ -32,8 +32,10 @@ spares-5 (spare cells record):
   and 1 gates moved in eco-4, 8, 3 and 0 in eco-l8-2).
 * A weak gate (drive x1 or less) with a load more than 15 um away takes a
   free spare of its function with a stronger drive, if one stands within
-  5 um of its own distance from its pins' centre; failing that, with two or
-  more loads, a free BUFx4f within 5 um of it drives the loads.
+  5 um of its own distance from its pins' centre; failing that, the free
+  spare of its own cell that brings its farthest load 5 um nearer or more;
+  and if a load is still far and it has two or more, a free BUFx4f within
+  5 um of it drives the loads.
 * Each plane's new register is the spare flop of the compare region under
   the clock gate of that plane's data_way, nearest to data_way. Its D pin
   leaves its tie, and its place in the chain stays, so its output is
@@ -55,7 +57,14 @@ spares-3 and spares-4 (e19a6ce)                            -5.8 ps
 3, a stronger spare of the function        +27.4 ps        +25.4 ps
 first, a buffer only for two or more       (spares-4),     (spares-4),
 loads (1d8e41a)                            +31.7 ps        +9.1 ps
-                                           (spares-5)      (spares-5)
+                                           (spares-5)      (spares-5),
+                                                           flat -3.9 ps
+4, the complement of victim_next from an   +31.7 ps        -49.5 ps
+inverter on the new victim_next instead
+of an AOI21 (not kept)
+5, then a spare of the gate's own cell     +31.8 ps        +15.7 ps,
+that brings its loads nearer (c701c01,                     flat -3.6 ps
+the runs of record)
 =========================================  ==============  ==============
 
 The first attempt mapped by function alone, so the two victim_next AO21x2
@@ -72,15 +81,21 @@ A BUFx4f beside it mended that (+5.6 ps). On spares-4 the luma spare bit's
 AO21x1 drove the luma tag's write pin 20 um away in 68 ps, with or without
 a buffer, and the path from the data stage's lookup address missed by
 5.8 ps; an AO21x2 spare of the compare region in its place gave +25.4 ps.
-The same script on the banks of spares-5, which equal spares-3's, gives the
-runs of record.
+On spares-5, whose banks equal spares-3's, the eight-lane revision signed
+off at +9.1 ps but our flat timing check read -3.9 ps on the same path. An
+inverter for the complement left a weak INVx1 with no free buffer beside
+it (-49.5 ps), and was not kept. Moving the AOI21x1 to the cluster spare
+beside the merge gates, whose late input comes from there, gave +15.7 ps
+in the bank and -3.6 ps flat, which stands in signoff/pending. The flat
+check reads this path 19 ps worse than the bank's sign-off does; we did not
+trace the difference.
 
 Spares used, by cell (the script's log)::
 
   cell        four lanes   eight lanes
   AND2x2      8            8
-  AO21x1      5            6
-  AO21x2      3            3
+  AO21x1      4            5
+  AO21x2      4            4
   XOR2x1      4            4
   XNOR2x1     4            4
   AND5x1      4            4
@@ -92,14 +107,14 @@ Spares used, by cell (the script's log)::
   AOI21x1     2            2
   NOR2x1      2            2
   INVx1       3            3
-  BUFx4f      2            2
+  BUFx4f      1            1
   SDFHx1      2            2
-  total       49           51
+  total       48           50
 
-At four lanes 46 of them stand in the compare region and 3 in clusters c06
-and c07, at eight lanes 47 and 4 (cluster c06). Of the compare region's
-111 spare gates and 6 spare flops, 67 gates and 4 flops stay free at four
-lanes, 66 and 4 at eight.
+At four lanes 47 of them stand in the compare region and 1 in cluster c06,
+at eight lanes 47 and 3 (cluster c06). Of the compare region's 111 spare
+gates and 6 spare flops, 66 gates and 4 flops stay free at either lane
+count.
 
 Sign-off (``signoff run signoff/txs_bank_eco.toml --record -j 3`` and the
 same for txs_bank_l8_eco, each SIGNOFF PASS), with [frozen] holding
@@ -110,11 +125,11 @@ Figure                          eco-4               eco-l8-2
 ==============================  ==================  ==================
 cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
 removed
-nets routed again               190                 244
-setup, hold (sign-off)          +31.7 / +14.0 ps    +9.1 / +12.4 ps
+nets routed again               210                 260
+setup, hold (sign-off)          +31.8 / +14.0 ps    +15.7 / +12.4 ps
 base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps
-equivalence with the patched    see the checks of   see the checks of
-RTL (ECO bank's target)         the revision        the revision
+equivalence with the patched    equivalent          equivalent
+RTL (ECO bank's target)
 masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
 base (bank and top GDS)
 ==============================  ==================  ==================
@@ -138,15 +153,15 @@ its own sign-off parasitics):
 =================================  =========  =========  =========  =========
 Path group                         base 4     eco-4      base 8     eco-l8-2
 =================================  =========  =========  =========  =========
-data SRAM way bit                  324.6 ps   249.9 ps   205.9 ps   169.2 ps
-way, hit and stale registers       356.5 ps   186.8 ps   325.1 ps   156.2 ps
-miss logic                         230.3 ps   132.6 ps   189.9 ps   133.6 ps
-tag SRAM write data                339.3 ps   259.3 ps   314.6 ps   202.8 ps
-victim and not-recently-used bits  431.8 ps   346.6 ps   482.1 ps   363.5 ps
+data SRAM way bit                  324.6 ps   257.8 ps   205.9 ps   176.5 ps
+way, hit and stale registers       356.5 ps   195.9 ps   325.1 ps   144.4 ps
+miss logic                         230.3 ps   141.3 ps   189.9 ps   119.0 ps
+tag SRAM write data                339.3 ps   263.0 ps   314.6 ps   211.2 ps
+victim and not-recently-used bits  431.8 ps   349.1 ps   482.1 ps   372.4 ps
 =================================  =========  =========  =========  =========
 
 The cell-adding revision of release 1.1 kept 180.6 ps on the worst compare
-path (miss logic, eco-3); from the spares the miss logic keeps 132.6 ps,
+path (miss logic, eco-3); from the spares the miss logic keeps 141.3 ps,
 since they stand where the floorplan put them and not beside the gates
 they feed. The bank's worst paths lie elsewhere. At eight lanes the
 revision's worst path is the merged tag word above, which starts at the
