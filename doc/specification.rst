@@ -849,8 +849,12 @@ repair resized). With the whole change connected, each gate moves to a
 nearer free spare of its cell where there is one, for three rounds at most.
 Each plane's new register is the spare flop of the compare region under the
 clock gate of that plane's data_way nearest to data_way, so it shares the
-gated clock, and its place in its chain gives its scan data. The ties come
-off the used spares' inputs, the changed nets are routed with every cell and
+gated clock, and its place in its chain gives its scan data. A weak gate
+(drive x1 or less) with a load more than 15 um away takes a stronger free
+spare of its function near its pins, or else the free spare of its own cell
+that brings its farthest load at least 5 um nearer, and if it still has
+several far loads, a free BUFx4f beside it drives them. The ties come off
+the used spares' inputs, the changed nets are routed with every cell and
 the fill in place, and no cell is added, moved, resized or removed. Timing
 and slew are mended only by choosing other spares or by spare buffers. The
 two revisions then share every mask below M1.
