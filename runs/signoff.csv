@@ -82,7 +82,7 @@ txs_top_eco,exceptions,16
 txs_top_eco,hold_slack_ns,0.008638
 txs_top_eco,max_delays_ns,17
 txs_top_eco,period_ns,1
-txs_top_eco,power_mw,129.548
+txs_top_eco,power_mw,129.546
 txs_top_eco,setup_slack_ns,0.075876
 txs_top_eco,synth_cells,16456
 txs_top_eco,timed_endpoints,20006
@@ -145,16 +145,16 @@ txs_top_l8_eco,bench_hit_latency_cycles,11
 txs_top_l8_eco,bench_hit_throughput_pct,100
 txs_top_l8_eco,bench_sustained_from_ns,7744
 txs_top_l8_eco,bench_sustained_to_ns,9757
-txs_top_l8_eco,cell_area_um2,3875.71
+txs_top_l8_eco,cell_area_um2,3943.67
 txs_top_l8_eco,core_area_um2,100124
 txs_top_l8_eco,die_area_um2,100882
-txs_top_l8_eco,excepted_endpoints,12122
+txs_top_l8_eco,excepted_endpoints,12148
 txs_top_l8_eco,exceptions,16
-txs_top_l8_eco,hold_slack_ns,0.009712
+txs_top_l8_eco,hold_slack_ns,0.009168
 txs_top_l8_eco,max_delays_ns,17
 txs_top_l8_eco,period_ns,1
-txs_top_l8_eco,power_mw,129.819
-txs_top_l8_eco,setup_slack_ns,0.075826
+txs_top_l8_eco,power_mw,130.623
+txs_top_l8_eco,setup_slack_ns,0.096161
 txs_top_l8_eco,synth_cells,16456
-txs_top_l8_eco,timed_endpoints,19980
-txs_top_l8_eco,wire_length_um,452713
+txs_top_l8_eco,timed_endpoints,20006
+txs_top_l8_eco,wire_length_um,446252

@@ -74,7 +74,7 @@ Eight-lane derivative, run spares-5 (the late change: run eco-l8-2):
 | Late change | at most 200 cells added, moved or resized | - | 0 added, moved, resized or removed; 50 spares used; every mask below M1 the same; proved equal to the patched RTL | eco-l8-2, make mask-diff-l8 |
 | Cells | about 111,000 as placed | 109,442 with taps, tree and hold buffers (94,435 without), 16 macros | the same cells | make report-cells |
 | Hold buffers | no target | bank 134, filter 93, top 50 | the same | make report-cells |
-| Power at TT, sustained hits | no target | 130.49 mW | not recorded | sign-off power check |
+| Power at TT, sustained hits | no target | 130.49 mW | 130.62 mW | sign-off power check |
 
 The figures of release 1.1 are in its release notes. The records in runs/
 (spare cells, late change, routing of each level) give the runs named.
