@@ -45,7 +45,7 @@ Four-lane product, run spares-5 (the late change: run eco-4):
 
 | Target | Specified | Base revision | Revision with the late change | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +31.8 ps, filter +31.9 ps, top +75.9 ps; flat +32.4 ps | bank +31.8 ps, top +75.9 ps; flat +14.4 ps | sign-off records; flat timing check |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off setup WNS: bank +31.8 ps, filter +31.9 ps, top +75.9 ps; flat +32.4 ps | bank +31.8 ps, top +75.9 ps; flat +18.5 ps | sign-off records; flat timing check |
 | Hold, SS and FF | no negative slack | bank +14.0 ps, filter +10.6 ps, top +8.6 ps; flat +8.3 ps at FF | bank +14.0 ps, top +8.6 ps; flat +8.3 ps | same |
 | Hit latency, throughput | at most 13 cycles, one sample a cycle | 11 cycles, 100% | 11 cycles, 100% | sign-off bench |
 | SLVT share | at most 25% | bank 0.0%, filter 9.1%, top 7.2%, sampler 2.9% | the same | Vt share check |
