@@ -109,9 +109,10 @@ and then two tops at a time; the release run needs about 33 GB.
 
 The test command, which CI runs from a clean checkout (.ci/run), is `make ci`:
 the bench, mutants and coverage of both products and revisions, the write
-miter and proofs, the banks and the filter placed and checked, early sign-off
-of every level and some checks on bad inputs (11 min 41 s on a clean clone
-of 4d148f3).
+miter and proofs, the stale rank test, the banks and the filter placed with
+their spares and checked, early sign-off of every level and some checks on
+bad inputs (10 min 17 s on a clean clone of 07948a1 with an empty HOME and
+build folder, beside two sign-off runs of tops).
 
 ## Documents
 
