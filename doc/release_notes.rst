@@ -81,18 +81,18 @@ configuration failed. ``make signoff`` now measures and schedules memory:
   fits in no budget runs alone, so every configuration runs, and any failed
   run fails the target. A run killed for memory stays failed and is not
   started again.
-* The table holds the partitions' peaks from their whole record runs of
-  spares-5, 3.6 to 6.0 GB, and an estimate of 16 GB for each top, a third
-  over the 12.2 GB that an --only run of txs_top with its routing check
-  reached. ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes the
-  peaks of a make signoff into it. It refuses a run that was cut short by a
-  signal, ran beside an OOM kill or ran with ``--only`` or ``--early``.
+* The table holds the peaks of the whole record runs of spares-5: 3.6 to
+  6.0 GB for the partitions and 19.9 GB for txs_top (its largest process,
+  11.0 GB, in the drc check), and an estimate of 20 GB for the other tops.
+  ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes the peaks of
+  a make signoff into it. It refuses a run that was cut short by a signal,
+  ran beside an OOM kill or ran with ``--only`` or ``--early``.
 * ``make signoff-schedule`` prints the plan for the memory available now,
   and ``make -n signoff`` prints it too. ``make signoff-schedule-bad`` and
   ``make peak-memory-bad`` are part of the landing check.
 
-No whole sign-off run of a top has gone through the scheduler yet, so the
-tops' peaks are estimates.
+No whole make signoff has gone through the scheduler yet, so three tops'
+peaks are estimates.
 
 Release 1.1
 -----------
@@ -302,8 +302,8 @@ These are open on main after release 1.1, with what is known about each.
 * The sign-off command refuses a [frozen] table on the tops with the late
   change, whose own layout is the base one ('tool:' rows in
   signoff/pending); the mask comparison of the top GDS stands in.
-* The tops' sign-off memory is an estimate (16 GB) until a whole run of a
-  top goes through make signoff.
+* Three tops' sign-off memory is an estimate (20 GB) until their whole runs
+  are measured.
 * The sign-off command's equivalence check is not a full proof at the
   filter and the tops: in release 1.1's run 240 of 2,365 compare points of
   txs_filter, 184 of 18,271 of the four-lane top and 179 of 18,271 of the

@@ -100,12 +100,12 @@ never share one.
     make signoff-schedule  # the plan of the sign-off runs within the memory available now
     make signoff SIGNOFF_PARALLEL=5 SIGNOFF_ARGS="-j 3 --release"   # the release run
 
-A partition's sign-off run peaks at 3.6 to 6.0 GB (measured in the record
-runs of spares-5) and a top's at an estimated 16 GB (an --only run with the
-routing check reached 12.2 GB), as runs/signoff_memory.csv holds them. make
-signoff starts a run only while these peaks fit in the memory available at
-its start less 10%, so on a machine of 47 GB the five partitions go at once
-and then two tops at a time; the release run needs about 33 GB.
+A partition's sign-off run peaks at 3.6 to 6.0 GB and txs_top's at 19.9 GB
+(measured in the record runs of spares-5), and the other tops are taken at
+an estimated 20 GB, as runs/signoff_memory.csv holds them. make signoff
+starts a run only while these peaks fit in the memory available at its
+start less 10%, so on a machine of 47 GB the five partitions go at once and
+then the tops two at a time; the release run needs about 41 GB free.
 
 The test command, which CI runs from a clean checkout (.ci/run), is `make ci`:
 the bench, mutants and coverage of both products and revisions, the write
