@@ -753,5 +753,7 @@ Router violations                      0                    0
 
 The four-lane flat insertion misses the 300 ps limit by 0.8 ps, which the
 spare cells record traces to the banks' deeper trees; it stands in
-signoff/pending. Not run on spares-5: the tops' drc, lvs, equivalence and
-netlist checks of the sign-off command, and the hand-off views.
+signoff/pending. Whole sign-off runs with --record (``signoff run
+signoff/txs_top.toml --record -j 4`` and the same for txs_top_l8) gave
+SIGNOFF PASS, 29 checks passed each, in 53 and 54 minutes at 19.9 and
+16.4 GB. Not run on spares-5: the hand-off views.
