@@ -256,7 +256,8 @@ reading found safe is listed after the table, with the test that runs it.
      - medium
      - The landing check runs both products side by side.
      - The landing check's time on a clean clone with an empty build
-       folder: 11 min 41 s for both products at 4d148f3.
+       folder: 10 min 17 s for both products at 07948a1, beside two
+       sign-off runs of tops.
    * - DD-5
      - The plan's bank power density matched no released outline, and the
        derivative's size of about 111,000 cells holds only when counted as
