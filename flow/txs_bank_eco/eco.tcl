@@ -304,6 +304,25 @@ proc release_spare { inst } {
   dict lappend ::free_spares [family [[$inst getMaster] getName]] $inst
 }
 
+# A used spare's connections move to another free spare, which takes its
+# place in the patch
+proc move_to_spare { inst other } {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set name [dict get $::patch_names $inst]
+  release_spare $inst
+  claim_spare $other
+  dict set ::patch_names $other $name
+  foreach { pin net } $connections {
+    [$other findITerm $pin] connect $net
+    touch $net
+  }
+}
+
 # The gate of the patch named name, as a spare of its master's function near
 # a point; the patch's name is kept for the log
 proc take_spare { name master_name point } {
@@ -703,20 +722,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     if { [distance $other $centre] + $micron >= [distance $inst $centre] } {
       continue
     }
-    set connections {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    set name [dict get $patch_names $inst]
-    release_spare $inst
-    claim_spare $other
-    dict set patch_names $other $name
-    foreach { pin net } $connections {
-      [$other findITerm $pin] connect $net
-      touch $net
-    }
+    move_to_spare $inst $other
     incr moved
   }
   puts "ECO: round $round of the spare choice moved $moved gates"
@@ -783,19 +789,7 @@ foreach entry [lsort -integer -decreasing -index 1 $weak] {
     }
   }
   if { $stronger ne "" } {
-    set connections {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    release_spare $inst
-    claim_spare $stronger
-    dict set patch_names $stronger $name
-    foreach { pin net } $connections {
-      [$stronger findITerm $pin] connect $net
-      touch $net
-    }
+    move_to_spare $inst $stronger
     puts [format "ECO: %s (%s) drives a pin %.1f um away, moved to %s (%s)" $name $master \
       [expr { double($farthest) / $micron }] [$stronger getName] [[$stronger getMaster] getName]]
     continue
@@ -824,19 +818,7 @@ foreach entry [lsort -integer -decreasing -index 1 $weak] {
     }
   }
   if { $nearer ne "" } {
-    set connections {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    release_spare $inst
-    claim_spare $nearer
-    dict set patch_names $nearer $name
-    foreach { pin net } $connections {
-      [$nearer findITerm $pin] connect $net
-      touch $net
-    }
+    move_to_spare $inst $nearer
     puts [format "ECO: %s (%s) drives a pin %.1f um away, moved to %s with its loads within %.1f um" $name $master \
       [expr { double($farthest) / $micron }] [$nearer getName] [expr { double($nearer_reach) / $micron }]]
     set inst $nearer
