@@ -167,6 +167,18 @@ What changed from release 1.0.1 (4cdb33f):
   are new. The banks and the filter are not.
 * The landing check runs both products side by side.
 
+Release 1.1 stays buildable from its commit, in a work tree of its own
+beside this checkout, and with it the cell-adding late change (its ECO
+script adds 48 cells, 50 with eight lanes), which main no longer holds::
+
+    git worktree add ../roseroot-1.1 4d1348c && cd ../roseroot-1.1
+    make signoff SIGNOFF_PARALLEL=2 SIGNOFF_ARGS="-j 3 --release"
+    make eco-layout eco-layout-l8     # the cell-adding revision alone
+
+Its record check compares its own runs/signoff.csv, so it passes there.
+The machine then needs the memory of two tops side by side (about 40 GB),
+since that commit's make signoff does not schedule by memory.
+
 Release 1.0.1 stays buildable from its commit, in a work tree of its own
 beside this checkout::
 
