@@ -175,9 +175,10 @@ script adds 48 cells, 50 with eight lanes), which main no longer holds::
     make signoff SIGNOFF_PARALLEL=2 SIGNOFF_ARGS="-j 3 --release"
     make eco-layout eco-layout-l8     # the cell-adding revision alone
 
-Its record check compares its own runs/signoff.csv, so it passes there.
-The machine then needs the memory of two tops side by side (about 40 GB),
-since that commit's make signoff does not schedule by memory.
+Its record and lock checks read that commit's own files, as its release
+run did (this was not run again here). That commit's make signoff does not
+schedule by memory, so SIGNOFF_PARALLEL=2 keeps two tops side by side,
+about 40 GB.
 
 Release 1.0.1 stays buildable from its commit, in a work tree of its own
 beside this checkout::
