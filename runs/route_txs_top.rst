@@ -739,17 +739,25 @@ and filter of spares-5, whose spare flops are clock sinks of their trees
 signoff/txs_top.toml --record --only`` with the timing, layout and levels
 checks and from the own checks:
 
-=====================================  ===================  ===================
-Figure                                 four lanes           eight lanes
-=====================================  ===================  ===================
-Hold buffers in the top                69                   50
-Sign-off setup / hold                  +75.9 / +8.6 ps      +96.2 / +9.2 ps
-Flat setup at SS / hold at FF          +32.4 / +8.3 ps      +22.4 / +9.5 ps
-Flat clk insertion, worst bank         300.8 ps (u_bank1)   285.2 ps (u_bank3)
-Static drop, power (sustained hits)    2.01%, 129.43 mW     1.94%, 130.49 mW
-Gcell edges over, end of stage         110                  184
-Router violations                      0                    0
-=====================================  ===================  ===================
+====================================  ==============  ==============  ==============  ==============
+Figure                                four lanes,     four lanes,     eight lanes,    eight lanes,
+                                      route-17        spares-5        route-6         spares-5
+====================================  ==============  ==============  ==============  ==============
+Hold buffers in the top               537             69              79              50
+Sign-off setup / hold                 +128.0 /        +75.9 /         +75.8 /         +96.2 /
+                                      +5.9 ps         +8.6 ps         +9.7 ps         +9.2 ps
+Flat setup at SS / hold at FF         +21.2 /         +32.4 /         +19.7 /         +22.4 /
+                                      +6.5 ps         +8.3 ps         +10.1 ps        +9.5 ps
+Flat clk insertion, worst bank        285.6 ps        300.8 ps        277.7 ps        285.2 ps
+Static drop, power (sustained hits)   2.02%,          2.01%,          1.93%,          1.94%,
+                                      129.29 mW       129.43 mW       129.72 mW       130.49 mW
+Placed cells (sign-off)               23,586          22,984          23,189          23,794
+Gcell edges over, end of stage        68              110             242             184
+Router violations                     0               0               0               0
+====================================  ==============  ==============  ==============  ==============
+
+Route-17 and route-6 are release 1.1's tops (release run figures); the
+spares-5 figures come from the record runs and the own checks named above.
 
 The four-lane flat insertion misses the 300 ps limit by 0.8 ps, which the
 spare cells record traces to the banks' deeper trees; it stands in
