@@ -82,9 +82,8 @@ configuration failed. ``make signoff`` now measures and schedules memory:
   run fails the target. A run killed for memory stays failed and is not
   started again.
 * The table holds the peaks of the whole record runs of spares-5: 3.6 to
-  6.0 GB for the partitions, 19.9 GB for txs_top (its largest process,
-  11.0 GB, in the drc check) and 16.4 GB for txs_top_l8, and an estimate of
-  20 GB for the tops with the late change.
+  6.0 GB for the partitions and 16.4 to 19.9 GB for the tops (txs_top's
+  largest process, 11.0 GB, in the drc check).
   ``make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME`` writes the peaks of
   a make signoff into it. It refuses a run that was cut short by a signal,
   ran beside an OOM kill or ran with ``--only`` or ``--early``.
@@ -92,8 +91,8 @@ configuration failed. ``make signoff`` now measures and schedules memory:
   and ``make -n signoff`` prints it too. ``make signoff-schedule-bad`` and
   ``make peak-memory-bad`` are part of the landing check.
 
-No whole make signoff has gone through the scheduler yet, so the peaks of
-the tops with the late change are estimates.
+No whole make signoff has gone through the scheduler yet; the peaks come
+from one record run of each configuration.
 
 Release 1.1
 -----------
@@ -298,11 +297,8 @@ Open items
 These are open on main after release 1.1, with what is known about each.
 
 * Release 1.2 is not declared: no release run has been made of main's
-  layouts (spares-5). The two tops with the late change were recorded with
-  --only runs of the timing, layout and levels checks and of the bench;
-  their drc, lvs, equivalence and netlist checks have not run on these
-  layouts. The other seven configurations gave SIGNOFF PASS in whole record
-  runs.
+  layouts (spares-5). All nine configurations gave SIGNOFF PASS in whole
+  record runs of those layouts, one run each.
 * The four-lane product's flat clk insertion is 300.8 ps at u_bank1 and
   300.3 ps at u_bank3 against 300 ps (signoff/pending). The grid's spare
   flops draw the bank's balanced tree out by about 17 ps; three ways of
@@ -318,8 +314,6 @@ These are open on main after release 1.1, with what is known about each.
 * The sign-off command refuses a [frozen] table on the tops with the late
   change, whose own layout is the base one ('tool:' rows in
   signoff/pending); the mask comparison of the top GDS stands in.
-* The sign-off memory of the tops with the late change is an estimate
-  (20 GB) until their whole runs are measured.
 * The sign-off command's equivalence check is not a full proof at the
   filter and the tops: in release 1.1's run 240 of 2,365 compare points of
   txs_filter, 184 of 18,271 of the four-lane top and 179 of 18,271 of the

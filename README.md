@@ -25,20 +25,15 @@ it). Main holds the work toward release 1.2 (spare cells in every level,
 the late change made from them in metal and via layers alone), which is
 not declared: no release run has been made of it.
 
-On main, the layouts of run spares-5 are signed off as follows. Seven
-configurations gave SIGNOFF PASS in whole record runs: the five partitions
-and both revisions of each bank (txs_bank, txs_bank_eco, txs_filter,
-txs_bank_l8, txs_bank_l8_eco) and both base tops (txs_top, txs_top_l8).
-The two tops with the late change (txs_top_eco, txs_top_l8_eco) were
-recorded with --only runs of the timing, layout and levels checks and of
-the bench, which all passed; their drc, lvs, equivalence and netlist checks
-have not run, so they are not signed off. Two own checks fail and stand in
-signoff/pending with their cause: the four-lane product's flat clk
-insertion (300.8 ps against 300 ps) and the eight-lane revision with the
-late change's flat setup (-3.6 ps, while its bank alone signs off at
-+15.7 ps). The tops with the late change have no [frozen] check, which the
-sign-off command refuses on a top whose own layout is the base one
-('tool:' rows); the mask comparison of their GDS stands in.
+On main, the layouts of run spares-5, with the late change of runs eco-4
+and eco-l8-2, gave SIGNOFF PASS at all nine configurations in whole record
+runs of the sign-off command (one run each, not the release run). Two own
+checks fail and stand in signoff/pending with their cause: the four-lane
+product's flat clk insertion (300.8 ps against 300 ps) and the eight-lane
+revision with the late change's flat setup (-3.6 ps, while its bank signs
+off at +15.7 ps). The tops with the late change have no [frozen] check,
+which the sign-off command refuses on a top whose own layout is the base
+one ('tool:' rows); the mask comparison of their GDS stands in.
 
 ## Targets and results
 
@@ -101,13 +96,12 @@ never share one.
     make signoff-schedule  # the plan of the sign-off runs within the memory available now
     make signoff SIGNOFF_PARALLEL=5 SIGNOFF_ARGS="-j 3 --release"   # the release run
 
-A partition's sign-off run peaks at 3.6 to 6.0 GB, txs_top's at 19.9 GB
-and txs_top_l8's at 16.4 GB (measured in the record runs of spares-5), and
-the tops with the late change are taken at an estimated 20 GB, as
-runs/signoff_memory.csv holds them. make signoff starts a run only while
-these peaks fit in the memory available at its start less 10%, so on a
-machine of 47 GB the five partitions go at once and then the tops two at a
-time; the release run needs about 41 GB free.
+A partition's sign-off run peaks at 3.6 to 6.0 GB and a top's at 16.4 to
+19.9 GB (measured in the record runs of spares-5, runs/signoff_memory.csv).
+make signoff starts a run only while these peaks fit in the memory
+available at its start less 10%, so on a machine of 47 GB the five
+partitions go at once and then the tops two at a time; the release run
+needs about 41 GB free.
 
 The test command, which CI runs from a clean checkout (.ci/run), is `make ci`:
 the bench, mutants and coverage of both products and revisions, the write
