@@ -89,11 +89,37 @@ set filter_y [expr { ($pin_y0 + $pin_y1) / 2 }]
 # then straight down. With both at the port, the router may take the turn of
 # either L, and in the eight-lane top both turned low, over the banks' pin
 # rows among the top's buses. The own logic's branch then came to 118 ps.
+# The four-lane top's did the same once the banks' far row had a trunk of
+# its own: down the channel beside the banks' trunks and across the stack
+# gap, 46 fF, and its registers reached 327 ps.
 set turn_north [expr { [info exists ::env(CLOCK_TRUNK_TURN_NORTH)] && $::env(CLOCK_TRUNK_TURN_NORTH) }]
 set own_trunk_x [expr { $turn_north ? $own_x : $port_x }]
 set filter_trunk_x [expr { $turn_north ? $filter_x : $port_x }]
 
 set banks [trunk_buffer clk_banks $buffer $port_x $port_y $port_net]
+# With CLOCK_BANK_TRUNK_ROWS the banks whose clock pins lie lower than the
+# others' take a trunk buffer of their own beside the first: on one net the
+# far pins came after the near ones by the near pins' load and the last
+# 38 um of trunk, and the four-lane product's far banks reached 300.8 ps of
+# insertion, 7 ps after the near ones (spares-5)
+set far_banks {}
+set row_split [expr { [info exists ::env(CLOCK_BANK_TRUNK_ROWS)] && $::env(CLOCK_BANK_TRUNK_ROWS) }]
+if { $row_split } {
+  set top_pin_y [lindex [lsort -real [lmap iterm $bank_pins { lindex [$iterm getAvgXY] 2 }]] end]
+  set near_pins {}
+  foreach iterm $bank_pins {
+    if { [lindex [$iterm getAvgXY] 2] < $top_pin_y - $micron } {
+      lappend far_banks $iterm
+    } else {
+      lappend near_pins $iterm
+    }
+  }
+  if { [llength $far_banks] == 0 || [llength $near_pins] == 0 } {
+    error "CLOCK_BANK_TRUNK_ROWS: the banks' clock pins do not lie in two rows"
+  }
+  set bank_pins $near_pins
+  set banks_far [trunk_buffer clk_banks_far $buffer $port_x $port_y $port_net]
+}
 set root [trunk_buffer clk_root $buffer $port_x $port_y $port_net]
 set own_trunk [trunk_buffer clk_own_trunk $buffer $own_trunk_x $port_y [output_net $root]]
 set filter_trunk [trunk_buffer clk_filter_trunk $buffer $filter_trunk_x $port_y [output_net $root]]
@@ -113,6 +139,17 @@ for { set index 1 } { $index <= $delays } { incr index } {
 }
 set filter [trunk_buffer clk_filter $buffer $filter_x $filter_y $filter_feed]
 move_loads $bank_pins [output_net $banks]
+if { $row_split } {
+  move_loads $far_banks [output_net $banks_far]
+}
+# The nets that clock_tree_post.tcl joins the banks to again
+set ::clock_bank_trunks [dict create]
+foreach iterm $bank_pins {
+  dict set ::clock_bank_trunks [[$iterm getInst] getName] clk_banks
+}
+foreach iterm $far_banks {
+  dict set ::clock_bank_trunks [[$iterm getInst] getName] clk_banks_far
+}
 move_loads $filter_pins [output_net $filter]
 move_loads $own_pins [output_net $own]
 puts [format "Clock trunks from %.2f: own logic's to %.2f %.2f for %d loads" \
@@ -121,11 +158,15 @@ puts [format "Clock trunks from %.2f: own logic's to %.2f %.2f for %d loads" \
 detailed_placement
 
 set trunk_buffers [concat [list $banks $root $own_trunk $filter_trunk $own $filter] $delay_buffers]
+set trunk_nets {clk_banks clk_own_trunk clk_filter_trunk}
+if { $row_split } {
+  lappend trunk_buffers $banks_far
+  lappend trunk_nets clk_banks_far
+}
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells [$inst getName]]
 }
-set trunk_nets {clk_banks clk_own_trunk clk_filter_trunk}
 if { $turn_north } {
   lappend trunk_nets clk_root
 }
@@ -136,14 +177,20 @@ foreach name [concat clk $trunk_nets] {
   set_dont_touch [get_nets $name]
 }
 
-# Twice the width and spacing halve the trunks' resistance
+# Twice the width and spacing were meant to halve the trunks' resistance.
+# The router lays these nets at the layers' own width all the same: every
+# segment of them stands as TAPER in the final DEF (spares-5 and the run
+# that split the banks' trunk), so the extraction and the figures in the
+# records are those of wires of the default width.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
 # Banks off the clock until the tree stands
-unset_dont_touch [get_nets clk_banks]
-foreach iterm $bank_pins {
+foreach name [lsort -unique [dict values $::clock_bank_trunks]] {
+  unset_dont_touch [get_nets $name]
+}
+foreach iterm [concat $bank_pins $far_banks] {
   $iterm disconnect
 }

@@ -76,9 +76,13 @@ CLOCK_MAX_SKEW = 30
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_post.tcl
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-ifeq ($(DECODER_LANES),8)
 export CLOCK_TRUNK_TURN_NORTH = 1
 export CLOCK_FILTER_DELAY = 1
+ifneq ($(DECODER_LANES),8)
+# The four-lane banks' own trees reach 221 ps with the spare flops, and the
+# far row of banks then came to 300.8 ps on the shared trunk: each row of
+# banks takes its own trunk buffer (the eight-lane banks reach 285 ps on one)
+export CLOCK_BANK_TRUNK_ROWS = 1
 endif
 
 # Setup margin of the repairs
