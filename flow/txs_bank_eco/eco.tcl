@@ -885,15 +885,198 @@ dict for { master count } $used {
 puts "ECO: [llength $new_insts] spares used, 0 cells added, [llength $touched_nets] nets touched"
 
 # Routing of the touched nets
-foreach net $touched_nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+set all_touched $touched_nets
+proc route_touched { } {
+  foreach net $::touched_nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+route_touched
+
+# Parasitics of the flow's own extraction, at both corners
+define_process_corner -ext_model_index 0 X
+proc read_flow_parasitics { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_route_eco.spef
+  write_spef $spef
+  foreach corner { slow fast } {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+read_flow_parasitics
+
+# Timing through the patch
+# The compare paths start at the tag SRAMs, but the patch also lies on paths
+# from the data stage's registers: on the eight-lane bank of spares-5 the
+# lookup address ran through the chroma victim_next_n, the merged tag word's
+# buffer (23 loads in two groups 10 um apart) and an AO32x1 into the tag's
+# write data, and flat timing missed it by 3.6 ps (bank alone +15.7 ps in
+# sign-off). Once routed, the worst setup path through a cell of the patch
+# is timed on the flow's extraction, which is the flat check's. While it
+# keeps less than split_margin, a buffer on it whose loads stand in two
+# groups at least 5 um apart gives the group farther from it to the free
+# spare BUFx4f nearest that group, driven from the buffer's own input, if
+# that spare stands 5 um nearer the group than the buffer: the buffer's load
+# and wire shrink, and no cell moves. The changed nets are routed again; a
+# split that does not raise the path's slack is undone. The margin allows for
+# the top's clock, which flat timing adds.
+set split_margin 10.0
+set split_rounds 3
+
+proc patch_worst_path { } {
+  set through {}
+  foreach inst $::new_insts {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend through [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay max -scene slow -through $through \
+    -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "no timed path through the patch"
+  }
+  return [lindex $paths 0]
+}
+
+proc path_line { path } {
+  return [format "%.1f ps at slow, %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Two groups of a net's loads, split at the widest gap along x or y
+proc load_groups { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+  }
+  set best_gap 0
+  set groups {}
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $loads]
+    for { set i 1 } { $i < [llength $sorted] } { incr i } {
+      set gap [expr { [lindex $sorted $i $axis] - [lindex $sorted [expr { $i - 1 }] $axis] }]
+      if { $gap > $best_gap } {
+        set best_gap $gap
+        set groups [list [lrange $sorted 0 [expr { $i - 1 }]] [lrange $sorted $i end]]
+      }
+    }
+  }
+  return [list $best_gap $groups]
+}
+
+proc group_centre { group } {
+  set x 0.0
+  set y 0.0
+  foreach load $group {
+    set x [expr { $x + [lindex $load 1] }]
+    set y [expr { $y + [lindex $load 2] }]
+  }
+  return [list [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]]
+}
+
+# The split of one buffer on the path, or "" where none qualifies
+proc split_far_loads { path round } {
+  set block [ord::get_db_block]
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst == "NULL" || ![is_logic $inst] || [file tail $pin] ne "Y" ||
+         ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set net [output_net $inst]
+    if { [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
+      continue
+    }
+    lassign [load_groups $net] gap groups
+    if { $gap < $::near } {
+      continue
+    }
+    lassign $groups first second
+    set far $first
+    if { [distance $inst [group_centre $second]] > [distance $inst [group_centre $first]] } {
+      set far $second
+    }
+    set centre [group_centre $far]
+    if { [llength [dict get $::free_spares [family $::cell_buf]]] == 0 } {
+      return ""
+    }
+    set spare [nearest_spare $::cell_buf $centre]
+    if { [distance $spare $centre] + $::near > [distance $inst $centre] } {
+      continue
+    }
+    claim_spare $spare
+    set name [$inst getName]_split$round
+    dict set ::patch_names $spare $name
+    set split_net [new_net ${name}_out]
+    foreach load $far {
+      reconnect [lindex $load 0] $split_net
+    }
+    set input_net [[lindex [signal_inputs $inst] 0] getNet]
+    [$spare findITerm A] connect $input_net
+    touch $input_net
+    [$spare findITerm Y] connect $split_net
+    return [list $spare $inst $net $split_net $far $gap]
+  }
+  return ""
+}
+
+proc undo_split { split } {
+  lassign $split spare inst net split_net far
+  foreach load $far {
+    reconnect [lindex $load 0] $net
+  }
+  release_spare $spare
+  dict unset ::patch_names $spare
+}
+
+set path [patch_worst_path]
+set slack [get_property $path slack]
+puts "ECO: worst path through the patch [path_line $path]"
+for { set round 1 } { $round <= $split_rounds && $slack < $split_margin } { incr round } {
+  global_route -start_incremental
+  set touched_nets {}
+  set split [split_far_loads $path $round]
+  if { $split eq "" } {
+    puts "ECO: no buffer on that path has loads to split and a free BUFx4f near them"
+    global_route -end_incremental
+    break
+  }
+  lassign $split spare inst net split_net far gap
+  set all_touched [lsort -unique [concat $all_touched $touched_nets]]
+  route_touched
+  read_flow_parasitics
+  set next [patch_worst_path]
+  set next_slack [get_property $next slack]
+  if { $next_slack <= $slack } {
+    puts [format "ECO: %d loads of %s to %s left the worst path through the patch at %s; undone" \
+      [llength $far] [$inst getName] [$spare getName] [path_line $next]]
+    global_route -start_incremental
+    set touched_nets {}
+    undo_split $split
+    route_touched
+    read_flow_parasitics
+    break
+  }
+  puts [format "ECO: %d loads of %s, %.1f um from its other loads, to %s (%s); worst path through the patch %s" \
+    [llength $far] [$inst getName] [expr { $gap / double($micron) }] [$spare getName] \
+    [[$spare getMaster] getName] [path_line $next]]
+  set path $next
+  set slack $next_slack
+}
+puts "ECO: [llength $new_insts] spares used, 0 cells added, [llength $all_touched] nets touched in all"
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 check_placement
@@ -902,14 +1085,6 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Compare paths after the patch, on the flow's own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-foreach corner { slow fast } {
-  read_spef -corner $corner $spef
-}
-file delete $spef
 set after_slow [report_compare_paths slow "after the patch, flow extraction"]
 set after_fast [report_compare_paths fast "after the patch, flow extraction"]
 puts $after_slow
