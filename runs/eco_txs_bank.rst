@@ -6,7 +6,7 @@ spare bit, a lookup hits only on an equal select, and a way whose tag
 matches with the other select is the next victim) goes into the routed bank
 as an ECO, not as a new layout. Since release 1.1 it is made in metal and
 via layers alone, from the spare cells of the base layout: runs eco-4 (four
-lanes) and eco-l8-2 (eight lanes), on the banks of run spares-5, come first
+lanes) and eco-l8-3 (eight lanes), on the banks of run spares-5, come first
 below. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
 those runs (eco-3 and eco-l8-1, then eco-2 and eco-1) follow, and their
 script is kept at release 1.1's commit. ``make eco-layout`` (``-l8``)
@@ -14,14 +14,16 @@ builds the revision; the ECO bank's equivalence target (in tools/), ``make
 signoff-checks-eco``, ``make eco-compare-paths`` and ``make mask-diff``
 check it.
 
-Runs eco-4 and eco-l8-2: metal and via layers alone
+Runs eco-4 and eco-l8-3: metal and via layers alone
 ---------------------------------------------------
 
 The ECO script (``flow/txs_bank_eco/eco.tcl``) finds the compare cone, the
 victim and merge logic and the tag select as before, and maps every gate of
-the patch into a free spare instead of a new cell. Runs eco-4 (four lanes)
-and eco-l8-2 (eight lanes) are the script at c701c01 on the banks of run
-spares-5 (spare cells record):
+the patch into a free spare instead of a new cell. Runs eco-4 (four lanes,
+the script at c701c01) and eco-l8-3 (eight lanes, the script at 856bd26)
+are on the banks of run spares-5 (spare cells record); the script at
+856bd26 gives the four-lane bank the same final DEF as eco-4 (sha256
+a07a958b3f1f288b...), since its last step finds nothing to do there:
 
 * Each gate takes the free spare of its own cell nearest the placed pins of
   its input nets, or one of the same function where none of its cell is
@@ -29,7 +31,7 @@ spares-5 (spare cells record):
   inputs leave their tie nets.
 * With the whole patch connected, a gate moves to a free spare of its cell
   that lies nearer the centre of all its pins, three rounds at most (11, 4
-  and 1 gates moved in eco-4, 8, 3 and 0 in eco-l8-2).
+  and 1 gates moved in eco-4, 8, 3 and 0 in eco-l8-2 and eco-l8-3).
 * A weak gate (drive x1 or less) with a load more than 15 um away takes a
   free spare of its function with a stronger drive, if one stands within
   5 um of its own distance from its pins' centre; failing that, the free
@@ -42,6 +44,15 @@ spares-5 (spare cells record):
   already the next flop's scan data.
 * The touched nets lose their wires and are routed again incrementally;
   every cell and the fill stay where the base has them.
+* Once routed, the worst setup path through any cell of the patch is timed
+  at SS on the flow's own extraction, which is the one that the flat
+  timing check reads. While it keeps less than 10 ps, a buffer on it whose
+  loads stand in two groups at least 5 um apart gives the group farther
+  from it to the free spare BUFx4f nearest that group, if that spare
+  stands at least 5 um nearer the group than the buffer; the spare takes
+  the buffer's input net. The changed nets are routed again and timed, and
+  a split that does not raise the slack is undone; three rounds at most.
+  The 10 ps cover what the top's clock adds in flat timing.
 
 Three attempts led there, each judged by sign-off's setup at SS:
 
@@ -64,7 +75,12 @@ inverter on the new victim_next instead
 of an AOI21 (not kept)
 5, then a spare of the gate's own cell     +31.8 ps        +15.7 ps,
 that brings its loads nearer (c701c01,                     flat -3.6 ps
-the runs of record)
+eco-4 and eco-l8-2)
+6, then the worst path through the patch   +31.8 ps        +17.2 ps,
+timed once routed, and the far group of    (no split,      flat +19.6 ps
+a buffer's loads on a spare BUFx4f         the same DEF)
+(856bd26, eco-4 again and eco-l8-3, the
+runs of record)
 =========================================  ==============  ==============
 
 The first attempt mapped by function alone, so the two victim_next AO21x2
@@ -86,9 +102,34 @@ off at +9.1 ps but our flat timing check read -3.9 ps on the same path. An
 inverter for the complement left a weak INVx1 with no free buffer beside
 it (-49.5 ps), and was not kept. Moving the AOI21x1 to the cluster spare
 beside the merge gates, whose late input comes from there, gave +15.7 ps
-in the bank and -3.6 ps flat, which stands in signoff/pending. The flat
-check reads this path 19 ps worse than the bank's sign-off does; we did not
-trace the difference.
+in the bank and -3.6 ps flat, which stood in signoff/pending.
+
+The flat check read this path 19 ps worse than the bank's sign-off did.
+Stage by stage the difference lies in the wires, most of it on the nets
+that the patch rerouted: the flow's extraction, which the flat check uses,
+put 4.64 fF on the AOI21x1's output net where sign-off's extraction put
+4.02 fF, and the AOI21x1's stage took 70.0 ps flat against 64.7 ps in
+sign-off. The path is not a tag compare path: it starts at the data
+stage's lookup address (``u_chroma.data_lookup_addr[0]``), runs through
+the compare cone to the AOI21x1, then through the merged tag word's AND2x2
+and its buffer ``rebuffer957`` (BUFx3, 23 loads, 15.5 fF, 75.9 ps) to an
+AO32x1 that drives ``wd_in[34]``. The buffer's loads stand in two groups,
+ten west of the chroma tag macro and twelve east of it beside the buffer,
+10.3 um apart. The script's compare path report had not seen the path,
+since it groups only paths from the tag SRAMs, and the choice of spares
+above is by distance alone.
+
+Attempt 6 times the patch once routed. On the eight-lane bank the worst
+path through the patch read -3.8 ps on the flow's extraction (flat check:
+-3.6 ps), so the ten west loads and the patch's one load beside them went
+to the compare region's free BUFx4f ``spare_cmp_bufx4f_29``, 2.3 um from
+their centre, driven from the AND2x2's output like ``rebuffer957``. The
+script then read +19.4 ps (worst end ``wd_in[21]``), the flat check
++19.6 ps. On the four-lane bank the worst path through the patch read
++18.5 ps, so nothing was split. In the release run's sign-off the
+eight-lane ECO bank reads +17.2 ps of setup on the base bank's worst path
+(fill_data[63] into the decoder's operand register, +17.3 ps in the base
+bank), so the patch no longer sets the bank's worst path.
 
 Spares used, by cell (the script's log)::
 
@@ -107,32 +148,35 @@ Spares used, by cell (the script's log)::
   AOI21x1     2            2
   NOR2x1      2            2
   INVx1       3            3
-  BUFx4f      1            1
+  BUFx4f      1            2
   SDFHx1      2            2
-  total       48           50
+  total       48           51
 
 At four lanes 47 of them stand in the compare region and 1 in cluster c06,
-at eight lanes 47 and 3 (cluster c06). Of the compare region's 111 spare
-gates and 6 spare flops, 66 gates and 4 flops stay free at either lane
-count.
+at eight lanes 48 and 3 (cluster c06). Of the compare region's 111 spare
+gates and 6 spare flops, 66 gates (65 at eight lanes) and 4 flops stay
+free.
 
-Sign-off (``signoff run signoff/txs_bank_eco.toml --record -j 3`` and the
-same for txs_bank_l8_eco, each SIGNOFF PASS), with [frozen] holding
-base_layers, placement and the clock tree against the base bank:
+Sign-off, with [frozen] holding base_layers, placement and the clock tree
+against the base bank: eco-4 and eco-l8-2 from ``signoff run
+signoff/txs_bank_eco.toml --record -j 3`` and the same for
+txs_bank_l8_eco, eco-l8-3 from the release run of release 1.2, each
+SIGNOFF PASS:
 
-==============================  ==================  ==================
-Figure                          eco-4               eco-l8-2
-==============================  ==================  ==================
-cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
+==============================  ==================  ==================  ==================
+Figure                          eco-4               eco-l8-2            eco-l8-3
+==============================  ==================  ==================  ==================
+cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0          0, 0, 0, 0
 removed
-nets routed again               210                 260
-setup, hold (sign-off)          +31.8 / +14.0 ps    +15.7 / +12.4 ps
-base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps
-equivalence with the patched    equivalent          equivalent
+nets routed again               210                 260                 261
+setup, hold (sign-off)          +31.8 / +14.0 ps    +15.7 / +12.4 ps    +17.2 / +12.4 ps
+base bank's setup, hold         +31.8 / +14.0 ps    +17.3 / +10.9 ps    +17.3 / +10.9 ps
+flat setup at SS (own check)    +18.5 ps            -3.6 ps             +19.6 ps
+equivalence with the patched    equivalent          equivalent          equivalent
 RTL (ECO bank's target)
-masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
+masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5    M1, V1, M2 to M5
 base (bank and top GDS)
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================
 
 The router draws the new connections on M1 to M5 and the via layers
 between them, and moves some neighbouring wires; ``make mask-diff``
@@ -150,15 +194,15 @@ names the base layers that differ.
 Tag compare paths, slack at SS (``make eco-compare-paths``, each bank with
 its own sign-off parasitics):
 
-=================================  =========  =========  =========  =========
-Path group                         base 4     eco-4      base 8     eco-l8-2
-=================================  =========  =========  =========  =========
-data SRAM way bit                  324.6 ps   257.8 ps   205.9 ps   176.5 ps
-way, hit and stale registers       356.5 ps   195.9 ps   325.1 ps   144.4 ps
-miss logic                         230.3 ps   141.3 ps   189.9 ps   119.0 ps
-tag SRAM write data                339.3 ps   263.0 ps   314.6 ps   211.2 ps
-victim and not-recently-used bits  431.8 ps   349.1 ps   482.1 ps   372.4 ps
-=================================  =========  =========  =========  =========
+=================================  =========  =========  =========  =========  =========
+Path group                         base 4     eco-4      base 8     eco-l8-2   eco-l8-3
+=================================  =========  =========  =========  =========  =========
+data SRAM way bit                  324.6 ps   257.8 ps   205.9 ps   176.5 ps   176.5 ps
+way, hit and stale registers       356.5 ps   195.9 ps   325.1 ps   144.4 ps   146.2 ps
+miss logic                         230.3 ps   141.3 ps   189.9 ps   119.0 ps   120.8 ps
+tag SRAM write data                339.3 ps   263.0 ps   314.6 ps   211.2 ps   215.9 ps
+victim and not-recently-used bits  431.8 ps   349.1 ps   482.1 ps   372.4 ps   372.2 ps
+=================================  =========  =========  =========  =========  =========
 
 The cell-adding revision of release 1.1 kept 180.6 ps on the worst compare
 path (miss logic, eco-3); from the spares the miss logic keeps 141.3 ps,

@@ -239,6 +239,26 @@ ring_clk 210.0 ps and 208.6 ps. The derivative's top pins on the west edge
 are where the four-lane top has them; its wider columns move the pin
 spans of the north, east and south edges (integration notes, Pin order).
 
+Run handoff-5
+-------------
+
+``make handoff`` on the layouts of commit 0073371 (main build) built both
+revisions of both products in 5 min 36 s (wall clock), and laid the two
+tops out again first, since a comment in their clock trunk script had
+changed; their final DEFs came out the same. The four-lane product is the
+bank and filter of spares-5 under the top of spares-6 with eco-4, in
+``build/handoff``; the derivative is the eight-lane bank of spares-5 under
+its top of spares-6 with eco-l8-3, in ``build/l8/handoff``; 31 files in
+each revision. Every level's final DEF in that build has the sha256 of the
+same level in the clean build of release 1.2's release run, so these are
+the views of the signed-off layouts. The pin order of each ECO revision
+equals its base revision's; against handoff-4 the top's pins moved within
+their edges (integration notes, Pin order). The flat clock arrival reports
+give clk 297.1 ps of insertion and 258.2 ps of mean arrival with four
+lanes, 284.3 ps and 251.6 ps with eight (284.8 ps in the eight-lane ECO
+revision), and ring_clk 208.6 ps and 209.1 ps. Each written SDC read back
+with the slacks of the session that wrote it, as the target checks.
+
 Not done
 --------
 

@@ -74,3 +74,6 @@ spares-5,2026-12-25,5bae3ef,txs_top,6_final,0.061,0.000,-0.009,110,0,3880.8,2298
 spares-5,2026-12-25,5bae3ef,txs_top_l8,6_final,0.088,0.000,-0.000,184,0,3943.7,23794
 eco-4,2026-12-25,c701c01,txs_bank_eco,6_final,0.019,0.000,0.014,,0,1699.5,12318
 eco-l8-2,2026-12-25,c701c01,txs_bank_l8_eco,6_final,-0.004,0.000,0.010,,0,2080.2,16239
+spares-6,2026-12-25,70bb150,txs_top,6_final,0.063,0.000,-0.004,125,0,3869.7,22915
+spares-6,2026-12-25,70bb150,txs_top_l8,6_final,0.088,0.000,-0.000,184,0,3943.7,23794
+eco-l8-3,2026-12-25,856bd26,txs_bank_l8_eco,6_final,0.017,0.000,0.010,,0,2080.2,16239

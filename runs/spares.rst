@@ -89,11 +89,18 @@ a BUFx24 driving the banks' trunk at the top   flat insertion 303.3 ps
 Hung on a leaf, a far cluster's flops come late by the wire (16 ps at
 84 um) and load the leaf; a flop hung higher in the tree comes early, and
 the arrival that a tap gives before routing is 20 to 40 ps off the final
-one. The flat insertion of the four-lane product therefore stays 0.8 ps
-over its limit, listed in signoff/pending with its figure and cause. The
-eight-lane product passes (its banks' trees are 3 to 5 ps shorter). What
-we would try next is the SRAM clocks' search by trial for the far
-clusters' flops, a tap and a buffer each timed on global routes.
+one. The flat insertion of the four-lane product therefore stayed 0.8 ps
+over its limit on spares-5, listed in signoff/pending with its figure and
+cause. The eight-lane product passes (its banks' trees are 3 to 5 ps
+shorter).
+
+The difference between the rows of banks, 7 ps, was the top's: the
+banks are one layout, and the top's one trunk net reached the southern
+banks' clock pins 38 um further down than the northern ones'. In run
+spares-6 (top record, section Spares-6) each row of banks has a trunk
+buffer of its own, and the flat insertion is 297.1 ps at most, with the
+banks' trees as spares-5 has them. The limit is met there, and the row
+left signoff/pending.
 
 Figures
 -------
