@@ -8,20 +8,20 @@ port, clock and mode names: the released one with four decoder lanes in
 every bank, and the eight-lane derivative, which decodes a full block in
 one cycle. Each is delivered in two revisions:
 
-* **base**, the frozen RTL as routed. Four lanes: bank route-15 and filter
-  route-12 under top route-17. Eight lanes: bank route-6 of txs_bank_l8 and
-  the same filter under top route-6 of txs_top_l8.
+* **base**, the frozen RTL as routed, with spare cells in every level
+  (run spares-6). Four lanes: the bank and the filter of spares-5 under
+  the top of spares-6. Eight lanes: the txs_bank_l8 bank of spares-5 and
+  the same filter under the txs_top_l8 top of spares-6.
 * **eco**, the late change of the specification (section Late change),
-  applied as a script to the routed bank database (runs eco-3 and
-  eco-l8-1). The bank changes inside and keeps every port and pin. The
-  filter and the top's own layout are those of the base revision, and the
-  top's GDS is merged again with the ECO bank.
+  made by a script on the routed bank database from the bank's spare
+  cells, in metal and via layers alone (runs eco-4 and eco-l8-3). The bank
+  changes inside and keeps every port, pin and cell. The filter and the
+  top's own layout are those of the base revision, and the top's GDS is
+  merged again with the ECO bank.
 
-These notes give release 1.1's layouts and views (hand-off run handoff-4)
-unless a section says otherwise. Main has since laid every level out again
-with spare cells (run spares-5, sections Spare cells and The ECO revision),
-with the same outlines and ports and its pins placed by the same scripts;
-its hand-off views have not been built yet.
+These notes give release 1.2's layouts and views (hand-off run handoff-5,
+on the layouts that the release run of commit 0073371 signed off) unless a
+section says otherwise.
 
 The two products have the same outline and the same pins on the west edge,
 but the derivative's wider bank columns move some pins of the other edges
@@ -122,17 +122,20 @@ that reaches no edge or sits in a corner, a pin that only one of the two
 files has, or a layer on which they disagree stops the build.
 
 The top's signal pins by edge, the same in both revisions of a product
-(run handoff-4, both products):
+(run handoff-5, both products). The pin placer places them again with each
+layout of the top, so the spans and the order within an edge moved against
+release 1.1's (handoff-4: north from x 152.75, east from y 67.69, south
+from x 126.16 with four lanes); the edges, layers and port groups did not:
 
 =====  =====  =====  ====================  ====================  ==================================
 Edge   Pins   Layer  Span, four lanes      Span, eight lanes     Ports
 =====  =====  =====  ====================  ====================  ==================================
 west   239    M4     y 0.78 to 200.08      the same              rst_n, req_*, fill_req_*,
                                                                  fill_rsp_*
-north  21     M5     x 152.75 to 324.20    x 138.92 to 317.68    clk, ring_clk, ring_rst_n,
+north  21     M5     x 151.50 to 324.20    x 139.12 to 317.68    clk, ring_clk, ring_rst_n,
                                                                  ring_in_*, ring_out_*
-east   34     M4     y 67.69 to 120.68     y 83.92 to 120.68     res_valid, res_ready, res_data
-south  58     M5     x 126.16 to 494.80    x 111.76 to 494.80    scan_en, test_mode, scan_in,
+east   34     M4     y 65.87 to 120.68     y 84.01 to 120.68     res_valid, res_ready, res_data
+south  58     M5     x 125.00 to 494.80    x 110.12 to 494.80    scan_en, test_mode, scan_in,
                                                                  scan_out
 =====  =====  =====  ====================  ====================  ==================================
 
@@ -143,7 +146,7 @@ is looked up by name. The first rows of the east edge:
 ::
 
   pin,direction,edge,order,layer,x_um,y_um
-  res_valid,output,east,1,M4,502.158,67.692
+  res_valid,output,east,1,M4,502.158,65.868
   res_ready,input,east,2,M4,502.158,117.612
   res_data[9],output,east,3,M4,502.158,117.708
 
@@ -167,7 +170,7 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
 clock pins should be balanced to that arrival. The arrivals below were
-measured by ``make handoff`` (run handoff-4, on the layouts of each
+measured by ``make handoff`` (run handoff-5, on the layouts of each
 product's base revision named above): all three levels' final netlists and
 parasitics read flat, the functional constraints, propagated clocks, slow
 corner. Mean is the mean over the registers of the middle of early and late
@@ -176,28 +179,33 @@ arrival; latest is the latest late arrival, which is the insertion delay.
 ==========  ========  ============  =========  ========  ========  ========
 Product     Clock     Registers of  Registers  Earliest  Mean      Latest
 ==========  ========  ============  =========  ========  ========  ========
-four lanes  clk       top           2,268      228.5 ps  253.8 ps  281.7 ps
-four lanes  clk       each bank     1,578      227.1 to  253.9 to  279.4 to
-                                               232.3 ps  259.5 ps  285.5 ps
-four lanes  clk       filter        777        217.2 ps  246.3 ps  273.3 ps
-four lanes  clk       all           9,357      217.2 ps  255.3 ps  285.5 ps
-four lanes  ring_clk  top           3,272      174.1 ps  191.6 ps  210.0 ps
-eight       clk       top           2,268      229.4 ps  252.4 ps  277.7 ps
-eight       clk       each bank     1,575      211.7 to  240.3 to  265.8 to
-                                               216.9 ps  245.8 ps  271.8 ps
-eight       clk       filter        777        207.4 ps  235.7 ps  261.8 ps
-eight       clk       all           9,345      207.4 ps  244.8 ps  277.7 ps
-eight       ring_clk  top           3,272      172.4 ps  189.8 ps  208.6 ps
+four lanes  clk       top           2,292      228.3 ps  254.4 ps  283.1 ps
+four lanes  clk       each bank     1,600      230.5 to  256.2 to  284.4 to
+                                               241.4 ps  268.0 ps  297.1 ps
+four lanes  clk       filter        785        211.5 ps  237.4 ps  269.7 ps
+four lanes  clk       all           9,477      211.5 ps  258.2 ps  297.1 ps
+four lanes  ring_clk  top           3,274      172.1 ps  189.3 ps  208.6 ps
+eight       clk       top           2,292      226.0 ps  250.4 ps  274.5 ps
+eight       clk       each bank     1,597      224.2 to  252.4 to  280.4 to
+                                               227.4 ps  256.0 ps  284.3 ps
+eight       clk       filter        785        208.4 ps  233.3 ps  264.7 ps
+eight       clk       all           9,465      208.4 ps  251.6 ps  284.3 ps
+eight       ring_clk  top           3,274      172.2 ps  189.9 ps  209.1 ps
 ==========  ========  ============  =========  ========  ========  ========
 
-The 16 SRAM clock pins are clocked on purpose ahead of the registers, at
-205.7 ps on average with four lanes and 202.5 ps with eight. The insertion
-delay of clk is 285.5 ps and 277.7 ps, within the specification's 300 ps;
-for the chip's clock budget, the block's clk pin should be taken as about
-255 ps (four lanes) or 245 ps (eight lanes) ahead of its registers' mean
-arrival. In the ECO revisions each bank has two registers more and the same
-figures within 0.5 ps. ``reports/clock_arrival.rpt`` of each revision holds
-these figures for that revision.
+The register counts include the spare flops (16 in each bank's grid and 6
+in its compare region, 24 in the top's grid, 2 at the ring node, 8 in the
+filter). The banks of the northern row (u_bank0, u_bank2) and of the
+southern row (u_bank1, u_bank3) have trunk buffers of their own in the
+four-lane top, and the southern row comes about 12 ps later. The 16 SRAM
+clock pins are clocked on purpose ahead of the registers, at 216.2 ps on
+average with four lanes and 201.1 ps with eight. The insertion delay of
+clk is 297.1 ps and 284.3 ps, within the specification's 300 ps; for the
+chip's clock budget, the block's clk pin should be taken as about 258 ps
+(four lanes) or 252 ps (eight lanes) ahead of its registers' mean arrival.
+In the ECO revisions the figures are the same within 0.5 ps.
+``reports/clock_arrival.rpt`` of each revision holds these figures for
+that revision.
 
 Both resets are asynchronous and active low, and are synchronised inside.
 Their minimum lengths are in the interface document. At power-up both are
@@ -218,33 +226,33 @@ must lie inside the one chroma window; changing the window sweeps the tags.
 Power
 -----
 
-The four-lane block draws 129.3 mW and the eight-lane block 129.7 mW at
+The four-lane block draws 129.4 mW and the eight-lane block 130.5 mW at
 the typical corner (TT, 0.70 V, 25 C) over the workload's sustained hits,
 with clk at 1.0 GHz and ring_clk at about 100 MHz, in the functional mode.
-The figures are the sign-off power checks of the release 1.1 run at commit
-4d1348c, split by part with ``make report-power``.
+The figures are the sign-off power checks of the release 1.2 run at commit
+0073371, split by part with ``make report-power``.
 
 ==========================  ==========  ==========  ==========  ============
 Four lanes, mW              Top's own   Each bank   Filter      Whole block
 ==========================  ==========  ==========  ==========  ============
 SRAMs, Liberty (assumed)    -           11.40       -           45.60
 SRAMs, added (assumed)      -           16.00       -           64.00
-Logic                       7.07        1.47        3.44        16.38
-Clock tree                  0.81        0.52        0.42        3.31
-Total                       7.88        29.39       3.86        129.29
-Leakage, in the above       0.05        0.52        0.01        2.15
+Logic                       6.94        1.48        3.48        16.34
+Clock tree                  0.81        0.56        0.40        3.44
+Total                       7.75        29.44       3.87        129.38
+Leakage, in the above       0.02        0.52        0.01        2.12
 Leakage of the SRAMs        -           0.52        -           2.06
 ==========================  ==========  ==========  ==========  ============
 
 ==========================  ==========  ==========  ==========  ============
 Eight lanes, mW             Top's own   Each bank   Filter      Whole block
 ==========================  ==========  ==========  ==========  ============
-SRAMs, Liberty (assumed)    -           11.39       -           45.55
+SRAMs, Liberty (assumed)    -           11.39       -           45.57
 SRAMs, added (assumed)      -           16.00       -           64.00
-Logic                       7.21        1.65        3.44        17.24
-Clock tree                  0.83        0.42        0.42        2.93
-Total                       8.04        29.46       3.86        129.72
-Leakage, in the above       0.02        0.53        0.01        2.15
+Logic                       7.27        1.71        3.48        17.58
+Clock tree                  0.86        0.52        0.40        3.34
+Total                       8.13        29.62       3.87        130.49
+Leakage, in the above       0.03        0.53        0.01        2.16
 Leakage of the SRAMs        -           0.52        -           2.06
 ==========================  ==========  ==========  ==========  ============
 
@@ -252,7 +260,7 @@ The two SRAM rows, about 109.6 mW or 85% of the total, rest on assumed figures:
 the memories' Liberty power (the placeholder macros of the kit, typical view
 only) and the 6 mW for each data macro and 2 mW for each tag macro that the
 specification adds on top of it (section Power grid). Only the logic and the
-clock tree, 19.7 and 20.2 mW, come from characterized cells. Leakage is part of the
+clock tree, 19.8 and 20.9 mW, come from characterized cells. Leakage is part of the
 rows above, and nearly all of it is the SRAMs' Liberty figure.
 
 The activity is that of the bench's workload run, simulated on the final
@@ -264,14 +272,14 @@ a warm-up of 512 requests with 640 fills, which the bench marks with two
 figures. Each bank counts with the activity of u_bank0, which its own
 sign-off run simulates. Loads and drivers are those of the functional
 constraints, and the parasitics those of the single RC set. The ECO
-revisions draw 129.37 and 129.82 mW, about 0.1 mW more, nearly all in the
+revisions draw 129.50 and 130.62 mW, about 0.1 mW more, nearly all in the
 banks' logic.
 
 At this power the static drop is budgeted as 2.5% for the top's grid and
 0.5% for each partition's, with the top fed along its M9 straps under 16 um
-bump pads on a 50 um grid for each rail. Sign-off read 2.02% at the
-four-lane top and 1.93% at the eight-lane one, 0.40% in either bank and
-0.24% in the filter (release 1.1 run).
+bump pads on a 50 um grid for each rail. Sign-off read 2.01% at the
+four-lane top and 1.94% at the eight-lane one, 0.40% in either bank and
+0.26% in the filter (release 1.2 run).
 
 Test
 ----
@@ -303,10 +311,10 @@ A spare's inputs are tied low through its cluster's tie cell and its output
 is open. Gates and ties are dont_touch. The spare flops are scan flops in
 the chains like every flop, with the data input tied low, so they shift
 like any other flop and read 0 at capture, and the netlist's chain order
-includes them. The grid's
-spare flops, the ring node's and the compare region's two on clk are hung
-on the nearest leaf of their clock's tree; the compare region's other four
-are on their planes' data stage clocks. None of them affects a function
+includes them. The grid's spare flops, the ring node's and the compare
+region's two on clk are sinks of their clock's tree, balanced like every
+register; the compare region's other four are on their planes' data stage
+clocks, behind those stages' clock gates. None of them affects a function
 port, which the equivalence proofs of the final netlists confirm.
 
 The ECO revision

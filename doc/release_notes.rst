@@ -9,12 +9,47 @@ and every own check. Only its SIGNOFF PASS counts as signed off. Each
 release below gives that run, the layouts it signed off, what changed from
 the release before and how to build that one again.
 
-Since release 1.1
------------------
+Release 1.2
+-----------
 
-Release 1.2 puts spare cells into the base layout of every level of both
-products and makes the late change from them in metal and via layers
-alone, so that the two revisions share every mask below M1.
+**Release 1.2 is declared at commit 0073371.** Both products are signed
+off there in both revisions. ``make signoff SIGNOFF_PARALLEL=5
+SIGNOFF_ARGS="-j 3 --release"`` on a clean clone of that commit, with an
+empty build folder, synthesized, laid out and routed every level of both
+products and both revisions from the committed files, ran the sign-off
+command under the release bars on all nine configurations, at most
+two tops side by side as the memory schedule allowed, and every own
+check of the four revisions, in 150 min 52 s on 15 cores. The verdicts::
+
+    SIGNOFF PASS txs_filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_l8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_bank_l8_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS txs_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_l8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS txs_top_l8_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock and record checks passed in each, and the own checks of all four
+revisions passed in the same run. Its final DEFs equal those of the main
+build from which the hand-off views (run handoff-5) were taken. The record
+check compared each run with runs/signoff.csv as committed at 0073371,
+which held the whole record runs of spares-5; after the release, record
+runs on the release run's own build renewed the rows of the five
+configurations whose figures had moved (txs_bank_l8_eco whole, and the
+four tops with the timing, layout, power, levels and bench checks); the
+four other partitions' rows equal the release run's figures to the
+digits the table keeps.
+
+The layouts are run spares-6: for the four-lane product the banks and the
+filter of spares-5 with the top of spares-6, and the ECO run eco-4; for
+the derivative the eight-lane bank of spares-5 with its top of spares-6,
+the same filter, and the ECO run eco-l8-3. Each revision with the late
+change uses spare cells alone: 0 cells added, moved, resized or removed
+(48 spares used with four lanes, 51 with eight).
+
+What changed from release 1.1 (4d1348c):
 
 * Spare cells (specification, section Spare cells; spare cells record):
   clusters of one full type set with their own tie on a grid over each
@@ -23,24 +58,30 @@ alone, so that the two revisions share every mask below M1.
   clock; the top's ring node has a cluster on ring_clk. They go in at the
   first global placement, before the chains. The floorplan check counts
   them and fails on a bank with a missing type or an untied input
-  (``make check-floorplan-spares-bad``).
+  (``make check-floorplan-spares-bad``). Utilization with and without them
+  is in the spare cells record (bank 49.9%, filter 58.9% final).
 * The spare flops are clock sinks of the tree like every register. Spread
   over the four-lane bank's core they draw its balanced tree out by about
-  17 ps, and the flat clk insertion at the two southern banks comes to
-  300.8 and 300.3 ps against the 300 ps limit. Three attempts (flops hung
-  after the tree on leaves, by arrival or a cluster to a leaf; a stronger
-  driver on the banks' trunk) missed, so it stands in signoff/pending with
-  its figure and cause (spare cells record). The eight-lane product passes.
+  17 ps, and on spares-5 the flat clk insertion at the two southern banks
+  came to 300.8 and 300.3 ps against 300 ps. What put the southern banks
+  over was the top's trunk: their clock pins hung 38 um further down the
+  one trunk net than the northern ones', and came 7 ps later. In spares-6 each row of banks has a
+  trunk buffer of its own, and the branch buffers stand in the north
+  margin at both lane counts: 297.1 ps at most (top record, Spares-6).
 * The late change maps into free spares (ECO record, runs eco-4 and
-  eco-l8-2): 0 cells added, moved, resized or removed, base_layers kept in
+  eco-l8-3): 0 cells added, moved, resized or removed, base_layers kept in
   [frozen] on both ECO banks, the final banks proved equal to the patched
-  RTL. The ECO tops' own layout is the base one, and the sign-off command
-  refuses a [frozen] table whose start is the final layout, so the mask
-  comparison of the top GDS stands in (pending 'tool:' rows). A weak gate with a far load takes a stronger spare of
-  its function or a spare buffer; the eight-lane revision needed that on
-  its third attempt (+9.1 ps of setup on spares-5). ``make mask-diff`` finds M1 to M5 and their vias
-  alone different between the revisions' GDS, and fails on a moved cell
-  (``make mask-diff-bad``). The cell-adding ECO script of release 1.1 is not
+  RTL. A weak gate with a far load takes a stronger spare of its function,
+  a nearer spare of its cell or a spare buffer. Once routed, the worst
+  path through the patch is timed on the flow's extraction, and a buffer
+  on it whose loads stand far apart gives the far group to a spare
+  BUFx4f: at eight lanes that raised the flat setup through the patch
+  from -3.6 ps (eco-l8-2) to +19.6 ps. ``make mask-diff`` finds M1 to M5
+  and their vias alone different between the revisions' GDS, and fails on
+  a moved cell (``make mask-diff-bad``). The ECO tops' own layout is the
+  base one, and the sign-off command refuses a [frozen] table whose start
+  is the final layout, so the mask comparison of the top GDS stands in
+  (pending 'tool:' rows). The cell-adding ECO script of release 1.1 is not
   on main; it is built from that release's commit (below).
 * Every level reads its constraints again after the scan swap and after the
   spares, and every stage of every level fails where its SDC lost a clock,
@@ -49,7 +90,7 @@ alone, so that the two revisions share every mask below M1.
 * The tops' repair on the global routes no longer pads ends that meet the
   hold margin, and the ring inputs get 20 ps more hold margin in the flow's
   copy of the constraints: the four-lane top's hold buffers fell from 537
-  in release 1.1 to a few tens (top record, section Hold buffers traced).
+  in release 1.1 to 61 in spares-6 (top record, section Hold buffers traced).
 * The eight-lane bank's SRAM clocks go through a tap buffer and a pin
   buffer; the luma SRAMs lead by 47 to 62 ps instead of 32 to 34, and 3
   hold buffers stand at SRAM inputs instead of 63 (eight-lane bank record,
@@ -64,10 +105,11 @@ alone, so that the two revisions share every mask below M1.
 * The README was cut to the design, the targets and the commands; these
   notes keep the releases and the open items.
 
-A sign-off run with four tops side by side, on a machine of 15 cores and
-47 GB, ran out of memory. The kernel killed one routing-check process of
-txs_top_l8_eco (``openroad exited with -9`` at 8.8 GB resident), and that
-configuration failed. ``make signoff`` now measures and schedules memory:
+A sign-off run of release 1.1 with four tops side by side, on a machine of
+15 cores and 47 GB, ran out of memory. The kernel killed one routing-check
+process of txs_top_l8_eco (``openroad exited with -9`` at 8.8 GB
+resident), and that configuration failed. ``make signoff`` now measures
+and schedules memory:
 
 * Every sign-off run records the peak of the summed resident memory of its
   processes, its time and any OOM kill on the machine in
@@ -91,8 +133,25 @@ configuration failed. ``make signoff`` now measures and schedules memory:
   and ``make -n signoff`` prints it too. ``make signoff-schedule-bad`` and
   ``make peak-memory-bad`` are part of the landing check.
 
-No whole make signoff has gone through the scheduler yet; the peaks come
-from one record run of each configuration.
+The release run of release 1.2 was the first whole make signoff through
+the scheduler: with 46.1 GB available at its start (a budget of 41.5 GB)
+it ran the five partitions side by side, then the tops two at a time, and
+no run was killed. Its peaks, 3.5 to 6.3 GB for the partitions and 15.2 to
+17.2 GB for the tops, are now the table's (``make signoff-memory-table
+SIGNOFF_MEMORY_RUN=release-1.2``).
+
+Release 1.1 stays buildable from its commit, in a work tree of its own
+beside this checkout, and with it the cell-adding late change (its ECO
+script adds 48 cells, 50 with eight lanes), which main no longer holds::
+
+    git worktree add ../roseroot-1.1 4d1348c && cd ../roseroot-1.1
+    make signoff SIGNOFF_PARALLEL=2 SIGNOFF_ARGS="-j 3 --release"
+    make eco-layout eco-layout-l8     # the cell-adding revision alone
+
+Its record and lock checks read that commit's own files, as its release
+run did (this was not run again here). That commit's make signoff does not
+schedule by memory, so SIGNOFF_PARALLEL=2 keeps two tops side by side,
+about 40 GB.
 
 Release 1.1
 -----------
@@ -165,19 +224,6 @@ What changed from release 1.0.1 (4cdb33f):
   Both tops take the fixes, so the four-lane top's layout and its ECO GDS
   are new. The banks and the filter are not.
 * The landing check runs both products side by side.
-
-Release 1.1 stays buildable from its commit, in a work tree of its own
-beside this checkout, and with it the cell-adding late change (its ECO
-script adds 48 cells, 50 with eight lanes), which main no longer holds::
-
-    git worktree add ../roseroot-1.1 4d1348c && cd ../roseroot-1.1
-    make signoff SIGNOFF_PARALLEL=2 SIGNOFF_ARGS="-j 3 --release"
-    make eco-layout eco-layout-l8     # the cell-adding revision alone
-
-Its record and lock checks read that commit's own files, as its release
-run did (this was not run again here). That commit's make signoff does not
-schedule by memory, so SIGNOFF_PARALLEL=2 keeps two tops side by side,
-about 40 GB.
 
 Release 1.0.1 stays buildable from its commit, in a work tree of its own
 beside this checkout::
@@ -294,35 +340,37 @@ applied to a copy of the sources under build/.
 Open items
 ----------
 
-These are open on main after release 1.1, with what is known about each.
+These are open on main after release 1.2, with what is known about each.
 
-* Release 1.2 is not declared: no release run has been made of main's
-  layouts (spares-5). All nine configurations gave SIGNOFF PASS in whole
-  record runs of those layouts, one run each.
-* The four-lane product's flat clk insertion is 300.8 ps at u_bank1 and
-  300.3 ps at u_bank3 against 300 ps (signoff/pending). The grid's spare
-  flops draw the bank's balanced tree out by about 17 ps; three ways of
-  keeping them off the balance or of shortening the banks' trunk missed
-  (spare cells record). Next to try: the SRAM clocks' search by trial for
-  the far clusters' flops.
-* The eight-lane revision with the late change has -3.6 ps of flat setup
-  into the chroma tag's write data (signoff/pending); its bank alone signs
-  off at +15.7 ps. Five mappings of the patch into spares were tried (ECO
-  record). The cell-adding revision of release 1.1 would be the revision
-  of record by the rule for a metal-only change that misses, but its
-  script is only at release 1.1's commit.
 * The sign-off command refuses a [frozen] table on the tops with the late
   change, whose own layout is the base one ('tool:' rows in
-  signoff/pending); the mask comparison of the top GDS stands in.
-* The sign-off command's equivalence check is not a full proof at the
-  filter and the tops: in release 1.1's run 240 of 2,365 compare points of
-  txs_filter, 184 of 18,271 of the four-lane top and 179 of 18,271 of the
-  derivative's top rested on random cycles. Our own equivalence runs prove
+  signoff/pending, tried again with signoff 1.6d); the mask comparison of
+  the top GDS stands in.
+* The four-lane flat clk insertion keeps 2.9 ps to the 300 ps limit
+  (297.1 ps at u_bank3). The banks' trees are 17 ps deeper with their
+  spare flops, and the trunk to the southern row of banks is 38 um longer
+  than to the northern one.
+* The top's clock trunks carry a non-default rule of twice the width and
+  spacing, but the router lays them at the layers' own width (TAPER in
+  every DEF); the rule was meant to halve their resistance.
+* The flow's extraction, which the flat timing check and the ECO script
+  read, gives some rerouted nets more capacitance than sign-off's does
+  (4.64 against 4.02 fF on the eight-lane patch's AOI21x1 output); the
+  cause was not traced.
+* The ECO script times the paths through the patch after routing, and
+  splits far loads of a buffer on the worst one; other fixes by spares
+  (a nearer spare on the worst path) are not tried once routed.
+* The sign-off command's RTL check is not a full proof at the filter and
+  the tops: in release 1.2's run 240 of 2,368 compare points of
+  txs_filter, 180 of 18,279 of the four-lane top and 180 of 18,277 of the
+  derivative's top rested on random cycles (its equiv check against the
+  synthesized netlists proved every point). Our own equivalence runs prove
   every compare point unit by unit; a flat proof of the whole top gave no
   answer in 13 minutes.
 * The partitions' hold delays rest on the arrivals of earlier tops (route-12
   of the four-lane top, route-3 of the derivative's); flat hold at FF passes
-  on spares-5, which is the proof.
+  on spares-6 (+10.7 ps with four lanes, +9.5 ps with eight), which is the
+  proof.
 * The earlier mutant survivors' proofs ran at four lanes only, and the
   derivative's revision with the late change got no mutant draw of its own.
   The three faults of the registered write that change no port in any run
