@@ -98,7 +98,8 @@ The difference between the rows of banks, 7 ps, was the top's: the
 banks are one layout, and the top's one trunk net reached the southern
 banks' clock pins 38 um further down than the northern ones'. In run
 spares-6 (top record, section Spares-6) each row of banks has a trunk
-buffer of its own, and the flat insertion is 297.1 ps at most, with the
+buffer of its own, and the flat insertion is 297.1 ps at most (clock tree
+check on the layouts of commit 70bb150, equal to release 1.2's), with the
 banks' trees as spares-5 has them. The limit is met there, and the row
 left signoff/pending.
 
