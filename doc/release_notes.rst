@@ -359,7 +359,9 @@ These are open on main after release 1.2, with what is known about each.
   cause was not traced.
 * The ECO script times the paths through the patch after routing, and
   splits far loads of a buffer on the worst one; other fixes by spares
-  (a nearer spare on the worst path) are not tried once routed.
+  (a nearer spare on the worst path) are not tried once routed. Where it
+  undoes a split, the nets that the undo reroutes are left out of its
+  count of nets touched (no run has undone one yet).
 * The sign-off command's RTL check is not a full proof at the filter and
   the tops: in release 1.2's run 240 of 2,368 compare points of
   txs_filter, 180 of 18,279 of the four-lane top and 180 of 18,277 of the
