@@ -57,9 +57,10 @@ Bits     Name   Meaning
 =======  =====  =====================================================
 
 Requests are taken in order and results leave in the same order, one result
-for every request. req_ready is the output of a flop. It is low while the
-core is in reset, for 128 cycles after each core reset and each tag sweep
-start, while a configuration commit drains the pipeline and copies the
+for every request. req_ready is a flop's output gated by the synchronised
+core reset, so it falls after the third clk edge of a core reset (section
+Reset). It is low from then until the core runs again, for 128 cycles after
+each core reset and each tag sweep start, while a configuration commit drains the pipeline and copies the
 configuration, and while the two-entry request buffer is full.
 
 Fill request and fill data
@@ -81,8 +82,11 @@ The memory side must answer every request with exactly one fill_rsp beat,
 in request order. A luma beat carries the block in bits 63:0 (bits 127:64
 are ignored); a chroma beat carries Cb in bits 63:0 and Cr in bits 127:64.
 At most eight requests are outstanding (one luma and one chroma per bank).
-fill_rsp_ready is high whenever the core is out of reset, so the memory side
-never waits. A beat that arrives with no request outstanding is dropped.
+fill_rsp_ready is gated by the synchronised core reset: it is low from the
+third clk edge after the first edge that samples rst_n low until the fourth
+after the first edge that samples it high (section Reset) and high at all
+other times, so the memory side never waits. A beat that arrives with no
+request outstanding is dropped.
 
 When several banks miss on one sample, fill_req carries their requests in
 the order bank 0 to bank 3, luma before chroma within a bank. A core reset
@@ -99,8 +103,9 @@ fills and then holds the pipeline. No result is dropped or repeated.
 Ring
 ~~~~
 
-Every byte sampled on ring_in at ring_clk edge k appears on ring_out after
-edge k+1, with one change: the hop count of a header byte is decremented by
+Out of ring reset, every byte sampled on ring_in at ring_clk edge k appears
+on ring_out after edge k+1 (section Reset gives where a ring reset cuts the
+stream), with one change: the hop count of a header byte is decremented by
 one (modulo 16). A packet is a run of bytes with ring_in_frame high; the
 frame must be low for at least one byte between packets. The first byte of a
 packet is the header, {hop[3:0], command[3:0]}. A packet whose header
@@ -119,6 +124,11 @@ other    --                 ignored
 
 During a ring reset ring_out_frame and ring_out_data are 0, and bytes that
 arrive are neither forwarded nor executed.
+A ring reset must end between packets: ring_in_frame low from the first
+edge that samples ring_rst_n high to the second after it. The rest of a
+packet that is under way when the ring logic runs again is forwarded
+unchanged and not executed, and the next node would take its first byte for
+a header.
 
 Registers
 ---------
@@ -185,14 +195,18 @@ ring_rst_n   4 ring_clk cycles,         ring_out_frame and ring_out_data
              ring_clk running           low; ring_in ignored
 ===========  =========================  ====================================
 
-The core logic is in reset from the fourth clk edge after the first edge
-that samples rst_n low until the fourth clk edge after the first edge that
-samples it high (two synchroniser stages and two pipeline stages). The ring
-logic is in reset from the second ring_clk edge after ring_rst_n is first
-sampled low until the second after it is first sampled high. Because both
-inputs are asynchronous, each of these edges can come one cycle later than
-stated. A transfer completed in the cycles between the fall of rst_n and
-the start of the internal reset is lost. After a core reset, req_ready
+The core logic takes its reset values at the fourth clk edge after the
+first edge that samples rst_n low and runs again from the fourth edge after
+the first edge that samples it high. The ports in the table are gated by the
+synchronised reset, so they fall after the third edge, and no transfer
+completes at an edge where the logic is reset. The ring logic takes its
+reset values at the second ring_clk edge after ring_rst_n is first sampled
+low and runs again from the second edge after it is first sampled high.
+ring_out is 0 from the first edge after the first low sample, so the byte
+sampled at that sample is executed but not forwarded. Because both inputs
+are asynchronous, each of these edges can come one cycle later than stated.
+A transfer completed in the cycles between the fall of rst_n and the
+fall of the ports is lost. After a core reset, req_ready
 rises once the tag sweep of 128 cycles has ended.
 
 At power-up both resets are asserted together, and rst_n must stay low

@@ -443,7 +443,8 @@ follow a commit never reach it.
   request.
 * A commit that arrives while a transfer is in progress copies staging into
   the other buffer at once and sets the pending bit; a later commit
-  replaces that copy (its invalidate flag is kept). When the handshake is
+  replaces that copy, which sweeps the tags when applied if the later commit
+  or any that it replaced was a commit-invalidate. When the handshake is
   idle again the ring flips the select bit and raises the request for it.
 * The handshake is four-phase. The ring raises the request only when its
   synchronised acknowledge is 0, and lowers it when the acknowledge is 1.
@@ -529,8 +530,12 @@ by two flops in its own domain. The scan flops of this kit have no reset
 pin, so every flop has a synchronous reset or none (snapshot and staging
 data). The core reset goes through two more pipeline flops to every
 partition and to the top's own logic, so all leave reset on one edge. In
-test_mode the raw inputs also assert the resets directly, so that the tester
-controls them; the gating is an AND with an OR, since a mux can be built
+test_mode the raw inputs bypass the synchronisers, so that the tester
+controls the resets: ring_rst_n low clears ring_out at once and resets the
+ring logic at the next ring_clk edge, and rst_n low reaches the core through
+its two pipeline flops, so the core's ports fall after the second clk edge
+and its logic resets at the third. Release is as in the functional mode.
+The gating is an AND with an OR, since a mux can be built
 with a consensus term that would leave the raw input live in func mode.
 
 The modes are func and shift (scan shift at 100 MHz on both clocks, with
