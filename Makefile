@@ -507,6 +507,29 @@ mask-diff-bad:
 	  echo "mask_diff failed the bank with a moved cell, as it should"; \
 	else echo "mask_diff ended with $$status on the bank with a moved cell"; exit 1; fi
 
+# Minimum input delays of every bank configuration against its lane count:
+# each sign-off configuration of a bank gives both modes the lane count of
+# its design description, and its port rows the delays of that count's table
+# in the bank's constraints. The bad input is the eight-lane configuration
+# with the late change edited back to the four-lane rows and no lane count,
+# which must fail.
+.PHONY: check-lane-budgets check-lane-budgets-bad
+HELP_LINES += 'check-lane-budgets' 'minimum input delays of every bank sign-off configuration against its lane count' \
+  'check-lane-budgets-bad' 'the same on a configuration with another count'"'"'s rows, which must fail'
+BANK_CONFIGS := $(foreach product,$(PRODUCT_NAMES),signoff/$(BANK_$(product)).toml signoff/$(ECO_BANK_$(product)).toml)
+check-lane-budgets:
+	@python3 -B signoff/scripts/lane_budgets.py constraints/txs_bank.sdc $(BANK_CONFIGS)
+
+check-lane-budgets-bad:
+	@mkdir -p $(BUILD)/checks/lane_budgets_bad/signoff
+	@sed -f tests/cases/lane_budgets_bad/four_lane_rows.sed signoff/$(ECO_BANK_l8).toml \
+	  > $(BUILD)/checks/lane_budgets_bad/signoff/$(ECO_BANK_l8).toml
+	@! cmp -s signoff/$(ECO_BANK_l8).toml $(BUILD)/checks/lane_budgets_bad/signoff/$(ECO_BANK_l8).toml || \
+	  { echo 'the edit changed nothing'; exit 1; }
+	@$(call check_must_fail,lane_budgets,python3 -B signoff/scripts/lane_budgets.py constraints/txs_bank.sdc \
+	  $(BUILD)/checks/lane_budgets_bad/signoff/$(ECO_BANK_l8).toml,$(BUILD)/checks/lane_budgets_bad/result.txt,1, \
+	  lkp_\* has a minimum input delay of 25 ps)
+
 # Landing check
 # For each product: bench, coverage and mutants on the RTL and on the
 # revision with the late change, the bank (and the filter) through placement
@@ -529,7 +552,7 @@ CI_LAYOUT := $(addprefix check-floorplan-,$(CI_PARTITIONS)) $(addprefix check-pl
   $(foreach product,$(PRODUCTS),equiv-placed-$(BANK_$(product))) check-floorplan-bad check-floorplan-spares-bad check-placed-bad check-sdc-kept-bad
 CI_EARLY := $(addprefix ci-early-,$(PRODUCT_LEVELS))
 CI_TARGETS = $(CI_MUTANTS) ci-write $(CI_LAYOUT) $(CI_COVERAGE) $(CI_BENCH) $(CI_XCHECK) $(CI_EARLY) \
-  signoff-schedule-bad peak-memory-bad
+  signoff-schedule-bad peak-memory-bad check-lane-budgets check-lane-budgets-bad
 
 .PHONY: ci $(CI_BENCH) $(CI_MUTANTS) $(CI_COVERAGE) $(CI_XCHECK) $(CI_EARLY)
 ci: tools-present

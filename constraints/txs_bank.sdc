@@ -62,9 +62,11 @@ set core [at_mean_arrival clk]
 #   scan_out   250 top wire + 450 top port budget                out  700
 #
 # In shift mode the top gives each scan port 4000 of the 10 ns period, so
-# the scan ports take that and the same 250 of top wire.
+# the scan inputs, scan_en among them, take that and the same 250 of top
+# wire.
 #
-#   scan_in    4000 top port budget + 250 top wire               in  4250
+#   scan_en,   4000 top port budget + 250 top wire               in  4250
+#   scan_in
 #   scan_out   250 top wire + 4000 top port budget               out 4250
 #
 # Earliest arrivals, for hold
@@ -106,29 +108,37 @@ set core [at_mean_arrival clk]
 #   scan_en,   top port (from the top's mean clock) and its    20.5 - 65   -45
 #   scan_in    input buffer
 #
-# The build passes the lane count to the flow and the own checks
-# (DECODER_LANES), and the derivative's sign-off configuration sets it for
-# each mode. Without it the bank has four lanes.
-set decoder_lanes [expr {[info exists ::env(DECODER_LANES)] ? $::env(DECODER_LANES) : 4}]
-if {$decoder_lanes == 8} {
-  lassign {-5 10 45 85 -45} hold_min lookup_min fill_min reset_min scan_min
-} else {
-  lassign {-5 25 25 95 -46} hold_min lookup_min fill_min reset_min scan_min
+# Every session that reads this file gives the lane count (DECODER_LANES):
+# the layout flow, the late change, synthesis, the own checks, the hand-off
+# views and each sign-off configuration in both modes. A session without it
+# stops here rather than take either set. Synthesis also reads this file at
+# two lanes for the lane trial (LANE_TRIAL), where no layout gives arrivals;
+# it times no hold, so the minimum input delays are left out there.
+if {![info exists ::env(DECODER_LANES)]} {
+  error "txs_bank.sdc: DECODER_LANES is not set, and the minimum input delays depend on it"
+}
+set min_delays 1
+switch -- $::env(DECODER_LANES) {
+  8 { lassign {-5 10 45 85 -45} hold_min lookup_min fill_min reset_min scan_min }
+  4 { lassign {-5 25 25 95 -46} hold_min lookup_min fill_min reset_min scan_min }
+  default {
+    if {![info exists ::env(LANE_TRIAL)]} {
+      error "txs_bank.sdc: no minimum input delays are derived for $::env(DECODER_LANES) decoder lanes"
+    }
+    set min_delays 0
+  }
 }
 
 # Global hold
 set_input_delay {*}$core -max 400 [get_ports {hold_miss* hold_stall}]
-set_input_delay {*}$core -min $hold_min [get_ports {hold_miss* hold_stall}]
 set_output_delay {*}$core -max 750 [get_ports miss_hold]
 set_output_delay {*}$core -min 0 [get_ports miss_hold]
 
 # Lookup
 set_input_delay {*}$core -max 400 [get_ports {lkp_*}]
-set_input_delay {*}$core -min $lookup_min [get_ports {lkp_*}]
 
 # Fill beats and fill requests
 set_input_delay {*}$core -max 430 [get_ports {fill_valid fill_plane fill_data*}]
-set_input_delay {*}$core -min $fill_min [get_ports {fill_valid fill_plane fill_data*}]
 set_output_delay {*}$core -max 600 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {miss_luma miss_chroma miss_sweep fill_luma_addr* fill_chroma_addr*}]
 
@@ -138,19 +148,28 @@ set_output_delay {*}$core -min 0 [get_ports {tex_*}]
 
 # Reset
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min $reset_min [get_ports rst_n]
 
 # Scan
 set scan_budget [expr {$::shift_mode ? 4250 : 650}]
-set_input_delay {*}$core -max 650 [get_ports scan_en]
-set_input_delay {*}$core -min $scan_min [get_ports scan_en]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in*}]
-set_input_delay {*}$core -min $scan_min [get_ports {scan_in*}]
 set_output_delay {*}$core -max [expr {$::shift_mode ? 4250 : 700}] [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
+# Minimum input delays, from the table of the lane count above
+if {$min_delays} {
+  set_input_delay {*}$core -min $hold_min [get_ports {hold_miss* hold_stall}]
+  set_input_delay {*}$core -min $lookup_min [get_ports {lkp_*}]
+  set_input_delay {*}$core -min $fill_min [get_ports {fill_valid fill_plane fill_data*}]
+  set_input_delay {*}$core -min $reset_min [get_ports rst_n]
+  set_input_delay {*}$core -min $scan_min [get_ports scan_en]
+  set_input_delay {*}$core -min $scan_min [get_ports {scan_in*}]
+}
+
 # Scan enable
 # Held low in functional operation, as at the top, and timed in shift mode.
+# The layout reads this mode, and repairs hold on the scan enable's tree in
+# a pass of its own with the port free after the clock tree is built.
 # With the port free in the functional mode (then 65 ps ahead of the mean
 # clock edge at the earliest and 650 ps after it at the latest), each SE pin
 # had a window of about 15 ps between hold at the fast corner and setup at

@@ -23,13 +23,16 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The constraints take the lane count from the environment
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_bank.sdc"]
+vars = { DECODER_LANES = "4" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txs_bank_shift.sdc", "constraints/txs_bank.sdc"]
+vars = { DECODER_LANES = "4" }
 
 # Scan
 [[inserted]]

@@ -25,13 +25,16 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The constraints take the lane count from the environment
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_bank.sdc"]
+vars = { DECODER_LANES = "8" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/txs_bank_shift.sdc", "constraints/txs_bank.sdc"]
+vars = { DECODER_LANES = "8" }
 
 # Scan
 [[inserted]]
@@ -40,26 +43,27 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after placement, so the synthesized netlist leaves scan_in unread and scan_out tied low"
 
-# Port budgets, as derived in constraints/txs_bank.sdc
+# Port budgets, as derived in constraints/txs_bank.sdc, with the minimum
+# input delays of eight decoder lanes
 [[timing.port]]
 name = ["hold_miss", "hold_stall"]
 input_ns = [-0.005, 0.4]
 
 [[timing.port]]
 name = ["lkp_*"]
-input_ns = [0.025, 0.4]
+input_ns = [0.010, 0.4]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.095, 0.4]
+input_ns = [0.085, 0.4]
 
 [[timing.port]]
 name = ["fill_valid", "fill_plane", "fill_data"]
-input_ns = [0.025, 0.43]
+input_ns = [0.045, 0.43]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
-input_ns = [-0.046, 0.65]
+input_ns = [-0.045, 0.65]
 
 [[timing.port]]
 name = ["miss_hold"]
