@@ -58,9 +58,11 @@ set core [at_mean_arrival clk]
 #   scan_out    250 top wire + 450 top port budget               out  700
 #
 # In shift mode the top gives each scan port 4000 of the 10 ns period, so
-# the scan ports take that and the same 250 of top wire.
+# the scan inputs, scan_en among them, take that and the same 250 of top
+# wire.
 #
-#   scan_in     4000 top port budget + 250 top wire              in  4250
+#   scan_en,    4000 top port budget + 250 top wire              in  4250
+#   scan_in
 #   scan_out    250 top wire + 4000 top port budget              out 4250
 #
 # Earliest arrivals, for hold
@@ -119,7 +121,7 @@ set_input_delay {*}$core -min 110 [get_ports rst_n]
 
 # Scan
 set scan_budget [expr {$::shift_mode ? 4250 : 650}]
-set_input_delay {*}$core -max 650 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min -49 [get_ports scan_en]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in*}]
 set_input_delay {*}$core -min -49 [get_ports {scan_in*}]
@@ -128,6 +130,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # Scan enable
 # Held low in functional operation, as at the top, and timed in shift mode.
+# The layout reads this mode, and repairs hold on the scan enable's tree in
+# a pass of its own with the port free after the clock tree is built.
 # With the port free in the functional mode (then 65 ps ahead of the mean
 # clock edge at the earliest and 650 ps after it at the latest), each SE pin
 # had a window of about 15 ps between hold at the fast corner and setup at

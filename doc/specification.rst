@@ -539,7 +539,14 @@ The gating is an AND with an OR, since a mux can be built
 with a consensus term that would leave the raw input live in func mode.
 
 The modes are func and shift (scan shift at 100 MHz on both clocks, with
-scan_en and test_mode set by case analysis). Clock gates are the kit's
+test_mode set by case analysis). scan_en is held low by case analysis in
+func and is an input in shift, with the input delays of the other scan
+inputs: 0 to 4000 ps at the top, and at each partition the top's earliest
+arrival less skew and OCV (as in the table above) to 4250 ps. Setup and
+hold of its tree, to every scan flop's SE pin and every clock gate's test
+enable, are signed off there at both corners; this checks the switch
+between shift and capture. The layout reads the func mode and repairs hold
+on that tree in a pass of its own with the port free. Clock gates are the kit's
 ICGx1 behind a wrapper, one per stage group, with scan_en on the test
 enable. The clock tree step puts the stronger ICGx5 (same pins and
 function) in its place.

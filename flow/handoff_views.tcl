@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
+# The view serves both modes, so the scan enable is left free and its setup
+# and hold arcs reach the integrator, whose test mode times them
+unset_case_analysis [get_ports scan_en]
+
 # The integrator derates the block's arcs
 unset_timing_derate
 read_spef $::env(HANDOFF_SPEF)

@@ -13,6 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The view serves both modes, so the scan enable is left free and its
+# setup and hold arcs reach the top, whose own constraints hold it low in
+# the functional mode and leave it free in shift
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
 # The top derates the block's arcs itself, so they are written without it
 unset_timing_derate
 read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -26,6 +26,10 @@ repair_timing_helper -max_buffer_percent 40
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_buffer_percent 40
 repair_timing -setup -repair_tns 100
+
+# The scan enable's tree, which the functional mode holds constant
+source $::env(FLOW_COMMON)/scan_enable_hold.tcl
+repair_scan_enable_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,6 +9,12 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
+
+# That repair resizes the buffers that held the tree's hold after the clock
+# tree, and a ring flop's SE pin then missed hold by 2 ps flat in shift mode
+# at the fast corner, so hold on the tree is repaired again on these routes
+source $::env(FLOW_COMMON)/scan_enable_hold.tcl
+repair_scan_enable_hold
 detailed_placement
 global_route -end_incremental
 
