@@ -10,7 +10,9 @@ CHECK_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
 CHECK_BAD ?= $(BUILD)/checks/bad
 CHECK_TOP ?= txs_top
 CHECK_CORES ?= 8
-CHECK_PNR = laypnr -exit -no_splash
+# The bank's constraints take its decoder lane count from the environment
+CHECK_LANES ?= $(call level_lanes,$(BANK_l4))
+CHECK_PNR = DECODER_LANES=$(CHECK_LANES) laypnr -exit -no_splash
 CHECK_SCRIPTS = signoff/scripts
 CHECK_PYTHON = python3 -B
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -40,20 +42,20 @@ CHECK_SDC_func = constraints/txs_top_func.sdc constraints/txs_top.sdc
 CHECK_SDC_txs_top = $(CHECK_SDC_func)
 CHECK_SDC_shift = constraints/txs_top_shift.sdc constraints/txs_top.sdc
 
-.PHONY: signoff-checks signoff-checks-bad check-parasitics check-flat-timing check-scan-shift check-scan-data \
+.PHONY: signoff-checks signoff-checks-bad check-parasitics check-flat-timing check-scan-shift check-scan-data check-scan-enable \
   check-utilization check-channels check-vt-share check-clock-tree check-hold-buffers check-clock-slew
 
 HELP_LINES += 'signoff-checks' 'the checks beside the signoff command (CHECK_STAGE=3_place before routing)' \
   'signoff-checks-l8' 'the same on the eight-lane derivative' \
   'signoff-checks-bad' 'each of those checks on its bad input, where it must fail'
 
-LAYOUT_CHECKS = check-flat-timing check-scan-shift check-scan-data check-utilization check-channels check-vt-share \
-  check-clock-tree check-hold-buffers check-clock-slew
+LAYOUT_CHECKS = check-flat-timing check-scan-shift check-scan-data check-scan-enable check-utilization check-channels \
+  check-vt-share check-clock-tree check-hold-buffers check-clock-slew
 # Equivalence of the final netlists with the RTL, once the layout has them
 CHECK_EQUIVALENCE = $(if $(filter 6_final,$(CHECK_STAGE)),equiv-final-txs_filter equiv-final-$(CHECK_TOP))
 
 signoff-checks: $(LAYOUT_CHECKS) $(CHECK_EQUIVALENCE) sim-xcheck signoff-checks-bad
-signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-utilization-bad \
+signoff-checks-bad: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-scan-enable-bad check-utilization-bad \
   check-channels-bad check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad \
   $(addsuffix -bad,$(CHECK_EQUIVALENCE))
 
@@ -123,6 +125,22 @@ check-scan-data: check-parasitics
 	  $(call check_file,$(level),odb),$(CHECK_SDC_$(level))),$(CHECK_DIR)/scan_data_$(level).log);) \
 	$(call check_verdict,$(call check_flat_scan_data,$(call check_netlists,$(CHECK_STAGE)),$(CHECK_DIR)/parasitics, \
 	  $(CHECK_SDC_func)),$(CHECK_DIR)/scan_data_flat.log); exit $$status
+
+# The scan enable's tree in the shift mode: every SE pin timed from scan_en,
+# setup at the slow corner and hold at the fast one, in each partition and
+# flat: $(call check_scan_enable,CORNER,DESIGN,SDC), where DESIGN sets
+# CHECK_ODB and CHECK_SPEF, or CHECK_NETLISTS and CHECK_PARASITICS
+check_scan_enable = CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_CORNER=$(1) $(2) CHECK_SDC="$(3)" \
+  $(CHECK_PNR) $(CHECK_SCRIPTS)/scan_enable.tcl
+
+check-scan-enable: check-parasitics
+	@status=0; $(foreach corner,slow fast,$(foreach level,txs_bank txs_filter,$(call check_verdict, \
+	  $(call check_scan_enable,$(corner),CHECK_ODB=$(call check_file,$(level),odb) \
+	    CHECK_SPEF=$(CHECK_DIR)/parasitics/$(level).spef,$(CHECK_SDC_shift_$(level))), \
+	  $(CHECK_DIR)/scan_enable_$(level)_$(corner).log);) \
+	$(call check_verdict,$(call check_scan_enable,$(corner),CHECK_NETLISTS="$(call check_netlists,$(CHECK_STAGE))" \
+	  CHECK_PARASITICS=$(CHECK_DIR)/parasitics,$(CHECK_SDC_shift)),$(CHECK_DIR)/scan_enable_flat_$(corner).log);) \
+	exit $$status
 
 # Setup at the slow corner and hold at the fast one at the scan ports of
 # each partition and of the flat sampler, in both modes
@@ -220,7 +238,7 @@ check_must_fail = { $(2); } > $(3) 2>&1; status=$$?; grep -v '^- \|^Aborting\|Ve
   if [ $$status -eq $(4) ] && grep -q '$(strip $(5))' $(3); then echo "$(1) failed the bad input, as it should"; \
   else echo "$(1) ended with $$status on the bad input, not $(4) with '$(strip $(5))'"; exit 1; fi
 
-.PHONY: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-utilization-bad check-channels-bad \
+.PHONY: check-flat-timing-bad check-scan-shift-bad check-scan-data-bad check-scan-enable-bad check-utilization-bad check-channels-bad \
   check-vt-share-bad check-clock-tree-bad check-hold-buffers-bad
 
 check-flat-timing-bad:
@@ -245,6 +263,15 @@ check-scan-data-bad:
 	@! cmp -s $(CHECK_SDC_txs_bank) $(CHECK_BAD)/txs_bank_scan_free.sdc || { echo 'the edit changed nothing'; exit 1; }
 	@$(call check_must_fail,scan_data,$(call check_scan_data,$(call check_placed_file,txs_bank,odb), \
 	  $(CHECK_BAD)/txs_bank_scan_free.sdc),$(CHECK_BAD)/scan_data.log,1,^scan_data .*FAIL)
+
+# The shift mode as it was before it left the scan enable free: no path
+# from scan_en is timed, so the check must fail
+check-scan-enable-bad:
+	@mkdir -p $(CHECK_BAD)
+	@sed -f tests/cases/scan_enable_bad/enable_held.sed constraints/txs_bank_shift.sdc > $(CHECK_BAD)/txs_bank_shift.sdc
+	@! cmp -s constraints/txs_bank_shift.sdc $(CHECK_BAD)/txs_bank_shift.sdc || { echo 'the edit changed nothing'; exit 1; }
+	@$(call check_must_fail,scan_enable,$(call check_scan_enable,fast,CHECK_ODB=$(call check_placed_file,txs_bank,odb), \
+	  $(CHECK_BAD)/txs_bank_shift.sdc constraints/txs_bank.sdc),$(CHECK_BAD)/scan_enable.log,1,no path from scan_en is timed FAIL)
 
 check-utilization-bad:
 	@mkdir -p $(CHECK_BAD)
@@ -291,7 +318,7 @@ signoff-checks-l8:
 	@rm -rf $(L8_CHECK_ROOT) && mkdir -p $(L8_CHECK_ROOT)
 	@ln -s $(foreach level,$(LEVELS_l8),$(abspath $(call level_dir,$(level)))) $(L8_CHECK_ROOT)/
 	$(MAKE) --no-print-directory -k signoff-checks CHECK_ROOT=$(L8_CHECK_ROOT) CHECK_DIR=$(PRODUCT_DIR_l8)/checks/$(CHECK_STAGE) \
-	  CHECK_BAD=$(PRODUCT_DIR_l8)/checks/bad CHECK_TOP=$(TOP_l8) $(SIM_L8)
+	  CHECK_BAD=$(PRODUCT_DIR_l8)/checks/bad CHECK_TOP=$(TOP_l8) CHECK_LANES=$(call level_lanes,$(BANK_l8)) $(SIM_L8)
 
 # Every check above on the revision with the late change, in each product
 # The revision's levels are the changed bank with the base filter and top,
@@ -309,7 +336,7 @@ signoff-checks-eco$(PRODUCT_TAG_$(1)): eco-layout$(PRODUCT_TAG_$(1))
 	@ln -s $$(abspath $$(call eco_views,$(1))) $(call eco_check_root,$(1))/txs_bank/pnr/views
 	@ln -s $(abspath $(call level_dir,txs_filter)) $(abspath $(call level_dir,$(TOP_$(1)))) $(call eco_check_root,$(1))/
 	@status=0; $$(MAKE) --no-print-directory -k $$(LAYOUT_CHECKS) CHECK_STAGE=6_final CHECK_ROOT=$(call eco_check_root,$(1)) \
-	  CHECK_DIR=$(PRODUCT_DIR_$(1))/checks/eco/6_final || status=1; \
+	  CHECK_DIR=$(PRODUCT_DIR_$(1))/checks/eco/6_final CHECK_LANES=$(call level_lanes,$(ECO_BANK_$(1))) || status=1; \
 	$$(MAKE) --no-print-directory -k eco-xcheck$(PRODUCT_TAG_$(1)) eco-fourstate$(PRODUCT_TAG_$(1)) || status=1; \
 	$$(MAKE) --no-print-directory -k equiv-final-$(ECO_TOP_$(1)) equiv-final-$(ECO_TOP_$(1))-bad || status=1; exit $$$$status
 endef

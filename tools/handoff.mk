@@ -87,13 +87,21 @@ handoff_read_back = grep -qx 'handoff_sdc: read' $(1) || { echo "$(1): the SDC w
   cmp -s $(2) $(3) || { echo "$(3): the SDC read back times otherwise than when written"; diff $(2) $(3); exit 1; }
 
 # $(call handoff_sdc_session,REVISION,LEVEL,STEP,SDC,SLACK,PROJECT_SDC)
-handoff_sdc_session = HANDOFF_STEP=$(3) HANDOFF_SDC=$(strip $(4)) HANDOFF_SLACK=$(strip $(5)) HANDOFF_PROJECT_SDC="$(6)" \
+# The bank's constraints take the product's decoder lane count from the
+# environment, in both revisions.
+HANDOFF_LANES := $(call level_lanes,$(BANK_$(HANDOFF_PRODUCT)))
+handoff_sdc_session = DECODER_LANES=$(HANDOFF_LANES) HANDOFF_STEP=$(3) HANDOFF_SDC=$(strip $(4)) HANDOFF_SLACK=$(strip $(5)) HANDOFF_PROJECT_SDC="$(6)" \
   HANDOFF_LIBS_SLOW="$(call handoff_libs,$(1),$(2),slow)" HANDOFF_LIBS_FAST="$(call handoff_libs,$(1),$(2),fast)" \
   HANDOFF_ODB=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.spef \
   $(HANDOFF_PNR) flow/handoff_sdc.tcl
 
+# $(call handoff_lane_budgets,LANES,SDC) fails where a written SDC of the
+# bank holds other minimum input delays than its constraints give that
+# lane count.
+handoff_lane_budgets = python3 -B signoff/scripts/lane_budgets.py constraints/txs_bank.sdc --written $(1) $(2)
+
 # $(call handoff_sdc_mode,REVISION,LEVEL,MODE) writes the SDC of one mode and
-# checks it
+# checks it, the bank's also against its lane count
 handoff_sdc_mode = work=$(HANDOFF_WORK)/$(1)/$(2)/$(3); sdc=$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(3).sdc; \
   $(call handoff_sdc_session,$(1),$(2),write,$$sdc,$$work.written,$(HANDOFF_SDC_$(2)_$(3))) > $$work.write.log 2>&1 || \
     { tail -n 5 $$work.write.log; exit 1; }; \
@@ -101,6 +109,7 @@ handoff_sdc_mode = work=$(HANDOFF_WORK)/$(1)/$(2)/$(3); sdc=$(HANDOFF_DIR)/$(1)/
   $(call handoff_sdc_session,$(1),$(2),read,$$sdc,$$work.read) > $$work.read.log 2>&1 || \
     { tail -n 5 $$work.read.log; exit 1; }; \
   $(call handoff_read_back,$$work.read.log,$$work.written,$$work.read); \
+  $(if $(filter txs_bank,$(2)),$(call handoff_lane_budgets,$(HANDOFF_LANES),$$sdc) || exit 1;) \
   echo "$(1) $(2) $(3): no source line; read back with the same slacks: $$(paste -sd' ' $$work.read)"
 
 # $(call handoff_top_view,REVISION,CORNER) writes the top's Liberty of one
@@ -140,8 +149,8 @@ $(HANDOFF_DIR)/$(1)/gds/$(2).gds $(HANDOFF_DIR)/$(1)/netlist/$(2).v $(HANDOFF_DI
 # session reads it back and times the layout as the writing one did
 $(HANDOFF_WORK)/$(1)/$(2)/sdc.sha: $(HANDOFF_LAYOUT_$(1)) FORCE
 	@$$(call content_stamp,$$@,$(addprefix $(HANDOFF_RESULTS_$(1)_$(2))/6_final.,odb spef) \
-	  $(sort $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(2)_$(mode)))) flow/handoff_sdc.tcl tools/handoff.mk \
-	  $(if $(filter txs_top,$(2)),$(call handoff_partition_libs,$(1),slow) $(call handoff_partition_libs,$(1),fast)),$$(PNR_VERSION))
+	  $(sort $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(2)_$(mode)))) flow/handoff_sdc.tcl tools/handoff.mk signoff/scripts/lane_budgets.py \
+	  $(if $(filter txs_top,$(2)),$(call handoff_partition_libs,$(1),slow) $(call handoff_partition_libs,$(1),fast)),$$(PNR_VERSION) lanes $(HANDOFF_LANES))
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(mode).sdc) &: $(HANDOFF_WORK)/$(1)/$(2)/sdc.sha
 	mkdir -p $(HANDOFF_DIR)/$(1)/sdc
@@ -218,8 +227,10 @@ handoff-eco: $(HANDOFF_WORK)/eco/pins.same
 # The pin order must fail the block of tests/cases/pin_order_bad; the SDC
 # checks must fail the base bank's written SDC edited by the seds of
 # tests/cases/handoff_sdc_bad, the first with a source line, the second with
-# a constraint on a port the bank lacks.
+# a constraint on a port the bank lacks; the lane check must fail that
+# written SDC against the other product's lane count.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_OTHER_LANES := $(if $(filter 8,$(HANDOFF_LANES)),4,8)
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/base/sdc/txs_bank_func.sdc
 
 handoff-checks-bad: $(HANDOFF_BAD_SDC)
@@ -234,3 +245,5 @@ handoff-checks-bad: $(HANDOFF_BAD_SDC)
 	  $(HANDOFF_BAD)/unknown_port.read) > $(HANDOFF_BAD)/unknown_port.read.log 2>&1; \
 	  ( $(call handoff_read_back,$(HANDOFF_BAD)/unknown_port.read.log,$(HANDOFF_WORK)/base/txs_bank/func.written, \
 	  $(HANDOFF_BAD)/unknown_port.read) ),$(HANDOFF_BAD)/unknown_port.log,1,while the SDC was read)
+	@$(call check_must_fail,lane_budgets,$(call handoff_lane_budgets,$(HANDOFF_OTHER_LANES),$(HANDOFF_BAD_SDC)), \
+	  $(HANDOFF_BAD)/lane_budgets.log,1,lanes FAIL)

@@ -33,7 +33,8 @@ PNR_PREVIOUS_cts := place
 PNR_PREVIOUS_grt := cts
 PNR_PREVIOUS_route := grt
 PNR_PREVIOUS_finish := route
-PNR_FILES_cts := flow/common/clock.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl
+PNR_FILES_cts := flow/common/clock.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl \
+  flow/common/scan_enable_hold.tcl
 PNR_FILES_grt := flow/common/route.mk
 PNR_FILES_route := flow/common/detail_route_post.tcl
 PNR_FILES_finish := flow/common/finish.mk flow/common/final_rc.tcl flow/common/final_timing.tcl

@@ -12,18 +12,20 @@ HELP_LINES += 'synth' 'synthesis of every level of PRODUCTS' 'synth-LEVEL' 'synt
 
 synth: $(addprefix synth-,$(PRODUCT_LEVELS))
 
-# $(call synthesis,LEVEL,FOLDER,DEFINES[,DESIGN,NEEDS])
+# $(call synthesis,LEVEL,FOLDER,DEFINES[,DESIGN,NEEDS,ENVIRONMENT])
 # The stamp holds the sources, the constraints, the script, the tool's
-# version and the defines, so a change to any of them redoes the run.
-# DESIGN names another design description of the same top module, whose
-# sources NEEDS makes.
+# version, the defines and the environment, so a change to any of them
+# redoes the run. DESIGN names another design description of the same top
+# module, whose sources NEEDS makes. A constraint line that synthesis could
+# not run (SDC-002) is only a warning there, so it fails the run here.
 define synthesis
 $(2)/inputs.sha256: $(5) FORCE
-	@$$(call content_stamp,$$@,$$(call design_files,$(or $(4),$(1))) constraints/$(1).sdc tools/synth.tcl tools/synth.mk,$(GATESYN_VERSION) $(3))
+	@$$(call content_stamp,$$@,$$(call design_files,$(or $(4),$(1))) constraints/$(1).sdc tools/synth.tcl tools/synth.mk,$(GATESYN_VERSION) $(3) $(6))
 
 $(2)/$(1).v: $(2)/inputs.sha256
 	printf '%s\n' $$(call design_files,$(or $(4),$(1))) > $(2)/sources.txt
-	$(GATESYN) tools/synth.tcl $(1) $(2) $(2)/sources.txt $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	$(6) $(GATESYN) tools/synth.tcl $(1) $(2) $(2)/sources.txt $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@if grep -n 'SDC-002' $(2)/synth.log; then echo "$(2)/synth.log: a constraint line was not run"; rm -f $$@; exit 1; fi
 	@sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(2)/synth.log >> $(2)/summary.txt
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(2)/synth.log || true
 endef
@@ -44,9 +46,11 @@ HELP_LINES += 'synth-txs_bank_eco' 'synthesis of the bank with the late change (
 
 # Decoder lane trial
 # txs_bank with each lane count defined at read time, whatever the build's own.
+# Two lanes have no layout, so their constraints carry no minimum input
+# delays (LANE_TRIAL), which synthesis does not time.
 # The sources are the derivative's, since only its list holds the registered
 # write that eight lanes instantiate; fewer lanes leave that module unused.
-$(foreach count,$(LANE_COUNTS),$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank/lanes/$(count),TXS_DECODER_LANES=$(count),$(BANK_l8))))
+$(foreach count,$(LANE_COUNTS),$(eval $(call synthesis,txs_bank,$(BUILD)/txs_bank/lanes/$(count),TXS_DECODER_LANES=$(count),$(BANK_l8),,LANE_TRIAL=1)))
 
 lanes: $(foreach count,$(LANE_COUNTS),$(BUILD)/txs_bank/lanes/$(count)/txs_bank.v)
 	@printf '%-14s %7s %10s %10s  %s\n' DECODER_LANES cells area_um2 wns_ps 'estimate of the layout'

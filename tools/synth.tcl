@@ -70,6 +70,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The bank's constraints take the decoder lane count from the environment,
+# as every other session that reads them
+foreach define $defines {
+  if {[regexp {^TXS_DECODER_LANES=([0-9]+)$} $define -> lanes]} {
+    set ::env(DECODER_LANES) $lanes
+  }
+}
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 synthesize -stages $out/stages
