@@ -918,15 +918,20 @@ read_flow_parasitics
 # lookup address ran through the chroma victim_next_n, the merged tag word's
 # buffer (23 loads in two groups 10 um apart) and an AO32x1 into the tag's
 # write data, and flat timing missed it by 3.6 ps (bank alone +15.7 ps in
-# sign-off). Once routed, the worst setup path through a cell of the patch
-# is timed on the flow's extraction, which is the flat check's. While it
-# keeps less than split_margin, a buffer on it whose loads stand in two
-# groups at least 5 um apart gives the group farther from it to the free
-# spare BUFx4f nearest that group, driven from the buffer's own input, if
-# that spare stands 5 um nearer the group than the buffer: the buffer's load
-# and wire shrink, and no cell moves. The changed nets are routed again; a
-# split that does not raise the path's slack is undone. The margin allows for
-# the top's clock, which flat timing adds.
+# sign-off). The patch also slows the base's own paths through each net
+# that it loads: on the eight-lane bank laid out with the scan enable's hold
+# pass, two stale-compare gates hung on an INVxp33 of the lookup address,
+# whose path to miss_hold then took 230 ps in that inverter and missed flat
+# timing by 20.9 ps. Once routed, the worst setup path through a cell of the
+# patch or the driver of a net that it touched is timed on the flow's
+# extraction, which is the flat check's. While it keeps less than
+# split_margin, a buffer or inverter on it whose loads stand in two groups
+# at least 5 um apart gives the group farther from it to the free spare of
+# its kind (BUFx4f, INVx1) nearest that group, driven from the cell's own
+# input, if that spare stands 5 um nearer the group than the cell: the
+# cell's load and wire shrink, and no cell moves. The changed nets are
+# routed again; a split that does not raise the path's slack is undone. The
+# margin allows for the top's clock, which flat timing adds.
 set split_margin 10.0
 set split_rounds 3
 
@@ -935,6 +940,19 @@ proc patch_worst_path { } {
   foreach inst $::new_insts {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend through [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  # The drivers of the nets that the patch loaded or rerouted, whose own
+  # paths its wire and pins slow down
+  foreach net $::all_touched {
+    if { [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]] } {
         lappend through [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -991,8 +1009,17 @@ proc split_far_loads { path round } {
   foreach point [get_property $path points] {
     set pin [get_full_name [get_property $point pin]]
     set inst [$block findInst [file dirname $pin]]
-    if { $inst == "NULL" || ![is_logic $inst] || [file tail $pin] ne "Y" ||
-         ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+    if { $inst == "NULL" || ![is_logic $inst] || [file tail $pin] ne "Y" || [$inst isDoNotTouch] } {
+      continue
+    }
+    # A buffer's far loads go to a spare buffer, an inverter's to a spare
+    # inverter, each driven from the cell's own input
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      set spare_master $::cell_buf
+    } elseif { [string match INV* $master] } {
+      set spare_master $::cell_inv
+    } else {
       continue
     }
     set net [output_net $inst]
@@ -1009,10 +1036,10 @@ proc split_far_loads { path round } {
       set far $second
     }
     set centre [group_centre $far]
-    if { [llength [dict get $::free_spares [family $::cell_buf]]] == 0 } {
-      return ""
+    if { [llength [dict get $::free_spares [family $spare_master]]] == 0 } {
+      continue
     }
-    set spare [nearest_spare $::cell_buf $centre]
+    set spare [nearest_spare $spare_master $centre]
     if { [distance $spare $centre] + $::near > [distance $inst $centre] } {
       continue
     }
@@ -1049,7 +1076,7 @@ for { set round 1 } { $round <= $split_rounds && $slack < $split_margin } { incr
   set touched_nets {}
   set split [split_far_loads $path $round]
   if { $split eq "" } {
-    puts "ECO: no buffer on that path has loads to split and a free BUFx4f near them"
+    puts "ECO: no buffer or inverter on that path has loads to split and a free spare of its kind near them"
     global_route -end_incremental
     break
   }
