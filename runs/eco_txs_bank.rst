@@ -5,14 +5,67 @@ The late change (each tag way keeps the quantizer select of its fill in the
 spare bit, a lookup hits only on an equal select, and a way whose tag
 matches with the other select is the next victim) goes into the routed bank
 as an ECO, not as a new layout. Since release 1.1 it is made in metal and
-via layers alone, from the spare cells of the base layout: runs eco-4 (four
-lanes) and eco-l8-3 (eight lanes), on the banks of run spares-5, come first
-below. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
+via layers alone, from the spare cells of the base layout: runs eco-5 (four
+lanes) and eco-l8-4 (eight lanes), on the banks of run scan-1, come first
+below, then eco-4 and eco-l8-3 on the banks of spares-5. Up to release 1.1 the patch added 48 cells (50 with eight lanes);
 those runs (eco-3 and eco-l8-1, then eco-2 and eco-1) follow, and their
 script is kept at release 1.1's commit. ``make eco-layout`` (``-l8``)
 builds the revision; the ECO bank's equivalence target (in tools/), ``make
 signoff-checks-eco``, ``make eco-compare-paths`` and ``make mask-diff``
 check it.
+
+Runs eco-5 and eco-l8-4: on the banks of scan-1
+-----------------------------------------------
+
+The banks were laid out again with the scan enable's hold pass (scan
+enable record), and the script ran on them unchanged but for one step
+(commit 225fc80): once routed it times the worst setup path through its
+own cells and through the driver of every net that it loaded or rerouted,
+and a far load group of an inverter on that path can go to a spare
+inverter as one of a buffer goes to a spare BUFx4f. On eco-l8-4 the first
+timing read -20.9 ps, from tag_lookup_addr[5] through an INVxp33 of the
+base, which two stale-compare gates of the patch loaded from 15 um away,
+to miss_hold; through the patch's own cells alone it read +0.9 ps. Three
+splits followed: +0.3, +0.6 and +24.3 ps. eco-5 read +17.8 ps and split
+nothing.
+
+Sign-off (``signoff run signoff/NAME.toml --record -j 3`` on the main
+build of commit 225fc80, each SIGNOFF PASS, 28 checks passed, [frozen]
+with base_layers among its seven items). The eight-lane configuration now
+gives both modes the eight-lane lane count and port rows (scan enable
+record, section The bank's lane count); eco-l8-3's hold of +12.4 ps in the
+table further below was timed with the four-lane minimum input delays, so
+it and its base bank's +10.9 ps rest on different budgets.
+
+==============================  ==================  ==================
+Figure                          eco-5               eco-l8-4
+==============================  ==================  ==================
+cells added, moved, resized,    0, 0, 0, 0          0, 0, 0, 0
+removed
+spares used                     48                  53
+nets routed again               122                 136
+setup, hold (sign-off)          +21.2 / +13.5 ps    +23.7 / +8.3 ps
+base bank's setup, hold         +22.3 / +13.5 ps    +23.6 / +7.8 ps
+flat setup at SS (own check)    +14.7 ps            +14.7 ps
+equivalence with the patched    equivalent          equivalent
+RTL (ECO bank's target)
+masks that differ from the      M1, V1, M2 to M5    M1, V1, M2 to M5
+base (bank and top GDS)
+==============================  ==================  ==================
+
+The flat worst path of both revisions is now the filter's own. Tag compare
+paths, slack at SS (``make eco-compare-paths``, ``-l8``, each bank with its
+own sign-off parasitics):
+
+=================================  =========  =========  =========  =========
+Path group                         base 4     eco-5      base 8     eco-l8-4
+=================================  =========  =========  =========  =========
+data SRAM way bit                  328.8 ps   239.0 ps   205.7 ps   176.5 ps
+way, hit and stale registers       358.7 ps   166.2 ps   311.7 ps   133.7 ps
+miss logic                         231.0 ps   113.7 ps   175.9 ps   98.5 ps
+tag SRAM write data                344.7 ps   258.0 ps   331.6 ps   221.3 ps
+victim and not-recently-used bits  434.1 ps   350.4 ps   482.7 ps   364.3 ps
+=================================  =========  =========  =========  =========
 
 Runs eco-4 and eco-l8-3: metal and via layers alone
 ---------------------------------------------------

@@ -259,6 +259,29 @@ lanes, 284.3 ps and 251.6 ps with eight (284.8 ps in the eight-lane ECO
 revision), and ring_clk 208.6 ps and 209.1 ps. Each written SDC read back
 with the slacks of the session that wrote it, as the target checks.
 
+Run handoff-6
+-------------
+
+``make handoff`` on the layouts of run scan-1 (main build, with the
+layout inputs of commit 225fc80) built both revisions of
+both products in 5 min 2 s (wall clock): the four-lane product with eco-5
+in ``build/handoff``, the derivative with eco-l8-4 in
+``build/l8/handoff``, 31 files in each revision. Two things changed in the
+views. The partitions' views and the top's Liberty are written with scan_en
+free, so each now has setup and hold arcs at scan_en for clk (and for
+ring_clk at the top), which the shift mode times; the functional SDC still
+holds it low. The hand-off SDC of each bank is written with its product's
+lane count, and each written bank SDC is checked against that count's
+minimum input delays (four lanes PASS in both revisions, eight lanes PASS
+in both); the derivative's bank SDC of handoff-5 held the four-lane
+figures. ``make handoff-checks-bad`` fails a four-lane bank SDC against the
+eight-lane table and the reverse. The pin files of both tops equal
+handoff-5's spans and edges. The flat clock arrival reports give clk
+293.6 ps of insertion and 258.2 ps of mean arrival with four lanes, 283.8
+ps and 250.6 ps with eight (285.1 ps in the eight-lane ECO revision), and
+ring_clk 209.0 ps and 212.0 ps. Each written SDC read back with the slacks
+of the session that wrote it.
+
 Not done
 --------
 
