@@ -73,6 +73,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each through a two-flop synchroniser in its own domain"
 
+# In shift mode scan_en is free, so the capture paths are searched too
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the raw resets bypass the synchronisers, so that the tester controls the resets: ring_rst_n reaches the ring registers and ring_out, rst_n the core reset pipeline; the constraints bound each bypass to half the 10 ns shift period"
+
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
