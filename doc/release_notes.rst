@@ -9,6 +9,56 @@ and every own check. Only its SIGNOFF PASS counts as signed off. Each
 release below gives that run, the layouts it signed off, what changed from
 the release before and how to build that one again.
 
+On main after release 1.2
+------------------------
+
+Main is not a release: the release bars (``make signoff`` with
+``--release`` on a clean clone) have not been run on it. Every level of
+both products and both revisions was laid out again (run scan-1, the late
+change in runs eco-5 and eco-l8-4) and signed off by the sign-off command
+in record runs (``signoff run signoff/NAME.toml --record -j 3`` for each of
+the nine configurations on the main build of commit 225fc80, the five
+partitions side by side, then the tops two at a time), which renewed
+runs/signoff.csv. A record run applies neither the lock check nor the
+record check; the lock check alone (``--only lock``) passes on every
+configuration at commit LOCKCOMMIT, and no run has applied the record check to
+these figures. The verdicts::
+
+VERDICTS
+
+What changed from release 1.2 (scan enable record):
+
+* scan_en is timed in the shift mode of every level. Both modes held it by
+  case analysis, so no path to its 12,819 SE pins was timed anywhere; under
+  the shift mode with it free, release 1.2's layouts missed hold by up to
+  68 ps in the bank, 67 ps in the filter and 54 ps flat. The layout, which
+  reads the functional mode, now repairs hold on the tree in a pass of its
+  own after the clock tree (and the top again after its slew repair on the
+  global routes); the timing views carry its arcs; ``make
+  check-scan-enable`` times every SE pin in shift mode, in each partition
+  and flat, and fails the shift mode of before.
+* The bank's constraints stop when the lane count is not given. Release
+  1.2's sign-off of txs_bank_l8_eco, and the derivative's hand-off SDC of
+  the bank in both revisions, used the four-lane minimum input delays
+  (lkp_ 25, fill_ 25, rst_n 95, scan_ -46 ps against 10, 45, 85 and
+  -45 ps); its +12.4 ps of hold rested on them. Every bank configuration
+  now gives the count in both modes, ``make check-lane-budgets`` holds
+  their port rows to it (landing check), and the hand-off checks hold each
+  written bank SDC to it.
+* The ECO script times the worst path through the driver of every net that
+  the patch touched as well as through its own cells, and can hand an
+  inverter's far loads to a spare inverter: on the eight-lane bank of
+  scan-1 a base path slowed by the patch's loads read -20.9 ps flat and
+  +24.3 ps after three splits, 0 cells added.
+* The locked limits of a 1.1 GHz grade are copied into signoff/ unchanged;
+  no configuration includes them yet.
+
+Figures of main (record runs and own checks on scan-1) stand in the
+README's tables; the setup margins of the filter (+14.7 ps) and the
+flat sampler (+14.7 ps at both lane counts) are lower than release 1.2's
+(+31.9 and +32.4 / +22.4 ps), from the filter's repair on the global
+routes (scan enable record).
+
 Release 1.2
 -----------
 
@@ -340,16 +390,39 @@ applied to a copy of the sources under build/.
 Open items
 ----------
 
-These are open on main after release 1.2, with what is known about each.
+These are open on main (run scan-1, after release 1.2), with what is
+known about each.
 
 * The sign-off command refuses a [frozen] table on the tops with the late
   change, whose own layout is the base one ('tool:' rows in
   signoff/pending, tried again with signoff 1.6d); the mask comparison of
   the top GDS stands in.
-* The four-lane flat clk insertion keeps 2.9 ps to the 300 ps limit
-  (297.1 ps at u_bank3). The banks' trees are 17 ps deeper with their
-  spare flops, and the trunk to the southern row of banks is 38 um longer
-  than to the northern one.
+* Main is not a release: no release run (``--release``) has run on it,
+  and its sign-off runs were record runs, in which the sign-off command
+  applies neither the lock check nor the record check; the lock check was
+  run alone on every configuration.
+* The four-lane flat clk insertion keeps 6.4 ps to the 300 ps limit
+  (293.6 ps at u_bank3 on scan-1). The banks' trees are 17 ps deeper with
+  their spare flops, and the trunk to the southern row of banks is 38 um
+  longer than to the northern one.
+* The filter's setup margin fell from +31.9 ps (release 1.2) to +14.7 ps
+  on scan-1, and the flat sampler's to +14.7 ps at both lane counts: built
+  from the same commit without the scan enable's hold pass, the filter
+  started its repair on the global routes at the same +13.1 ps and ended at
+  +30.1 ps, with the pass at +11.3 ps. Why that repair's last step ends so
+  differently from the same start was not traced.
+* The scan enable's tree runs through about 30 buffers from the top's port
+  to the farthest clock gate (1.94 ns at SS), most of them from the
+  placement repair; the shift mode times it with 3.9 ns to spare. The
+  layout's hold pass on the tree cuts its setup inside that one session,
+  since the functional period there would ask for what no mode needs; the
+  shift mode's sign-off and ``make check-scan-enable`` time that setup.
+  The top's own flow read +52 ps of hold on the tree where flat timing read
+  +13.2 ps (eight lanes, ring flop); flat timing is the judge, and the
+  difference was not traced.
+* The locked limits of the 1.1 GHz grade are in signoff/ but no
+  configuration includes them yet; that grade is neither laid out nor
+  signed off.
 * The top's clock trunks carry a non-default rule of twice the width and
   spacing, but the router lays them at the layers' own width (TAPER in
   every DEF); the rule was meant to halve their resistance.
@@ -357,9 +430,10 @@ These are open on main after release 1.2, with what is known about each.
   read, gives some rerouted nets more capacitance than sign-off's does
   (4.64 against 4.02 fF on the eight-lane patch's AOI21x1 output); the
   cause was not traced.
-* The ECO script times the paths through the patch after routing, and
-  splits far loads of a buffer on the worst one; other fixes by spares
-  (a nearer spare on the worst path) are not tried once routed. Where it
+* The ECO script times the paths through the patch and through the
+  drivers of the nets it touched after routing, and splits far loads of a
+  buffer or an inverter on the worst one; other fixes by spares (a nearer
+  or stronger spare on the worst path) are not tried once routed. Where it
   undoes a split, the nets that the undo reroutes are left out of its
   count of nets touched (no run has undone one yet).
 * The sign-off command's RTL check is not a full proof at the filter and
@@ -371,8 +445,8 @@ These are open on main after release 1.2, with what is known about each.
   answer in 13 minutes.
 * The partitions' hold delays rest on the arrivals of earlier tops (route-12
   of the four-lane top, route-3 of the derivative's); flat hold at FF passes
-  on spares-6 (+10.7 ps with four lanes, +9.5 ps with eight), which is the
-  proof.
+  on scan-1 (+8.9 ps with four lanes, +10.1 ps with eight, in both modes),
+  which is the proof.
 * The earlier mutant survivors' proofs ran at four lanes only, and the
   derivative's revision with the late change got no mutant draw of its own.
   The three faults of the registered write that change no port in any run

@@ -564,7 +564,11 @@ The crossings are: the commit request (ring to core) and acknowledge (core
 to ring), each through a two-flop synchroniser; the snapshot buffers, the
 select bit and the invalidate flags, which are held stable while the request
 is high and are read by the core only after it has seen the request; and the
-two reset inputs.
+two reset inputs. In shift mode, where test_mode sends both resets around
+their synchronisers and scan_en is free, the reset inputs reach registers
+of their domains directly; the constraints bound those paths to half the
+shift period, and the sign-off configurations list them as test-mode
+crossings.
 
 Scan
 ----
