@@ -9,19 +9,19 @@ every bank, and the eight-lane derivative, which decodes a full block in
 one cycle. Each is delivered in two revisions:
 
 * **base**, the frozen RTL as routed, with spare cells in every level
-  (run spares-6). Four lanes: the bank and the filter of spares-5 under
-  the top of spares-6. Eight lanes: the txs_bank_l8 bank of spares-5 and
-  the same filter under the txs_top_l8 top of spares-6.
+  (run scan-1, every level of both products).
 * **eco**, the late change of the specification (section Late change),
   made by a script on the routed bank database from the bank's spare
-  cells, in metal and via layers alone (runs eco-4 and eco-l8-3). The bank
+  cells, in metal and via layers alone (runs eco-5 and eco-l8-4). The bank
   changes inside and keeps every port, pin and cell. The filter and the
   top's own layout are those of the base revision, and the top's GDS is
   merged again with the ECO bank.
 
-These notes give release 1.2's layouts and views (hand-off run handoff-5,
-on the layouts that the release run of commit 0073371 signed off) unless a
-section says otherwise.
+These notes give the layouts and views of run scan-1 (hand-off run
+handoff-6, on the layouts that the record runs of scan-1 signed off)
+unless a section says otherwise. They differ from release 1.2's in the
+scan enable's timing (section Test) and the eight-lane bank's hand-off
+SDC, which now holds its own minimum input delays.
 
 The two products have the same outline and the same pins on the west edge,
 but the derivative's wider bank columns move some pins of the other edges
@@ -122,7 +122,7 @@ that reaches no edge or sits in a corner, a pin that only one of the two
 files has, or a layer on which they disagree stops the build.
 
 The top's signal pins by edge, the same in both revisions of a product
-(run handoff-5, both products). The pin placer places them again with each
+(run handoff-6, both products). The pin placer places them again with each
 layout of the top, so the spans and the order within an edge moved against
 release 1.1's (handoff-4: north from x 152.75, east from y 67.69, south
 from x 126.16 with four lanes); the edges, layers and port groups did not:
@@ -170,7 +170,7 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other. In
 shift mode both run at 100 MHz. The block's port budgets count from the
 mean arrival of each clock at its registers, so the clock at the block's
 clock pins should be balanced to that arrival. The arrivals below were
-measured by ``make handoff`` (run handoff-5, on the layouts of each
+measured by ``make handoff`` (run handoff-6, on the layouts of each
 product's base revision named above): all three levels' final netlists and
 parasitics read flat, the functional constraints, propagated clocks, slow
 corner. Mean is the mean over the registers of the middle of early and late
@@ -179,18 +179,18 @@ arrival; latest is the latest late arrival, which is the insertion delay.
 ==========  ========  ============  =========  ========  ========  ========
 Product     Clock     Registers of  Registers  Earliest  Mean      Latest
 ==========  ========  ============  =========  ========  ========  ========
-four lanes  clk       top           2,292      228.3 ps  254.4 ps  283.1 ps
-four lanes  clk       each bank     1,600      230.5 to  256.2 to  284.4 to
-                                               241.4 ps  268.0 ps  297.1 ps
-four lanes  clk       filter        785        211.5 ps  237.4 ps  269.7 ps
-four lanes  clk       all           9,477      211.5 ps  258.2 ps  297.1 ps
-four lanes  ring_clk  top           3,274      172.1 ps  189.3 ps  208.6 ps
-eight       clk       top           2,292      226.0 ps  250.4 ps  274.5 ps
-eight       clk       each bank     1,597      224.2 to  252.4 to  280.4 to
-                                               227.4 ps  256.0 ps  284.3 ps
-eight       clk       filter        785        208.4 ps  233.3 ps  264.7 ps
-eight       clk       all           9,465      208.4 ps  251.6 ps  284.3 ps
-eight       ring_clk  top           3,274      172.2 ps  189.9 ps  209.1 ps
+four lanes  clk       top           2,292      228.8 ps  255.8 ps  285.6 ps
+four lanes  clk       each bank     1,600      230.9 to  255.5 to  280.3 to
+                                               242.4 ps  267.9 ps  293.6 ps
+four lanes  clk       filter        785        211.1 ps  236.8 ps  268.7 ps
+four lanes  clk       all           9,477      211.1 ps  258.2 ps  293.6 ps
+four lanes  ring_clk  top           3,274      171.8 ps  189.3 ps  209.0 ps
+eight       clk       top           2,292      222.5 ps  247.8 ps  274.3 ps
+eight       clk       each bank     1,597      224.1 to  252.1 to  279.8 to
+                                               227.3 ps  255.7 ps  283.8 ps
+eight       clk       filter        785        207.9 ps  232.7 ps  263.7 ps
+eight       clk       all           9,465      207.9 ps  250.6 ps  283.8 ps
+eight       ring_clk  top           3,274      174.8 ps  192.5 ps  212.0 ps
 ==========  ========  ============  =========  ========  ========  ========
 
 The register counts include the spare flops (16 in each bank's grid and 6
@@ -198,12 +198,13 @@ in its compare region, 24 in the top's grid, 2 at the ring node, 8 in the
 filter). The banks of the northern row (u_bank0, u_bank2) and of the
 southern row (u_bank1, u_bank3) have trunk buffers of their own in the
 four-lane top, and the southern row comes about 12 ps later. The 16 SRAM
-clock pins are clocked on purpose ahead of the registers, at 216.2 ps on
-average with four lanes and 201.1 ps with eight. The insertion delay of
-clk is 297.1 ps and 284.3 ps, within the specification's 300 ps; for the
+clock pins are clocked on purpose ahead of the registers, at 215.6 ps on
+average with four lanes and 200.9 ps with eight. The insertion delay of
+clk is 293.6 ps and 283.8 ps, within the specification's 300 ps; for the
 chip's clock budget, the block's clk pin should be taken as about 258 ps
-(four lanes) or 252 ps (eight lanes) ahead of its registers' mean arrival.
-In the ECO revisions the figures are the same within 0.5 ps.
+(four lanes) or 251 ps (eight lanes) ahead of its registers' mean arrival.
+In the ECO revisions the figures are the same within 1.3 ps (the late
+change's routing passes beside the banks' clock wires).
 ``reports/clock_arrival.rpt`` of each revision holds these figures for
 that revision.
 
@@ -226,32 +227,32 @@ must lie inside the one chroma window; changing the window sweeps the tags.
 Power
 -----
 
-The four-lane block draws 129.4 mW and the eight-lane block 130.5 mW at
+The four-lane block draws 129.6 mW and the eight-lane block 130.4 mW at
 the typical corner (TT, 0.70 V, 25 C) over the workload's sustained hits,
 with clk at 1.0 GHz and ring_clk at about 100 MHz, in the functional mode.
-The figures are the sign-off power checks of the release 1.2 run at commit
-0073371, split by part with ``make report-power``.
+The figures are the sign-off power checks of the record runs of scan-1,
+split by part with ``make report-power``.
 
 ==========================  ==========  ==========  ==========  ============
 Four lanes, mW              Top's own   Each bank   Filter      Whole block
 ==========================  ==========  ==========  ==========  ============
 SRAMs, Liberty (assumed)    -           11.40       -           45.60
 SRAMs, added (assumed)      -           16.00       -           64.00
-Logic                       6.94        1.48        3.48        16.34
-Clock tree                  0.81        0.56        0.40        3.44
-Total                       7.75        29.44       3.87        129.38
-Leakage, in the above       0.02        0.52        0.01        2.12
+Logic                       7.22        1.48        3.48        16.62
+Clock tree                  0.77        0.56        0.40        3.41
+Total                       7.99        29.44       3.87        129.62
+Leakage, in the above       0.04        0.52        0.01        2.14
 Leakage of the SRAMs        -           0.52        -           2.06
 ==========================  ==========  ==========  ==========  ============
 
 ==========================  ==========  ==========  ==========  ============
 Eight lanes, mW             Top's own   Each bank   Filter      Whole block
 ==========================  ==========  ==========  ==========  ============
-SRAMs, Liberty (assumed)    -           11.39       -           45.57
+SRAMs, Liberty (assumed)    -           11.39       -           45.56
 SRAMs, added (assumed)      -           16.00       -           64.00
-Logic                       7.27        1.71        3.48        17.58
-Clock tree                  0.86        0.52        0.40        3.34
-Total                       8.13        29.62       3.87        130.49
+Logic                       7.24        1.70        3.48        17.53
+Clock tree                  0.86        0.52        0.40        3.33
+Total                       8.09        29.61       3.87        130.42
 Leakage, in the above       0.03        0.53        0.01        2.16
 Leakage of the SRAMs        -           0.52        -           2.06
 ==========================  ==========  ==========  ==========  ============
@@ -260,7 +261,7 @@ The two SRAM rows, about 109.6 mW or 85% of the total, rest on assumed figures:
 the memories' Liberty power (the placeholder macros of the kit, typical view
 only) and the 6 mW for each data macro and 2 mW for each tag macro that the
 specification adds on top of it (section Power grid). Only the logic and the
-clock tree, 19.8 and 20.9 mW, come from characterized cells. Leakage is part of the
+clock tree, 20.0 and 20.9 mW, come from characterized cells. Leakage is part of the
 rows above, and nearly all of it is the SRAMs' Liberty figure.
 
 The activity is that of the bench's workload run, simulated on the final
@@ -272,14 +273,14 @@ a warm-up of 512 requests with 640 fills, which the bench marks with two
 figures. Each bank counts with the activity of u_bank0, which its own
 sign-off run simulates. Loads and drivers are those of the functional
 constraints, and the parasitics those of the single RC set. The ECO
-revisions draw 129.50 and 130.62 mW, about 0.1 mW more, nearly all in the
-banks' logic.
+revisions draw 129.74 and 130.57 mW, about 0.1 mW more, nearly all in
+the banks' logic.
 
 At this power the static drop is budgeted as 2.5% for the top's grid and
 0.5% for each partition's, with the top fed along its M9 straps under 16 um
 bump pads on a 50 um grid for each rail. Sign-off read 2.01% at the
 four-lane top and 1.94% at the eight-lane one, 0.40% in either bank and
-0.26% in the filter (release 1.2 run).
+0.26% in the filter (record runs of scan-1).
 
 Test
 ----
@@ -290,9 +291,21 @@ domain of the top (bits in the interface document, section Scan). test_mode
 is a static strap, high in every test mode, where it bypasses the reset
 synchronisers so that the tester controls the resets. scan_en enables shift
 and the clock gates' test input. Shift runs at 100 MHz on both clocks and
-is timed by the ``_shift`` SDC. Chains of this kit's scan flops invert
-along their length, so a chain's scan_out shows each bit true or inverted
-as the netlist's chain order says.
+is timed by the ``_shift`` SDC, where scan_en is an input of both clocks
+and its tree to every SE pin is timed; the functional SDC holds it low.
+Chains of this kit's scan flops invert along their length, so a chain's
+scan_out shows each bit true or inverted as the netlist's chain order says.
+
+The shift SDC lets scan_en change from 0 to 4.0 ns after an edge of clk or
+ring_clk as it reaches the registers (the mean arrival above). Its tree
+holds up to about 30 buffers between the port and the farthest clock gate,
+so the tester must let a change of scan_en reach the port at least 2.2 ns
+(four lanes) or 2.0 ns (eight lanes) before the next edge reaches the
+registers, setup of that gate included, and not before the edge that it
+follows has reached them. The 4.0 ns budget leaves 3.9 ns and 4.0 ns of the
+period to spare (flat shift timing at the slow corner, ``make
+check-scan-enable`` on the layouts of run scan-1); hold at the fast corner
+holds at every SE pin with 29.8 ps and 13.2 ps to spare.
 
 Spare cells
 -----------

@@ -21,10 +21,22 @@ the nine configurations on the main build of commit 225fc80, the five
 partitions side by side, then the tops two at a time), which renewed
 runs/signoff.csv. A record run applies neither the lock check nor the
 record check; the lock check alone (``--only lock``) passes on every
-configuration at commit LOCKCOMMIT, and no run has applied the record check to
+configuration at commit d58a9c2, and no run has applied the record check to
 these figures. The verdicts::
 
-VERDICTS
+    SIGNOFF PASS txs_filter: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txs_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txs_bank_l8: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txs_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txs_bank_l8_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txs_top_l8: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS txs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS txs_top_l8_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS txs_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The tops ran at commit 2c277f5, which adds their test-mode crossing entry
+(scan enable record, section Sign-off of scan-1); their first record runs
+failed crossings without it. The tops with the late change ran at -j 6.
 
 What changed from release 1.2 (scan enable record):
 
@@ -437,9 +449,10 @@ known about each.
   undoes a split, the nets that the undo reroutes are left out of its
   count of nets touched (no run has undone one yet).
 * The sign-off command's RTL check is not a full proof at the filter and
-  the tops: in release 1.2's run 240 of 2,368 compare points of
-  txs_filter, 180 of 18,279 of the four-lane top and 180 of 18,277 of the
-  derivative's top rested on random cycles (its equiv check against the
+  the tops: in the record runs of scan-1 240 of 2,368 compare points of
+  txs_filter, 228 of 18,279 of the four-lane top and 228 of 18,277 of the
+  derivative's top (178 and 179 with the late change) rested on random
+  cycles (its equiv check against the
   synthesized netlists proved every point). Our own equivalence runs prove
   every compare point unit by unit; a flat proof of the whole top gave no
   answer in 13 minutes.

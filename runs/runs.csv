@@ -79,8 +79,8 @@ spares-6,2026-12-25,70bb150,txs_top_l8,6_final,0.088,0.000,-0.000,184,0,3943.7,2
 eco-l8-3,2026-12-25,856bd26,txs_bank_l8_eco,6_final,0.017,0.000,0.010,,0,2080.2,16239
 scan-1,2026-12-26,96c1917,txs_bank,6_final,0.019,0.000,0.014,40,0,1701.8,12339
 scan-1,2026-12-26,96c1917,txs_filter,6_final,0.014,0.000,0.011,0,0,981.1,6962
-scan-1,2026-12-26,96c1917,txs_top,6_final,0.069,0.000,-0.000,62,0,,23474
+scan-1,2026-12-26,96c1917,txs_top,6_final,0.069,0.000,-0.000,62,0,3921.6,23474
 scan-1,2026-12-26,96c1917,txs_bank_l8,6_final,0.017,0.000,0.006,33,0,2072.3,16251
-scan-1,2026-12-26,96c1917,txs_top_l8,6_final,0.080,0.000,-0.005,115,0,,23287
+scan-1,2026-12-26,96c1917,txs_top_l8,6_final,0.080,0.000,-0.005,115,0,3906.3,23287
 eco-5,2026-12-26,225fc80,txs_bank_eco,6_final,0.018,0.000,0.014,,0,1701.8,12339
 eco-l8-4,2026-12-26,225fc80,txs_bank_l8_eco,6_final,0.017,0.000,0.006,,0,2072.3,16251

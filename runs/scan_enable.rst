@@ -17,8 +17,8 @@ delays acted in neither mode. The shift constraints now leave the port free
 budget of the other scan inputs, 4250 ps in place of the functional 650 ps.
 
 Timed so on the layouts built from commit d123839, whose layout inputs are
-release 1.2's (own timing, flow extraction,
-shift mode, fast corner), hold missed:
+release 1.2's (own timing, flow extraction, shift mode, fast corner), hold
+missed:
 
 ==============  =========  ==============  ==================
 Level           SE pins    missing hold    worst
@@ -149,3 +149,41 @@ inverter's far load to a spare INVx1) and +24.3 ps (11 loads of a buffer to
 a spare BUFx4f), 53 spares, 0 cells added, 136 nets routed again; flat
 +14.7 ps. Both revisions are proved equal to the patched RTL and keep every
 mask below M1 (``make mask-diff``, ``-l8``).
+
+Sign-off of scan-1
+------------------
+
+``signoff run signoff/NAME.toml --record -j 3`` for each configuration, in
+clones of commit 225fc80 sharing the main build (the tops at 2c277f5,
+whose only change is the crossing entry below; the tops with the late
+change at -j 6), the five partitions side by side and then the tops two at
+a time. A record run applies neither the lock nor the record check; the
+lock check alone passed on all nine at commit d58a9c2. The first record
+runs of txs_top and txs_top_l8 failed crossings: with scan_en free the
+search follows the capture paths in shift mode, where test_mode sends
+rst_n and ring_rst_n around their synchronisers (1116 unlisted crossings,
+ring_rst_n to the ring registers and rst_n to the core reset pipeline),
+and the reset entry covered the func mode alone. The tops now list them
+for the shift mode as an entry of scheme other, and were run again.
+
+==================  =============================================  ===================  ===========  =======
+Configuration       Verdict                                        Setup / hold         Power (TT)   IR
+==================  =============================================  ===================  ===========  =======
+txs_bank            SIGNOFF PASS, 27 passed                        +22.3 / +13.5 ps     29.44 mW     0.40%
+txs_bank_eco        SIGNOFF PASS, 28 passed                        +21.2 / +13.5 ps     29.47 mW     0.40%
+txs_filter          SIGNOFF PASS, 26 passed                        +14.7 / +10.6 ps     3.87 mW      0.26%
+txs_bank_l8         SIGNOFF PASS, 27 passed                        +23.6 / +7.8 ps      29.61 mW     0.40%
+txs_bank_l8_eco     SIGNOFF PASS, 28 passed                        +23.7 / +8.3 ps      29.65 mW     0.40%
+txs_top             SIGNOFF PASS, 28 passed                        +80.8 / +7.8 ps      129.62 mW    2.01%
+txs_top_eco         SIGNOFF PASS, 28 passed                        +80.8 / +7.8 ps      129.74 mW    2.02%
+txs_top_l8          SIGNOFF PASS, 28 passed                        +83.9 / +8.8 ps      130.42 mW    1.94%
+txs_top_l8_eco      SIGNOFF PASS, 28 passed                        +83.9 / +8.8 ps      130.57 mW    1.94%
+==================  =============================================  ===================  ===========  =======
+
+Against release 1.2 the bank lost 9.5 ps of setup (+31.8 to +22.3 ps) and
+the filter 17.2 ps (section The layouts of scan-1); the eight-lane bank
+gained 6.3 ps of setup and lost 3.1 ps of hold, and the tops lost 2.4 ps
+(four lanes) and 0.4 ps (eight) of hold. The eight-lane bank with the late
+change reads +8.3 ps of hold under its own minimum input delays, where
+release 1.2 read +12.4 ps under the four-lane ones. Peak memory of each
+run is in runs/signoff_memory.csv (run scan-1-record).

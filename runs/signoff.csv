@@ -56,37 +56,37 @@ txs_top,bench_hit_latency_cycles,11
 txs_top,bench_hit_throughput_pct,100
 txs_top,bench_sustained_from_ns,8152
 txs_top,bench_sustained_to_ns,10165
-txs_top,cell_area_um2,3869.72
+txs_top,cell_area_um2,3921.57
 txs_top,core_area_um2,100124
 txs_top,die_area_um2,100882
 txs_top,excepted_endpoints,12148
-txs_top,exceptions,16
-txs_top,hold_slack_ns,0.010227
+txs_top,exceptions,15
+txs_top,hold_slack_ns,0.007807
 txs_top,max_delays_ns,17
 txs_top,period_ns,1
-txs_top,power_mw,129.384
-txs_top,setup_slack_ns,0.076293
+txs_top,power_mw,129.624
+txs_top,setup_slack_ns,0.08083
 txs_top,synth_cells,16456
-txs_top,timed_endpoints,20006
-txs_top,wire_length_um,443663
+txs_top,timed_endpoints,25588
+txs_top,wire_length_um,443409
 txs_top_eco,bench_cycles,10254
 txs_top_eco,bench_hit_latency_cycles,11
 txs_top_eco,bench_hit_throughput_pct,100
 txs_top_eco,bench_sustained_from_ns,8152
 txs_top_eco,bench_sustained_to_ns,10165
-txs_top_eco,cell_area_um2,3869.72
+txs_top_eco,cell_area_um2,3921.57
 txs_top_eco,core_area_um2,100124
 txs_top_eco,die_area_um2,100882
 txs_top_eco,excepted_endpoints,12148
-txs_top_eco,exceptions,16
-txs_top_eco,hold_slack_ns,0.010227
+txs_top_eco,exceptions,15
+txs_top_eco,hold_slack_ns,0.007807
 txs_top_eco,max_delays_ns,17
 txs_top_eco,period_ns,1
-txs_top_eco,power_mw,129.498
-txs_top_eco,setup_slack_ns,0.076293
+txs_top_eco,power_mw,129.739
+txs_top_eco,setup_slack_ns,0.08083
 txs_top_eco,synth_cells,16456
-txs_top_eco,timed_endpoints,20006
-txs_top_eco,wire_length_um,443663
+txs_top_eco,timed_endpoints,25588
+txs_top_eco,wire_length_um,443409
 txs_bank_l8,bench_cycles,9843
 txs_bank_l8,bench_hit_latency_cycles,11
 txs_bank_l8,bench_hit_throughput_pct,100
@@ -127,34 +127,34 @@ txs_top_l8,bench_hit_latency_cycles,11
 txs_top_l8,bench_hit_throughput_pct,100
 txs_top_l8,bench_sustained_from_ns,7744
 txs_top_l8,bench_sustained_to_ns,9757
-txs_top_l8,cell_area_um2,3943.67
+txs_top_l8,cell_area_um2,3906.33
 txs_top_l8,core_area_um2,100124
 txs_top_l8,die_area_um2,100882
 txs_top_l8,excepted_endpoints,12148
-txs_top_l8,exceptions,16
-txs_top_l8,hold_slack_ns,0.009168
+txs_top_l8,exceptions,15
+txs_top_l8,hold_slack_ns,0.008848
 txs_top_l8,max_delays_ns,17
 txs_top_l8,period_ns,1
-txs_top_l8,power_mw,130.486
-txs_top_l8,setup_slack_ns,0.096161
+txs_top_l8,power_mw,130.423
+txs_top_l8,setup_slack_ns,0.083892
 txs_top_l8,synth_cells,16456
-txs_top_l8,timed_endpoints,20006
-txs_top_l8,wire_length_um,446315
+txs_top_l8,timed_endpoints,25588
+txs_top_l8,wire_length_um,444697
 txs_top_l8_eco,bench_cycles,9843
 txs_top_l8_eco,bench_hit_latency_cycles,11
 txs_top_l8_eco,bench_hit_throughput_pct,100
 txs_top_l8_eco,bench_sustained_from_ns,7744
 txs_top_l8_eco,bench_sustained_to_ns,9757
-txs_top_l8_eco,cell_area_um2,3943.67
+txs_top_l8_eco,cell_area_um2,3906.33
 txs_top_l8_eco,core_area_um2,100124
 txs_top_l8_eco,die_area_um2,100882
 txs_top_l8_eco,excepted_endpoints,12148
-txs_top_l8_eco,exceptions,16
-txs_top_l8_eco,hold_slack_ns,0.009168
+txs_top_l8_eco,exceptions,15
+txs_top_l8_eco,hold_slack_ns,0.008848
 txs_top_l8_eco,max_delays_ns,17
 txs_top_l8_eco,period_ns,1
-txs_top_l8_eco,power_mw,130.621
-txs_top_l8_eco,setup_slack_ns,0.096161
+txs_top_l8_eco,power_mw,130.572
+txs_top_l8_eco,setup_slack_ns,0.083892
 txs_top_l8_eco,synth_cells,16456
-txs_top_l8_eco,timed_endpoints,20006
-txs_top_l8_eco,wire_length_um,446315
+txs_top_l8_eco,timed_endpoints,25588
+txs_top_l8_eco,wire_length_um,444697

@@ -9,12 +9,12 @@
 # ran out of 47 GB. make signoff-memory-table SIGNOFF_MEMORY_RUN=NAME writes
 # the peaks that the runs of the last make signoff measured.
 configuration,peak_gb,run
-txs_bank,5.4,release-1.2
-txs_bank_eco,6.1,release-1.2
-txs_filter,3.5,release-1.2
-txs_bank_l8,5.4,release-1.2
-txs_bank_l8_eco,6.3,release-1.2
-txs_top,17.2,release-1.2
-txs_top_eco,15.2,release-1.2
-txs_top_l8,16,release-1.2
-txs_top_l8_eco,16.1,release-1.2
+txs_bank,5.8,scan-1-record
+txs_bank_eco,5.2,scan-1-record
+txs_filter,3.5,scan-1-record
+txs_bank_l8,6.8,scan-1-record
+txs_bank_l8_eco,6.3,scan-1-record
+txs_top,19,scan-1-record
+txs_top_eco,17.6,scan-1-record
+txs_top_l8,20.5,scan-1-record
+txs_top_l8_eco,17,scan-1-record
