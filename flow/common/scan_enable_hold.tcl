@@ -7,10 +7,10 @@
 # functional mode alone the SE pins nearest the port missed hold there at
 # the fast corner by up to 68 ps. For one repair the port is freed, and its
 # setup is cut: the shift mode times that setup against its 10 ns period,
-# with over 8 ns to spare, where this session's functional period would ask
-# for what no mode needs. Every other path times as before, so the repair
-# meets only the scan enable's misses. The case analysis then stands again
-# and the cut goes, so the stage's constraints are the functional ones.
+# with more than 3.8 ns to spare, where this session's functional period
+# would ask for what no mode needs. The functional paths time as before, so
+# the repair meets the scan enable's misses. The case analysis then stands
+# again and the cut goes, so the stage's constraints are the functional ones.
 proc scan_enable_hold_slack { port } {
   set paths [find_timing_paths -path_delay min -from $port]
   if { [llength $paths] == 0 } {

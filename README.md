@@ -24,8 +24,9 @@ moved on from it: the scan enable is timed in the shift mode of every
 level, and the bank's constraints take the decoder lane count from every
 session that reads them, so the eight-lane bank with the late change is
 signed off, and handed off, with its own minimum input delays. Every level
-of both products was laid out again for the first (run scan-1) and the
-late change made again on its banks (runs eco-5 and eco-l8-4). The sign-off
+of both products was laid out again with hold repaired on the scan
+enable's tree (run scan-1), and the late change made again on its banks
+(runs eco-5 and eco-l8-4). The sign-off
 command gave SIGNOFF PASS at all nine configurations in record runs on
 that build (runs/scan_enable.rst, doc/release_notes.rst), and every own
 check passes on all four revisions. Main is not a release: the release run
@@ -108,16 +109,17 @@ change at -j 6 and the others at -j 3; runs/signoff_memory.csv). make
 signoff starts a run only while these peaks fit in the memory available at
 its start less 10%, so on a machine of 47 GB the five partitions go at once
 and then the tops two at a time; it needs about 44 GB free. Release 1.2's
-release run took 151 minutes on 15 cores. Give make itself no -j there: the late change's
-stages read the routed base bank by content and do not name its targets,
-so with -j they start before it exists and fail.
+release run took 151 minutes on 15 cores. Give make itself no -j there:
+the late change's stages read the routed base bank by content and do not
+name its targets, so with -j they start before it exists and fail.
 
 The test command, which CI runs from a clean checkout (.ci/run), is `make ci`:
 the bench, mutants and coverage of both products and revisions, the write
 miter and proofs, the stale rank test, the banks and the filter placed with
-their spares and checked, early sign-off of every level and some checks on
-bad inputs (9 min 10 s on a clean clone of 0073371 with an empty HOME and
-build folder).
+their spares and checked, early sign-off of every level, the bank
+configurations' minimum input delays against their lane counts and some
+checks on bad inputs (10 min 6 s on a clean clone of c083b88 with an empty
+HOME and build folder).
 
 ## Documents
 
