@@ -28,7 +28,7 @@ of both products was laid out again with hold repaired on the scan
 enable's tree (run scan-1), and the late change made again on its banks
 (runs eco-5 and eco-l8-4). The sign-off
 command gave SIGNOFF PASS at all nine configurations in record runs on
-that build (runs/scan_enable.rst, doc/release_notes.rst), and every own
+that build (the scan enable record in runs/; release notes), and every own
 check passes on all four revisions. Main is not a release: the release run
 (below) has not been run on it, and a record run applies neither the lock
 nor the record check (the lock check alone passes on every configuration).
