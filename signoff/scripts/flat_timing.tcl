@@ -23,12 +23,8 @@ if { $tree } {
   puts "Clocks are ideal: no clock tree is built yet"
 }
 
-# The bank's own constraints give its SRAMs 10% each way, since they have a
-# typical view only. The top's constraints name no macro, so we repeat that here.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+# The SRAMs' 10% each way, which the top's constraints leave out
+derate_srams
 
 set label "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
 report_parasitic_annotation

@@ -15,10 +15,7 @@ foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+derate_srams
 
 set corner $::env(CHECK_CORNER)
 set check [expr { $corner eq "slow" ? "setup" : "hold" }]

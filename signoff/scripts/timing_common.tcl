@@ -61,3 +61,13 @@ proc read_check_design {} {
   read_flat_design $::env(CHECK_NETLISTS) $::env(CHECK_PARASITICS)
   return "[current_design], flat"
 }
+
+# The SRAM macros have a typical view only and take 10% each way, on their
+# checks as well as their delays, as the partitions' constraints give them;
+# the top's constraints name no macro, so flat timing repeats it
+proc derate_srams {} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+}
